@@ -9,3 +9,7 @@ beside this table.
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
+
+``signoff.csv`` is generated: ``signoff run signoff/lfu.toml --record``
+writes it (run signoff-4), and the ``record`` check of later runs compares
+their main figures with it. It is not edited by hand.

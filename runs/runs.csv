@@ -14,3 +14,4 @@ eco-2,2026-12-24,69699ca,ECO by Vt swap,+7.3,0,+1.3,0,0,,147797,1842 cells towar
 signoff-1,2026-12-24,69699ca,whole sign-off run (killed out of memory in the routing check),met,0,met,,V1.M2.EN.2 32261; M3.S.6 3362; M2.S.6 585; V1.S.3 39; V8.S.1-2 12,,147797,slack 36/36 in both modes; misses rtl electrical clocks drc lvs ir; record signoff.rst
 signoff-2,2026-12-24,7fcf280,whole sign-off run: SIGNOFF FAIL,+2.9,0,+1.3,,router checker: Min_Area 39696 and Corner_Spacing 18439 (patches lost in the ECO); DRC as signoff-1,20291,147797,21 checks pass incl. power 212.9 mW; record signoff.rst
 signoff-3,2026-12-24,9cd2a08,sign-off --only routing drc lvs,,,,,DRC V8.S.1-2 12 (grid); LVS and router check pass,,147797,ECO swaps applied to a fresh routed database; record signoff.rst
+signoff-4,2026-12-24,b83f00b,whole sign-off run with --record: SIGNOFF OPEN,+2.9,0,+1.3,,V8.S.1-2 12 (113 of 561 windows),20291,147797,23 checks pass; open rtl ir drc clocks electrical (all listed); runs/signoff.csv written; record signoff.rst

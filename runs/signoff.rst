@@ -87,3 +87,39 @@ needed::
 
     FAIL  routing      6 of 7 items passed, 1304 s
             fail pending/*: nothing fails under the pending row lfu:routing: remove the row
+
+Run signoff-4: the whole run with ``--record``
+----------------------------------------------
+
+Run signoff-4 judged the same final database as signoff-3 (runs route-3
+and eco-2, with the swaps applied to a fresh routed database), alone on
+the machine (``signoff run signoff/lfu.toml -j 8 --record``, commit
+``b83f00b``, 1 h 26 min to the last check). It completed in both modes
+at every corner with every failing item on the pending list::
+
+    SIGNOFF OPEN lfu (not signed off): 23 passed; open: rtl, ir, drc, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=20291 wire_length_um=1.3406e+06 power_mw=212.86 period_ns=0.943 setup_slack_ns=0.002864 hold_slack_ns=0.001262 timed_endpoints=85794
+
+``runs/signoff.csv`` is written by that run (``--record``), and later runs
+compare their figures with it. The open items::
+
+    fail slew/func/SS: 125 pins over; worst _144974_/A2 0.3791 ns (at most 0.32)
+    fail slew/func/TT: 12 pins over; worst _144974_/A2 0.3443 ns (at most 0.32)
+    fail slew/func/FF: 29 pins over; worst _144073_/B1 0.3327 ns (at most 0.32)
+      (the same in mode shift)
+    fail rule/V8.S.1-2: 12 of 'Min. spacing between V8 : 57.nm' at (173.29, 73.69) in lfu ...
+    fail outputs: 4 of 1595 outputs differ from the RTL: reg_rdata[18], reg_rdata[22], reg_rdata[26], reg_rdata[30]
+    fail registers: 4938 of 16642 registers' next states differ from the RTL
+    fail macros: 1060 of 1776 macro inputs differ from the RTL
+    fail port_skew/func/SS/core_clk: 0.04812 ns (at most 0.04715), u_rx_path.g_queue[1].u_queue.slot_origin[1][2]$_DFF_P_/CLK at 0.4881, mean 0.4399; 8 of 5318 port registers over
+    fail drop/VDD: 13.387 % (at most 3), 93.7 mV at g_channel[4].u_tracker.u_ram.u_regfile (221.422, 83.904)
+    fail drop/VSS: 11.527 % (at most 3), 80.7 mV at g_channel[5].u_tracker.u_ram.u_regfile (275.098, 83.52)
+
+All three ``rtl`` items follow from the unpaired registers: with 3,591
+RTL registers unmatched, the random runs drive different states and the
+outputs and RAM inputs that depend on them differ too. The other 23
+checks pass, among them ``slack`` (36 of 36: setup +2.9 ps, hold +1.3 ps),
+``routing``, ``lvs``, ``power`` (212.9 mW), ``gatesim`` (22 of 22),
+``equiv``, ``mutants`` and ``goals``. The DRC deck ran on 113 of the
+die's 561 windows.

@@ -18,36 +18,26 @@ eco-2), with supply straps and fill left out.
 ## Status
 
 The design is **not signed off**. The full design is routed to GDS by a
-scripted flow (`make signoff`), and whole `signoff run`s were started on
-it in both modes at every corner: run signoff-1 (commit `69699ca`, with
-the sign-off configuration of `b38e422`) and run signoff-2 (the GDS,
-workload and pending fixes of the commit that brings this status). Run
-signoff-1 was killed out of memory in the router's check, because
-signoff-2 ran beside it. Run signoff-2 completed with **SIGNOFF FAIL**:
-21 checks pass, `rtl`, `ir`, `drc` and `electrical` are open (listed),
-and `routing`, `lvs`, `clocks` and `record` failed. `clocks` and `lvs`
-were listed after that run had started, and no run with `--record` has
-completed, so `runs/signoff.csv` is not written. `routing` found about
-40,000 minimum-area and 18,000 corner-spacing markers where the detailed
-router left none: the ECO stage extracted parasitics in the session that
-wrote its database, which drops the router's patches. The ECO now
-applies its swaps to a fresh copy of the routed database; that database
-has not been through a whole run yet, but `routing`, `drc` and `lvs` on
-it (run signoff-3, `--only`) leave only 12 V8 spacing markers in the
-grid's via arrays: the router's checker is clean, and the 20 shapes
-missing from the GDS were the lost patches (`runs/signoff.rst`). Setup,
-hold, recovery, removal and pulse width are met in both modes at every
-corner, and bench, coverage, mutants, gatesim, size, equiv, structure,
-crossings, power, placement, macros, grid, parasitics, corners, sdc,
-constrained and exceptions pass. What
-fails is listed in `signoff/pending` with its figure:
+scripted flow (`make signoff`). The whole run **signoff-4** (`signoff run
+signoff/lfu.toml -j 8 --record`, commit `b83f00b`, the final database of
+runs route-3 and eco-2) completed in both modes at every corner with
+**SIGNOFF OPEN**: 23 checks pass, and `rtl`, `ir`, `drc`, `clocks` and
+`electrical` fail with every item on the pending list. It wrote
+`runs/signoff.csv`. Setup (+2.9 ps), hold (+1.3 ps), recovery, removal and
+pulse width are met in both modes at every corner, and bench, coverage,
+mutants, gatesim, size, equiv, structure, crossings, power, placement,
+macros, grid, routing, LVS, parasitics, corners, sdc, constrained,
+exceptions and goals pass. The earlier whole runs and their failures
+(signoff-1 killed out of memory beside signoff-2; signoff-2 with the
+router's patches lost in the ECO) are in `runs/signoff.rst`. What fails
+is listed in `signoff/pending` with its figure:
 
 | Check | Miss | Cause, and what it needs |
 |---|---|---|
-| `rtl` | 3,591 RTL registers unpaired | synthesis renames widened array words; a synthesis hook that fixes it (rtl 7/7 on the synthesized netlist, branch `next-synthesis`) is not yet taken through layout |
+| `rtl` | 3,591 RTL registers unpaired, so 4,938 register states, 1,060 RAM inputs and 4 `reg_rdata` bits differ in the random runs (signoff-4) | synthesis renames widened array words; a synthesis hook that fixes it (rtl 7/7 on the synthesized netlist, branch `next-synthesis`) is not yet taken through layout |
 | `electrical` | slew over 320 ps on 125 pins at SS (worst 379 ps) | needs buffers, so new wires; the ECO's incremental route does not work yet on this database |
 | `clocks` | port skew 48.1 ps against 47.15 ps on 8 of 5,318 port registers | the tree's spread at the receive queues |
-| `drc` | 12 V8.S.1-2 markers in the grid's M8 to M9 via arrays (signoff-3) | needs a wider cut pitch, so a new grid |
+| `drc` | 12 V8.S.1-2 markers in the grid's M8 to M9 via arrays (signoff-3, signoff-4) | needs a wider cut pitch, so a new grid |
 | `ir` | 13.4% (VDD) and 11.5% (VSS) at the tracker RAMs' supply pins; cells at most 1.6% | the RAM pins reach M9 only through two-column via stacks |
 
 The power check
@@ -76,7 +66,7 @@ estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-1 |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-4 |
 | Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run |
 | Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 (one fault), 7 (five faults onto one survivor) | bench `test=failover`, `test=multi_fault` |
 | Credit stop, all six channels | one cycle | 1 | bench, every fault run |
@@ -86,17 +76,17 @@ estimates.
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
 | Starting utilization, outline 2:1 | 56% | 56.00%; die 326.16 x 165.51 um, core 321.84 x 161.19 um | own check `outline`, final database |
 | SLVT share | at most 35% | 11.19% | own check `vt_share`, final database (after eco-2) |
-| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +2.9 ps, both modes, every corner (signoff `slack`); +7.3 ps in the flow's extraction | signoff-2, eco-2 |
-| Hold at FF and SS | 0 ps | +1.3 ps (signoff `slack`); +1.3 ps at FF in the flow's extraction | signoff-2, eco-2 |
-| Detailed route | no marker | 0 markers after 9 passes (route-3); signoff's router check passes on the final database | route-3, signoff-3 |
+| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +2.9 ps, both modes, every corner (signoff `slack`); +7.3 ps in the flow's extraction | signoff-4, eco-2 |
+| Hold at FF and SS | 0 ps | +1.3 ps (signoff `slack`); +1.3 ps at FF in the flow's extraction | signoff-4, eco-2 |
+| Detailed route | no marker | 0 markers after 9 passes (route-3); signoff's router check passes on the final database | route-3, signoff-4 |
 | Scan | 16 chains | 16 chains of 1,257 or 1,258 flops; shift simulation through every chain on the final netlist passes | own check `scan` |
 | Four-state check after reset | no unknown control output | passes | own check `xcheck` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | signoff-1, signoff-2 |
-| Coverage | 90% lines and branches | pass | signoff-1 |
-| Power | measured | 212.9 mW on `test=workload` | signoff-2 |
-| Static IR drop | at most 3% per rail | 13.4% (VDD) at the tracker RAM pins; cells 1.6% | power run on the signoff-1 database |
-| DRC, LVS | clean | DRC: 12 V8 markers in the grid; LVS passes | signoff-3 |
-| Antennas | clean | the kit has no antenna rules; check passes | signoff-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | signoff-4 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.8% branches | signoff-4 |
+| Power | measured | 212.9 mW on `test=workload` | signoff-4 |
+| Static IR drop | at most 3% per rail | 13.4% (VDD), 11.5% (VSS) at the tracker RAM pins; cells 1.6% (power run on the signoff-1 database) | signoff-4 |
+| DRC, LVS | clean | DRC: 12 V8 markers in the grid (113 of 561 windows); LVS passes | signoff-4 |
+| Antennas | clean | the kit has no antenna rules (N/A) | signoff-4 |
 
 ## Layout of the repository
 
