@@ -53,9 +53,11 @@ failing adapter while its own flit is unacknowledged).
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew
 check; the hand-off views report the worst slew at any clock-tree pin
-(83.2 ps at the slow corner). CI (`bash .ci/run`) took 30 minutes on its
-last landing, against an aim of 20: the mutants take 9 minutes and
-synthesis and placement 25.
+(83.2 ps at the slow corner). CI (`bash .ci/run`) took 34.5 minutes
+(2,072 s) on the landing of commit `0484687`, against an aim of 20: the
+function checks with the mutants took about 9 minutes and synthesis and
+placement most of the rest. The function checks and the flow now run side
+by side in CI; that has not yet been timed by a CI run.
 
 ## Targets and results
 
