@@ -34,11 +34,25 @@ is listed in `signoff/pending` with its figure:
 
 | Check | Miss | Cause, and what it needs |
 |---|---|---|
-| `rtl` | 3,591 RTL registers unpaired, so 4,938 register states, 1,060 RAM inputs and 4 `reg_rdata` bits differ in the random runs (signoff-4) | synthesis renames widened array words; a synthesis hook that fixes it (rtl 7/7 on the synthesized netlist, branch `next-synthesis`) is not yet taken through layout |
-| `electrical` | slew over 320 ps on 125 pins at SS (worst 379 ps) | needs buffers, so new wires; the ECO's incremental route does not work yet on this database |
-| `clocks` | port skew 48.1 ps against 47.15 ps on 8 of 5,318 port registers | the tree's spread at the receive queues |
-| `drc` | 12 V8.S.1-2 markers in the grid's M8 to M9 via arrays (signoff-3, signoff-4) | needs a wider cut pitch, so a new grid |
-| `ir` | 13.4% (VDD) and 11.5% (VSS) at the tracker RAMs' supply pins; cells at most 1.6% | the RAM pins reach M9 only through two-column via stacks |
+| `rtl` | 3,591 RTL registers unpaired, so 4,938 register states, 1,060 RAM inputs and 4 `reg_rdata` bits differ in the random runs (signoff-4) | synthesis renames widened array words; the canonicalize hook on the branch `next-synthesis` fixes it (rtl 7 of 7 on the second pass's final netlist, signoff-5) |
+| `electrical` | slew over 320 ps on 125 pins at SS (worst 379 ps) | needs buffers, so new wires; the ECO's incremental route does not work yet on this database. A 20% slew margin in repair left 62 pins at SS on the second pass (signoff-5), mostly the loads of one far-placed repair buffer |
+| `clocks` | port skew 48.1 ps against 47.15 ps on 8 of 5,318 port registers | the tree's spread at the receive queues; on the branch the ECO gives late port registers a faster clock buffer, and the second pass passes `clocks` (signoff-5) |
+| `drc` | 12 V8.S.1-2 markers in the grid's M8 to M9 via arrays (signoff-3, signoff-4) | a rail's two-cut stack overlapping a RAM strap's via array; the branch removes such arrays, and signoff-5 has none |
+| `ir` | 13.4% (VDD) and 11.5% (VSS) at the tracker RAMs' supply pins; cells at most 1.6% | only 6 of the 44 VDD pins of a tracker RAM had a via stack; M5 straps over the RAMs on the branch cure it (signoff-5), but moved the worst drop to a rail at a RAM halo's edge (4.0% VSS) |
+
+A second pass through layout, with the fixes for these misses, is on the
+branch `next-synthesis` (`runs/second_pass.rst`). Its whole run
+**signoff-5** (commit `3f4ba0d` there, `--record`) ended **SIGNOFF
+FAIL**: it cured `rtl` (7 of 7), `clocks` (16 of 16), the V8 spacing
+markers and the tracker RAMs' drop, and raised setup to +11.8 ps, but
+brought four new misses: a scan lockup latch fed by a reset
+synchronizer's first stage (`crossings`), 48 M6 pads over the deck's
+maximum width from the new RAM straps (`drc`), 4.0% VSS drop on the rail
+beside the replay RAMs (`ir`) and hold at FF of -3.7 ps on three input
+paths (`slack`); slew stays open (62 pins at SS). The branch has a change
+for each of the four that has not been through layout. The main line
+keeps the first pass, whose misses are all listed, until a pass with
+fewer misses exists.
 
 The power check
 could not start in run signoff-1 because the workload named a run by its
