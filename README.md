@@ -71,7 +71,11 @@ check; the hand-off views report the worst slew at any clock-tree pin
 (2,072 s) on the landing of commit `0484687`, against an aim of 20: the
 function checks with the mutants took about 9 minutes and synthesis and
 placement most of the rest. The function checks and the flow now run side
-by side in CI; that has not yet been timed by a CI run.
+by side: a local run of `.ci/run` on a clean clone of commit `cfed145`,
+with an empty HOME, passed 4 of 4 in about 28.5 minutes (function checks
+562 s beside the flow's 1,504 s, early run 206 s, floorplan 7 s). The
+flow's congestion map, which runs a global route of 7.5 minutes, is the
+next place to save time.
 
 ## Targets and results
 
