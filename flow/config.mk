@@ -31,6 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ABC_AREA = 0
+export SYNTH_CANONICALIZE_TCL = $(LFU_ROOT)/flow/synth/canonicalize.tcl
 # The stock FAx1 and HAxp5 adder map is slow at this clock, so adders are
 # left to ABC, and Yosys skips its own early ABC pass.
 export ADDER_MAP_FILE :=

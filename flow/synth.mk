@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 SYNTH_SOURCES = rtl/files.f $(shell cat rtl/files.f) flow/config.mk flow/synth.mk \
-  flow/sdc/lfu_func.sdc flow/synth/report.tcl $(PLATFORM_COPY)/config.mk
+  flow/sdc/lfu_func.sdc flow/synth/canonicalize.tcl flow/synth/report.tcl $(PLATFORM_COPY)/config.mk
 
 .PHONY: platform synth
 platform: $(PLATFORM_COPY)/config.mk
