@@ -16,12 +16,12 @@ export PNR_THREADS ?= 8
 export PNR_VT = LVT RVT SLVT
 export PNR_MACROS = fakeram_256x64 fakeregfile_128x64
 
-# floorplan
-export PNR_UTILIZATION = 56
-export PNR_ASPECT = 2
+# floorplan, in the outline frozen at RTL freeze
+export PNR_OUTLINE = flow/outline.txt
 export PNR_EGRESS_BAND = 22
 export PNR_HALO_X = 1.08
 export PNR_HALO_Y = 0.54
+export PNR_GRID_HALO_Y = 0.27
 export PNR_ROW_MIN_WIDTH = 4.32
 export PNR_HOLD_STRIP_REPLAY = 1.62
 export PNR_HOLD_STRIP_TRACKER = 3.24
@@ -40,6 +40,12 @@ export PNR_PLACE_DENSITY = 0.60
 export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 export PNR_SCAN_CHAINS = 16
 
+# repair limits, in percent, loads and um
+export PNR_SLEW_MARGIN = 20
+export PNR_CAP_MARGIN = 10
+export PNR_MAX_FANOUT = 24
+export PNR_MAX_WIRE_LENGTH = 80
+
 PNR_RUN = openroad -no_init -no_splash -exit
 PNR_GUI = QT_QPA_PLATFORM=offscreen $(PNR_RUN) -gui
 
@@ -51,10 +57,10 @@ place: $(PNR_DIR)/place.odb $(PNR_DIR)/reports/congestion.txt
 build/lfu/synth/1_synth.v: build/lfu/synth/1_synth.odb ;
 
 $(PNR_DIR)/floorplan.odb: flow/pnr/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST) $(PNR_SDC) \
-  $(PLATFORM_DIR)/config.mk flow/pnr.mk
+  $(PLATFORM_DIR)/config.mk flow/pnr.mk $(PNR_OUTLINE)
 $(PNR_DIR)/pins.odb: flow/pnr/pins.tcl $(PNR_DIR)/floorplan.odb $(PNR_PINS)
 $(PNR_DIR)/taps.odb: flow/pnr/taps.tcl $(PNR_DIR)/pins.odb
-$(PNR_DIR)/pdn.odb: flow/pnr/pdn.tcl $(PNR_DIR)/taps.odb
+$(PNR_DIR)/pdn.odb: flow/pnr/pdn.tcl flow/pnr/pdn_vias.tcl $(PNR_DIR)/taps.odb
 $(PNR_DIR)/global.odb: flow/pnr/global.tcl $(PNR_DIR)/pdn.odb
 $(PNR_DIR)/place.odb: flow/pnr/place.tcl $(PNR_DIR)/global.odb
 

@@ -39,10 +39,8 @@ proc area_um2 { master dbu } {
 }
 
 # Flow settings
-verdict [expr {$::env(PNR_UTILIZATION) == $target_utilization}] \
-  "utilization setting $::env(PNR_UTILIZATION)% is the floorplan's $target_utilization%"
-verdict [expr {$::env(PNR_ASPECT) == $target_aspect}] \
-  "aspect setting $::env(PNR_ASPECT) is $target_aspect:1"
+verdict [expr {$::env(PNR_OUTLINE) eq "flow/outline.txt"}] \
+  "floorplan outline setting $::env(PNR_OUTLINE) is the frozen flow/outline.txt"
 verdict [expr {$::env(PNR_SCAN_CHAINS) == $chain_count}] \
   "scan chain setting $::env(PNR_SCAN_CHAINS) is $chain_count"
 lassign [split $::env(PNR_SIGNAL_LAYERS) -] low_signal high_signal

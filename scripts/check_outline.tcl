@@ -7,8 +7,7 @@ proc setting { name default } {
 }
 
 # Databases
-# The floorplan gives the starting utilization, and with
-# CHECK_OUTLINE_WRITE=1 it rewrites the outline file instead of a check.
+# The floorplan gives the starting utilization.
 set outline_file [setting CHECK_OUTLINE_FILE flow/outline.txt]
 set checked_db [setting CHECK_OUTLINE_DB build/lfu/final/6_final.odb]
 set start_db [setting CHECK_OUTLINE_START_DB build/lfu/pnr/floorplan.odb]
@@ -60,17 +59,6 @@ set names {die_width die_height core_width core_height}
 set start [measure $start_db]
 
 # Outline file
-if { [setting CHECK_OUTLINE_WRITE 0] } {
-  set output [open $outline_file w]
-  puts $output "# lfu outline in um, written by scripts/check_outline.tcl (CHECK_OUTLINE_WRITE=1) from the floorplan"
-  foreach name $names {
-    puts $output [format "%-12s %.3f" $name [dict get $start $name]]
-  }
-  close $output
-  puts "check_outline: wrote $outline_file from $start_db"
-  exit 0
-}
-
 if { ![file exists $outline_file] } {
   fail "$outline_file not found"
 }

@@ -107,3 +107,8 @@ max = 7
 [[goal]]
 figure = "bench_max_credit_stop_cycles"
 max = 1
+
+# Outline frozen at RTL freeze: die 326.16 x 165.51 um, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53983.0

@@ -28,21 +28,35 @@ foreach tie_cell [lsort -unique $tie_cells] {
 }
 
 # Outline
-lassign [design_area] cell_area macro_area
-
-# Height is snapped to whole rows first, so that the width can then take up
-# the rounding and keep utilization on its target.
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / ($::env(PNR_UTILIZATION) / 100.0)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(PNR_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# The die and core were frozen at RTL freeze (flow/outline.txt), so
+# utilization follows from the netlist and is reported here.
+set outline [dict create]
+set outline_file [open $::env(PNR_OUTLINE)]
+while { [gets $outline_file line] >= 0 } {
+  if { [regexp {^\s*(\w+)\s+([0-9.]+)\s*$} $line -> name value] } {
+    dict set outline $name $value
+  }
+}
+close $outline_file
+foreach name {die_width die_height core_width core_height} {
+  if { ![dict exists $outline $name] } {
+    utl::error FLW 15 "$::env(PNR_OUTLINE) gives no $name"
+  }
+}
+set die_width [dict get $outline die_width]
+set die_height [dict get $outline die_height]
+set core_width [dict get $outline core_width]
+set core_height [dict get $outline core_height]
 
 # The margin is a whole number of 2.16 um steps, where rows (0.27 um) and M4
 # tracks (0.048 um) meet, so that macros placed on that step land on both.
+set row_height 0.27
+set site_width 0.054
 set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if { abs($die_width - $core_width - 2 * $margin) > 0.0005
+     || abs($die_height - $core_height - 2 * $margin) > 0.0005 } {
+  utl::error FLW 16 "outline core does not sit $margin um inside the die"
+}
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
@@ -50,8 +64,9 @@ initialize_floorplan \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 read_constraints
 
-utl::report [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+lassign [design_area] cell_area macro_area
+utl::report [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macros
