@@ -129,6 +129,20 @@ proc remove_unloaded_inst { inst } {
   }
 }
 
+# A group of flops reordered to end on one that is no synchronizer's first
+# stage
+proc end_on_plain_flop { group chain } {
+  for {set last [expr {[llength $group] - 1}]} {$last >= 0} {incr last -1} {
+    if { ![string match {*stage1_q*} [[lindex $group $last 0] getName]] } {
+      return [concat [lreplace $group $last $last] [list [lindex $group $last]]]
+    }
+  }
+  if { [llength $group] == 0 } {
+    return $group
+  }
+  utl::error FLW 24 "scan chain $chain has a clock group of synchronizer first stages only"
+}
+
 # Chains are cut from the placed flops by height, so that each takes one
 # horizontal strip of the core. A chain runs west along the lower half of its
 # strip and back east along the upper half, which starts and ends it near its
@@ -169,24 +183,18 @@ proc stitch_scan_chains { chain_count } {
 
     # Clock groups
     # The largest group holds the chain's ends, so that both stay in the
-    # clock of the scan ports. Its last flop that is no synchronizer's first
-    # stage closes the chain, and the smaller groups go just before it.
+    # clock of the scan ports, and the smaller groups go just before its
+    # last flop. A lockup latch or the scan port follows the end of every
+    # segment, so no segment ends on a synchronizer's first stage.
     set clocks [dict create]
     foreach flop $route {
       dict lappend clocks [lindex $flop 3] $flop
     }
     set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
       [dict values $clocks]]
-    set main [lindex $groups 0]
-    for {set last [expr {[llength $main] - 1}]} {$last >= 0} {incr last -1} {
-      if { ![string match {*stage1_q*} [[lindex $main $last 0] getName]] } {
-        break
-      }
-    }
-    if { $last < 0 } {
-      utl::error FLW 24 "scan chain $chain has no flop to end on"
-    }
-    set order [concat [lreplace $main $last $last] {*}[lrange $groups 1 end] [list [lindex $main $last]]]
+    set main [end_on_plain_flop [lindex $groups 0] $chain]
+    set others [lmap group [lrange $groups 1 end] {end_on_plain_flop $group $chain}]
+    set order [concat [end_on_plain_flop [lrange $main 0 end-1] $chain] {*}$others [lrange $main end end]]
 
     # Stitching, with a lockup latch on the launching clock at each change
     set previous [scan_port_net "scan_in\[$chain\]"]
