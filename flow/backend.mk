@@ -22,7 +22,7 @@ export PNR_CLOCK_GATE_TOLERANCE = 10
 # timing repair, in ps
 # The ECO aims at a setup margin, because sign-off's extraction differs
 # from the flow's.
-export PNR_HOLD_MARGIN = 10
+export PNR_HOLD_MARGIN = 20
 export PNR_SETUP_MARGIN = 10
 export PNR_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 
@@ -30,6 +30,10 @@ export PNR_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # cell, and one for hold this much setup slack
 export PNR_ECO_HOLD_GUARD = 15
 export PNR_ECO_SETUP_GUARD = 30
+
+# ECO aim for port registers, in ps from the mean clock arrival: the
+# limit is 5% of the period, 47 ps
+export PNR_ECO_PORT_AIM = 40
 
 # routing
 export PNR_ROUTE_ADJUSTMENT = 0.25

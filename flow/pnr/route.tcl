@@ -169,7 +169,9 @@ estimate_parasitics -global_routing
 record_slack "global route"
 
 global_route -start_incremental
-repair_design
+set_max_fanout $::env(PNR_MAX_FANOUT) [current_design]
+repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN) \
+  -max_wire_length $::env(PNR_MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental
 
@@ -183,6 +185,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 record_slack "global route repair"
+
+# Electrical limits
+# Detailed routing starts only with every pin inside the Liberty limits on
+# global route parasitics.
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set fanout_misses [sta::max_fanout_violation_count]
+record [format "global route repair    slew %d, capacitance %d, fanout %d pins over a limit" \
+  $slew_misses $capacitance_misses $fanout_misses]
+if { $slew_misses + $capacitance_misses > 0 } {
+  report_check_types -max_slew -max_capacitance -violators
+  write_db $::env(PNR_DIR)/grt_failed.odb
+  utl::error FLW 53 "pins over the slew or capacitance limit after global route repair"
+}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this normally finds
