@@ -124,6 +124,71 @@ proc swap_round { check target steps other_margin } {
   return [dict size $chosen]
 }
 
+# Port registers
+# A port register whose clock arrives more than the aim from its clock's
+# mean arrival (the measure of the port budgets) gets a slower or faster
+# flavour of the clock buffer that drives it. Registers that arrive within
+# the aim on the same leaf move with it, so each buffer moves one step only.
+proc port_registers {} {
+  set registers [dict create]
+  foreach cell [concat \
+      [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+  }
+  return $registers
+}
+
+proc leaf_buffer { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isClocked] } {
+      set net [$iterm getNet]
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] } {
+          return [$driver getInst]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set registers [port_registers]
+foreach clock {core_clk reg_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means slow]
+  set moved [dict create]
+  set early 0
+  set late 0
+  set worst 0.0
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { ![dict exists $registers $inst] } {
+      continue
+    }
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+    if { abs($offset) <= $::env(PNR_ECO_PORT_AIM) } {
+      continue
+    }
+    set buffer [leaf_buffer $inst]
+    if { $buffer eq "NULL" || [dict exists $moved $buffer]
+         || ![regexp {^BUF.*_(L|R|SL)$} [[$buffer getMaster] getName] -> vt] } {
+      continue
+    }
+    set step [dict get [expr {$offset > 0 ? {R L L SL} : {SL L L R}}] $vt]
+    set master [flavour_master $buffer $step]
+    if { $master ne "NULL" && $step ne $vt } {
+      $buffer swapMaster $master
+      dict set moved $buffer 1
+      incr [expr {$offset > 0 ? "late" : "early"}]
+    }
+  }
+  record [format "port registers, slow corner: %s: mean arrival %.1f ps, worst %+.1f ps, %d leaf buffers made faster and %d slower" \
+    $clock [expr {$mean * 1e12}] $worst $late $early]
+}
+record_slack "port registers"
+
 set setup_swaps 0
 for {set round 1} {$round <= 20 && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
   set count [swap_round max $::env(PNR_SETUP_MARGIN) {R L L SL} $::env(PNR_ECO_HOLD_GUARD)]
@@ -144,6 +209,57 @@ for {set round 1} {$round <= 20 && [sta::worst_slack -scene fast -min] < $::env(
   }
 }
 record "$setup_swaps cells swapped toward SLVT for setup, $hold_swaps toward RVT for hold"
+
+# Slew
+# The driver of a pin over the slew limit moves one step toward SLVT where
+# hold keeps its guard at the driver's output.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators]
+  set chosen [dict create]
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [dict exists $chosen $driver] || ![swappable $driver]
+           || ![regexp {_(L|R|SL)$} [[$driver getMaster] getName] -> vt] || $vt eq "SL" } {
+        continue
+      }
+      set slack [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] slack_min]
+      if { $slack ne "" && $slack < $::env(PNR_ECO_HOLD_GUARD) } {
+        continue
+      }
+      dict set chosen $driver [flavour_master $driver [dict get {R L L SL} $vt]]
+    }
+  }
+  dict for {inst master} $chosen {
+    $inst swapMaster $master
+  }
+  record "slew round $round: [llength $violators] pins over a limit, [dict size $chosen] drivers swapped"
+  if { [dict size $chosen] == 0 } {
+    break
+  }
+}
+record_slack "slew"
 
 # Swap list
 # extract_parasitics drops the detailed router's patches from this
