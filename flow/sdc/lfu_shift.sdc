@@ -64,14 +64,7 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $period
 # The synchronizer resolves any arrival time, so reg_rst_n has no hold check.
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# core_clk and reg_clk crossing
-# The clocks stay asynchronous in shift. A chain that changes clock does so
-# through a lockup latch, and the functional crossings pass synchronizers, so
-# each path is bounded by one period.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $period
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Chains and status also run the other way under the same rule.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $period
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# core_clk and reg_clk
+# The tester gives both clocks in phase at 100 MHz, so a chain that changes
+# clock through a lockup latch is timed for setup and hold like any path
+# of one clock, and so is every other path between the two.
