@@ -48,6 +48,7 @@ export PNR_MAX_WIRE_LENGTH = 80
 
 PNR_RUN = openroad -no_init -no_splash -exit
 PNR_GUI = QT_QPA_PLATFORM=offscreen $(PNR_RUN) -gui
+PNR_PYTHON = $(PNR_RUN) -python
 
 .PHONY: floorplan place check_floorplan picture
 
@@ -76,5 +77,8 @@ $(PNR_DIR)/reports/congestion.txt: flow/pnr/congestion.tcl $(PNR_DIR)/place.odb
 check_floorplan: $(PNR_DIR)/place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
-picture: $(PNR_DIR)/place.odb
-	$(PNR_GUI) flow/pnr/picture.tcl
+# Placement picture for the README, cells coloured by unit
+picture: $(PNR_DIR)/place.png
+
+$(PNR_DIR)/place.png: flow/pnr/picture.py $(PNR_DIR)/place.odb
+	$(PNR_PYTHON) flow/pnr/picture.py $(PNR_DIR)/place.odb $@
