@@ -41,10 +41,13 @@ export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFF
 export PNR_SCAN_CHAINS = 16
 
 # repair limits, in percent, loads and um
+# Limits of 24 loads and 80 um buffered 3,165 nets and took the placed
+# design from -7.5 to -292 ps. At 64 loads and 200 um (above the 151 um at
+# which the resizer starts to add delay) 59 nets exceed the fanout limit.
 export PNR_SLEW_MARGIN = 20
 export PNR_CAP_MARGIN = 10
-export PNR_MAX_FANOUT = 24
-export PNR_MAX_WIRE_LENGTH = 80
+export PNR_MAX_FANOUT = 64
+export PNR_MAX_WIRE_LENGTH = 200
 
 PNR_RUN = openroad -no_init -no_splash -exit
 PNR_GUI = QT_QPA_PLATFORM=offscreen $(PNR_RUN) -gui

@@ -39,3 +39,4 @@ $(SYNTH_DIR)/1_synth.odb: $(SYNTH_SOURCES)
 	  LFU_SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR)
 	cat $(SYNTH_DIR)/cells.txt
 	cp $(SYNTH_RESULTS)/1_synth.odb $@
+	touch -r $@ $(SYNTH_DIR)/1_synth.v

@@ -18,8 +18,8 @@ stitch_scan_chains $::env(PNR_SCAN_CHAINS)
 require_constrained_endpoints
 
 # Repair and legalization
-# Repair aims inside the slew and capacitance limits, and splits wide and
-# long nets, because routed wires came out up to 23% slower than the
+# Repair aims inside the slew and capacitance limits, and splits the widest
+# and longest nets, because routed wires came out up to 23% slower than the
 # placement estimate (a 44-load net driven from 80 um away).
 # The functional constraints hold scan_en and scan_mode at zero, which would
 # leave their nets unbuffered. They are freed while the design is repaired
