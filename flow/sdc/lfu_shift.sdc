@@ -68,3 +68,12 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # The tester gives both clocks in phase at 100 MHz, so a chain that changes
 # clock through a lockup latch is timed for setup and hold like any path
 # of one clock, and so is every other path between the two.
+
+# Functional crossings
+# Every flop loads its scan input in shift, so a path between the clocks
+# that ends at a flop's data input carries nothing, and the functional
+# crossings are left to their synchronizers and to the functional mode.
+# Scan inputs and the lockup latches stay timed.
+set functional_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+set_false_path -from [get_clocks reg_clk] -to [get_clocks core_clk] -through $functional_d_pins
+set_false_path -from [get_clocks core_clk] -to [get_clocks reg_clk] -through $functional_d_pins
