@@ -42,17 +42,18 @@ export PNR_ROUTE_GCELL = 1.14
 
 # The detailed router counted the same markers at every step on four and
 # twelve threads. Twelve took 89 minutes and peaked at 30 GB.
-$(PNR_DIR)/route.odb $(PNR_DIR)/eco.odb: PNR_THREADS = 12
+$(PNR_DIR)/route.odb $(PNR_DIR)/eco.odb $(PNR_DIR)/eco_route.odb: PNR_THREADS = 12
 
 # finishing
 export PNR_FILL_CELLS = FILLER_ASAP7_75t FILLERxp5_ASAP7_75t
 
-.PHONY: cts grt route eco final views final_picture
+.PHONY: cts grt route eco eco_route final views final_picture
 
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
+eco_route: $(PNR_DIR)/eco_route.odb
 final: $(PNR_FINAL_DIR)/6_final.gds
 views: $(PNR_VIEWS_DIR)/lfu_slow.lib $(PNR_VIEWS_DIR)/lfu_typical.lib $(PNR_VIEWS_DIR)/lfu_fast.lib
 
@@ -76,7 +77,13 @@ $(PNR_DIR)/eco.odb: flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)/route.odb
 	$(PNR_RUN) -log $(PNR_DIR)/logs/eco_apply.log flow/pnr/eco_apply.tcl
 	@test -f $@
 
-$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco.odb
+# Pins still over a Liberty limit after the swaps get buffers and sizes,
+# routed incrementally. With none, the database passes unchanged.
+$(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl $(PNR_DIR)/eco.odb
+	$(PNR_RUN) -log $(PNR_DIR)/logs/eco_route.log flow/pnr/eco_route.tcl
+	@test -f $@
+
+$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_route.odb
 	@mkdir -p $(PNR_FINAL_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/final.log flow/pnr/final.tcl
 	@test -f $(PNR_FINAL_DIR)/6_final.odb

@@ -129,12 +129,69 @@ proc swap_round { check target steps other_margin } {
 # mean arrival (the measure of the port budgets) gets a slower or faster
 # flavour of the clock buffer that drives it. Registers that arrive within
 # the aim on the same leaf move with it, so each buffer moves one step only.
+# Registers that a port reaches through logic alone, found by walking the
+# nets from each data port until a flop or latch stops the walk. The scan
+# ports are left out, since the functional mode holds their paths off.
+proc sequential { inst } {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
 proc port_registers {} {
   set registers [dict create]
-  foreach cell [concat \
-      [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-      [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    dict set registers [sta::sta_to_db_inst $cell] 1
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_* [$bterm getName]] } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" } {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while { [llength $forward] > 0 } {
+    set net [lindex $forward end]
+    set forward [lreplace $forward end end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [sequential $inst] } {
+        dict set registers $inst 1
+      } elseif { ![dict exists $seen f$inst] } {
+        dict set seen f$inst 1
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  while { [llength $backward] > 0 } {
+    set net [lindex $backward end]
+    set backward [lreplace $backward end end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [sequential $inst] } {
+        dict set registers $inst 1
+      } elseif { ![dict exists $seen b$inst] } {
+        dict set seen b$inst 1
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+            lappend backward [$input getNet]
+          }
+        }
+      }
+    }
   }
   return $registers
 }
@@ -186,6 +243,20 @@ foreach clock {core_clk reg_clk} {
   }
   record [format "port registers, slow corner: %s: mean arrival %.1f ps, worst %+.1f ps, %d leaf buffers made faster and %d slower" \
     $clock [expr {$mean * 1e12}] $worst $late $early]
+
+  if { $late + $early > 0 } {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means slow]
+    set worst 0.0
+    dict for {pin corners} $pins {
+      if { [dict exists $registers [sta::sta_to_db_inst [$pin instance]]] } {
+        set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+        set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+      }
+    }
+    record [format "port registers, slow corner: %s after the swaps: mean arrival %.1f ps, worst %+.1f ps" \
+      $clock [expr {$mean * 1e12}] $worst]
+  }
 }
 record_slack "port registers"
 
