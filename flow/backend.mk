@@ -55,7 +55,8 @@ route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 eco_route: $(PNR_DIR)/eco_route.odb
 final: $(PNR_FINAL_DIR)/6_final.gds
-views: $(PNR_VIEWS_DIR)/lfu_slow.lib $(PNR_VIEWS_DIR)/lfu_typical.lib $(PNR_VIEWS_DIR)/lfu_fast.lib
+views: $(PNR_VIEWS_DIR)/lfu_slow.lib $(PNR_VIEWS_DIR)/lfu_typical.lib $(PNR_VIEWS_DIR)/lfu_fast.lib \
+  $(PNR_VIEWS_DIR)/lfu_shift.sdc
 
 $(PNR_DIR)/cts.odb: flow/pnr/cts.tcl $(PNR_DIR)/place.odb flow/backend.mk $(PNR_SDC)
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
@@ -89,9 +90,16 @@ $(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_route.odb
 	@test -f $(PNR_FINAL_DIR)/6_final.odb
 	@test -f $@
 
-$(PNR_VIEWS_DIR)/lfu_%.lib: flow/pnr/views.tcl $(PNR_FINAL_DIR)/6_final.gds
-	@mkdir -p $(PNR_VIEWS_DIR)
-	PNR_VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/pnr/views.tcl
+$(PNR_VIEWS_DIR)/lfu_%.lib: flow/pnr/views.tcl $(PNR_FINAL_DIR)/6_final.gds flow/sdc/lfu_func.sdc
+	@mkdir -p $(PNR_VIEWS_DIR) $(PNR_DIR)/logs
+	PNR_VIEW_CORNER=$* PNR_VIEW_MODE=func PNR_SDC=flow/sdc/lfu_func.sdc \
+	  $(PNR_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/pnr/views.tcl
+	@test -f $@
+
+# The shift constraints take the slow functional session's parasitics.
+$(PNR_VIEWS_DIR)/lfu_shift.sdc: flow/pnr/views.tcl flow/sdc/lfu_shift.sdc $(PNR_VIEWS_DIR)/lfu_slow.lib
+	PNR_VIEW_CORNER=slow PNR_VIEW_MODE=shift PNR_SDC=flow/sdc/lfu_shift.sdc \
+	  $(PNR_RUN) -log $(PNR_DIR)/logs/views_shift.log flow/pnr/views.tcl
 	@test -f $@
 
 final_picture: $(PNR_FINAL_DIR)/6_final.png

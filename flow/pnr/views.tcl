@@ -1,11 +1,13 @@
-# Hand-off views of the final layout at one corner
+# Hand-off views of the final layout at one corner and in one mode
 # Each corner has a session of its own. With both loaded, the fast view
 # took the slow corner's clock-to-output, which hides hold misses at the top.
 set_thread_count $::env(PNR_THREADS)
 suppress_message STA 1140
 
 set corner $::env(PNR_VIEW_CORNER)
+set mode $::env(PNR_VIEW_MODE)
 set process [dict get {slow SS typical TT fast FF} $corner]
+set design $::env(PNR_DESIGN)
 set views $::env(PNR_VIEWS_DIR)
 file mkdir $views
 
@@ -21,12 +23,15 @@ foreach macro $::env(PNR_MACROS) {
 read_db $::env(PNR_FINAL_DIR)/6_final.odb
 
 # Parasitics
-# The kit has one set of extraction rules, so both corners' files hold the
-# same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(PNR_DESIGN)_$corner.spef
-read_spef $views/$::env(PNR_DESIGN)_$corner.spef
+# The kit has one set of extraction rules, so every corner's file holds the
+# same extraction. The shift session reads the functional session's file.
+set spef $views/${design}_$corner.spef
+if { $mode eq "func" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
 
 # Constraints without outside drivers
 # write_timing_model adds an input's driving cell to every arc from it,
@@ -35,7 +40,7 @@ read_spef $views/$::env(PNR_DESIGN)_$corner.spef
 set source [open $::env(PNR_SDC)]
 set text [read $source]
 close $source
-set model_sdc $views/$::env(PNR_DESIGN)_model.sdc
+set model_sdc $views/${design}_${mode}_model.sdc
 set sink [open $model_sdc w]
 puts -nonewline $sink [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
 close $sink
@@ -43,13 +48,19 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-# Liberty model
+# Liberty model, functional mode only
 # The model takes its clock latency from the layout, with no source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(PNR_DESIGN)_$corner $views/$::env(PNR_DESIGN)_$corner.lib
+if { $mode eq "func" } {
+  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+}
 
-# Timing and clock figures of this corner
-set report [open $views/$::env(PNR_DESIGN)_$corner.txt w]
+# Timing and clock figures of this corner and mode
+# The mean is the reference of the port budgets in the block's constraints.
+set report_name [expr {$mode eq "func" ? "${design}_$corner.txt" : "${design}_${mode}_$corner.txt"}]
+set report [open $views/$report_name w]
+puts $report [format "%s corner, %s mode, extracted: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $corner $mode [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 set latencies [lmap pin [sta::all_registers -clock_pins] {get_property $pin arrival_max_rise}]
 set clock_slew 0.0
 foreach net [[ord::get_db_block] getNets] {
@@ -59,15 +70,63 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-puts $report [format "%s corner, extracted: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 puts $report [format "clock latency at the register pins of both clocks %.0f to %.0f ps, worst slew at any clock tree pin %.1f ps" \
   [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $clock_slew]
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set pins [all_registers -clock $name -clock_pins]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  puts $report [format "%s insertion delay at %d register pins: min %.1f ps, mean %.1f ps, max %.1f ps" \
+    $name [llength $pins] [tcl::mathfunc::min {*}$early] [mean_clock_arrival $name] [tcl::mathfunc::max {*}$late]]
+}
+
+# Worst slack through the ports of each interface, to compare with the
+# model at the level above
+set interfaces {
+  fabric   {fab_in_valid fab_in_data fab_out_credit fab_in_credit fab_out_valid fab_out_data}
+  adapter  {adp_tx_credit adp_rx_valid adp_rx_data adp_ack_valid adp_ack_seq adp_link_up adp_tx_valid adp_tx_data adp_rx_credit}
+  register {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata sts_irq sts_degraded}
+  scan     {scan_in scan_out}
+}
+dict for {interface buses} $interfaces {
+  foreach direction {input output} {
+    set setup {}
+    set hold {}
+    foreach port [get_ports [lmap bus $buses {string cat $bus*}]] {
+      if { [get_property $port direction] ne $direction } {
+        continue
+      }
+      foreach {side values} [list max setup min hold] {
+        set slack [get_property $port slack_$side]
+        if { [string is double -strict $slack] && abs($slack) < 1e20 } {
+          lappend $values $slack
+        }
+      }
+    }
+    if { [llength $setup] > 0 && [llength $hold] > 0 } {
+      puts $report [format "%s %s ports: setup %.1f ps, hold %.1f ps" $interface $direction \
+        [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+    }
+  }
+}
+
+# Replay read: bank RAM, bus select and wire to the egress registers
+if { $mode eq "func" } {
+  set path [lindex [find_timing_paths -from [get_cells -filter "ref_name == fakeram_256x64" *] -path_delay max] 0]
+  puts $report [format "replay read from the bank RAMs: setup %.1f ps at %s" \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 close $report
 
-# Abstract, netlist and constraints, from the slow session only
+# Constraints of this mode, from the slow sessions
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(PNR_DESIGN).lef
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+}
+
+# Abstract and netlist, from the slow functional session
+if { $corner eq "slow" && $mode eq "func" } {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -76,6 +135,5 @@ if { $corner eq "slow" } {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $views/$::env(PNR_DESIGN).v
-  write_sdc -no_timestamp $views/$::env(PNR_DESIGN).sdc
+  write_verilog -remove_cells $physical_only $views/$design.v
 }
