@@ -61,9 +61,20 @@ set report_name [expr {$mode eq "func" ? "${design}_$corner.txt" : "${design}_${
 set report [open $views/$report_name w]
 puts $report [format "%s corner, %s mode, extracted: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
   $corner $mode [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-set latencies [lmap pin [sta::all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+# A latch that no rising clock edge reaches has an infinite arrival.
+proc finite { values } {
+  set kept {}
+  foreach value $values {
+    if { abs($value) < 1e20 } {
+      lappend kept $value
+    }
+  }
+  return $kept
+}
+set latencies [finite [lmap pin [sta::all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
+set block [ord::get_db_block]
 set clock_slew 0.0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" } {
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
       set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
@@ -75,14 +86,22 @@ puts $report [format "clock latency at the register pins of both clocks %.0f to 
 foreach clock [all_clocks] {
   set name [get_property $clock name]
   set pins [all_registers -clock $name -clock_pins]
-  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
-  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [finite [lmap pin $pins {get_property $pin arrival_min_rise}]]
+  set late [finite [lmap pin $pins {get_property $pin arrival_max_rise}]]
   puts $report [format "%s insertion delay at %d register pins: min %.1f ps, mean %.1f ps, max %.1f ps" \
     $name [llength $pins] [tcl::mathfunc::min {*}$early] [mean_clock_arrival $name] [tcl::mathfunc::max {*}$late]]
+  # The port delays refer to the register nearest the mean, and OpenSTA
+  # takes its late arrival for setup and its early one for hold.
+  set reference [lindex [at_mean_arrival $name] 3]
+  puts $report [format "%s budget reference %s: early %.1f ps, late %.1f ps" $name [get_full_name $reference] \
+    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
 }
 
-# Worst slack through the ports of each interface, to compare with the
-# model at the level above
+# Worst slack at the ports of each interface, to compare with the model
+# at the level above. An input that nothing reads would show its input
+# delay as negative slack, so only inputs with loads count. The slack of a
+# path query from the ports would do, but find_timing_paths -from crashed
+# OpenROAD on its second such query in this session.
 set interfaces {
   fabric   {fab_in_valid fab_in_data fab_out_credit fab_in_credit fab_out_valid fab_out_data}
   adapter  {adp_tx_credit adp_rx_valid adp_rx_data adp_ack_valid adp_ack_seq adp_link_up adp_tx_valid adp_tx_data adp_rx_credit}
@@ -97,18 +116,27 @@ dict for {interface buses} $interfaces {
       if { [get_property $port direction] ne $direction } {
         continue
       }
-      foreach {side values} [list max setup min hold] {
-        set slack [get_property $port slack_$side]
-        if { [string is double -strict $slack] && abs($slack) < 1e20 } {
-          lappend $values $slack
-        }
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      if { $direction eq "input" && ($net eq "NULL" || [llength [$net getITerms]] == 0) } {
+        continue
       }
+      lappend setup [get_property $port slack_max]
+      lappend hold [get_property $port slack_min]
     }
+    set setup [finite $setup]
+    set hold [finite $hold]
     if { [llength $setup] > 0 && [llength $hold] > 0 } {
       puts $report [format "%s %s ports: setup %.1f ps, hold %.1f ps" $interface $direction \
         [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
     }
   }
+}
+
+# Worst paths of the corner and mode
+foreach {side check} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  puts $report [format "worst %s path: %.1f ps from %s to %s" $check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 # Replay read: bank RAM, bus select and wire to the egress registers
