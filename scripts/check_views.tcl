@@ -43,7 +43,7 @@ if { [llength $failures] > 0 } {
   finish
 }
 
-# Mean clock arrivals from the view's report
+# Clock arrivals from the view's report
 set source [open $views/lfu_$corner.txt]
 set text [read $source]
 close $source
@@ -52,8 +52,14 @@ foreach clock {core_clk reg_clk} {
     fail "lfu_$corner.txt gives no insertion delay of $clock"
     continue
   }
-  set ::${clock}_mean $mean
   note [format "%s insertion delay %s corner: min %.1f ps, mean %.1f ps, max %.1f ps" $clock $corner $early $mean $late]
+  if { ![regexp "$clock budget reference (\\S+): early (\\S+) ps, late (\\S+) ps" $text -> pin early late] } {
+    fail "lfu_$corner.txt gives no budget reference of $clock"
+    continue
+  }
+  set ::${clock}_early $early
+  set ::${clock}_late $late
+  note [format "%s budget reference %s: early %.1f ps, late %.1f ps" $clock $pin $early $late]
 }
 if { [llength $failures] > 0 } {
   finish
@@ -127,7 +133,10 @@ if { [llength $only_lib] > 0 } {
 note "pins: [llength $lef_pins] in lfu.lef, [llength $lib_pins] in lfu_$corner.lib"
 
 # Budgets
-read_sdc $top_sdc
+if { [catch {read_sdc $top_sdc} message] } {
+  fail "[file tail $top_sdc] cannot be read: $message"
+  finish
+}
 
 # Ports that the block never reads or always drives low have no arc. The
 # interface specification gives each such field.

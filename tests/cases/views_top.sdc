@@ -1,7 +1,8 @@
 # lfu in a top of its own, functional mode, in ps and fF
-# The port budgets count from the block's mean clock arrival at its
-# registers. The check sets core_clk_mean and reg_clk_mean from the view's
-# report of the corner before it reads this file.
+# The port budgets count from the clock arrival at the block's register
+# nearest the mean, as the block's own SDC counts them. The check sets the
+# early and late arrival there (core_clk_early, core_clk_late, reg_clk_early,
+# reg_clk_late) from the view's report of the corner before it reads this file.
 
 # clocks
 # The block's clock pins take the top's clocks with no tree in between,
@@ -14,12 +15,14 @@ set reg_period 10000
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_propagated_clock [get_clocks {core_clk reg_clk}]
 
-# Virtual clocks at the block's mean register arrival, the reference of
-# every budget
+# Virtual clocks at the block's reference registers. Setup launches an
+# input late and captures an output early there, and hold the other way.
 create_clock -name core_clk_block -period $core_period
-set_clock_latency $::core_clk_mean [get_clocks core_clk_block]
+set_clock_latency -min $::core_clk_early [get_clocks core_clk_block]
+set_clock_latency -max $::core_clk_late [get_clocks core_clk_block]
 create_clock -name reg_clk_block -period $reg_period
-set_clock_latency $::reg_clk_mean [get_clocks reg_clk_block]
+set_clock_latency -min $::reg_clk_early [get_clocks reg_clk_block]
+set_clock_latency -max $::reg_clk_late [get_clocks reg_clk_block]
 
 set_clock_uncertainty -setup 28.3 [get_clocks {core_clk core_clk_block}]
 set_clock_uncertainty -setup 300 [get_clocks {reg_clk reg_clk_block}]
