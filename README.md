@@ -135,7 +135,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `rumur`
 | `make bench` | `signoff run signoff/lfu.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages up to detailed placement |
 | `make cts route eco final` | clock tree, routing, the timing ECO, fill and GDS |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode |
+| `make views-check` | the LEF and each corner's Liberty model in a top of their own, every port timed against its budget |
+| `make pin-tables` | the pin order tables of the integration notes, from `flow/pins/lfu.pins` |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the project's own scripts (`make own-checks`), then `signoff run signoff/lfu.toml` |
 | `make model` | the protocol models (outside CI) |
 
