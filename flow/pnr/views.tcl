@@ -90,8 +90,8 @@ foreach clock [all_clocks] {
   set late [finite [lmap pin $pins {get_property $pin arrival_max_rise}]]
   puts $report [format "%s insertion delay at %d register pins: min %.1f ps, mean %.1f ps, max %.1f ps" \
     $name [llength $pins] [tcl::mathfunc::min {*}$early] [mean_clock_arrival $name] [tcl::mathfunc::max {*}$late]]
-  # The port delays refer to the register nearest the mean, and OpenSTA
-  # takes its late arrival for setup and its early one for hold.
+  # The port delays refer to the register nearest the mean, whose early
+  # and late arrivals bound the budgets' reference.
   set reference [lindex [at_mean_arrival $name] 3]
   puts $report [format "%s budget reference %s: early %.1f ps, late %.1f ps" $name [get_full_name $reference] \
     [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
