@@ -40,13 +40,14 @@ export PNR_PLACE_DENSITY = 0.60
 export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 export PNR_SCAN_CHAINS = 16
 
-# repair limits, in percent, loads and um
-# Limits of 24 loads and 80 um buffered 3,165 nets and took the placed
-# design from -7.5 to -292 ps. At 64 loads and 200 um (above the 151 um at
-# which the resizer starts to add delay) 59 nets exceed the fanout limit.
+# repair limits, in percent and um
+# A fanout limit of 24 loads buffered 3,165 nets at placement and took the
+# placed design from -7.5 ps (global placement) to -291.8 ps; one of 64
+# still cost 117 ps, with a 64-load repair buffer on the worst path. Repair
+# therefore keeps the slew and capacitance margins and a wire-length limit
+# of 200 um, above the 151 um at which the resizer starts to add delay.
 export PNR_SLEW_MARGIN = 20
 export PNR_CAP_MARGIN = 10
-export PNR_MAX_FANOUT = 64
 export PNR_MAX_WIRE_LENGTH = 200
 
 PNR_RUN = openroad -no_init -no_splash -exit

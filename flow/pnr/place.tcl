@@ -18,8 +18,8 @@ stitch_scan_chains $::env(PNR_SCAN_CHAINS)
 require_constrained_endpoints
 
 # Repair and legalization
-# Repair aims inside the slew and capacitance limits, and splits the widest
-# and longest nets, because routed wires came out up to 23% slower than the
+# Repair aims inside the slew and capacitance limits, and splits the
+# longest nets, because routed wires came out up to 23% slower than the
 # placement estimate (a 44-load net driven from 80 um away).
 # The functional constraints hold scan_en and scan_mode at zero, which would
 # leave their nets unbuffered. They are freed while the design is repaired
@@ -27,7 +27,6 @@ require_constrained_endpoints
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-set_max_fanout $::env(PNR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN) \
   -max_wire_length $::env(PNR_MAX_WIRE_LENGTH)
 set_case_analysis 0 $test_ports

@@ -169,7 +169,6 @@ estimate_parasitics -global_routing
 record_slack "global route"
 
 global_route -start_incremental
-set_max_fanout $::env(PNR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN) \
   -max_wire_length $::env(PNR_MAX_WIRE_LENGTH)
 detailed_placement
