@@ -15,10 +15,10 @@ signoff-1,2026-12-24,69699ca,whole sign-off run (killed out of memory in the rou
 signoff-2,2026-12-24,7fcf280,whole sign-off run: SIGNOFF FAIL,+2.9,0,+1.3,,router checker: Min_Area 39696 and Corner_Spacing 18439 (patches lost in the ECO); DRC as signoff-1,20291,147797,21 checks pass incl. power 212.9 mW; record signoff.rst
 signoff-3,2026-12-24,9cd2a08,sign-off --only routing drc lvs,,,,,DRC V8.S.1-2 12 (grid); LVS and router check pass,,147797,ECO swaps applied to a fresh routed database; record signoff.rst
 signoff-4,2026-12-24,b83f00b,whole sign-off run with --record: SIGNOFF OPEN,+2.9,0,+1.3,,V8.S.1-2 12 (113 of 561 windows),20291,147797,23 checks pass; open rtl ir drc clocks electrical (all listed); runs/signoff.csv written; record signoff.rst
-synth-3,2026-12-24,1fe1bbf,synthesis,,,,,,17409,134212,canonicalize hook names widened array words by element; logic cells 121373; record second_pass.rst
-place-3,2026-12-24,dccca2e,detailed placement,-45.5,-2.04,,,,19596,141926,grid with M5 straps over the RAMs and V8 clean-up; repair with 20% slew margin; record second_pass.rst
-cts-2,2026-12-24,dccca2e,clock tree and repair,-0.3,0,+9.6,,,,146425,worst clock-tree pin slew 67.5 ps (placement parasitics); 13.5 min
-route-4,2026-12-24,dccca2e,detailed route,-63.1,-3.60,+0.6,0,0,,,global route repair -5.4 ps; 12 threads: 9 passes 82.3 min peak 28.3 GB; slack from the ECO's extraction; record second_pass.rst
-eco-3,2026-12-24,dccca2e,ECO by Vt swap,+10.2,0,+0.6,0,0,,,1762 toward SLVT for setup and 38 toward RVT for hold; port registers within +30.4 ps (no clock swap); 76 pins over the slew limit; record second_pass.rst
-signoff-5,2026-12-24,3f4ba0d,whole sign-off run with --record on the second pass: SIGNOFF FAIL,+11.8,0,-3.7,,M6.W.2 48 (113 of 561 windows),20317,,23 checks pass incl. rtl and clocks; failed crossings ir (VSS 4.0%) drc slack (hold); open electrical; record second_pass.rst
+synth-3,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b),synthesis,,,,,,17409,134212,canonicalize hook names widened array words by element; logic cells 121373; record second_pass.rst
+place-3,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),detailed placement,-45.5,-2.04,,,,19596,141926,grid with M5 straps over the RAMs and V8 clean-up; repair with 20% slew margin; record second_pass.rst
+cts-2,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),clock tree and repair,-0.3,0,+9.6,,,,146425,worst clock-tree pin slew 67.5 ps (placement parasitics); 13.5 min
+route-4,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),detailed route,-63.1,-3.60,+0.6,0,0,,,global route repair -5.4 ps; 12 threads: 9 passes 82.3 min peak 28.3 GB; slack from the ECO's extraction; record second_pass.rst
+eco-3,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),ECO by Vt swap,+10.2,0,+0.6,0,0,,,1762 toward SLVT for setup and 38 toward RVT for hold; port registers within +30.4 ps (no clock swap); 76 pins over the slew limit; record second_pass.rst
+signoff-5,2026-12-24,not in repository (branch next-synthesis),whole sign-off run with --record on the second pass: SIGNOFF FAIL,+11.8,0,-3.7,,M6.W.2 48 (113 of 561 windows),20317,,23 checks pass incl. rtl and clocks; failed crossings ir (VSS 4.0%) drc slack (hold); open electrical; record second_pass.rst
 views-1,2026-12-25,a280e2b,hand-off views and views check,+10.5,0,-12.1,,,,,"make views on the final database of signoff-4 (no input drivers, so hold is 40 ps early); views-check passes at SS TT FF; shift hold -179.2 ps at SS with the current shift SDC; record views.rst"

@@ -4,7 +4,11 @@ Second pass through layout
 The second pass rebuilt the design from synthesis to GDS with the changes
 that the whole runs signoff-1 to signoff-4 called for, each from its
 report. Every stage ran from committed files (``make final views``) on
-eight threads, the detailed router on twelve.
+eight threads, the detailed router on twelve. The pass was made on the
+branch ``next-synthesis``, whose commits did not land and are not in the
+repository. Its changes were made again on the main line (commits
+``f8a949b`` to ``cf54231``) and taken through layout in the third pass
+(``third_pass.rst``).
 
 Synthesis names (run synth-3)
 -----------------------------
@@ -97,7 +101,8 @@ Whole sign-off run (run signoff-5)
 ----------------------------------
 
 ``signoff run signoff/lfu.toml -j 8 --record`` on the final database of
-this pass (commit ``3f4ba0d``, the pending list cut to ``electrical``
+this pass (on the branch ``next-synthesis``, whose commits did not land and
+are not in the repository; the pending list cut to ``electrical``
 ahead of the run, 1 h 23 min)::
 
     SIGNOFF FAIL lfu (not signed off): 23 passed; failed: crossings, ir, drc, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
