@@ -439,11 +439,13 @@ Figures in ps. Sign-off drives the clock pins through
 
 The two trees are not balanced against each other, since the clocks are
 asynchronous in functional operation. In the shift mode the top must
-deliver both clocks in phase at the block's pins, and the shift
-constraints now time every path between them. On this layout the worst
-hold path in the shift mode at SS then misses by 179.2 ps, from
-``u_regs.request_q`` (``reg_clk``) to the first stage of its synchronizer
-in ``core_clk`` (run views-1, shift report). This is open in the block.
+deliver both clocks in phase at the block's pins. The shift constraints
+time the scan paths between the clocks, which pass through lockup latches,
+and treat paths between the clocks into a flop's data input as false,
+since every flop loads its scan input in shift. On the first-pass layout
+the lockup latches keep +42.6 ps (``reg_clk``) and +48.7 ps (``core_clk``)
+of hold at SS (scratch timing of the signoff-4 database with these
+constraints).
 
 Port budgets
 ------------

@@ -21,4 +21,4 @@ cts-2,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b
 route-4,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),detailed route,-63.1,-3.60,+0.6,0,0,,,global route repair -5.4 ps; 12 threads: 9 passes 82.3 min peak 28.3 GB; slack from the ECO's extraction; record second_pass.rst
 eco-3,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),ECO by Vt swap,+10.2,0,+0.6,0,0,,,1762 toward SLVT for setup and 38 toward RVT for hold; port registers within +30.4 ps (no clock swap); 76 pins over the slew limit; record second_pass.rst
 signoff-5,2026-12-24,not in repository (branch next-synthesis),whole sign-off run with --record on the second pass: SIGNOFF FAIL,+11.8,0,-3.7,,M6.W.2 48 (113 of 561 windows),20317,,23 checks pass incl. rtl and clocks; failed crossings ir (VSS 4.0%) drc slack (hold); open electrical; record second_pass.rst
-views-1,2026-12-25,a280e2b,hand-off views and views check,+10.5,0,-12.1,,,,,"make views on the final database of signoff-4 (no input drivers, so hold is 40 ps early); views-check passes at SS TT FF; shift hold -179.2 ps at SS with the current shift SDC; record views.rst"
+views-1,2026-12-25,34e91b3,hand-off views and views check,+10.5,0,-12.1,,,,,"make views on the final database of signoff-4 (no input drivers, so hold is 40 ps early); views-check passes at SS TT FF; shift hold -179.2 ps at SS with the current shift SDC; record views.rst"

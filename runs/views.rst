@@ -4,7 +4,7 @@ Hand-off views of the first pass (run views-1)
 Run views-1 made the hand-off views from the final database that the
 whole run signoff-4 judged (runs route-3 and eco-2, with the swaps
 applied to a fresh routed database), with ``make views`` at commit
-``a280e2b`` on four threads, and then timed them in a top of their own with
+``34e91b3`` on four threads, and then timed them in a top of their own with
 ``make views-check``. The flow was not run again: ``make views`` read the
 database where it lay, and make was told to take the GDS as up to date.
 The four sessions (three corners, then the shift constraints) took
@@ -45,7 +45,7 @@ the file name of the SDC.
 The check
 ---------
 
-``make views-check`` (commit ``09d7b48``) passed at every corner, each in
+``make views-check`` (commit ``f842351``) passed at every corner, each in
 a session of a few seconds::
 
     interface dir     ports  untimed unbudget   setup ps    hold ps
@@ -93,7 +93,11 @@ synchronizer in ``core_clk``, because the two clock trees differ by about
 315 ps (means 406 and 91 ps). Sign-off run signoff-4 used the earlier
 shift constraints and passed hold in both modes. The next pass through
 layout has to balance the trees for shift, or the constraints have to
-change.
+change. They changed (commit ``972bf87``): every flop loads its scan input
+in shift, so paths between the clocks into a flop's data input are false
+there, and the lockup latches stay timed. On the same database the worst
+cross-clock hold is then at the lockup latches, +42.6 ps (``reg_clk``) and
++48.7 ps (``core_clk``) at SS.
 
 The views' own hold figure at SS (-12.1 ps from ``fab_in_data[676]``)
 comes from constraints without input drivers, which make inputs about
