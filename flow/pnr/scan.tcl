@@ -143,6 +143,52 @@ proc end_on_plain_flop { group chain } {
   utl::error FLW 24 "scan chain $chain has a clock group of synchronizer first stages only"
 }
 
+# A synchronizer's first stage whose strip holds no other flop of its clock
+# would end a segment, so it moves to the nearest strip that has one.
+proc move_lone_first_stages { strips } {
+  set count [llength $strips]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set plain [dict create]
+    set first [dict create]
+    foreach flop [lindex $strips $chain] {
+      set kind [expr {[string match {*stage1_q*} [[lindex $flop 0] getName]] ? "first" : "plain"}]
+      dict lappend $kind [lindex $flop 3] $flop
+    }
+    dict for {clock stages} $first {
+      if { [dict exists $plain $clock] } {
+        continue
+      }
+      set target -1
+      for {set distance 1} {$distance < $count && $target < 0} {incr distance} {
+        foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+          if { $other < 0 || $other >= $count || $target >= 0 } {
+            continue
+          }
+          foreach flop [lindex $strips $other] {
+            if { [lindex $flop 3] eq $clock && ![string match {*stage1_q*} [[lindex $flop 0] getName]] } {
+              set target $other
+              break
+            }
+          }
+        }
+      }
+      if { $target < 0 } {
+        utl::error FLW 25 "no scan chain has a plain flop on the clock of [[lindex $stages 0 0] getName]"
+      }
+      set kept {}
+      foreach flop [lindex $strips $chain] {
+        if { [lsearch -exact $stages $flop] < 0 } {
+          lappend kept $flop
+        }
+      }
+      lset strips $chain $kept
+      lset strips $target [concat [lindex $strips $target] $stages]
+      utl::report "Scan: [llength $stages] first stages of [[lindex $stages 0 0] getName]'s clock moved from chain $chain to chain $target"
+    }
+  }
+  return $strips
+}
+
 # Chains are cut from the placed flops by height, so that each takes one
 # horizontal strip of the core. A chain runs west along the lower half of its
 # strip and back east along the upper half, which starts and ends it near its
@@ -170,12 +216,17 @@ proc stitch_scan_chains { chain_count } {
   set vt [lindex [split [[[lindex $flops 0 0] getMaster] getName] _] end]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
+  set strips {}
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($chain + 1) * $total / $chain_count}]
-    set strip [lrange $flops $start [expr {$end - 1}]]
+    lappend strips [lrange $flops $start [expr {$end - 1}]]
     set start $end
+  }
+  set strips [move_lone_first_stages $strips]
 
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lindex $strips $chain]
     set half [expr {[llength $strip] / 2}]
     set lower [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set upper [lsort -integer -increasing -index 1 [lrange $strip $half end]]
