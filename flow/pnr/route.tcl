@@ -181,7 +181,19 @@ unset_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(PNR_HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Route after repair
+# The incremental route after the timing repair left congestion where the
+# first route had none (GRT-0116), so every net is routed again, with the
+# router's own passes against overflow.
+set overflow [global_route_overflow -allow_congestion \
+  -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt]
+record "global route after repair overflow $overflow"
+if { $overflow > 0 } {
+  write_db $::env(PNR_DIR)/grt_failed.odb
+  utl::error FLW 54 "global route after repair overflows by $overflow"
+}
 estimate_parasitics -global_routing
 record_slack "global route repair"
 
