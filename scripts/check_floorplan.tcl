@@ -294,6 +294,22 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# M5 straps over a RAM reach its M4 supply pins
+set ram_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ram_boxes [$inst getBBox]
+  }
+}
+proc over_ram { wire boxes } {
+  foreach box $boxes {
+    if { [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]
+         && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     foreach swire [$net getSWires] {
@@ -303,8 +319,10 @@ foreach net [$block getNets] {
         }
         set layer [[$wire getTechLayer] getName]
         set length [expr {max([$wire getDX], [$wire getDY])}]
-        # strap or rail: M1 and M2 rails, M8 and M9 straps; via stacks may pass M3 to M7
-        if { $length > 5 * $dbu && $layer ni [concat {M1 M2} $power_layers] } {
+        # strap or rail: M1 and M2 rails, M8 and M9 straps, M5 straps over
+        # the RAMs; via stacks may pass M3 to M7
+        if { $length > 5 * $dbu && $layer ni [concat {M1 M2} $power_layers]
+             && !($layer eq "M5" && [over_ram $wire $ram_boxes]) } {
           lappend wrong "[$net getName] strap on $layer"
         }
       }
@@ -320,7 +338,7 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict [expr {[llength $wrong] == 0}] "signals on M1 to M7, power straps on M8 and M9 only [lsort -unique [lrange $wrong 0 9]]"
+verdict [expr {[llength $wrong] == 0}] "signals on M1 to M7, power straps on M8 and M9, M5 only over the RAMs [lsort -unique [lrange $wrong 0 9]]"
 
 # Scan chains
 proc clock_port { iterm } {

@@ -67,13 +67,29 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # core_clk and reg_clk
 # The tester gives both clocks in phase at 100 MHz, so a chain that changes
 # clock through a lockup latch is timed for setup and hold like any path
-# of one clock, and so is every other path between the two.
+# of one clock.
 
 # Functional crossings
-# Every flop loads its scan input in shift, so a path between the clocks
-# that ends at a flop's data input carries nothing, and the functional
-# crossings are left to their synchronizers and to the functional mode.
-# Scan inputs and the lockup latches stay timed.
-set functional_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
-set_false_path -from [get_clocks reg_clk] -to [get_clocks core_clk] -through $functional_d_pins
-set_false_path -from [get_clocks core_clk] -to [get_clocks reg_clk] -through $functional_d_pins
+# Every flop loads its scan input in shift, so the functional crossings
+# carry nothing there. Paths into a flop's data input from the other clock
+# keep the functional mode's bound of one period and no hold check, and the
+# scan inputs and lockup latches stay timed as paths of one clock.
+proc functional_data_pins { clock } {
+  set pins {}
+  foreach cell [all_registers -cells -clock $clock] {
+    if { [string match SDF* [get_property $cell ref_name]] } {
+      lappend pins [get_pins [get_full_name $cell]/D]
+    }
+  }
+  return $pins
+}
+set core_data_pins [functional_data_pins core_clk]
+set reg_data_pins [functional_data_pins reg_clk]
+# bounded by one period like the functional crossings
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $core_data_pins $period
+# The crossing carries no data in shift, so it has no hold check.
+set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
+# bounded by one period like the functional crossings
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $reg_data_pins $period
+# The crossing carries no data in shift, so it has no hold check.
+set_false_path -hold -from [get_clocks core_clk] -to $reg_data_pins
