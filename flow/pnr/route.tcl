@@ -187,7 +187,7 @@ global_route -end_incremental -allow_congestion
 # The incremental route after the timing repair left congestion where the
 # first route had none (GRT-0116), so every net is routed again, with the
 # router's own passes against overflow.
-set overflow [global_route_overflow -allow_congestion \
+set overflow [global_route_overflow -allow_congestion -verbose \
   -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt]
 record "global route after repair overflow $overflow"
 if { $overflow > 0 } {
