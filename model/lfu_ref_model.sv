@@ -127,6 +127,10 @@ package lfu_ref_pkg;
     longint entry_freed[CHANNELS][MAX_DEPTH];
     int entry_responses[CHANNELS][MAX_DEPTH];
     beat_t entry_request[CHANNELS][MAX_DEPTH];
+    longint entry_either_until[CHANNELS][MAX_DEPTH];
+    longint mark_f0[CHANNELS];
+    bit mark_carrier[CHANNELS];
+    longint departed_limit[CHANNELS];
     int alloc_ptr[CHANNELS];
     int alloc_lap[CHANNELS];
     longint alloc_laps_total[CHANNELS];
@@ -269,6 +273,7 @@ package lfu_ref_pkg;
           entry_freed[m][i] = -100;
           entry_responses[m][i] = 0;
           entry_request[m][i] = '0;
+          entry_either_until[m][i] = -1;
         end
         alloc_ptr[m] = 0;
         alloc_lap[m] = 0;
@@ -276,6 +281,9 @@ package lfu_ref_pkg;
         alloc_count[m] = 0;
         alloc_k[m] = -1;
         orphan_unsent[m] = 0;
+        mark_f0[m] = -1;
+        mark_carrier[m] = 0;
+        departed_limit[m] = 0;
         rx_pending[m].delete();
         rx_last[m] = -1;
         rx_module[m] = -1;
@@ -382,25 +390,34 @@ package lfu_ref_pkg;
         stop_last = f0 + 8;
       end
 
-      // Orphans: acknowledged entries of channels carried or received on a faulted module
+      // Orphans: acknowledged entries, and sent entries whose request beat
+      // left on adp_tx, of channels carried by a module faulted now or whose
+      // newest received beat came on any faulted module. Every sent entry
+      // the model holds was allocated on adp_tx by F0-1, and those that
+      // leave in F0 and F1 are marked as they are seen.
       for (int c = 0; c < CHANNELS; c++) begin
         bit orphan_channel;
-        orphan_channel = faults[channel_carrier[c]] || (rx_module[c] >= 0 && faults[rx_module[c]]);
+        orphan_channel = faults[channel_carrier[c]]
+                         || (rx_module[c] >= 0 && module_state[rx_module[c]] == MODULE_FAULTED);
         if (healthy_list.size() == 0)
           orphan_channel = 1;
-        if (orphan_channel)
-          for (int i = 0; i < track_depth; i++)
-            if (entry_state[c][i] == ENTRY_ACKED || (healthy_list.size() == 0 && entry_state[c][i] == ENTRY_SENT))
-              entry_state[c][i] = ENTRY_ORPHAN;
+        if (!orphan_channel)
+          continue;
+        mark_f0[c] = f0;
+        mark_carrier[c] = faults[channel_carrier[c]];
+        if (departed_limit[c] < tx_fresh[c])
+          departed_limit[c] = tx_fresh[c];
+        for (int i = 0; i < track_depth; i++)
+          if (entry_state[c][i] == ENTRY_ACKED || entry_state[c][i] == ENTRY_SENT)
+            entry_state[c][i] = ENTRY_ORPHAN;
+        if (poison_first_due[c] < 0) begin
+          poison_first_due[c] = f0 + 24;
+          poison_credit_gap[c] = 0;
+        end
       end
 
       for (int c = 0; c < CHANNELS; c++)
         rx_obstructed[c] = f0 + 8;
-      for (int c = 0; c < CHANNELS; c++)
-        if (orphan_count(c) > 0 && poison_first_due[c] < 0) begin
-          poison_first_due[c] = f0 + 24;
-          poison_credit_gap[c] = 0;
-        end
 
       if (healthy_list.size() == 0) begin
         no_healthy = 1;
@@ -601,7 +618,7 @@ package lfu_ref_pkg;
       reqno = alloc_count[c];
       alloc_count[c]++;
       alloc_k[c] = k;
-      entry_state[c][index] = orphan_unsent[c] ? ENTRY_ORPHAN : ENTRY_SENT;
+      entry_state[c][index] = orphan_unsent[c] || departed_at_fault(c, k) == 2 ? ENTRY_ORPHAN : ENTRY_SENT;
       entry_lap[c][index] = lap;
       entry_gen[c][index] = gen;
       entry_reqno[c][index] = reqno;
@@ -609,6 +626,22 @@ package lfu_ref_pkg;
       entry_k[c][index] = k;
       entry_responses[c][index] = 0;
       entry_request[c][index] = request;
+      entry_either_until[c][index] = departed_at_fault(c, k) == 1 ? now + 300 : -1;
+    endfunction
+
+    // How the marking of the channel's latest fault takes the request in
+    // beat k: 2 an orphan, since its beat was on adp_tx by F1; 1 either way,
+    // for the beat that F0 stopped on its faulted carrier; 0 it stays sent.
+    // Allocation happens as the beat is seen, so k at or past the limit
+    // is an orphan only while the beat shows in F0 or F1.
+    function int departed_at_fault(int c, longint k);
+      if (mark_f0[c] < 0)
+        return 0;
+      if (k < departed_limit[c] || now <= mark_f0[c] + 1)
+        return 2;
+      if (mark_carrier[c] && k == departed_limit[c])
+        return 1;
+      return 0;
     endfunction
 
     // A beat seen on adp_tx[m]; returns its position k in the origin's
@@ -634,6 +667,8 @@ package lfu_ref_pkg;
       if (module_state[m] == MODULE_FAULTED || link_down) begin
         if (module_state[m] == MODULE_FAULTED && now >= fault_f0[m] + 2)
           fail($sformatf("adp_tx[%0d]: beat sent on a faulted module, F0 %0d", m, fault_f0[m]));
+        if (module_state[m] == MODULE_FAULTED && now <= fault_f0[m] + 1)
+          departed_on_faulted(b);
         return -1;
       end
       if (module_state[m] != MODULE_HEALTHY) begin
@@ -687,6 +722,8 @@ package lfu_ref_pkg;
         end
         tx_fresh[o] = k + 1;
         tx_fresh_cycle[o] = now;
+        if (mark_f0[o] >= 0 && now <= mark_f0[o] + 1)
+          departed_limit[o] = k + 1;
       end
 
       if (b[95:0] != expected[95:0])
@@ -753,6 +790,22 @@ package lfu_ref_pkg;
 
       tx_next[o] = k + 1;
       return k;
+    endfunction
+
+    // A beat on adp_tx of a module faulted in this F0 or F1 has left, though
+    // the model does not take it as sent; its place follows from flit and
+    // index within the bank's 256 beats
+    function void departed_on_faulted(beat_t b);
+      int o;
+      longint base;
+      longint k;
+      o = b[127:125];
+      if (o >= CHANNELS)
+        return;
+      base = tx_retired[o] * FLIT_BEATS;
+      k = base + ((longint'(b[116:108]) - base) % 512 + 512) % 512;
+      if (k >= departed_limit[o] && k < tx_taken[o])
+        departed_limit[o] = k + 1;
     endfunction
 
     // Allocation may wait on a lap alias once a live entry is several laps old
@@ -1087,13 +1140,14 @@ package lfu_ref_pkg;
         return;
       end
 
-      // A request never sent can be poisoned when no healthy module is left
-      if (orphan_unsent[c] && (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4]
-                               || entry_gen[c][index] != tf[3:0])) begin
+      // A request never sent can be poisoned when no healthy module is left,
+      // and one that left on a faulted module in F0 or F1, or was stopped
+      // there in F0, before the model sees it sent again
+      if (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4] || entry_gen[c][index] != tf[3:0]) begin
         k = alloc_k[c] + 1;
         while (k < tx_taken[c] && tx_beats[c][k - tx_base[c]][95:94] != KIND_REQUEST)
           k++;
-        if (k < tx_taken[c]) begin
+        if (k < tx_taken[c] && (orphan_unsent[c] || departed_at_fault(c, k) != 0)) begin
           beat_t stored;
           stored = tx_beats[c][k - tx_base[c]];
           check_allocation(c, k, tf, tx_entered[c][k - tx_base[c]]);
@@ -1103,6 +1157,9 @@ package lfu_ref_pkg;
         end
       end
 
+      if ((entry_state[c][index] == ENTRY_SENT || entry_state[c][index] == ENTRY_ACKED) && now <= entry_either_until[c][index]
+          && entry_lap[c][index] == tf[6:4] && entry_gen[c][index] == tf[3:0])
+        entry_state[c][index] = ENTRY_ORPHAN;
       if (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4] || entry_gen[c][index] != tf[3:0]) begin
         fail($sformatf("fab_out[%0d]: poisoned response for entry %0d lap %0d gen %0d, which is not an orphan",
                        c, index, tf[6:4], tf[3:0]));

@@ -2400,42 +2400,114 @@ module lfu_tb;
     remote_hold[0] = 0;
   endtask
 
-  // Generation alias: a response held while its entry is poisoned fifteen
-  // times is still stale when it arrives
+  // Generation alias: the generation limit's bound. Entry 5 of channel 0 is
+  // taken sixteen times, so that its lap comes round to that of its first
+  // request, and poisoned fifteen of those times. The seventeenth request
+  // on it has the first one's lap and a generation fifteen ahead, and the
+  // held response of the first request must be stale when it arrives.
   task automatic case_generation_alias();
+    held_response_rounds(16, 8, 0);
+  endtask
+
+  // Channel 0 takes every tracker entry in each round with its responses
+  // held, and its carrier then faults, so that entry 5 is poisoned once a
+  // round. In round answered_round the responses come back instead. The
+  // faulted modules are re-armed after each round, or, with rearm_once, one
+  // by one after round 2 only. A last round takes entry 5 again and holds
+  // it live while the response to the first request on it arrives.
+  task automatic held_response_rounds(int rounds, int answered_round, bit rearm_once);
     beat_t late;
     bit found;
     int poisoned;
+    int generation;
+    int lap;
+    int stale_before;
+    int poisonings;
+    int waited;
     response_t r;
     quiet_traffic();
+    drain_channel(0);
     remote_hold[0] = 1;
     found = 0;
-    for (int round = 0; round < 15; round++) begin
+    generation = 0;
+    lap = 0;
+    for (int round = 0; round < rounds; round++) begin
+      if (round == answered_round) begin
+        remote_hold[0] = 0;
+        send_requests(0, track_depth);
+        waited = 0;
+        while (fab_outstanding[0] != 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        wait_acknowledged(0);
+        remote_hold[0] = 1;
+        continue;
+      end
       send_requests(0, track_depth);
       wait_acknowledged(0);
       if (round == 0)
         foreach (remote_responses[0][i])
           if (remote_responses[0][i].beat[29:23] == 7'd5) begin
             late = remote_responses[0][i].beat;
+            lap = late[22:20];
+            generation = late[19:16];
             found = 1;
           end
+      remote_responses[0].delete();
       poisoned = model.poison[0];
       fault(6'(1 << model.carrier[0]));
       wait_poisoned(0, poisoned, track_depth);
-      rearm(model.faulted_mask());
+      if (!rearm_once)
+        rearm(model.faulted_mask());
+      else if (round == 2)
+        for (int m = 0; m < CHANNELS; m++)
+          if (model.module_state[m] == MODULE_FAULTED)
+            rearm(6'(1 << m));
     end
-    remote_responses[0].delete();
-    remote_hold[0] = 0;
     if (!found)
       fail("bench: no request of the first round took tracker entry 5");
+
+    // Entry 5 live again with the first request's lap
+    send_requests(0, track_depth);
+    wait_acknowledged(0);
+    poisonings = (model.entry_gen[0][5] - generation + 16) % 16;
+    $display("held response: entry 5 of channel 0 live in lap %0d with generation %0d, the held response's %0d and %0d, after %0d poisonings",
+             model.entry_lap[0][5], model.entry_gen[0][5], lap, generation, poisonings);
+    if (model.entry_state[0][5] == ENTRY_FREE || model.entry_lap[0][5] != lap
+        || poisonings != rounds - (answered_round < rounds ? 1 : 0))
+      fail("bench: entry 5 is not live in the held response's lap after the planned poisonings");
+    stale_before = model.stale[0];
     r.beat = late;
     r.due = cycle;
-    remote_responses[0].push_back(r);
+    remote_responses[0].push_front(r);
     watch_beat = late;
     watch_seen = 0;
-    cycles(200);
+    cycles(100);
     if (!watch_seen)
       fail("bench: the late response was not sent");
+    if (model.stale[0] != stale_before + 1)
+      fail($sformatf("channel 0: the response held over %0d poisonings of its entry was not stale", poisonings));
+
+    // The newer requests get their own responses
+    remote_hold[0] = 0;
+    foreach (remote_responses[0][i])
+      remote_responses[0][i].due = cycle + 10;
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (rearm_once)
+      rearm(model.faulted_mask());
+  endtask
+
+  // Re-arm limit: three re-arms within one response time, the most that the
+  // generation limit allows, and a fault of channel 0's carrier in each of
+  // eight rounds, which leaves one module to bring the held response back.
+  // Entry 5 is then poisoned eight times and live again in its first lap.
+  task automatic case_rearm_limit();
+    held_response_rounds(8, 8, 1);
   endtask
 
   // Squash: the response of a request meets its poison at each stage of the
@@ -2785,12 +2857,16 @@ module lfu_tb;
   endtask
 
   // Entry 23 of channel 4 is taken in a flit that stays unacknowledged while
-  // the older flits retire, then module 4 faults. Only the entries of the
-  // retired flits are acknowledged and poisoned. Entry 23 is replayed and
-  // answered by its own response.
+  // the older flits retire, and its response is held. The adapter credits
+  // of module 4 then run out, so that six requests wait in the send queue,
+  // and module 4 faults. Entry 23 and the entries of the retired flits have
+  // left on adp_tx and are poisoned, and entry 23's response is stale when it
+  // comes. The waiting requests have not left, so they stay sent and are
+  // answered by their own responses after the replay.
   task automatic case_unacknowledged_entry();
     int count;
     int seq;
+    int generation;
     longint flit;
     drain_channel(4);
     ack_hold[4] = 1;
@@ -2800,7 +2876,6 @@ module lfu_tb;
       send_requests(4, count);
     remote_hold[4] = 1;
     send_requests(4, 1);
-    fab_req_pct = 20;
     while (model.tx_next[4] != model.tx_taken[4])
       cycles(1);
     if (model.alloc_ptr[4] != 24)
@@ -2816,12 +2891,94 @@ module lfu_tb;
     cycles(30);
     if (model.tx_retired[4] != flit)
       fail($sformatf("bench: channel 4 retired up to flit %0d, expected %0d", model.tx_retired[4], flit));
+
+    // Use up the adapter credits with filler, then queue six requests
+    tx_credit_pct[4] = 0;
+    cycles(4);
+    send_filler(4, int'(tx_credit_out[4]));
+    cycles(20);
+    fab_req_pct = 100;
+    fab_beats_left[4] = FAB_CREDITS;
+    fab_send_pct[4] = 100;
+    while (fab_beats_left[4] != 0)
+      cycles(1);
+    fab_send_pct[4] = 0;
+    fab_beats_left[4] = -1;
+    fab_req_pct = 20;
+    cycles(20);
+    $display("unacknowledged entry: %0d requests of channel 4 waiting in the send queue at the fault",
+             model.tx_taken[4] - model.tx_next[4]);
+    if (model.tx_taken[4] - model.tx_next[4] != FAB_CREDITS)
+      fail($sformatf("bench: %0d beats of channel 4 waiting at the fault, expected %0d",
+                     model.tx_taken[4] - model.tx_next[4], FAB_CREDITS));
+
+    generation = model.entry_gen[4][23];
     fault(6'b010000);
+    tx_credit_pct[4] = 100;
     remote_hold[4] = 0;
     foreach (remote_responses[4][i])
-      remote_responses[4][i].due = cycle + 20;
+      remote_responses[4][i].due = cycle + 100;
     fab_send_pct[4] = 100;
-    cycles(200);
+    cycles(300);
+    if (model.entry_gen[4][23] != (generation + 1) % 16)
+      fail("channel 4: entry 23 was not poisoned");
+    rearm(model.faulted_mask());
+    cycles(100);
+  endtask
+
+  // Orphaned sent request (tests/cases/model_orphan_sent_request.txt):
+  // requests A and B leave in flit 0 of channel 0, the far side answers
+  // them, and both responses are lost in our adapter when module 0 faults.
+  // Flit 0 was never acknowledged, so A and B are sent entries, and the
+  // far side drops their replayed copies as duplicates. Both must come back
+  // poisoned, in request order, and a late copy of A's response is stale.
+  task automatic case_orphan_sent_request();
+    int poisoned;
+    int stale_before;
+    int waited;
+    response_t late;
+    logic [31:0] value;
+    quiet_traffic();
+    drain_channel(0);
+    ack_hold[0] = 1;
+    remote_hold[0] = 1;
+    send_requests(0, 2);
+    send_filler(0, 1);
+    waited = 0;
+    while ((remote_responses[0].size() < 2 || model.tx_next[0] != model.tx_taken[0]) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (remote_responses[0].size() != 2)
+      fail($sformatf("bench: the far side answered %0d requests of channel 0, expected 2", remote_responses[0].size()));
+    else begin
+      late = remote_responses[0][0];
+      remote_responses[0].delete();
+    end
+    poisoned = model.poison[0];
+    stale_before = model.stale[0];
+    fault(6'b000001);
+    ack_hold[0] = 0;
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    $display("orphaned sent request: %0d of 2 requests poisoned %0d cycles after F0, %0d left unanswered",
+             model.poison[0] - poisoned, waited + 1, fab_outstanding[0]);
+    if (model.poison[0] - poisoned != 2 || fab_outstanding[0] != 0)
+      fail($sformatf("channel 0: %0d poisoned responses for the two lost requests, %0d requests unanswered",
+                     model.poison[0] - poisoned, fab_outstanding[0]));
+
+    // A late copy of A's response
+    remote_hold[0] = 0;
+    late.due = cycle;
+    remote_responses[0].push_back(late);
+    cycles(100);
+    if (model.stale[0] - stale_before != 1)
+      fail($sformatf("channel 0: %0d stale responses after the late copy, expected 1", model.stale[0] - stale_before));
+    reg_check(12'h040);
+    reg_check(12'h0A0);
     rearm(model.faulted_mask());
     cycles(100);
   endtask
@@ -2844,6 +3001,12 @@ module lfu_tb;
     ack_delay_min = 4;
     ack_delay_max = 10;
     cycles(300);
+    case_orphan_sent_request();
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_send_pct[c] = 100;
+      rs_fill_pct[c] = 100;
+    end
+    cycles(200);
     case_unacknowledged_entry();
     case_unknown_response(1);
     case_received_elsewhere();
@@ -2854,6 +3017,13 @@ module lfu_tb;
     case_faulted_first(0, 5, 0, 1);
     rs_fill_pct[1] = 100;
 
+    restart_unit(6);
+    case_rearm_limit();
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_send_pct[c] = 100;
+      rs_fill_pct[c] = 100;
+    end
+    fab_req_pct = 20;
     restart_unit(6);
     case_target_rank();
     restart_unit(5);
