@@ -66,6 +66,7 @@
       "+test=registers +seed=7",
       "+test=reset_traffic +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
+      "+test=reset_alone +seed=12 +verilator+rand+reset+2",
       "+test=random +seed=45",
       "+test=directed +seed=11"
     ]

@@ -115,6 +115,7 @@ package lfu_ref_pkg;
     longint beats_sent[CHANNELS];
     longint last_blocked[CHANNELS];
     longint last_without_credit[CHANNELS];
+    longint last_with_credit[CHANNELS];
     logic [2:0] credit_recent[CHANNELS];
     bit credit_given_now[CHANNELS];
 
@@ -262,6 +263,7 @@ package lfu_ref_pkg;
         beats_sent[m] = 0;
         last_blocked[m] = NEVER;
         last_without_credit[m] = NEVER;
+        last_with_credit[m] = -100;
         credit_recent[m] = 0;
         credit_given_now[m] = 0;
         for (int i = 0; i < MAX_DEPTH; i++) begin
@@ -392,19 +394,21 @@ package lfu_ref_pkg;
 
       // Orphans: acknowledged entries, and sent entries whose request beat
       // left on adp_tx, of channels carried by a module faulted now or whose
-      // newest received beat came on any faulted module. Every sent entry
+      // newest received beat came on any faulted module (its own module
+      // while nothing has arrived since reset). Every sent entry
       // the model holds was allocated on adp_tx by F0-1, and those that
       // leave in F0 and F1 are marked as they are seen.
       for (int c = 0; c < CHANNELS; c++) begin
         bit orphan_channel;
         orphan_channel = faults[channel_carrier[c]]
-                         || (rx_module[c] >= 0 && module_state[rx_module[c]] == MODULE_FAULTED);
+                         || module_state[rx_module[c] >= 0 ? rx_module[c] : c] == MODULE_FAULTED;
         if (healthy_list.size() == 0)
           orphan_channel = 1;
         if (!orphan_channel)
           continue;
+        // Only a carrier that could send around F0 has a beat for F0 to stop
         mark_f0[c] = f0;
-        mark_carrier[c] = faults[channel_carrier[c]];
+        mark_carrier[c] = faults[channel_carrier[c]] && last_with_credit[channel_carrier[c]] >= f0 - 5;
         if (departed_limit[c] < tx_fresh[c])
           departed_limit[c] = tx_fresh[c];
         for (int i = 0; i < track_depth; i++)
@@ -500,6 +504,8 @@ package lfu_ref_pkg;
         credit_given_now[m] = 0;
         if (credit_count(m) - $countones(credit_recent[m]) < 1)
           last_without_credit[m] = now;
+        if (credit_count(m) >= 1)
+          last_with_credit[m] = now;
       end
       for (int c = 0; c < CHANNELS; c++)
         if (replay_f0[c] >= 0 && replay_bounded[c] && now > replay_f0[c] + 7 && credit_held_since(carrier[c], replay_f0[c])) begin

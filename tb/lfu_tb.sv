@@ -222,6 +222,7 @@ module lfu_tb;
   longint link_raise_at[CHANNELS];
   bit [5:0] link_drop_request;
   int tx_credit_pct[CHANNELS];
+  int tx_credit_budget[CHANNELS];
   int tx_credit_limit;
   longint tx_credit_out[CHANNELS];
   int tx_gap_left[CHANNELS];
@@ -387,6 +388,7 @@ module lfu_tb;
       fab_requests_left[c] = -1;
       fab_beats_left[c] = -1;
       tx_credit_pct[c] = 100;
+      tx_credit_budget[c] = -1;
       rs_fill_pct[c] = 100;
       fab_out_grants_left[c] = -1;
     end
@@ -809,9 +811,11 @@ module lfu_tb;
         tx_last_gap[m] = cycle;
         continue;
       end
-      if (tx_credit_out[m] < tx_credit_limit && chance(tx_credit_pct[m])) begin
+      if (tx_credit_out[m] < tx_credit_limit && tx_credit_budget[m] != 0 && chance(tx_credit_pct[m])) begin
         adp_tx_credit[m] = 1;
         tx_credit_out[m]++;
+        if (tx_credit_budget[m] > 0)
+          tx_credit_budget[m]--;
         model.tx_credit(m);
       end
     end
@@ -1070,6 +1074,7 @@ module lfu_tb;
   // ------------------------------------------------------------------
 
   bit reg_abort;
+  bit reg_port_reset_seen;
   logic reg_ack_last;
   logic [31:0] reg_rdata_held;
 
@@ -1079,11 +1084,11 @@ module lfu_tb;
       if (verbose)
         $display("%0d reg rst_n %b edges %0d/%0d req %b ack %b rdata %h irq %b degraded %b", cycle, reg_rst_n,
                  reg_low_edges, reg_high_edges, reg_req, reg_ack, reg_rdata, sts_irq, sts_degraded);
-      if (reg_outputs_reset() && (reg_ack !== 0 || reg_rdata !== 0 || sts_irq !== 0 || sts_degraded !== 0))
+      if (reg_outputs_reset() && (reg_port_reset_seen || reg_rst_n === 1'b0) && (reg_ack !== 0 || reg_rdata !== 0 || sts_irq !== 0 || sts_degraded !== 0))
         fail($sformatf("register outputs not low in register reset, %0d edges %s (ack %b rdata %h irq %b degraded %b)",
                        reg_rst_n === 1'b0 ? reg_low_edges : reg_high_edges, reg_rst_n === 1'b0 ? "into it" : "after it",
                        reg_ack, reg_rdata, sts_irq, sts_degraded));
-      if (reg_rst_n === 1'b1 && reg_high_edges >= REG_QUIET_EDGES) begin
+      if (reg_rst_n === 1'b1 && reg_high_edges >= REG_QUIET_EDGES && reg_port_reset_seen) begin
         if (reg_ack === 1'b1 && reg_ack_last !== 1'b1 && reg_req_sampled !== 1'b1)
           fail("reg_ack raised with no request");
         if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_held)
@@ -2226,6 +2231,50 @@ module lfu_tb;
     quiesce(3000);
   endtask
 
+  // Each reset alone at its minimum length from the random state at
+  // power-up. The core reset comes first, while the register side has not
+  // been reset; the register inputs stay low, so that an access the unknown
+  // handshake may pass to the core can only read ID. The register reset then
+  // meets the core in mid-traffic. Requests wait for the CONFIG read.
+  task automatic test_reset_alone();
+    logic [31:0] value;
+    noise_in_reset = 1;
+    fab_req_pct = 0;
+    core_reset_request = 4;
+    wait_core_running();
+    train_links(4, 40);
+    wait_links_up(6'h3F);
+    cycles(300);
+
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_port_reset_seen = 1;
+    while (!reg_running())
+      @(posedge reg_clk);
+    reg_read(12'h004, value);
+    track_depth = value[7:0] >= 64 && value[7:0] <= 128 ? value[7:0] : 64;
+    model.track_depth = track_depth;
+    fab_max_outstanding = track_depth;
+    reg_check(12'h000);
+    reg_check(12'h008);
+
+    // IRQ_ENABLE may hold a write that the unknown handshake passed on
+    reg_read(12'h014, value);
+    model.irq_enable = value;
+    irq_enable_changed = $realtime;
+    reg_write_task(12'h014, 32'h0000_001F);
+    reg_check(12'h014);
+    reg_check(12'h010);
+    fab_req_pct = 20;
+    cycles(300);
+    fault(6'b000100);
+    cycles(200);
+    rearm(6'b000100);
+    quiesce(3000);
+  endtask
+
   // ------------------------------------------------------------------
   // Directed cases from the protocol models' counterexamples
   // (tests/cases/model_*.txt)
@@ -2926,67 +2975,153 @@ module lfu_tb;
     cycles(100);
   endtask
 
-  // Orphaned sent request (tests/cases/model_orphan_sent_request.txt):
-  // requests A and B leave in flit 0 of channel 0, the far side answers
-  // them, and both responses are lost in our adapter when module 0 faults.
-  // Flit 0 was never acknowledged, so A and B are sent entries, and the
-  // far side drops their replayed copies as duplicates. Both must come back
-  // poisoned, in request order, and a late copy of A's response is stale.
-  task automatic case_orphan_sent_request();
+  // Orphaned sent request (tests/cases/model_orphan_sent_request.txt), on
+  // channel c: requests A and B leave in a flit that its carrier never
+  // acknowledges, the far side answers them, and both responses are lost
+  // in our adapter when the carrier faults. The far side drops the replayed
+  // copies as duplicates. Both must come back poisoned, in request order,
+  // and a late copy of A's response is stale.
+  task automatic case_orphan_sent_request(int c);
     int poisoned;
     int stale_before;
     int waited;
+    int m;
     response_t late;
-    logic [31:0] value;
     quiet_traffic();
-    drain_channel(0);
-    ack_hold[0] = 1;
-    remote_hold[0] = 1;
-    send_requests(0, 2);
-    send_filler(0, 1);
+    drain_channel(c);
+    m = model.carrier[c];
+    ack_hold[m] = 1;
+    remote_hold[c] = 1;
+    send_requests(c, 2);
+    send_filler(c, 1);
     waited = 0;
-    while ((remote_responses[0].size() < 2 || model.tx_next[0] != model.tx_taken[0]) && waited < 200) begin
+    while ((remote_responses[c].size() < 2 || model.tx_next[c] != model.tx_taken[c]) && waited < 200) begin
       cycles(1);
       waited++;
     end
-    if (remote_responses[0].size() != 2)
-      fail($sformatf("bench: the far side answered %0d requests of channel 0, expected 2", remote_responses[0].size()));
+    if (remote_responses[c].size() != 2)
+      fail($sformatf("bench: the far side answered %0d requests of channel %0d, expected 2", remote_responses[c].size(), c));
     else begin
-      late = remote_responses[0][0];
-      remote_responses[0].delete();
+      late = remote_responses[c][0];
+      remote_responses[c].delete();
     end
-    poisoned = model.poison[0];
-    stale_before = model.stale[0];
-    fault(6'b000001);
-    ack_hold[0] = 0;
+    poisoned = model.poison[c];
+    stale_before = model.stale[c];
+    fault(6'(1 << m));
+    ack_hold[m] = 0;
     waited = 0;
-    while (fab_outstanding[0] != 0 && waited < 200) begin
+    while (fab_outstanding[c] != 0 && waited < 200) begin
       cycles(1);
       waited++;
     end
-    $display("orphaned sent request: %0d of 2 requests poisoned %0d cycles after F0, %0d left unanswered",
-             model.poison[0] - poisoned, waited + 1, fab_outstanding[0]);
-    if (model.poison[0] - poisoned != 2 || fab_outstanding[0] != 0)
-      fail($sformatf("channel 0: %0d poisoned responses for the two lost requests, %0d requests unanswered",
-                     model.poison[0] - poisoned, fab_outstanding[0]));
+    $display("orphaned sent request: channel %0d, %0d of 2 requests poisoned %0d cycles after F0, %0d left unanswered",
+             c, model.poison[c] - poisoned, waited + 1, fab_outstanding[c]);
+    if (model.poison[c] - poisoned != 2 || fab_outstanding[c] != 0)
+      fail($sformatf("channel %0d: %0d poisoned responses for the two lost requests, %0d requests unanswered",
+                     c, model.poison[c] - poisoned, fab_outstanding[c]));
 
     // A late copy of A's response
-    remote_hold[0] = 0;
+    remote_hold[c] = 0;
     late.due = cycle;
-    remote_responses[0].push_back(late);
+    remote_responses[c].push_back(late);
     cycles(100);
-    if (model.stale[0] - stale_before != 1)
-      fail($sformatf("channel 0: %0d stale responses after the late copy, expected 1", model.stale[0] - stale_before));
-    reg_check(12'h040);
-    reg_check(12'h0A0);
+    if (model.stale[c] - stale_before != 1)
+      fail($sformatf("channel %0d: %0d stale responses after the late copy, expected 1", c, model.stale[c] - stale_before));
+    reg_check(12'h040 + 12'(4 * c));
+    reg_check(12'h0A0 + 12'(4 * c));
     rearm(model.faulted_mask());
-    cycles(100);
+    cycles(50);
+  endtask
+
+  // Requests of channel c that wait in the send queue while fifteen older
+  // flits retire. Entries 20 to 25 take the requests, after 240 beats on
+  // module c wait for their acknowledgement and the module's adapter
+  // credits have run out four beats into the next flit. One acknowledgement
+  // then retires the fifteen flits, whose slots are every slot but the
+  // waiting requests' own, and module c faults. The waiting requests never
+  // left, and no beat could leave in F0, so all six must stay sent.
+  task automatic case_queued_requests(int c);
+    int count;
+    int seq;
+    int waited;
+    longint first_k;
+    quiet_traffic();
+    drain_channel(c);
+    count = (20 - model.alloc_ptr[c] + track_depth) % track_depth;
+    if (count > 0) begin
+      send_requests(c, count);
+      drain_channel(c);
+    end
+    first_k = model.tx_taken[c];
+    ack_hold[c] = 1;
+    tx_credit_budget[c] = 15 * FLIT_BEATS + 4 - int'(model.credit_count(c));
+    send_filler(c, 15 * FLIT_BEATS + 4);
+    waited = 0;
+    while (model.tx_next[c] != model.tx_taken[c] && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    fab_req_pct = 100;
+    fab_beats_left[c] = FAB_CREDITS;
+    fab_send_pct[c] = 100;
+    while (fab_beats_left[c] != 0)
+      cycles(1);
+    fab_send_pct[c] = 0;
+    fab_beats_left[c] = -1;
+    fab_req_pct = 20;
+    cycles(10);
+    if (model.tx_taken[c] - model.tx_next[c] != FAB_CREDITS || model.tx_next[c] != first_k + 15 * FLIT_BEATS + 4
+        || model.alloc_ptr[c] != 20)
+      fail($sformatf("bench: channel %0d has %0d beats waiting after %0d sent, allocation at entry %0d",
+                     c, model.tx_taken[c] - model.tx_next[c], model.tx_next[c] - first_k, model.alloc_ptr[c]));
+    seq = unacknowledged_seq(c, c, first_k + 15 * FLIT_BEATS - 1);
+    if (seq < 0)
+      fail($sformatf("bench: the fifteenth flit of channel %0d is not waiting for its acknowledgement", c));
+    else begin
+      injected_ack_seq[c] = seq;
+      injected_ack_pending[c] = 1;
+    end
+    cycles(30);
+    if (model.tx_retired[c] * FLIT_BEATS != first_k + 15 * FLIT_BEATS)
+      fail($sformatf("bench: channel %0d retired up to beat %0d, expected %0d", c, model.tx_retired[c] * FLIT_BEATS,
+                     first_k + 15 * FLIT_BEATS));
+    $display("queued requests: channel %0d, %0d requests waiting in the send queue while 15 flits retire, then a fault",
+             c, model.tx_taken[c] - model.tx_next[c]);
+    fault(6'(1 << c));
+    tx_credit_budget[c] = -1;
+    ack_hold[c] = 0;
+    fab_send_pct[c] = 100;
+    cycles(200);
+    rearm(model.faulted_mask());
+    cycles(50);
   endtask
 
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
   task automatic case_spare_pair();
+    fault(6'b110000);
+    cycles(300);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Module t as the first target of a single fault: modules 0 to t-1 fault
+  // first, then module 5 alone, and the first replay on t must start at F0+3
+  task automatic case_first_target(int t);
+    fault(6'((1 << t) - 1));
+    cycles(100);
+    fault(6'b100000);
+    cycles(200);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Channels 4 and 5 move onto modules 2 and 3, after channels 0 and 1,
+  // which share another pair of spare buses, went there in an earlier fault
+  task automatic case_spare_pair_high();
+    fault(6'b000011);
+    cycles(100);
     fault(6'b110000);
     cycles(300);
     rearm(model.faulted_mask());
@@ -3001,7 +3136,12 @@ module lfu_tb;
     ack_delay_min = 4;
     ack_delay_max = 10;
     cycles(300);
-    case_orphan_sent_request();
+    for (int c = 0; c < CHANNELS; c++)
+      case_orphan_sent_request(c);
+    restart_unit(5);
+    for (int c = 0; c < CHANNELS; c++)
+      case_queued_requests(c);
+    restart_unit(5);
     for (int c = 0; c < CHANNELS; c++) begin
       fab_send_pct[c] = 100;
       rs_fill_pct[c] = 100;
@@ -3017,6 +3157,13 @@ module lfu_tb;
     case_faulted_first(0, 5, 0, 1);
     rs_fill_pct[1] = 100;
 
+    // The other origins. The receive stage takes the lowest module it may,
+    // so the next beats come on a module below the faulted one.
+    case_faulted_first(1, 4, 1, -1);
+    case_faulted_first(2, 5, 2, -1);
+    case_faulted_first(4, 5, 1, -1);
+    case_faulted_first(5, 4, 2, -1);
+
     restart_unit(6);
     case_rearm_limit();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -3026,8 +3173,13 @@ module lfu_tb;
     fab_req_pct = 20;
     restart_unit(6);
     case_target_rank();
+    for (int t = 2; t <= 4; t++) begin
+      restart_unit(5);
+      case_first_target(t);
+    end
     restart_unit(5);
     case_spare_pair();
+    case_spare_pair_high();
     traffic_defaults();
     quiesce(6000);
   endtask
@@ -3037,8 +3189,10 @@ module lfu_tb;
   // ------------------------------------------------------------------
 
   initial begin
+    // The reset_alone run starts with its register side out of reset and unknown
     core_rst_n = 0;
-    reg_rst_n = 0;
+    reg_port_reset_seen = !$test$plusargs("test=reset_alone");
+    reg_rst_n = reg_port_reset_seen ? 1'b0 : 1'b1;
     reg_req = 0;
     reg_write = 0;
     reg_addr = 0;
@@ -3096,6 +3250,7 @@ module lfu_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "reset_min": watchdog_cycles = 40000;
+      "reset_alone": watchdog_cycles = 20000;
       default: ;
     endcase
 
@@ -3109,6 +3264,7 @@ module lfu_tb;
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
+      "reset_alone": test_reset_alone();
       "random": test_random();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
