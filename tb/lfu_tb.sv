@@ -3033,6 +3033,30 @@ module lfu_tb;
     cycles(50);
   endtask
 
+  // Every tracker entry of channel c sent and unacknowledged at a fault of
+  // its carrier, with every response held: each entry is a departed sent
+  // entry once, so all TRACK_DEPTH must be poisoned
+  task automatic case_all_sent(int c);
+    int poisoned;
+    int m;
+    quiet_traffic();
+    drain_channel(c);
+    m = model.carrier[c];
+    ack_hold[m] = 1;
+    remote_hold[c] = 1;
+    send_requests(c, track_depth);
+    while (model.tx_next[c] != model.tx_taken[c])
+      cycles(1);
+    poisoned = model.poison[c];
+    fault(6'(1 << m));
+    wait_poisoned(c, poisoned, track_depth);
+    ack_hold[m] = 0;
+    remote_responses[c].delete();
+    remote_hold[c] = 0;
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
   // Requests of channel c that wait in the send queue while fifteen older
   // flits retire. Entries 20 to 25 take the requests, after 240 beats on
   // module c wait for their acknowledgement and the module's adapter
@@ -3136,8 +3160,12 @@ module lfu_tb;
     ack_delay_min = 4;
     ack_delay_max = 10;
     cycles(300);
-    for (int c = 0; c < CHANNELS; c++)
+    // A restart before each keeps every channel on its own module
+    for (int c = 0; c < CHANNELS; c++) begin
+      restart_unit(5);
       case_orphan_sent_request(c);
+      case_all_sent(c);
+    end
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++)
       case_queued_requests(c);
