@@ -86,29 +86,44 @@ Protocol models
 ---------------
 
 The Murphi models (``model/README.rst``) were run on the specification
-before the tracker and bank RTL. Four of their findings changed the
+before the tracker and bank RTL. Five of their findings changed the
 specification: the duplicate filter's window (1 to 15 flits ahead), an
 interface bound of 48 acknowledged, undelivered beats per adapter so that
 five faults in a row stay inside that window, poisoning of requests taken
-after the last module faults, and the rule that a response which reaches an
-orphan first wins. Their counterexamples are written up in
+after the last module faults, the rule that a response which reaches an
+orphan first wins, and the orphan rule for sent requests whose beat has
+left. Their counterexamples are written up in
 ``tests/cases/model_*.txt``; seven of the eight are directed cases in the
 bench runs ``gaps``, ``ack_loss`` and ``tracker`` (see ``tb/README.rst``).
 
+Open findings worked off
+------------------------
+
+Three of the findings left open above were taken up later. The table keeps
+them in the same form.
+
+=== ============================================ ======== ================================================ =====================================
+#   Failing case                                 Severity Fix                                              Covered by
+=== ============================================ ======== ================================================ =====================================
+1   A request whose only response is lost in a   serious  At a fault, sent entries whose request beat      ``model/link_messages.m``
+    failing adapter while its own flit is                 left the send queue before F0 become orphans     (``messages-chain``,
+    unacknowledged is dropped as a duplicate              too, in the same channels as the acknowledged    ``hazard-orphan``);
+    when replayed and never answered (second              ones, and those channels include any whose       bench ``test=directed``
+    review, case 5).                                      newest received beat came on an earlier
+                                                          faulted module. A departed flag per entry,
+                                                          marking in F1 without the retirement wait.
+2   Six replays onto one survivor after a        serious  Not fixed (listed below).                        bench ``test=directed``
+    re-arm start the sixth first beat at F0+8,
+    one past the specification's seven.
+3   The 4-bit generation aliases after 16        serious  System rule: at most three re-arms within the    ``model/link_messages.m``
+    poisonings of one entry, and re-arms make             longest response time, which bounds the          (``hazard-generation``);
+    the number of faults unbounded.                       poisonings at 15. The generation stays at 4      bench ``test=tracker``,
+                                                          bits, because a wider one would change the       ``test=directed``
+                                                          tracker field of the beat format.
+=== ============================================ ======== ================================================ =====================================
+
 Open findings
 -------------
-
-Second review, case 5, is not fixed, and the message model shows it in a
-simpler form with one fault (``tests/cases/model_orphan_sent_request.txt``).
-When the response to a request is lost in a failing adapter while the
-request's own flit is still unacknowledged, the entry stays *sent*, the far
-side drops the replayed request as a duplicate, and no response ever comes.
-The model passes with a wider orphan rule (at a fault, *sent* entries whose
-request has left the send queue become orphans too, for the channels the
-fault touches). We have not taken that rule into the RTL, because it poisons
-requests that the replay would otherwise carry and changes the poison rate
-that the bench measures. This case is not a bench test, since a design that
-follows the specification hangs on it.
 
 Second review, case 3, is fixed for loss and for the poison rate, but a
 module that carries two channels after a remap can hold one channel's beats
@@ -117,11 +132,25 @@ throughput limit in degraded operation, not a deadlock, as long as each
 fabric channel returns its credits independently of the others.
 
 After a re-arm, a survivor can carry six channels that all replay at one
-fault (its own channel having moved away earlier). The sixth first beat then
-leaves at F0+8, one cycle past the specification's bound of seven. No bench
-run reaches this case.
+fault (its own channel having moved away earlier, and the other five modules
+faulting in one cycle). One egress sends one beat per cycle and the first
+replayed beat leaves at F3 at the earliest, so the sixth first beat leaves
+at F0+8, one cycle past the specification's bound of seven. Three fixes were
+weighed and none was taken:
 
-The 4-bit generation separates a late response from a reused entry for up
-to fifteen poisonings of that entry. Each needs a fault, and re-arms make
-the number of faults unbounded, so a limit on re-arms or on the longest
-response time is needed at the system level.
+* A re-armed module takes its home channel back. Moving a channel between
+  two healthy modules loses beats: the far adapter of the old carrier may
+  still hold up to 48 beats that it has acknowledged and not delivered, the
+  replay on the home module starts after them, and once a newer replayed
+  beat is delivered first (the order between two healthy modules is free)
+  the far filter drops them as duplicates. A safe move needs a rule on the
+  far side's delivery that the interface does not have.
+* Every replay starts a cycle earlier. That needs the stamp in the cycle of
+  the bank read, which already carries the longest path (about 510 ps of
+  RAM, bus and wire), and it changes the replay latency of a single fault
+  from 3 to 2, which the neighbors would see.
+* Only when all six channels move, a second first beat goes from another
+  spare bus straight into the ``adp_tx`` register in F1. The path (RAM,
+  bus, wire and the CRC tree, about 710 ps) fits, but the egress would take
+  two beats in one cycle, which its credit, window and sequence counting do
+  not allow. It is the candidate if the case has to be closed.

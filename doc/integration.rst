@@ -67,6 +67,24 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
+Re-arm
+------
+
+Software re-arms a repaired module through ``REARM``, and the module then
+trains again. The interface specification (Generation limit) allows at most
+three re-arms within the longest response time of the system, measured from
+a request's beat on ``fab_in`` to its response's beat on ``adp_rx`` of the
+same unit. The unit does not check the rule. A late response outside it can
+retire a newer request that took the same tracker entry.
+
+The rule counts the re-arms of one unit, whichever of its modules they
+name. The simplest way to keep it is to space them: with the longest
+response time *T*, each re-arm of a unit comes more than *T* / 3 after the
+one before it. As an example, with responses bounded at 20 us, a unit is
+re-armed at most once in every 6.7 us. Without re-arms the
+limit cannot be reached, because six faults and the requests taken after the
+last of them poison an entry at most 12 times.
+
 Power
 -----
 

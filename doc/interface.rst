@@ -212,7 +212,8 @@ only when that number advances (interface rule), so a step of zero means all
 the window of sent, unacknowledged beats) is dropped, counted in
 ``ACK_DROP[m]`` and sets interrupt bit 2. Acknowledgements of a faulted module
 are ignored, from the one sampled two cycles before F0 on: the flits they
-would have retired are replayed, and their requests stay *sent*.
+would have retired are replayed, and their requests stay *sent* until the
+orphan marking of the fault takes them (see Orphans and poison).
 
 A channel frees bank space only in whole flits: a flit retires when its beat
 15 has been acknowledged on the module that last sent it. An
@@ -327,16 +328,38 @@ never passed over for more than 16 beats of other channels.
 Orphans and poison
 ~~~~~~~~~~~~~~~~~~
 
-At a fault of module *m*, every *acknowledged* entry of a channel whose
-transmit carrier was *m*, or whose newest received beat arrived on *m*,
-becomes an *orphan*: the remote adapter or ours may have lost the request
-or its response. *Sent* entries are replayed and stay *sent*.
+A request whose beat has reached the remote side may have been delivered
+there while its response, or the acknowledgement of its flit, was lost in a
+failing adapter. Its fate is unknown, and a replay cannot settle it, because
+the remote filter drops a replayed copy of a request it has already
+delivered. Such requests are therefore answered with poisoned responses.
+
+At a fault, the marking takes the channels that the fault touches. These are
+every channel whose transmit carrier was a module faulted in F0, and every
+channel whose newest beat received on ``adp_rx`` arrived on a module that is
+faulted after F0 (one faulted in F0, or one that faulted earlier and has not
+been re-armed). In each such channel the marking makes an *orphan* of every
+entry that is
+
+* *acknowledged*, or
+* *sent*, with its request beat already out of the send queue before F0.
+
+The second group is exactly the requests whose beat was valid on ``adp_tx``
+of some module in F1 or earlier, together with at most one request beat per
+faulted module that the fault stopped in F0 (it would have been valid on
+``adp_tx`` of that module in F1). For that one beat the outcome is free: its
+request may be poisoned, or stay *sent* and be answered by its response.
+*Sent* entries whose request beat was still in the send queue at F0 stay
+*sent*. Every *sent* entry, orphan or not, is replayed with its flit, so a
+remote unit that delivers the replayed request for the first time answers
+it, and that response either retires the orphan or arrives after the
+poisoned response and is stale.
 
 Each channel with orphans sends one poisoned response per cycle on its
-``fab_out`` while it holds a ``fab_out`` credit, in request order. Marking
-waits for retirements still queued from before the fault, so the first
-poisoned response leaves within 24 cycles of F0, and once it has started the
-burst runs without a gap while credits last. A
+``fab_out`` while it holds a ``fab_out`` credit, in request order. The
+marking is done in F1, the first poisoned response leaves within 24 cycles
+of F0, and once it has started the burst runs without a gap while credits
+last. The rate is a minimum, so it holds for any number of orphans. A
 poisoned response is a response beat with status 4'hF, the entry's tag,
 source and tracker field, the request address in [77:30] and its opcode in
 [15:12]. The entry is freed when its poisoned response leaves, and its
@@ -350,6 +373,27 @@ With no healthy module left, every entry of every channel that is *sent* or
 *acknowledged* becomes an orphan, and so does every request that the unit
 takes later (with a credit that the fabric still held); nothing more is sent
 on ``adp_tx``.
+
+Generation limit
+~~~~~~~~~~~~~~~~
+
+The generation has 4 bits, so a late response is told apart from a newer
+request on the same entry only while the entry has been poisoned at most 15
+times from the poisoning of the response's own request up to the response's
+arrival on ``adp_rx`` (that poisoning included). Sixteen poisonings bring the
+generation back to the response's value, and the response may then retire a
+newer request. A late response after 15 poisonings of its entry must be
+stale.
+
+System rule: at most three re-arms may fall within the longest response
+time, which is the longest time from a request's beat on ``fab_in`` to its
+response's beat on ``adp_rx`` of the same unit. Each poisoning of an entry
+needs a fault registered after the entry was taken, or, with no healthy
+module left, a request taken on a held credit. With six modules healthy at
+the most and each re-arm adding one, a span of the longest response time
+holds at most 6 + *r* faults for *r* re-arms, and at most ``FAB_CREDITS``
+requests per channel are taken after the last module faults, so an entry is
+poisoned at most 12 + *r* times. Three re-arms keep this at 15.
 
 Register port
 -------------

@@ -34,8 +34,9 @@ Signal           Kind  Meaning
 ``carrier[c]``   out   module that carries channel *c*
 ``stop``         out   credit stop (one copy per channel at the north edge)
 ``stop_count``   state cycles of stop left, 0 to 8
-``orphan[c]``    out   one-cycle command: acknowledged entries of *c*
-                       become orphans
+``orphan[c]``    out   one-cycle command: acknowledged entries of *c*,
+                       and sent ones whose request beat left the send
+                       queue before F0, become orphans
 ``all_down``     out   no healthy module is left
 ================ ===== ==================================================
 
@@ -70,7 +71,8 @@ S9    ``fault[f_k]`` with *k*-th     in n+1: every channel *c* with
       in n+1, ``H > 0``
 S10   ``fault[m]``                   in n+1: ``orphan[c]`` for every channel
                                      with ``carrier[c] = m`` in n, or whose
-                                     newest received beat came on *m*
+                                     newest received beat came on a module
+                                     with ``faulted`` in n+1
 S11   ``stop_count = 0`` and no      in n+1: ``stop = 0``
       ``fault`` and not ``all_down``
 S12   any cycle                      ``carrier[c]`` never names a module that

@@ -89,8 +89,10 @@ Request tracker
 
 Each channel has ``TRACK_DEPTH`` entries. The tag, source, opcode and
 48 address bits of a request (64 bits) go to one ``fakeregfile_128x64``; the
-entry's state (free, sent, acknowledged, orphan), flit slot, 3-bit lap and
-4-bit generation are flops. A request takes the next free entry after the
+entry's state (free, sent, acknowledged, orphan), a departed flag, flit slot,
+3-bit lap and 4-bit generation are flops. The departed flag is set when the
+request beat leaves the send queue, which the bank reports with the entry
+index a cycle later. A request takes the next free entry after the
 last one taken, and the lap counts the wraps of that search, so request order
 is (lap, index) and one slow request never stops allocation. Allocation
 waits only when the next free entry's lap would alias a live entry, which
@@ -114,8 +116,8 @@ F0    each affected channel drives its bank address from its rewind
       registered faults are ORed into the stop bits next to the
       ``fab_in_credit`` registers
 F1    credits stopped on all six channels; the sequencer's state names
-      the targets, the carrier table moves, acknowledged entries
-      become orphans; the bank word is read
+      the targets, the carrier table moves, acknowledged and departed
+      sent entries become orphans; the bank word is read
 F2    the word crosses a spare bus into the target egress's select
       register
 F3    stamp and CRC into ``adp_tx``: the first replayed beat
@@ -124,7 +126,11 @@ F3    stamp and CRC into ``adp_tx``: the first replayed beat
 The replay latency is therefore three cycles for one fault, against the
 specification's seven. When several replays start on one target, their first
 beats go one per cycle, so five faults onto one survivor start at F3 to F7. A
-bank whose first beat waits keeps its address and reads again. After that the
+bank whose first beat waits keeps its address and reads again. Six replays on
+one target start at F3 to F8, one cycle past the bound. This needs a
+re-armed survivor whose own channel stayed on another module, and five
+faults in one cycle. It is an open finding of the design review, where the
+fixes that were weighed are given. After that the
 egress serves its channels in turn; beats of different channels may
 interleave inside flits, since each beat names its origin, flit and index,
 the CRC is kept per origin, and retirement reads only the sequence number of
@@ -149,18 +155,38 @@ Orphans and poison
 ~~~~~~~~~~~~~~~~~~
 
 A request in an unacknowledged flit is replayed, and the far side's
-duplicate filter makes that safe. A request in an acknowledged flit with no
-response yet has an unknown fate: the failed adapter may have lost it, or
-lost its response on the way back. At a fault of module *m* the
-acknowledged entries of every channel carried by *m*, or whose newest
-received beat arrived on *m*, become orphans. Each such channel's poison
-responder walks its orphans in request order and sends one poisoned
-response per cycle, which keeps request order per source. An entry is freed
-when its poisoned response leaves and its generation advances, so a late
-response is stale and dropped. (The plan first held poisoned entries out of
-allocation until the far side's replay caught up; the second review showed
-that this deadlocks a channel whose whole tracker is poisoned, since the
-fabric may then send new requests that find no entry.)
+duplicate filter makes that safe for the request itself. Its answer is
+another matter. If the far side delivered the request and the response was
+lost in a failing adapter, the replayed copy is dropped as a duplicate and
+no response ever comes. So any request whose beat has left the unit has an
+unknown fate at a fault, whether its flit was acknowledged or not.
+
+At a fault of module *m* the channels carried by *m*, and those whose newest
+received beat arrived on a module that is faulted after F0, are marked in
+F1. Every acknowledged entry of such a channel becomes an orphan, and so
+does every sent entry whose departed flag is set. A request taken from the
+send queue in F0-1 sets its flag in F0, and nothing is taken in F0, so the
+flags at F1 name exactly the beats that left before F0. The one beat per
+faulted module that F0 stops on its way to ``adp_tx`` is among them. Each
+marked channel's poison responder walks its orphans in request order and
+sends one poisoned response per cycle, which keeps request order per source.
+An entry is freed when its poisoned response leaves and its generation
+advances, so a late response is stale. (The plan first held poisoned
+entries out of allocation until the far side's replay caught up; the second
+review showed that this deadlocks a channel whose whole tracker is
+poisoned, since the fabric may then send new requests that find no entry.)
+
+Orphaned sent entries are replayed all the same. A far side that delivers
+such a request for the first time answers it, and its response either
+retires the orphan before the poisoned response leaves or is stale.
+
+The marking no longer waits for the bank's queue of retirements. A flit that
+the carrier acknowledged before the fault but that has not yet retired in the
+tracker holds departed sent entries, so the marking takes them without the
+wait. The marking is one registered pulse per channel from the sequencer,
+fanned out to the entries, and the departure report is registered at the
+bank, so neither adds logic in front of the entry flops beyond one AND and
+one OR.
 
 The orphan walk and a response can pick the same entry in one cycle. The
 response then wins, the walk discards its pick, and exactly one of the two
