@@ -583,6 +583,8 @@ ruleset e: die_t; mask: mask_t do
                egress[e][receive[e][c].newest_module].health = faulted;
         for i: entry_t do
           alias k: tracker[e][c][i] do
+            cover "sent request with its beat out made an orphan"
+              ORPHAN_SENT & hit & k.state = sent & k.position < transmit[e][c].high;
             if hit &
                (k.state = acknowledged |
                 (ORPHAN_SENT & k.state = sent & k.position < transmit[e][c].high)) then
