@@ -338,8 +338,9 @@ At a fault, the marking takes the channels that the fault touches. These are
 every channel whose transmit carrier was a module faulted in F0, and every
 channel whose newest beat received on ``adp_rx`` arrived on a module that is
 faulted after F0 (one faulted in F0, or one that faulted earlier and has not
-been re-armed). In each such channel the marking makes an *orphan* of every
-entry that is
+been re-armed). A channel that has received no beat since reset counts as
+having received its newest beat on its own module. In each such channel the
+marking makes an *orphan* of every entry that is
 
 * *acknowledged*, or
 * *sent*, with its request beat already out of the send queue before F0.
