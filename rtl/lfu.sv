@@ -78,7 +78,7 @@ module lfu
   logic [17:0] carrier;
   logic [35:0] carried;
   logic [5:0]  rearmed;
-  logic [5:0]  orphan_acknowledged;
+  logic [5:0]  orphan_mark;
   logic        orphan_live;
   logic        fault_event;
   logic [5:0]  rearm;
@@ -103,7 +103,7 @@ module lfu
     .carrier             (carrier),
     .carried             (carried),
     .rearmed             (rearmed),
-    .orphan_acknowledged (orphan_acknowledged),
+    .orphan_mark         (orphan_mark),
     .orphan_live         (orphan_live),
     .fault_event         (fault_event)
   );
@@ -157,7 +157,8 @@ module lfu
     logic         queue_pending;
     logic [15:0]  retire_slots;
     logic [5:0]   carrier_onehot;
-    logic         tracker_orphan;
+    logic         depart_valid;
+    logic [6:0]   depart_index;
     logic [15:0]  bank_occupied;
     logic [7:0]   bank_write_pointer;
     logic         bank_head_room;
@@ -228,8 +229,8 @@ module lfu
       .has_replay       (has_replay[c]),
       .replaying        (replaying[c]),
       .bank_beat        (bank_beat[128*c +: 128]),
-      .orphan_request   (orphan_acknowledged[c]),
-      .orphan_acknowledged (tracker_orphan),
+      .depart_valid     (depart_valid),
+      .depart_index     (depart_index),
       .retire_slots     (retire_slots)
     );
 
@@ -245,7 +246,9 @@ module lfu
       .alloc_info          (alloc_info),
       .alloc_slot          (alloc_slot),
       .retire_slots        (retire_slots),
-      .orphan_acknowledged (tracker_orphan),
+      .depart_valid        (depart_valid),
+      .depart_index        (depart_index),
+      .orphan_mark         (orphan_mark[c]),
       .orphan_live         (orphan_live),
       .response_valid      (response_valid[c]),
       .response_field      (response_field[14*c +: 14]),

@@ -54,8 +54,8 @@ module lfu_replay_bank
   output logic [127:0] bank_beat,
 
   // tracker
-  input  logic         orphan_request,
-  output logic         orphan_acknowledged,
+  output logic         depart_valid,
+  output logic [6:0]   depart_index,
   output logic [15:0]  retire_slots
 );
 
@@ -304,42 +304,16 @@ module lfu_replay_bank
     end
   end
 
-  // Orphan marking waits until every flit acknowledged before it has been
-  // retired in the tracker, and then follows the last of them by a cycle.
-  logic       idle_q;
-  logic       hold_q;
-  logic [4:0] backlog_q;
-  logic       release_q;
-  logic [4:0] backlog;
-  logic [4:0] backlog_next;
-  logic       hold_next;
-
-  assign backlog = {retire_now && start_q == oldest_q, start_q - oldest_q};
-
-  always_comb begin
-    hold_next = hold_q;
-    backlog_next = backlog_q - 5'(retire_now && hold_q);
-    if (orphan_request && !idle_q) begin
-      hold_next = 1'b1;
-      backlog_next = backlog - 5'(retire_now);
-    end
-  end
-
+  // Request beats leaving the send queue, registered here because the
+  // tracker flops sit a band further north.
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_q <= 1'b1;
-      hold_q <= 1'b0;
-      backlog_q <= '0;
-      release_q <= 1'b0;
+      depart_valid <= 1'b0;
     end else begin
-      idle_q <= (acked_next == 16'd0);
-      hold_q <= hold_next && backlog_next != 5'd0;
-      backlog_q <= backlog_next;
-      release_q <= hold_next && backlog_next == 5'd0;
+      depart_valid <= queue_take && head_beat[KIND_MSB:KIND_LSB] == KIND_REQUEST;
     end
+    depart_index <= head_beat[TRACKER_MSB -: TRACK_INDEX_BITS];
   end
-
-  assign orphan_acknowledged = (orphan_request && idle_q) || release_q;
 
   // Bank space is freed in whole flits. The room for the head and for the
   // beat behind it is registered from the next state, so that the offer

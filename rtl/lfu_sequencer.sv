@@ -30,7 +30,7 @@ module lfu_sequencer
   output logic [17:0] carrier,
   output logic [35:0] carried,
   output logic [5:0]  rearmed,
-  output logic [5:0]  orphan_acknowledged,
+  output logic [5:0]  orphan_mark,
   output logic        orphan_live,
   output logic        fault_event
 );
@@ -45,7 +45,7 @@ module lfu_sequencer
   logic [2:0]     stop_count_q;
   logic           all_down_q;
   logic [5:0]     rearmed_q;
-  logic [5:0]     orphan_acknowledged_q;
+  logic [5:0]     orphan_mark_q;
   logic           fault_event_q;
 
   // Fault of this cycle and the modules left healthy after it. Each is
@@ -192,14 +192,23 @@ module lfu_sequencer
     end
   end
 
-  // orphan marking request in F1
+  // Orphan marking in F1. A channel whose newest received beat came on a
+  // module that faulted earlier is marked too, because the far side may have
+  // moved its responses to the module faulting now.
+  logic [5:0] received_faulted;
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      received_faulted[c] = faulted_next[rx_carrier[3*c +: 3]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      orphan_acknowledged_q <= '0;
+      orphan_mark_q <= '0;
       fault_event_q <= 1'b0;
     end else begin
       for (int c = 0; c < 6; c++) begin
-        orphan_acknowledged_q[c] <= |(fault_now & (carrier_q[c] | channel_bit(rx_carrier[3*c +: 3])));
+        orphan_mark_q[c] <= |(fault_now & carrier_q[c]) || (any_fault && received_faulted[c]);
       end
       fault_event_q <= any_fault;
     end
@@ -223,7 +232,7 @@ module lfu_sequencer
   assign stop_active = (stop_count_q != 3'd0) || all_down_q;
   assign stop_release = (stop_count_q == 3'd1) && !all_down_q;
   assign rearmed = rearmed_q;
-  assign orphan_acknowledged = orphan_acknowledged_q;
+  assign orphan_mark = orphan_mark_q;
   assign orphan_live = all_down_q;
   assign fault_event = fault_event_q;
 

@@ -5,8 +5,8 @@
 // (lap, index) is request order. Entry state, lap, generation and bank flit slot
 // sit in flops, while {tag, source, opcode, address} goes to the tracker RAM for
 // the poison responder. Entries turn acknowledged when their flit retires, turn
-// orphan on a marking pulse, and are freed by a matching response or when their
-// poisoned response leaves.
+// orphan on a marking pulse once their request beat has left, and are freed by
+// a matching response or when their poisoned response leaves.
 module lfu_tracker
   import lfu_pkg::*;
 #(
@@ -24,7 +24,10 @@ module lfu_tracker
 
   input  logic [15:0]  retire_slots,
 
-  input  logic         orphan_acknowledged,
+  input  logic         depart_valid,
+  input  logic [6:0]   depart_index,
+
+  input  logic         orphan_mark,
   input  logic         orphan_live,
 
   input  logic         response_valid,
@@ -118,6 +121,7 @@ module lfu_tracker
   logic [2:0] entry_lap [TRACK_DEPTH];
   logic [3:0] entry_generation [TRACK_DEPTH];
   logic [3:0] entry_slot [TRACK_DEPTH];
+  logic       entry_departed [TRACK_DEPTH];
 
   // allocation pointer and the entry prepared for the next request
   logic [6:0] last_index;
@@ -137,6 +141,7 @@ module lfu_tracker
   logic [TRACK_DEPTH-1:0] response_select;
   logic [TRACK_DEPTH-1:0] alloc_select;
   logic [TRACK_DEPTH-1:0] poison_select;
+  logic [TRACK_DEPTH-1:0] depart_select;
 
   // poison responder side
   logic poison_free;
@@ -239,7 +244,7 @@ module lfu_tracker
 
   // Entry state
   logic mark;
-  assign mark = orphan_acknowledged | orphan_live;
+  assign mark = orphan_mark | orphan_live;
   assign poison_free = poison_valid & poison_take;
 
   // At most one flit slot retires in a cycle, so the slot is encoded once and
@@ -261,6 +266,7 @@ module lfu_tracker
       alloc_select[i] = next_index == 7'(i);
       response_select[i] = response_index == 7'(i);
       poison_select[i] = poison_index == 7'(i);
+      depart_select[i] = depart_index == 7'(i);
     end
   end
 
@@ -269,11 +275,13 @@ module lfu_tracker
     logic response_hit;
     logic poison_hit;
     logic retire_hit;
+    logic depart_hit;
 
     assign alloc_hit = alloc_fire & alloc_select[i];
     assign response_hit = response_take & response_select[i];
     assign poison_hit = poison_free & poison_select[i];
     assign retire_hit = retire_any & (entry_slot[i] == retire_slot);
+    assign depart_hit = depart_valid & depart_select[i];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -286,12 +294,13 @@ module lfu_tracker
               entry_state[i] <= SENT;
             end
           end
-          // A flit that retires in the marking cycle is not replayed, so its
-          // requests become orphans at once.
+          // A request whose beat is still in the send queue is sent after
+          // the fault and keeps its entry. Every flit that can retire has
+          // departed requests only, so the marking needs no retirement term.
           SENT: begin
             if (response_hit) begin
               entry_state[i] <= FREE;
-            end else if (orphan_live | (retire_hit & orphan_acknowledged)) begin
+            end else if (orphan_live | (orphan_mark & entry_departed[i])) begin
               entry_state[i] <= ORPHAN;
             end else if (retire_hit) begin
               entry_state[i] <= ACKNOWLEDGED;
@@ -320,6 +329,16 @@ module lfu_tracker
       if (alloc_hit) begin
         entry_lap[i] <= alloc_lap;
         entry_slot[i] <= alloc_slot;
+      end
+    end
+
+    // The departure report of a request comes at least two cycles after its
+    // allocation, so the two never meet on one entry.
+    always_ff @(posedge clk) begin
+      if (alloc_hit) begin
+        entry_departed[i] <= 1'b0;
+      end else if (depart_hit) begin
+        entry_departed[i] <= 1'b1;
       end
     end
   end
