@@ -180,13 +180,16 @@ Orphaned sent entries are replayed all the same. A far side that delivers
 such a request for the first time answers it, and its response either
 retires the orphan before the poisoned response leaves or is stale.
 
-The marking no longer waits for the bank's queue of retirements. A flit that
+The marking does not wait for the bank's queue of retirements. A flit that
 the carrier acknowledged before the fault but that has not yet retired in the
-tracker holds departed sent entries, so the marking takes them without the
-wait. The marking is one registered pulse per channel from the sequencer,
-fanned out to the entries, and the departure report is registered at the
-bank, so neither adds logic in front of the entry flops beyond one AND and
-one OR.
+tracker holds only departed sent entries, so the marking of F1 takes them
+already. (An earlier version marked only acknowledged entries and therefore
+held the marking until that queue had drained, up to 16 cycles.) The marking
+is one registered pulse per channel from the sequencer, fanned out to the
+entries, and the departure report is registered at the bank and decoded in
+the tracker. In front of each entry's state flops this adds one AND and one
+OR, and the departed flag costs one flop per entry (384 at a
+``TRACK_DEPTH`` of 64).
 
 The orphan walk and a response can pick the same entry in one cycle. The
 response then wins, the walk discards its pick, and exactly one of the two
