@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, from the plan alone,
-by working concrete cases through it. The table keeps every finding in the
+by working concrete cases through it, and the specification change for the
+orphan rule was reviewed a third time in the same way. The table keeps every finding in the
 specification's terms, with its fix and the test or run that covers it.
 Severity is *serious* where data is lost or corrupted, a request hangs, or
 a specification bound is missed, and *minor* otherwise.
@@ -82,12 +83,61 @@ Second review
                                                           acknowledgement retires flits by it.
 === ============================================ ======== ================================================ =====================================
 
+Third review
+------------
+
+The third review took the specification change that orphans departed sent
+requests, with the re-arm rule for the generation and the six-replay case.
+
+=== ============================================ ======== ================================================ =====================================
+#   Failing case                                 Severity Fix                                              Covered by
+=== ============================================ ======== ================================================ =====================================
+1   Five faults in a row that each lose 48       serious  Window of 1 to 16 flits ahead, safe because a    ``model/link_messages.m``
+    acknowledged beats of one origin put its              replay reaches back 15 flits at most. Interface  (``hazard-window``); bench
+    next beat 16 flits ahead, outside the                 rule: at most 255 beats of one origin lost       ``test=ack_loss`` (window case at
+    window of 1 to 15, and the requests in                between two of its delivered beats, so *k*       16 flits)
+    that beat hang.                                       faults in a row losing *q* flits each need
+                                                          *kq* <= 15.
+2   Modules 4 and 5 fault (channel 4 to module   serious  Running replays take beats in F0, every healthy  bench ``test=multi_fault``,
+    0), then module 0 at cycle *n*, 2 at *n* + 1          egress grants in F0, each target sends one first ``test=directed``
+    and 3 at *n* + 2. Takes stop in every F0              beat at F3, and first beats go oldest F0 first.
+    and first beats go in channel order, so               Any five replays on one module meet F0+7.
+    channel 4's first beat leaves at *n* + 8.
+3   Modules 0 and 1 fault together, are          serious  Transmit: no design change, since each spare     bench ``test=multi_fault``
+    re-armed, then 4 and 5 fault together:                bus belongs to a channel pair and every moved
+    four modules carry moved channels, one                channel has one; the specification is corrected.
+    more than the three spare buses.                      Receive: not fixed (listed below).
+4   The two ends register one set of faults in   serious  Every channel is marked at every fault, still    ``model/link_messages.m``
+    different cycles and carry channel 2 on               one poisoning per entry per fault. Interface     (every run); bench ``test=directed``
+    different modules, so a lost response is              rule: an adapter acknowledges no beat after
+    in a channel that the marking skips. An               it drops ``adp_link_up``.
+    adapter also acknowledged a response after
+    dropping ``adp_link_up``. Either request
+    hangs.
+5   A source's later request is answered before  serious  None in the design: the remote fabric answers    (listed below)
+    the poisoned response of its earlier one,             in any order. The interface now says that
+    against request order per source.                     poisoned responses keep request order among
+                                                          themselves and that the rest is free.
+6   Retirement by flit slot acknowledges         minor    A retirement takes only departed *sent* entries. bench ``test=tracker``
+    requests of the flit sixteen later that
+    wait in the send queue, and a fault then
+    poisons them.
+7   A response that retires an entry in F1, the  minor    The response wins and the entry is not           bench ``test=tracker`` (response
+    cycle of the marking, had no stated                   poisoned, which the tracker already did.         offered F0-3 to F0+8)
+    outcome.
+8   Wording: sent entries of channels that do    minor    Reworded. The answer is chosen per request and   specification text
+    not move were said to be replayed, the                the replay belongs to the channel, the bank is
+    bank to be written in T2, S1 broke S12                written at the take, S12 forbids only faulted
+    after reset, and departed orphans are both            carriers, and the departed flag is set by the
+    poisoned and replayed.                                take and cleared at allocation.
+=== ============================================ ======== ================================================ =====================================
+
 Protocol models
 ---------------
 
 The Murphi models (``model/README.rst``) were run on the specification
 before the tracker and bank RTL. Five of their findings changed the
-specification: the duplicate filter's window (1 to 15 flits ahead), an
+specification: the duplicate filter's window (1 to 16 flits ahead), an
 interface bound of 48 acknowledged, undelivered beats per adapter so that
 five faults in a row stay inside that window, poisoning of requests taken
 after the last module faults, the rule that a response which reaches an
@@ -131,12 +181,13 @@ behind the other's while that one has no fabric credit. This is a
 throughput limit in degraded operation, not a deadlock, as long as each
 fabric channel returns its credits independently of the others.
 
-After a re-arm, a survivor can carry six channels that all replay at one
-fault (its own channel having moved away earlier, and the other five modules
-faulting in one cycle). One egress sends one beat per cycle and the first
-replayed beat leaves at F3 at the earliest, so the sixth first beat leaves
-at F0+8, one cycle past the specification's bound of seven. Three fixes were
-weighed and none was taken:
+Six replays that start on one survivor in one F0 send the sixth first beat
+at F0+8, one cycle past the specification's bound of seven. This needs a
+re-armed survivor that carries none of the six channels and the other five
+modules faulting in one cycle. The fixes of the third review leave only this
+case: six replays whose faults span two cycles or more meet the bound. One
+egress sends one beat per cycle and the first replayed beat leaves at F3 at
+the earliest. Three fixes were weighed and none was taken:
 
 * A re-armed module takes its home channel back. Moving a channel between
   two healthy modules loses beats: the far adapter of the old carrier may
@@ -154,3 +205,20 @@ weighed and none was taken:
   bus, wire and the CRC tree, about 710 ps) fits, but the egress would take
   two beats in one cycle, which its credit, window and sequence counting do
   not allow. It is the candidate if the case has to be closed.
+
+Third review, case 3, in the receive direction: three receive buses are
+shared by the six receive stages, and a stage keeps its bus while it has a
+head to take. After re-arms the far side can send four origins on foreign
+modules, and the fourth then waits as long as the three owners have beats.
+Under sustained traffic on those three that wait has no bound. A fourth
+bus, or a turn limit on ownership, would close it. Neither is done yet,
+because the fourth bus needs 128 more wires through the RAM channels and a
+turn limit needs its own bound on the receive latency.
+
+Third review, case 5: poisoned responses and responses from the far side
+are not ordered against each other per source. Normal responses come back
+in the order the remote fabric answers, which is free, so a source cannot
+rely on request order of its answers. Holding the received beats of every
+marked channel until its orphans are answered would order them, at the cost
+of up to 24 cycles of stalled receive traffic per fault. We keep the free
+order and state it in the interface.
