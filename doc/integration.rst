@@ -85,6 +85,14 @@ re-armed at most once in every 6.7 us. Without re-arms the
 limit cannot be reached, because six faults and the requests taken after the
 last of them poison an entry at most 12 times.
 
+Re-arms also bear on the adapters' loss rule (interface specification,
+Receive direction). Each fault may lose up to 48 acknowledged beats in an
+adapter, and the far unit's filter absorbs at most 255 lost beats of one
+origin between two of its delivered beats, which is five such faults in a
+row. Without re-arms a sixth fault leaves no healthy module. After a re-arm
+the system must make sure that a sixth fault in a row loses no beat of an
+origin, for example by letting each origin deliver a beat between re-arms.
+
 Power
 -----
 

@@ -218,8 +218,10 @@ orphan marking of the fault takes them (see Orphans and poison).
 A channel frees bank space only in whole flits: a flit retires when its beat
 15 has been acknowledged on the module that last sent it. An
 acknowledgement that covers several flits retires them one per cycle, oldest
-first. A retired flit is never replayed. Requests in a retired flit move from *sent* to
-*acknowledged*.
+first. A retired flit is never replayed. Requests of a retired flit whose
+beats have left the send queue move from *sent* to *acknowledged*. A request
+of the flit sixteen later, which takes the same bank slot and waits for it
+in the send queue, stays *sent*.
 
 Receive direction
 -----------------
@@ -237,8 +239,10 @@ beat whose origin arrived on another module crosses a receive bus and takes
 four or five cycles, depending on the bus grant. Beats of one origin that arrive on one
 module are delivered in arrival order. The unit keeps, for each origin, the
 (flit, index) of the last beat it delivered, flit 31 index 15 after reset. A
-beat is ahead of it when its flit number is 1 to 15 ahead modulo 32, or equal
-with a higher index. A beat that is not ahead is a duplicate
+beat is ahead of it when its flit number is 1 to 16 ahead modulo 32, or equal
+with a higher index. A replay reaches back at most 15 flits, since a bank
+holds sixteen, so a beat 16 flits ahead is never a duplicate. A beat that is
+not ahead is a duplicate
 from a replay: it is dropped and counted in ``DUP[origin]``. A beat ahead of
 it is delivered even if beats in between are missing (they were lost in a
 faulted adapter). Only delivered beats move the filter. Where beats of one origin wait on two modules, those on a
@@ -259,10 +263,25 @@ applied first, so a duplicate response counts in ``DUP`` only. Requests,
 data and null beats are delivered without a check; a null beat uses a
 ``fab_out`` credit like any other.
 
-Interface rule: an adapter holds at most 48 beats that it has acknowledged
-and not yet delivered. Beats that a failing adapter loses are never replayed,
-so this bound keeps five faults in a row (240 lost beats) inside the
-filter's window of fifteen flits.
+Interface rules for the adapters:
+
+* An adapter holds at most 48 beats that it has acknowledged and not yet
+  delivered.
+* An adapter acknowledges no beat that it receives after it has dropped
+  ``adp_link_up``. Such a beat is then replayed by the far unit, whose own
+  adapter sees the same link fail.
+* Between two beats of one origin that the unit delivers, the adapters lose
+  at most 255 beats of that origin.
+
+Beats that a failing adapter loses are never replayed, and the next beat of
+the origin that arrives is one flit further ahead than the whole flits lost.
+The last rule keeps that beat inside the filter's window of 16 flits. A run
+of *k* faults that each lose *q* flits of one origin, with no beat of the
+origin delivered in between, therefore needs *kq* of at most 15. With the
+48-beat bound that is five faults in a row. Without re-arms, a sixth fault
+leaves no healthy module, so the rule can only be broken after a re-arm, and
+the system must then keep a sixth fault of such a run from losing beats of
+that origin.
 
 ``fab_out`` carries a beat only while the unit holds a credit from
 ``fab_out_credit`` (no credits after reset, at most 31 outstanding). Poisoned
@@ -278,9 +297,10 @@ Each module is *untrained*, *healthy* or *faulted*. After reset every module
 is untrained, and the first high sample of ``adp_link_up[m]`` makes it
 healthy, so links that train after reset raise no fault. A low sample of a
 healthy module registers a fault in the next cycle, called F0 below.
-Nothing is sent on ``adp_tx`` of a faulted module from F2 on. Every fault
-may leave one empty cycle on the ``adp_tx`` of each other module, since the
-banks are read for the rewind in F0. A
+Nothing is sent on ``adp_tx`` of a faulted module from F2 on. No beat leaves
+a send queue in F0, so a fault can leave one empty cycle (F2) on the
+``adp_tx`` of a healthy module whose beat for F0 came from a send queue.
+Beats of replays already running are sent in F0 as in any other cycle. A
 faulted module stays faulted until a re-arm (register ``REARM``), which makes
 it untrained again with its sequence and window reset. A channel stays on
 the module that carries it at the re-arm. A re-arm also restarts the
@@ -316,14 +336,27 @@ index and message, and get the new carrier's ``seq`` and a regenerated
 ``crc``. After its replay a channel sends its new beats on the same carrier.
 
 On a module that carries several channels, the order between channels is
-free, with two exceptions: beats of one channel keep their order, and each
-replay that starts sends its first beat within seven cycles of its F0
-(replay latency; planned three for a single fault, and at most seven with
-five faults onto one survivor, whose first beats interleave). Beats of
-different channels may interleave inside flits: each beat names its origin,
-flit and index, the CRC is kept per origin, and retirement needs only the
-sequence number of each flit's beat 15. A channel with a beat ready is
-never passed over for more than 16 beats of other channels.
+free, with these exceptions:
+
+* Beats of one channel keep their order.
+* The first beat of a replay goes ahead of every other beat. First beats go
+  in the order of their F0, oldest first, and in channel order within one
+  F0.
+* A module with a first beat waiting sends a beat in every cycle in which it
+  holds an adapter credit and window room.
+* A channel with a beat ready is never passed over for more than 16 beats of
+  other channels.
+
+Each module that becomes a target in F0 can send one first beat in F3, and
+the others follow one per cycle from F4. Each replay that starts sends its
+first beat within seven cycles of its F0 (replay latency, three for a single
+fault) while at most five replays wait on one module, however their faults
+are spread over cycles. Six replays that start on one module in the same F0
+send their first beats in F3 to F8, one cycle past the bound, which is an
+open point of the design review. Beats of different channels may interleave
+inside flits: each beat names its origin, flit and index, the CRC is kept
+per origin, and retirement needs only the sequence number of each flit's
+beat 15.
 
 Orphans and poison
 ~~~~~~~~~~~~~~~~~~
@@ -334,12 +367,10 @@ failing adapter. Its fate is unknown, and a replay cannot settle it, because
 the remote filter drops a replayed copy of a request it has already
 delivered. Such requests are therefore answered with poisoned responses.
 
-At a fault, the marking takes the channels that the fault touches. These are
-every channel whose transmit carrier was a module faulted in F0, and every
-channel whose newest beat received on ``adp_rx`` arrived on a module that is
-faulted after F0 (one faulted in F0, or one that faulted earlier and has not
-been re-armed). A channel that has received no beat since reset counts as
-having received its newest beat on its own module. In each such channel the
+At a fault the marking takes every channel. The two units of a link can
+register the same faults in different cycles, and then carry one channel's
+requests and responses on different modules, so no rule on the local
+carriers can tell which channels lost a response. In each channel the
 marking makes an *orphan* of every entry that is
 
 * *acknowledged*, or
@@ -351,13 +382,24 @@ faulted module that the fault stopped in F0 (it would have been valid on
 ``adp_tx`` of that module in F1). For that one beat the outcome is free: its
 request may be poisoned, or stay *sent* and be answered by its response.
 *Sent* entries whose request beat was still in the send queue at F0 stay
-*sent*. Every *sent* entry, orphan or not, is replayed with its flit, so a
-remote unit that delivers the replayed request for the first time answers
-it, and that response either retires the orphan or arrives after the
-poisoned response and is stale.
+*sent*. Each entry is poisoned at most once per fault.
+
+The marking chooses, per request, how it is answered: an orphan by its
+poisoned response unless its own response comes first, any other entry by
+its response. Whether the request beat is sent again is a separate matter.
+A channel that moves replays every unretired flit, orphans' requests
+included, and a channel that stays sends nothing again. Either way a remote
+unit that delivers a request for the first time answers it, and that
+response either retires the orphan or arrives after the poisoned response
+and is stale. A response that retires an entry in the cycle of the marking
+(F1) wins, and the entry is freed and not poisoned.
 
 Each channel with orphans sends one poisoned response per cycle on its
-``fab_out`` while it holds a ``fab_out`` credit, in request order. The
+``fab_out`` while it holds a ``fab_out`` credit, in request order, so
+poisoned responses keep request order per source among themselves. Their
+order against responses that arrive on ``adp_rx`` is free, as is the order of
+those responses among themselves, since the remote fabric answers requests
+in any order. The
 marking is done in F1, the first poisoned response leaves within 24 cycles
 of F0, and once it has started the burst runs without a gap while credits
 last. The rate is a minimum, so it holds for any number of orphans. A

@@ -69,14 +69,12 @@ S9    ``fault[f_k]`` with *k*-th     in n+1: every channel *c* with
       faulted module of the cycle    ``carrier[c] = f_k`` in n has
       and *H* healthy modules        ``carrier[c] = h_(k mod H)``
       in n+1, ``H > 0``
-S10   ``fault[m]``                   in n+1: ``orphan[c]`` for every channel
-                                     with ``carrier[c] = m`` in n, or whose
-                                     newest received beat came on a module
-                                     with ``faulted`` in n+1
+S10   ``fault[m]`` for some *m*      in n+1: ``orphan[c]`` for every channel
+                                     *c*
 S11   ``stop_count = 0`` and no      in n+1: ``stop = 0``
       ``fault`` and not ``all_down``
 S12   any cycle                      ``carrier[c]`` never names a module that
-                                     is not healthy in the same cycle, unless
+                                     is faulted in the same cycle, unless
                                      ``all_down``
 ====  ============================== =============================================
 
@@ -100,8 +98,10 @@ Moore construction of the reference paper's Section 4 (outputs chosen per
 state, transitions kept only where they agree with that choice). The state
 is small: three health states per module, the carrier table (six 3-bit
 fields), a 4-bit stop counter and ``all_down``. S9 and S12 are met together
-because the target rule picks only modules that are healthy in n+1. S7 and
-S11 do not conflict because S11 requires the counter to have run out.
+because the target rule picks only modules that are healthy in n+1. S1 and S12
+agree because S12 allows an untrained carrier, as every carrier is after
+reset, and an untrained module never faults (S3). S7 and S11 do not conflict
+because S11 requires the counter to have run out.
 
 The diagrams are checked in the testbench at the ports (credit stop,
 carriers through the ``CARRIER`` register, replay targets) and by the

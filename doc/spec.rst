@@ -33,7 +33,7 @@ Cycle Stage                  Work
 T1    ingress register       ``fab_in`` port register
 T2    transmit stage         header parse, tracker allocation and tracker
                              field insert, flit and index count, send queue
-                             write or bypass, bank write
+                             write or bypass, bank write on the take
 T3    egress select          choice among the own channel and the spare
                              buses, adapter credit and window check
 T4    stamp                  sequence number and CRC-12 into the ``adp_tx``
@@ -44,9 +44,11 @@ The send queue holds six beats per channel in flops. A beat bypasses it when
 the queue is empty and the egress takes the beat in the same cycle. The fabric
 gets a credit for each free queue slot, so a beat that the fabric sends after
 a credit stop always has room, and the queue never needs the bank's read port
-in normal operation. Each beat is written to the channel's replay bank in T2,
-at the bank's write pointer, so the bank is written every cycle and read only
-for a replay.
+in normal operation. A beat is written to the channel's replay bank at the
+bank's write pointer when the egress takes it from the send queue, which is
+T2 for a beat that bypasses the queue. A beat whose flit slot in the bank
+still holds an unretired flit waits in the queue. The bank is therefore
+written once per beat and read only for a replay.
 
 Acknowledgement and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,7 +60,7 @@ keeps, for each of its sixteen flit slots, the sequence number under which
 beat 15 of that flit left. A flit retires when the acknowledgement of the
 module that carries the channel covers that number; the channel's
 acknowledge pointer then moves on by sixteen beats, freeing the slot, and the
-tracker turns the flit's *sent* requests into *acknowledged* ones.
+tracker turns the flit's departed *sent* requests into *acknowledged* ones.
 
 Because space is freed only in whole flits, the rewind point of a channel
 (beat 0 of its oldest unretired flit) always holds the beat that it names.
@@ -90,9 +92,12 @@ Request tracker
 Each channel has ``TRACK_DEPTH`` entries. The tag, source, opcode and
 48 address bits of a request (64 bits) go to one ``fakeregfile_128x64``; the
 entry's state (free, sent, acknowledged, orphan), a departed flag, flit slot,
-3-bit lap and 4-bit generation are flops. The departed flag is set when the
-request beat leaves the send queue, which the bank reports with the entry
-index a cycle later. A request takes the next free entry after the
+3-bit lap and 4-bit generation are flops. The departed flag is cleared when
+the entry is allocated and set when the egress takes the request beat from
+the send queue or its bypass, which the bank reports with the entry index a
+cycle later. A flit retirement turns only departed *sent* entries of its
+slot into *acknowledged* ones, because a request of the flit sixteen later
+can already hold an entry with the same slot while it waits in the queue. A request takes the next free entry after the
 last one taken, and the lap counts the wraps of that search, so request order
 is (lap, index) and one slow request never stops allocation. Allocation
 waits only when the next free entry's lap would alias a live entry, which
@@ -111,31 +116,48 @@ of a healthy module is F0.
 ===== ==============================================================
 Cycle Work
 ===== ==============================================================
-F0    each affected channel drives its bank address from its rewind
-      pointer, which is kept registered at all times; the six
-      registered faults are ORed into the stop bits next to the
-      ``fab_in_credit`` registers
-F1    credits stopped on all six channels; the sequencer's state names
-      the targets, the carrier table moves, acknowledged and departed
-      sent entries become orphans; the bank word is read
+F0    each moving channel drives its bank address from its rewind
+      pointer, which is kept registered at all times; each target
+      egress grants its first beat for F1; the other healthy egresses
+      grant as in any cycle; the six registered faults are ORed into
+      the stop bits next to the ``fab_in_credit`` registers
+F1    credits stopped on all six channels; the carrier table has
+      moved; every channel's acknowledged and departed sent entries
+      become orphans; the first bank word is taken
 F2    the word crosses a spare bus into the target egress's select
       register
 F3    stamp and CRC into ``adp_tx``: the first replayed beat
 ===== ==============================================================
 
 The replay latency is therefore three cycles for one fault, against the
-specification's seven. When several replays start on one target, their first
-beats go one per cycle, so five faults onto one survivor start at F3 to F7. A
-bank whose first beat waits keeps its address and reads again. Six replays on
-one target start at F3 to F8, one cycle past the bound. This needs a
-re-armed survivor whose own channel stayed on another module, and five
-faults in one cycle. It is an open finding of the design review, where the
-fixes that were weighed are given. After that the
-egress serves its channels in turn; beats of different channels may
-interleave inside flits, since each beat names its origin, flit and index,
-the CRC is kept per origin, and retirement reads only the sequence number of
-each flit's beat 15. An open flit therefore never blocks a module when its
-channel has no beat ready.
+specification's seven. The F0 grant of a target names the lowest channel
+that moves to it and has a flit to replay. A channel whose spare-bus partner
+moves to another target is left out of that grant, because the bus carries
+one beat per cycle, and a target that still has an older first beat waiting
+grants that one instead. Every other first beat is granted from F1, when
+the carrier table has moved, and leaves from F4. An egress serves first
+beats ahead of all other beats, oldest F0 first and then by channel, and a
+bank whose first beat waits keeps its address and reads again. In F0 no beat
+leaves a send queue, because the departed flags read in F1 must name
+exactly the beats that left before F0. Running replays keep taking beats in
+F0, and every healthy egress grants for F1 as in any other cycle, so an
+egress with a first beat waiting never idles.
+
+These rules let any five replays on one egress meet the bound, however
+their faults are spread. Take the first beats that wait on one egress from
+faults in cycles *p* to *q*. A beat reaches ``adp_tx`` two cycles after its
+take, so they must be taken in cycles *p* + 1 to *q* + 5, and none of these
+cycles is left empty. Cycle *p* + 1 takes the beat granted in F0 of *p* (or
+an older one), and cycles *p* + 2 to *q* + 5 give *q* - *p* + 4 more. Five
+beats fit for any *q* >= *p*. Six fit when their faults span two cycles or
+more, but six that start in one F0 leave at F3 to F8, one cycle past the
+bound. That needs a re-armed survivor that carries none of the six channels
+and five faults in one cycle, and it stays an open finding of the design
+review. After the first beats the egress serves its channels in turn. Beats
+of different channels may interleave inside flits, since each beat names
+its origin, flit and index, the CRC is kept per origin, and retirement reads
+only the sequence number of each flit's beat 15. An open flit therefore
+never blocks a module when its channel has no beat ready.
 
 The credit stop is one OR and one AND from the registered fault to the
 credit register, which meets the one-cycle bound. Credits stay stopped from
@@ -146,10 +168,26 @@ A fault is handled per module. Every channel the faulted module carries,
 its own and any that it took over (a replay still running included), is
 rewound and moved. The target rule is fixed in the interface specification:
 the *k*-th faulted module of the cycle goes to the healthy module
-*k* mod *H*, in index order. At most min(faulted, healthy), so three,
-targets carry moved channels at any time, and three shared 128-bit buses in
-each direction suffice (a full 6 x 6 crossbar would need 768 wires over the
-RAM rows, more than the M6 tracks there).
+*k* mod *H*, in index order.
+
+Spare buses
+~~~~~~~~~~~
+
+Each transmit spare bus belongs to a pair of channels: bus *b* carries
+channel ``2b`` or ``2b+1``, from the bank or the send queue, to whichever
+egress carries it. Every moved channel therefore has a bus, however many
+modules carry moved channels. Without re-arms at most three do, but after
+re-arms four can (modules 0 and 1 fault together, are re-armed, and then
+modules 4 and 5 fault together). When two modules carry the two channels of
+one pair, the pair alternates on the bus cycle by cycle, with a first beat
+ahead, so each of the two gets half rate in degraded operation. Three such
+buses need 384 wires over the RAM rows, where a full 6 x 6 crossbar would
+need 768, more than the M6 tracks there.
+
+In the receive direction three buses are shared by the six receive stages.
+A stage owns a bus while it has a head to take, so a fourth origin that
+arrives on foreign modules waits until an owner runs out of beats. This is
+an open finding of the design review.
 
 Orphans and poison
 ~~~~~~~~~~~~~~~~~~
@@ -161,39 +199,48 @@ lost in a failing adapter, the replayed copy is dropped as a duplicate and
 no response ever comes. So any request whose beat has left the unit has an
 unknown fate at a fault, whether its flit was acknowledged or not.
 
-At a fault of module *m* the channels carried by *m*, and those whose newest
-received beat arrived on a module that is faulted after F0, are marked in
-F1. Every acknowledged entry of such a channel becomes an orphan, and so
-does every sent entry whose departed flag is set. A request taken from the
-send queue in F0-1 sets its flag in F0, and nothing is taken in F0, so the
-flags at F1 name exactly the beats that left before F0. The one beat per
-faulted module that F0 stops on its way to ``adp_tx`` is among them. Each
-marked channel's poison responder walks its orphans in request order and
-sends one poisoned response per cycle, which keeps request order per source.
-An entry is freed when its poisoned response leaves and its generation
-advances, so a late response is stale. (The plan first held poisoned
-entries out of allocation until the far side's replay caught up; the second
-review showed that this deadlocks a channel whose whole tracker is
-poisoned, since the fabric may then send new requests that find no entry.)
+At every fault all six channels are marked in F1. The two units of a link
+can register the same faults in different cycles and then carry one
+channel's requests and responses on different modules, so a lost response
+can belong to any channel. Every acknowledged entry becomes an orphan, and
+so does every sent entry whose departed flag is set. A request taken from
+the send queue in F0-1 sets its flag in F0, visible in F1, and nothing
+leaves a send queue in F0, so the flags at F1 name exactly the beats that
+left before F0. The one beat per faulted module that F0 stops on its way to
+``adp_tx`` is among them. An entry is poisoned at most once per fault, so
+the generation limit of the interface is unchanged. The cost is that a
+fault poisons every request of the unit whose beat has left, not only those
+of the faulted module's channels. Each channel's poison responder walks its
+own orphans in request order and sends one poisoned response per cycle,
+which keeps request order per source among the poisoned responses. An entry
+is freed when its poisoned response leaves and its generation advances, so a
+late response is stale. (The plan first held poisoned entries out of
+allocation until the far side's replay caught up; the second review showed
+that this deadlocks a channel whose whole tracker is poisoned, since the
+fabric may then send new requests that find no entry.)
 
-Orphaned sent entries are replayed all the same. A far side that delivers
-such a request for the first time answers it, and its response either
-retires the orphan before the poisoned response leaves or is stale.
+The unit chooses one answer per request: its response, or for an orphan its
+poisoned response unless the response comes first. Sending the request beat
+again is a separate matter. A channel that moves replays its unretired
+flits, orphans' requests included, and a far side that delivers such a
+request for the first time answers it. That response either retires the
+orphan before the poisoned response leaves or is stale.
 
 The marking does not wait for the bank's queue of retirements. A flit that
 the carrier acknowledged before the fault but that has not yet retired in the
 tracker holds only departed sent entries, so the marking of F1 takes them
 already. (An earlier version marked only acknowledged entries and therefore
 held the marking until that queue had drained, up to 16 cycles.) The marking
-is one registered pulse per channel from the sequencer, fanned out to the
-entries, and the departure report is registered at the bank and decoded in
-the tracker. In front of each entry's state flops this adds one AND and one
-OR, and the departed flag costs one flop per entry (384 at a
-``TRACK_DEPTH`` of 64).
+is one registered pulse from the sequencer, fanned out to every entry, and
+the departure report is registered at the bank and decoded in the tracker.
+In front of each entry's state flops this adds one AND and one OR, and the
+departed flag costs one flop per entry (384 at a ``TRACK_DEPTH`` of 64).
 
-The orphan walk and a response can pick the same entry in one cycle. The
-response then wins, the walk discards its pick, and exactly one of the two
-reaches the fabric.
+A response that retires an entry has priority in the entry's state flops,
+over the marking in F1 as over the walk. In F1 the entry is freed and not
+poisoned. When the orphan walk and a response pick the same entry in one
+cycle, the walk discards its pick, and exactly one of the two reaches the
+fabric.
 
 Memories
 --------
@@ -320,6 +367,12 @@ Adapter port: 330 ps outside                about 560 ps inside
 Fabric port: 470 ps outside                 about 420 ps inside
 Register port: 4.0 ns outside of 10 ns      6 ns inside
 =========================================== ================================
+
+The F0 grant of each target runs from the registered faults through the
+target rule, the moving channels and a lowest-channel pick into the grant
+and select registers of the south band. It is longer than the replay
+address path and has no figure from synthesis yet, so it is the first path
+to read in the next timing report.
 
 Setup uncertainty is 3% of the period (28.3 ps) and hold uncertainty 8 ps.
 On-chip variation is 5% on cells and nets. SLVT cells may be at most 35% of
