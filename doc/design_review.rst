@@ -181,13 +181,13 @@ behind the other's while that one has no fabric credit. This is a
 throughput limit in degraded operation, not a deadlock, as long as each
 fabric channel returns its credits independently of the others.
 
-Six replays that start on one survivor in one F0 send the sixth first beat
-at F0+8, one cycle past the specification's bound of seven. This needs a
-re-armed survivor that carries none of the six channels and the other five
-modules faulting in one cycle. The fixes of the third review leave only this
-case: six replays whose faults span two cycles or more meet the bound. One
-egress sends one beat per cycle and the first replayed beat leaves at F3 at
-the earliest. Three fixes were weighed and none was taken:
+Six replays waiting on one module can send the sixth first beat at F0+8,
+one cycle past the specification's bound of seven. In the plainest case a
+re-armed survivor that carries none of the six channels sees the other five
+modules fault in one cycle. The fixes of the third review bring every case
+of five replays inside the bound, but not six: one egress sends one beat per
+cycle and the first replayed beat leaves at F3 at the earliest. Three fixes
+were weighed and none was taken:
 
 * A re-armed module takes its home channel back. Moving a channel between
   two healthy modules loses beats: the far adapter of the old carrier may
