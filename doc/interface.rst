@@ -341,7 +341,8 @@ free, with these exceptions:
 * Beats of one channel keep their order.
 * The first beat of a replay goes ahead of every other beat. First beats go
   in the order of their F0, oldest first, and in channel order within one
-  F0.
+  F0. A first beat may wait one cycle in an F0 in which the channel that
+  shares its spare bus (channel *c* xor 1) moves.
 * A module with a first beat waiting sends a beat in every cycle in which it
   holds an adapter credit and window room.
 * A channel with a beat ready is never passed over for more than 16 beats of

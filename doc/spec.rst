@@ -133,28 +133,30 @@ The replay latency is therefore three cycles for one fault, against the
 specification's seven. The F0 grant of a target names the lowest channel
 that moves to it and has a flit to replay. The spare bus carries one beat
 per cycle, so a channel is left out of that grant when its bus partner moves
-to another target or has an older first beat waiting on another module, and
-in F0 an egress grants no channel whose bus partner moves, unless that
-channel has a first beat waiting. A target that still has an older first
-beat waiting grants that one instead. Every other first beat is granted from F1, when
+to another target, and in F0 an egress grants no channel whose bus partner
+moves. A target that still has an older first beat ready grants that one
+instead. Every other first beat is granted from F1, when
 the carrier table has moved, and leaves from F4. An egress serves first
 beats ahead of all other beats, oldest F0 first and then by channel, and a
+spare bus that two modules want for first beats goes to the older one. A
 bank whose first beat waits keeps its address and reads again. In F0 no beat
 leaves a send queue, because the departed flags read in F1 must name
 exactly the beats that left before F0. Running replays keep taking beats in
 F0, and every healthy egress grants for F1 as in any other cycle, so an
 egress with a first beat waiting never idles.
 
-These rules let any five replays on one egress meet the bound, however
-their faults are spread. Take the first beats that wait on one egress from
-faults in cycles *p* to *q*. A beat reaches ``adp_tx`` two cycles after its
-take, so they must be taken in cycles *p* + 1 to *q* + 5, and none of these
-cycles is left empty. Cycles *p* + 2 to *q* + 5 give *q* - *p* + 4 takes,
-which is enough for five beats unless all five start in one F0 (*q* = *p*).
-Then the egress takes five new channels at once, so at most one of them has
-its bus partner elsewhere, its F0 grant is made, and cycle *p* + 1 takes the
-fifth beat. Six beats can need one cycle more, so the sixth first beat can
-leave at F0+8. All six start in one F0 when a re-armed survivor that carries
+These rules are meant to let any five replays on one egress meet the
+bound, however their faults are spread. Take the first beats that wait on
+one egress from faults in cycles *p* to *q*. A beat reaches ``adp_tx`` two
+cycles after its take, so they must be taken in cycles *p* + 1 to *q* + 5.
+Cycles *p* + 2 to *q* + 5 give *q* - *p* + 4 takes, which is enough for five
+beats unless all five start in one F0 (*q* = *p*). Then the egress takes five
+new channels at once, so at most one of them has its bus partner elsewhere,
+its F0 grant is made, and cycle *p* + 1 takes the fifth beat. Where faults
+are spread, a first beat can lose the F0 cycle to its bus partner's move,
+and the argument then rests on the slack that the spread gives. The bench's
+``multi_fault`` run measures it. Six beats can need one cycle more, so the
+sixth first beat can leave at F0+8. All six start in one F0 when a re-armed survivor that carries
 none of the six channels sees the other five modules fault in one cycle.
 This stays an open finding of the design review. After the first beats the egress serves its channels in turn. Beats
 of different channels may interleave inside flits, since each beat names
