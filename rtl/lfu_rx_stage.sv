@@ -57,7 +57,9 @@ module lfu_rx_stage
   end
 
   // Duplicate filter: ahead means a later index in the same flit, or a flit
-  // 1 to 15 ahead modulo 32. The reset value makes flit 0, index 0 ahead.
+  // 1 to 16 ahead modulo 32. A replay reaches back 15 flits at most, so 16
+  // ahead is never a duplicate and absorbs beats lost in the adapters. The
+  // reset value makes flit 0, index 0 ahead.
   logic [8:0] last_key;
   logic [4:0] flit_step;
   logic ahead;
@@ -65,7 +67,7 @@ module lfu_rx_stage
   logic pass;
 
   assign flit_step = check_key[8:4] - last_key[8:4];
-  assign ahead = (flit_step == 5'd0) ? (check_key[3:0] > last_key[3:0]) : (flit_step < 5'd16);
+  assign ahead = (flit_step == 5'd0) ? (check_key[3:0] > last_key[3:0]) : (flit_step <= 5'd16);
   assign is_response = check_message[KIND_MSB:KIND_LSB] == KIND_RESPONSE;
 
   // The tracker takes the field of the beat entering the check register and

@@ -280,7 +280,9 @@ module lfu_tracker
     assign alloc_hit = alloc_fire & alloc_select[i];
     assign response_hit = response_take & response_select[i];
     assign poison_hit = poison_free & poison_select[i];
-    assign retire_hit = retire_any & (entry_slot[i] == retire_slot);
+    // A request of the flit sixteen on shares the slot while it waits in the
+    // send queue, so only departed entries retire.
+    assign retire_hit = retire_any & (entry_slot[i] == retire_slot) & entry_departed[i];
     assign depart_hit = depart_valid & depart_select[i];
 
     always_ff @(posedge clk) begin
