@@ -103,7 +103,6 @@ type
   receive_t: record
     last_flit: flit_t;
     last_index: index_t;
-    newest_module: module_t;
     delivered: position_t;
     any_delivered: boolean;
   end;
@@ -405,7 +404,6 @@ ruleset d: die_t; m: module_t do
     pop_link(d, m);
 
     alias r: receive[e][beat.origin] do
-      r.newest_module := m;
       if !ahead(beat.flit, beat.index, r) then
         assert r.any_delivered & beat.body.position <= r.delivered
                "new beat dropped as a duplicate";
@@ -510,12 +508,10 @@ ruleset e: die_t; mask: mask_t do
     (forall m: module_t do in_mask(mask, m) -> (dead[m] & egress[e][m].health = healthy) end)
   ==>
   var
-    old_carrier: array [channel_t] of module_t;
     healthy_list: array [module_t] of module_t;
     healthy_count: 0..MODULES;
     target: array [module_t] of module_t;
     k: 0..MODULES;
-    hit: boolean;
   begin
     cover "faults of two modules registered together"
       exists a: module_t do exists b: module_t do
@@ -527,9 +523,6 @@ ruleset e: die_t; mask: mask_t do
         transmit[e][c].carrier != c &
         transmit[e][c].next < transmit[e][c].high
       end;
-    for c: channel_t do
-      old_carrier[c] := transmit[e][c].carrier;
-    end;
     for m: module_t do
       if in_mask(mask, m) then
         egress[e][m].health := faulted;
@@ -575,18 +568,14 @@ ruleset e: die_t; mask: mask_t do
         end;
       end;
 
-      -- orphans
+      -- Orphans in every channel, since the two dies may register one set of
+      -- faults in different steps and carry a channel on different modules.
       for c: channel_t do
-        -- A newest beat on a module that faulted earlier leaves the remote carrier
-        -- unknown, so those channels count as hit too.
-        hit := in_mask(mask, old_carrier[c]) |
-               egress[e][receive[e][c].newest_module].health = faulted;
         for i: entry_t do
           alias k: tracker[e][c][i] do
             cover "sent request with its beat out made an orphan"
-              ORPHAN_SENT & hit & k.state = sent & k.position < transmit[e][c].high;
-            if hit &
-               (k.state = acknowledged |
+              ORPHAN_SENT & k.state = sent & k.position < transmit[e][c].high;
+            if (k.state = acknowledged |
                 (ORPHAN_SENT & k.state = sent & k.position < transmit[e][c].high)) then
               k.state := orphan;
             end;
@@ -630,7 +619,6 @@ begin
       alias r: receive[d][c] do
         r.last_flit := FLIT_NUMBERS - 1;
         r.last_index := FLIT - 1;
-        r.newest_module := c;
         r.any_delivered := false;
       end;
       for e: entry_t do
