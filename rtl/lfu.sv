@@ -69,7 +69,8 @@ module lfu
   logic        any_fault;
   logic [5:0]  moving;
   logic [5:0]  first_target;
-  logic [5:0]  first_fault;
+  logic [35:0] first_channel;
+  logic [35:0] older;
   logic [5:0]  healthy;
   logic [5:0]  faulted;
   logic        all_down;
@@ -82,19 +83,19 @@ module lfu
   logic        orphan_live;
   logic        fault_event;
   logic [5:0]  rearm;
-  logic [17:0] rx_carrier;
 
   lfu_sequencer u_sequencer (
     .clk                 (core_clk),
     .rst                 (core_rst),
     .adp_link_up         (adp_link_up),
     .rearm               (rearm),
-    .rx_carrier          (rx_carrier),
+    .has_replay          (has_replay),
+    .first_hold          (first_hold),
     .fault_now           (fault_now),
     .any_fault           (any_fault),
     .moving              (moving),
     .first_target        (first_target),
-    .first_fault         (first_fault),
+    .first_channel       (first_channel),
     .healthy             (healthy),
     .faulted             (faulted),
     .all_down            (all_down),
@@ -103,6 +104,7 @@ module lfu
     .carrier             (carrier),
     .carried             (carried),
     .rearmed             (rearmed),
+    .older               (older),
     .orphan_mark         (orphan_mark),
     .orphan_live         (orphan_live),
     .fault_event         (fault_event)
@@ -263,8 +265,6 @@ module lfu
 
   // spare buses
   logic [5:0]   allowed;
-  logic [5:0]   first_channel;
-  logic         first_ready;
   logic [383:0] bus_beat;
 
   lfu_spare_bus u_spare_bus (
@@ -273,17 +273,16 @@ module lfu
     .bus_mode         (bus_mode),
     .pending          (pending),
     .first_hold       (first_hold),
-    .has_replay       (has_replay),
     .replaying        (replaying),
     .carried          (carried),
-    .first_fault      (first_fault),
+    .any_fault        (any_fault),
+    .moving           (moving),
+    .older            (older),
     .go_bus           (go_bus),
     .go_channel       (go_channel),
     .bank_beat        (bank_beat),
     .queue_beat       (head_beat),
     .allowed          (allowed),
-    .first_channel    (first_channel),
-    .first_ready      (first_ready),
     .bus_beat         (bus_beat)
   );
 
@@ -306,14 +305,15 @@ module lfu
       .rearmed         (rearmed[m]),
       .carried         (carried[6*m +: 6]),
       .first_target    (first_target[m]),
-      .first_channel   (first_channel),
-      .first_ready     (first_ready),
+      .first_channel   (first_channel[6*m +: 6]),
+      .older           (older),
       .offer_hold      (offer_hold),
       .offer_next      (offer_next),
       .first_hold      (first_hold),
       .bus_mode        (bus_mode),
       .allowed         (allowed),
       .refuse          (refuse),
+      .replaying       (replaying),
       .own_beat        (head_beat[128*m +: 128]),
       .bus_beat        (bus_beat),
       .go_valid        (go_valid[m]),
@@ -356,8 +356,7 @@ module lfu
     .dup_event       (dup_event),
     .stale_event     (stale_event),
     .poison_event    (poison_event),
-    .crc_error_event (crc_error_event),
-    .rx_carrier      (rx_carrier)
+    .crc_error_event (crc_error_event)
   );
 
   // register block

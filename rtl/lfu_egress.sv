@@ -1,8 +1,9 @@
 // Egress of one adapter module. Each cycle it grants one of the channels it
 // carries for the next cycle (T3), checking the adapter credit and the
 // 256-beat window first, so a grant is always taken. The first beat of each
-// replay goes ahead of everything else, and the other beats are granted
-// round robin, one beat at a time, so no channel waits behind a long replay.
+// replay goes ahead of everything else, oldest F0 first, and the other beats
+// are granted round robin, one beat at a time, so no channel waits behind a
+// long replay.
 // T4 stamps the sequence number and the CRC of the origin channel into
 // adp_tx and processes the cumulative acknowledgement.
 module lfu_egress
@@ -28,7 +29,7 @@ module lfu_egress
   input  logic [5:0]   carried,
   input  logic         first_target,
   input  logic [5:0]   first_channel,
-  input  logic         first_ready,
+  input  logic [35:0]  older,
 
   // channel offers
   input  logic [5:0]   offer_hold,
@@ -37,6 +38,7 @@ module lfu_egress
   input  logic [5:0]   bus_mode,
   input  logic [5:0]   allowed,
   input  logic [5:0]   refuse,
+  input  logic [5:0]   replaying,
 
   input  logic [127:0] own_beat,
   input  logic [383:0] bus_beat,
@@ -127,9 +129,17 @@ module lfu_egress
   assign turn_wanting = (turn_q & wanting) != 6'd0;
   assign turn_free = (turn_q & ready) != 6'd0;
 
+  // first beats that wait behind none of the others
+  logic [5:0] oldest_first;
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      oldest_first[c] = first[c] && (older[6*c +: 6] & first) == 6'd0;
+    end
+  end
+
   always_comb begin
     if (first != 6'd0) begin
-      choice = lowest_bit(first);
+      choice = lowest_bit(oldest_first);
     end else if (turn_free) begin
       choice = turn_q;
     end else begin
@@ -137,19 +147,25 @@ module lfu_egress
     end
   end
 
-  // In F0 nothing is taken, so the scheduler keeps its state, and the only
-  // grant is the first replayed beat of the first target. A refused grant
-  // also keeps the state and idles one cycle.
+  // In F0 a faulting module grants nothing, and a target whose older first
+  // beats are all out grants the first beat of its new replays. Every other
+  // module grants as usual, since replays keep taking beats in F0 and only
+  // the send queues wait. A refused grant keeps the state and idles one
+  // cycle.
   logic refused;
   logic credit_room;
   logic window_room;
   logic room;
   logic go_normal;
   logic go_first;
+  logic grant_none;
+  logic grant_first;
 
   assign room = credit_room && window_room && !blocked;
   assign go_normal = (ready != 6'd0) && room;
-  assign go_first = first_target && first_ready && !inflight_q[8] && !blocked;
+  assign go_first = first_target && !inflight_q[8] && !blocked;
+  assign grant_none = any_fault && fault_now;
+  assign grant_first = any_fault && go_first && first == 6'd0;
   assign refused = live && (go_channel_q & refuse) != 6'd0;
 
   // T3 input: own queue or one of the spare buses
@@ -168,9 +184,12 @@ module lfu_egress
       go_channel_q <= channel_bit(3'(MODULE));
       turn_q <= channel_bit(3'(MODULE));
       select_q <= 4'b1000;
-    end else if (any_fault) begin
-      go_valid_q <= go_first;
-      first_spec_q <= go_first && !credit_now;
+    end else if (grant_none) begin
+      go_valid_q <= 1'b0;
+      first_spec_q <= 1'b0;
+    end else if (grant_first) begin
+      go_valid_q <= 1'b1;
+      first_spec_q <= !credit_now;
       go_channel_q <= first_channel;
       select_q <= select_first;
     end else if (refused) begin
@@ -191,12 +210,19 @@ module lfu_egress
   assign go_bus = live && !select_q[3];
   assign go_channel = go_channel_q;
 
+  // A grant is taken unless refused, and in F0 only from a running replay on
+  // a module that is not faulting.
+  logic taken;
+  logic replay_grant;
+  assign replay_grant = (go_channel_q & replaying) != 6'd0;
+  assign taken = live && !refused && (!any_fault || (replay_grant && !fault_now));
+
   // T3 select register
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid_q <= 1'b0;
     end else begin
-      stage_valid_q <= live && !any_fault && !refused;
+      stage_valid_q <= taken;
     end
   end
 
@@ -326,9 +352,7 @@ module lfu_egress
   // cycle after it is made, and the grant of this cycle is held back from
   // both when the next one is checked. The late fault and refusal therefore
   // reach only the counters, and the grant path starts from flops.
-  logic       taken;
   logic [5:0] credit_sum;
-  assign taken = live && !any_fault && !refused;
   assign credit_sum = {1'b0, credits_q} + {5'd0, credit_in_q} - {5'd0, taken};
   // The credit in the port register already counts for the grant. A first
   // grant that is dropped in F1 still holds its credit back for that cycle,

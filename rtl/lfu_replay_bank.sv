@@ -90,9 +90,12 @@ module lfu_replay_bank
     end
   end
 
+  // No beat leaves the send queue in F0, so that the departed flags read in
+  // F1 name exactly the beats that left before F0. A running replay goes on
+  // taking beats unless it moves now.
   assign take = go && !any_fault;
   assign queue_take = take && !replaying_q && head_ready;
-  assign bank_take = take && replaying_q;
+  assign bank_take = go && replaying_q && !moving;
   assign refuse = take && !replaying_q && !head_ready;
   assign pop = queue_take;
 

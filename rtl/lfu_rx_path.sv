@@ -26,8 +26,7 @@ module lfu_rx_path
   output logic [5:0]   dup_event,
   output logic [5:0]   stale_event,
   output logic [5:0]   poison_event,
-  output logic [5:0]   crc_error_event,
-  output logic [17:0]  rx_carrier
+  output logic [5:0]   crc_error_event
 );
 
   logic [35:0] head_origin;
@@ -106,21 +105,6 @@ module lfu_rx_path
       .stale_event    (stale_event[c]),
       .poison_event   (poison_event[c])
     );
-  end
-
-  // Module on which each origin last arrived, the lowest one on a tie
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (rst) begin
-        rx_carrier[3*c +: 3] <= 3'(c);
-      end else begin
-        for (int m = CHANNELS - 1; m >= 0; m--) begin
-          if (adp_rx_valid[m] & (adp_rx_data[128*m + ORIGIN_LSB +: 3] == 3'(c))) begin
-            rx_carrier[3*c +: 3] <= 3'(m);
-          end
-        end
-      end
-    end
   end
 
 endmodule

@@ -2,8 +2,10 @@
 // each channel and the credit-stop timer, and takes every fault registered in
 // one cycle (F0) as one event. At F0 it moves the channels of each faulted
 // module to its target and starts the eight-cycle credit stop, and in F1 it
-// asks for the orphan marking. It is a Moore machine: every output is a
-// register or a decode of registers, and the inputs only steer the next state.
+// asks for the orphan marking of every channel. It also names each target's
+// first replayed beat in F0 and keeps the age order of the first beats that
+// wait. It is a Moore machine: every output is a register or a decode of
+// registers, and the inputs only steer the next state.
 module lfu_sequencer
   import lfu_pkg::*;
 (
@@ -12,14 +14,15 @@ module lfu_sequencer
 
   input  logic [5:0]  adp_link_up,
   input  logic [5:0]  rearm,
-  input  logic [17:0] rx_carrier,
+  input  logic [5:0]  has_replay,
+  input  logic [5:0]  first_hold,
 
   // decodes of the state in F0
   output logic [5:0]  fault_now,
   output logic        any_fault,
   output logic [5:0]  moving,
   output logic [5:0]  first_target,
-  output logic [5:0]  first_fault,
+  output logic [35:0] first_channel,
 
   // state
   output logic [5:0]  healthy,
@@ -30,6 +33,7 @@ module lfu_sequencer
   output logic [17:0] carrier,
   output logic [35:0] carried,
   output logic [5:0]  rearmed,
+  output logic [35:0] older,
   output logic [5:0]  orphan_mark,
   output logic        orphan_live,
   output logic        fault_event
@@ -45,6 +49,7 @@ module lfu_sequencer
   logic [2:0]     stop_count_q;
   logic           all_down_q;
   logic [5:0]     rearmed_q;
+  logic [5:0]     older_q [6];
   logic [5:0]     orphan_mark_q;
   logic           fault_event_q;
 
@@ -127,14 +132,23 @@ module lfu_sequencer
     end
   end
 
-  // first faulted module and its target at F0
+  // First replayed beat of each target, granted in F0: the lowest channel
+  // moving to it with a flit to replay. A spare bus carries one beat per
+  // cycle, so a channel is left out when its bus partner replays to another
+  // target.
+  logic [5:0] split;
+  logic [5:0] arriving [6];
+
   always_comb begin
-    if (any_fault && !none_left && !all_down_q) begin
-      first_fault = lowest_bit(fault_now);
-      first_target = lowest_bit(healthy_after);
-    end else begin
-      first_fault = '0;
-      first_target = '0;
+    for (int c = 0; c < 6; c++) begin
+      split[c] = moving[c ^ 1] && has_replay[c ^ 1] && carrier_moved[c ^ 1] != carrier_moved[c];
+    end
+    for (int h = 0; h < 6; h++) begin
+      for (int c = 0; c < 6; c++) begin
+        arriving[h][c] = moving[c] && has_replay[c] && !split[c] && carrier_moved[c][h];
+      end
+      first_channel[6*h +: 6] = lowest_bit(arriving[h]);
+      first_target[h] = arriving[h] != 6'd0;
     end
   end
 
@@ -192,25 +206,31 @@ module lfu_sequencer
     end
   end
 
-  // Orphan marking in F1. A channel whose newest received beat came on a
-  // module that faulted earlier is marked too, because the far side may have
-  // moved its responses to the module faulting now.
-  logic [5:0] received_faulted;
-  always_comb begin
-    for (int c = 0; c < 6; c++) begin
-      received_faulted[c] = faulted_next[rx_carrier[3*c +: 3]];
-    end
-  end
-
+  // Orphan marking of every channel in F1. The far unit may register the
+  // same faults in other cycles and carry any channel on other modules, so
+  // any channel can have lost a response.
   always_ff @(posedge clk) begin
     if (rst) begin
       orphan_mark_q <= '0;
       fault_event_q <= 1'b0;
     end else begin
-      for (int c = 0; c < 6; c++) begin
-        orphan_mark_q[c] <= |(fault_now & carrier_q[c]) || (any_fault && received_faulted[c]);
-      end
+      orphan_mark_q <= {6{any_fault}};
       fault_event_q <= any_fault;
+    end
+  end
+
+  // Age order of waiting first beats: row c holds the channels whose first
+  // beat has waited since an earlier F0 than that of c. A channel that moves
+  // starts behind every first beat already waiting.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 6; c++) begin
+      if (rst) begin
+        older_q[c] <= '0;
+      end else if (moving[c]) begin
+        older_q[c] <= first_hold & ~moving;
+      end else begin
+        older_q[c] <= older_q[c] & ~moving;
+      end
     end
   end
 
@@ -223,6 +243,7 @@ module lfu_sequencer
       for (int m = 0; m < 6; m++) begin
         carried[6*m + c] = carrier_q[c][m];
       end
+      older[6*c +: 6] = older_q[c];
     end
   end
 

@@ -8,10 +8,11 @@ module lfu_spare_bus
   input  logic [5:0]   bus_mode,
   input  logic [5:0]   pending,
   input  logic [5:0]   first_hold,
-  input  logic [5:0]   has_replay,
   input  logic [5:0]   replaying,
   input  logic [35:0]  carried,
-  input  logic [5:0]   first_fault,
+  input  logic         any_fault,
+  input  logic [5:0]   moving,
+  input  logic [35:0]  older,
 
   // grants of the six egresses
   input  logic [5:0]   go_bus,
@@ -21,35 +22,18 @@ module lfu_spare_bus
   input  logic [767:0] queue_beat,
 
   output logic [5:0]   allowed,
-  output logic [5:0]   first_channel,
-  output logic         first_ready,
   output logic [383:0] bus_beat
 );
 
   logic [2:0] phase_q;
 
-  // first replayed beat at F0: the lowest channel of the first faulted
-  // module that has a flit to replay
-  logic [5:0] first_of [6];
-  logic [5:0] first_any;
-
-  always_comb begin
-    first_channel = '0;
-    for (int m = 0; m < 6; m++) begin
-      first_of[m] = lowest_bit(carried[6*m +: 6] & has_replay);
-      first_any[m] = (carried[6*m +: 6] & has_replay) != 6'd0;
-      first_channel = first_channel | (first_of[m] & {6{first_fault[m]}});
-    end
-  end
-
-  assign first_ready = (first_fault & first_any) != 6'd0;
-
   // A bus is contested only when both of its channels need it and different
   // modules carry them. The two then alternate cycle by cycle, except that a
-  // first replayed beat goes ahead. Bus 1 runs in the opposite phase, so
+  // first replayed beat goes ahead, the older one if both have one. Bus 1 runs in the opposite phase, so
   // that a module serving odd channels of two buses is not held back on
   // both in the same cycle. One module carrying both channels picks between
-  // them itself.
+  // them itself. In F0 a channel whose partner moves is held back, since the
+  // partner's first beat may take the bus in F1.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       logic shared;
@@ -62,11 +46,13 @@ module lfu_spare_bus
         shared = shared | (carried[6*m + 2*b] & carried[6*m + 2*b + 1]);
       end
       contested = bus_mode[2*b] && pending[2*b] && bus_mode[2*b+1] && pending[2*b+1] && !shared;
-      prefer_low = first_hold[2*b] && !first_hold[2*b+1];
-      prefer_high = first_hold[2*b+1] && !first_hold[2*b];
+      prefer_low = first_hold[2*b] && (!first_hold[2*b+1] || older[6*(2*b+1) + 2*b]);
+      prefer_high = first_hold[2*b+1] && (!first_hold[2*b] || older[6*(2*b) + 2*b+1]);
       low_turn = prefer_low || (!prefer_high && !phase_q[b]);
-      allowed[2*b] = !contested || low_turn;
-      allowed[2*b+1] = !contested || !low_turn;
+      allowed[2*b] = (!contested || low_turn)
+                   && !(any_fault && moving[2*b+1] && bus_mode[2*b]);
+      allowed[2*b+1] = (!contested || !low_turn)
+                     && !(any_fault && moving[2*b] && bus_mode[2*b+1]);
     end
   end
 
