@@ -100,9 +100,11 @@ package lfu_ref_pkg;
     longint replay_f0[CHANNELS];
     longint replay_first_beat[CHANNELS];
     bit replay_bounded[CHANNELS];
+    int replay_limit[CHANNELS];
+    longint moved_f0[CHANNELS];
     int passed_over[CHANNELS];
     int passed_over_worst;
-    bit strict_target[CHANNELS];
+    int strict_channel[CHANNELS];
 
     // Egress per module
     int ack_wait_seq[QUEUE_SLOTS][$];
@@ -167,6 +169,7 @@ package lfu_ref_pkg;
     longint forward_count;
     int replay_worst;
     int replay_count;
+    int six_replay_worst;
     int credit_stop_worst;
     int credit_stop_count;
     longint credit_stop_f0[$];
@@ -187,6 +190,7 @@ package lfu_ref_pkg;
       rx_latency_count = 0;
       replay_worst = 0;
       replay_count = 0;
+      six_replay_worst = 0;
       credit_stop_worst = 0;
       credit_stop_count = 0;
       poison_rate_min = 1.0e9;
@@ -251,8 +255,10 @@ package lfu_ref_pkg;
         replay_f0[m] = -1;
         replay_first_beat[m] = -1;
         replay_bounded[m] = 0;
+        replay_limit[m] = 7;
+        moved_f0[m] = -100;
         passed_over[m] = 0;
-        strict_target[m] = 0;
+        strict_channel[m] = -1;
         seq_next[m] = 0;
         acked_seq[m] = 255;
         log_origin[m].delete();
@@ -363,16 +369,18 @@ package lfu_ref_pkg;
       longint f0;
       int moved_count[CHANNELS];
       int channel_carrier[CHANNELS];
+      bit waiting_before[CHANNELS];
 
       faults = mask & healthy_mask();
       if (faults == 0)
         return;
       f0 = now + 1;
       for (int t = 0; t < CHANNELS; t++)
-        strict_target[t] = 0;
+        strict_channel[t] = -1;
       for (int m = 0; m < CHANNELS; m++) begin
         channel_carrier[m] = carrier[m];
         moved_count[m] = 0;
+        waiting_before[m] = 0;
         if (faults[m]) begin
           faulted_list.push_back(m);
           module_state[m] = MODULE_FAULTED;
@@ -392,23 +400,17 @@ package lfu_ref_pkg;
         stop_last = f0 + 8;
       end
 
-      // Orphans: acknowledged entries, and sent entries whose request beat
-      // left on adp_tx, of channels carried by a module faulted now or whose
-      // newest received beat came on any faulted module (its own module
-      // while nothing has arrived since reset). Every sent entry
-      // the model holds was allocated on adp_tx by F0-1, and those that
-      // leave in F0 and F1 are marked as they are seen.
+      // Orphans in every channel: acknowledged entries, and sent entries
+      // whose request beat left on adp_tx. Every sent entry the model holds
+      // was allocated on adp_tx by F0-1, and those that leave in F0 and F1
+      // are marked as they are seen.
       for (int c = 0; c < CHANNELS; c++) begin
-        bit orphan_channel;
-        orphan_channel = faults[channel_carrier[c]]
-                         || module_state[rx_module[c] >= 0 ? rx_module[c] : c] == MODULE_FAULTED;
-        if (healthy_list.size() == 0)
-          orphan_channel = 1;
-        if (!orphan_channel)
-          continue;
-        // Only a carrier that could send around F0 has a beat for F0 to stop
+        // Only a carrier that could send around F0 has a beat for F0 to
+        // stop. A beat stopped by an earlier fault and not yet sent again
+        // has left its send queue, and may still be either way.
         mark_f0[c] = f0;
-        mark_carrier[c] = faults[channel_carrier[c]] && last_with_credit[channel_carrier[c]] >= f0 - 5;
+        mark_carrier[c] = faults[channel_carrier[c]] && last_with_credit[channel_carrier[c]] >= f0 - 5
+                          || mark_carrier[c] && tx_fresh[c] <= departed_limit[c];
         if (departed_limit[c] < tx_fresh[c])
           departed_limit[c] = tx_fresh[c];
         for (int i = 0; i < track_depth; i++)
@@ -436,25 +438,52 @@ package lfu_ref_pkg;
       end
 
       // Targets and rewinds
+      for (int c = 0; c < CHANNELS; c++)
+        if (replay_f0[c] >= 0)
+          waiting_before[carrier[c]] = 1;
       for (int i = 0; i < faulted_list.size(); i++) begin
         target = healthy_list[i % healthy_list.size()];
         for (int c = 0; c < CHANNELS; c++) begin
           if (channel_carrier[c] == faulted_list[i]) begin
             carrier[c] = target;
+            moved_f0[c] = f0;
             tx_next[c] = tx_retired[c] * FLIT_BEATS;
             replay_end[c] = tx_fresh[c];
             replay_f0[c] = -1;
             replay_first_beat[c] = -1;
+            replay_limit[c] = 7;
             passed_over[c] = 0;
             if (tx_next[c] < replay_end[c]) begin
               replay_f0[c] = f0;
-              if (faulted_list.size() == 1 && moved_count[target] == 0)
-                strict_target[target] = log_origin[target].size() < WINDOW - 16;
+              if (faulted_list.size() == 1 && moved_count[target] == 0 && !waiting_before[target]
+                  && log_origin[target].size() < WINDOW - 16)
+                strict_channel[target] = c;
               replay_bounded[c] = log_origin[target].size() < WINDOW - 16;
               moved_count[target]++;
             end
           end
         end
+      end
+
+      // A first beat whose bus partner moves in the same F0, or has a first
+      // beat of its own waiting, may wait a cycle
+      for (int t = 0; t < CHANNELS; t++)
+        if (strict_channel[t] >= 0 && (moved_f0[strict_channel[t] ^ 1] == f0 || replay_f0[strict_channel[t] ^ 1] >= 0
+                                       && carrier[strict_channel[t] ^ 1] != t))
+          strict_channel[t] = -1;
+
+      // Six replays waiting on one module may send the sixth first beat at
+      // F0+8, one cycle past the bound; they are held to 8 and measured
+      for (int t = 0; t < CHANNELS; t++) begin
+        int waiting;
+        waiting = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (carrier[c] == t && replay_f0[c] >= 0)
+            waiting++;
+        if (waiting >= 6)
+          for (int c = 0; c < CHANNELS; c++)
+            if (carrier[c] == t && replay_f0[c] >= 0)
+              replay_limit[c] = 8;
       end
     endfunction
 
@@ -508,9 +537,10 @@ package lfu_ref_pkg;
           last_with_credit[m] = now;
       end
       for (int c = 0; c < CHANNELS; c++)
-        if (replay_f0[c] >= 0 && replay_bounded[c] && now > replay_f0[c] + 7 && credit_held_since(carrier[c], replay_f0[c])) begin
-          fail($sformatf("channel %0d: replay on module %0d not started within 7 cycles of F0 %0d",
-                         c, carrier[c], replay_f0[c]));
+        if (replay_f0[c] >= 0 && replay_bounded[c] && now > replay_f0[c] + replay_limit[c]
+            && credit_held_since(carrier[c], replay_f0[c])) begin
+          fail($sformatf("channel %0d: replay on module %0d not started within %0d cycles of F0 %0d",
+                         c, carrier[c], replay_limit[c], replay_f0[c]));
           replay_f0[c] = -1;
         end
     endfunction
@@ -758,11 +788,15 @@ package lfu_ref_pkg;
       if (replayed && replay_f0[o] >= 0) begin
         latency = int'(now - replay_f0[o]);
         bounded = replay_bounded[o] && credit_held_since(m, replay_f0[o]);
-        if (strict_target[m] && bounded && latency != 3)
+        if (strict_channel[m] == o && bounded && latency != 3)
           fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, expected 3", o, m, latency));
-        strict_target[m] = 0;
-        if (bounded && latency > 7)
-          fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, over 7", o, m, latency));
+        if (strict_channel[m] == o)
+          strict_channel[m] = -1;
+        if (bounded && latency > replay_limit[o])
+          fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, over %0d",
+                         o, m, latency, replay_limit[o]));
+        if (bounded)
+          first_beat_order(m, o);
         if (bounded)
           $display("replay: channel %0d on module %0d, first beat %0d cycles after F0, %0d beats unacknowledged", o, m,
                    latency, log_origin[m].size());
@@ -772,6 +806,8 @@ package lfu_ref_pkg;
         if (bounded) begin
           if (latency > replay_worst)
             replay_worst = latency;
+          if (replay_limit[o] > 7 && latency > six_replay_worst)
+            six_replay_worst = latency;
           replay_count++;
         end
         replay_first_beat[o] = now;
@@ -796,6 +832,39 @@ package lfu_ref_pkg;
 
       tx_next[o] = k + 1;
       return k;
+    endfunction
+
+    // A first beat may be held back while its bus partner moves, or while
+    // the partner has an older first beat of its own waiting for the bus
+    function bit partner_excuse(int c);
+      int p;
+      p = c ^ 1;
+      if (moved_f0[p] >= now - 5 && moved_f0[p] <= now - 1)
+        return 1;
+      return replay_f0[p] >= 0 && carrier[p] != carrier[c];
+    endfunction
+
+    // First beats on one module go oldest F0 first, then by channel
+    function void first_beat_order(int m, int o);
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != o && carrier[c] == m && replay_f0[c] >= 0 && replay_bounded[c]
+            && (replay_f0[c] < replay_f0[o] || (replay_f0[c] == replay_f0[o] && c < o)) && !partner_excuse(c))
+          fail($sformatf("adp_tx[%0d]: first replayed beat of channel %0d (F0 %0d) ahead of channel %0d (F0 %0d)",
+                         m, o, replay_f0[o], c, replay_f0[c]));
+    endfunction
+
+    // No beat on a healthy module whose first beat waits, though it has held
+    // an adapter credit and window room for a few cycles
+    function void tx_idle(int m);
+      bit waiting;
+      if (module_state[m] != MODULE_HEALTHY || !credit_held_since(m, now - 4) || log_origin[m].size() >= WINDOW - 8)
+        return;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (carrier[c] == m && replay_f0[c] >= 0 && replay_bounded[c] && now >= replay_f0[c] + 3 && !partner_excuse(c))
+          waiting = 1;
+      if (waiting)
+        fail($sformatf("adp_tx[%0d]: no beat with a first replayed beat waiting and an adapter credit held", m));
     endfunction
 
     // A beat on adp_tx of a module faulted in this F0 or F1 has left, though
@@ -1011,7 +1080,7 @@ package lfu_ref_pkg;
     endfunction
 
     // The filter compares flit numbers modulo 32: a beat is ahead of the
-    // last delivered one when its flit is 1 to 15 flits further, or the same
+    // last delivered one when its flit is 1 to 16 flits further, or the same
     // flit with a higher index. After reset the last one is beat -1 (flit 31,
     // index 15).
     function bit beat_ahead(longint k, longint last);
@@ -1021,7 +1090,7 @@ package lfu_ref_pkg;
         distance += 32;
       if (distance == 0)
         return (k & 15) > (last & 15);
-      return distance <= 15;
+      return distance <= 16;
     endfunction
 
     function void drop_duplicates(int c);

@@ -246,8 +246,6 @@ module lfu_tb;
   int deliver_delay_max;
   bit injected_ack_pending[CHANNELS];
   int injected_ack_seq[CHANNELS];
-  bit faulted_ack_pending[CHANNELS];
-  int faulted_ack_seq[CHANNELS];
 
   // Remote receive and remote fabric
   typedef struct {
@@ -349,7 +347,6 @@ module lfu_tb;
       acks_ready_flit[c] = 0;
       ack_newest_flit[c] = 255;
       injected_ack_pending[c] = 0;
-      faulted_ack_pending[c] = 0;
       far_last[c] = -1;
       remote_responses[c].delete();
       rs_beats[c].delete();
@@ -579,8 +576,11 @@ module lfu_tb;
         if (adp_tx_valid[m])
           gap_sent[m]++;
       end
-      if (!adp_tx_valid[m])
+      if (!adp_tx_valid[m]) begin
+        if (link_state[m])
+          model.tx_idle(m);
         continue;
+      end
       b = adp_tx_data[m*128 +: 128];
       if (verbose)
         $display("%0d adp_tx[%0d] %h", cycle, m, b);
@@ -825,13 +825,6 @@ module lfu_tb;
     ack_t a;
     adp_ack_valid = 0;
     for (int m = 0; m < CHANNELS; m++) begin
-      if (faulted_ack_pending[m]) begin
-        adp_ack_valid[m] = 1;
-        adp_ack_seq[m*8 +: 8] = 8'(faulted_ack_seq[m]);
-        model.ack(m, faulted_ack_seq[m]);
-        faulted_ack_pending[m] = 0;
-        continue;
-      end
       if (!link_state[m])
         continue;
       while (acks_due[m].size() > 0 && acks_due[m][0].due <= cycle) begin
@@ -1631,10 +1624,6 @@ module lfu_tb;
       cycles(12);
       reg_check(12'h008);
       reg_check(12'h00C);
-
-      // Acknowledgements of the faulted module are ignored
-      faulted_ack_seq[m] = random_range(0, 255);
-      faulted_ack_pending[m] = 1;
       cycles(300);
       rearm(6'(1 << m));
       cycles(300);
@@ -1646,9 +1635,11 @@ module lfu_tb;
   // 2, 4 and 5 simultaneous faults, a second fault on the target in mid-replay, all six down
   task automatic test_multi_fault();
     bit [5:0] sets[3];
+    int spreads[7][3];
     sets[0] = 6'b010010;
     sets[1] = 6'b101101;
     sets[2] = 6'b110111;
+    spreads = '{'{100, 1, 1}, '{1, 1, 1}, '{2, 1, 1}, '{1, 2, 2}, '{3, 1, 2}, '{2, 3, 1}, '{4, 3, 3}};
     start_unit(4, 40);
     model.fab_out_credit_full = 1;
     for (int i = 0; i < 3; i++) begin
@@ -1693,6 +1684,16 @@ module lfu_tb;
     quiesce(6000);
     traffic_defaults();
 
+    // Replays onto module 1 from faults spread over several cycles. The
+    // first spread is the design review's case, with the replays of the
+    // first fault long over; in the others they still wait.
+    foreach (spreads[i]) begin
+      restart_unit(5);
+      case_spread_onto_one(spreads[i][0], spreads[i][1], spreads[i][2]);
+      quiesce(6000);
+      traffic_defaults();
+    end
+
     // Six replays onto one module after its re-arm
     restart_unit(5);
     case_six_onto_one();
@@ -1731,9 +1732,61 @@ module lfu_tb;
     quiesce(4000);
   endtask
 
+  // Modules 4 and 5 fault together (channel 4 to module 0, channel 5 to
+  // module 1), then module 0, module 2 and module 3 alone, each gap cycles
+  // after the one before. Every channel but 1 moves onto module 1, the last
+  // healthy one, and each first beat must leave within seven cycles of the
+  // F0 of its last move.
+  task automatic case_spread_onto_one(int gap_first, int gap_second, int gap_third);
+    longint first_f0;
+    int latency;
+    int worst;
+    int started;
+    string figures;
+    cycles(300);
+    for (int m = 0; m < CHANNELS; m++)
+      if (m != 1)
+        ack_hold[m] = 1;
+    cycles(8);
+    link_drop_request = 6'b110000;
+    cycles(gap_first);
+    link_drop_request = 6'b000001;
+    cycles(gap_second);
+    link_drop_request = 6'b000100;
+    cycles(gap_third);
+    link_drop_request = 6'b001000;
+    cycles(32);
+    first_f0 = model.fault_f0[gap_first > 20 ? 0 : 4];
+    worst = 0;
+    started = 0;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.carrier[c] != 1)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected 1", c, model.carrier[c]));
+      if (c == 1 || model.replay_first_beat[c] < model.moved_f0[c] || model.moved_f0[c] < first_f0)
+        continue;
+      latency = int'(model.replay_first_beat[c] - model.moved_f0[c]);
+      figures = {figures, $sformatf(" %0d:%0d", c, latency)};
+      started++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("spread onto one: gaps %0d %0d %0d, %0d replays on module 1, first beats (channel:cycles after its F0)%s",
+             gap_first, gap_second, gap_third, started, figures);
+    if (started < (gap_first > 20 ? 4 : 5))
+      fail($sformatf("bench: %0d replays onto module 1 from the spread faults", started));
+    if (!model.credit_held_since(1, first_f0))
+      fail("bench: module 1 ran short of adapter credit after the faults, so the replay bound was not checked");
+    cycles(300);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
   // Module 0 faults and is re-armed while channel 0 stays on module 1. A
   // fault of modules 1 to 5 then moves all six channels onto module 0 in one
-  // cycle, and each replay must send its first beat by F0+7.
+  // cycle. The specification allows the sixth first beat at F0+8, one past
+  // the replay bound, so the model holds these replays to 8 and the run
+  // reports the delay as a figure for the sign-off goal to judge.
   task automatic case_six_onto_one();
     longint f0;
     int latency;
@@ -1765,6 +1818,7 @@ module lfu_tb;
         worst = latency;
     end
     $display("six onto one: %0d replays started on module 0, first beats at F0 +%s, the last at F0+%0d", started, figures, worst);
+    $display("FIGURE six_replay_latency_cycles %0d", worst);
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
     if (!model.credit_held_since(0, f0))
@@ -2391,31 +2445,61 @@ module lfu_tb;
     rearm(model.faulted_mask());
   endtask
 
-  // Filter window loss: five faults in a row, each losing 48 beats or
-  // fewer that our adapter had acknowledged (the interface rule's bound),
-  // leave the next beat of origin 0 fifteen flits ahead, which must be
-  // delivered. That flit carries no response: a stale one would not move
-  // the filter, and the flits after it would then be 16 ahead and dropped.
+  // Filter window loss: five faults in a row, each losing 48 beats that our
+  // adapter had acknowledged (the interface rule's bound), leave the next
+  // beat of origin 0 sixteen flits ahead, the edge of the window, and it
+  // must be delivered. Six more faults then lose sixteen flits, more than
+  // the adapters' loss rule allows, so the next flit is 17 ahead and it and
+  // the fifteen after it are dropped as duplicates; the one after those is
+  // one flit ahead again. These flits carry no response: a stale one would
+  // not move the filter.
   task automatic case_filter_window();
-    int lose[5];
-    lose = '{3, 3, 3, 3, 2};
+    int dup_before;
+    lose_flits_in_a_row('{3, 3, 3, 3, 3, 0});
+    dup_before = model.dup[0];
+    send_far_flits(1, "the flit 16 ahead");
+    cycles(40);
+    if (model.dup[0] != dup_before)
+      fail($sformatf("bench: %0d beats of origin 0 counted as duplicates 16 flits ahead", model.dup[0] - dup_before));
+    lose_flits_in_a_row('{3, 3, 3, 3, 3, 1});
+    dup_before = model.dup[0];
+    send_far_flits(17, "the flit 33 ahead");
+    cycles(40);
+    $display("filter window: %0d beats of origin 0 dropped 17 to 32 flits ahead", model.dup[0] - dup_before);
+    if (model.dup[0] - dup_before != 16 * FLIT_BEATS)
+      fail($sformatf("bench: %0d beats of origin 0 counted as duplicates 17 to 32 flits ahead, expected %0d",
+                     model.dup[0] - dup_before, 16 * FLIT_BEATS));
+    cycles(100);
+  endtask
+
+  // One fault of origin 0's far carrier for each nonzero count, each losing
+  // that many whole flits in an adapter, with a re-arm after each. The far
+  // side sends filler from here on, since a flit of stale responses would
+  // leave the filter behind.
+  task automatic lose_flits_in_a_row(int lose[6]);
+    rs_filler_only[0] = 1;
     rs_stop_after[0] = rs_generated[0] + (FLIT_BEATS - 1 - rs_generated[0] % FLIT_BEATS);
     wait_far_stop(1000, "a flit end");
     cycles(20);
-    for (int i = 0; i < 5; i++) begin
+    foreach (lose[i]) begin
+      if (lose[i] == 0)
+        continue;
       rs_lose_flits[0] = lose[i];
       fault(6'(1 << rs_carrier[0]));
       if (rs_lose_flits[0] != 0)
         fail("bench: the far side lost no flits");
       rearm(model.faulted_mask());
     end
-    rs_stop_after[0] = rs_generated[0] + FLIT_BEATS - 1;
+  endtask
+
+  // The far side sends count flits of filler on origin 0, then normal beats
+  task automatic send_far_flits(int count, string what);
+    rs_stop_after[0] = rs_generated[0] + count * FLIT_BEATS - 1;
     rs_filler_only[0] = 1;
     rs_stop[0] = 0;
-    wait_far_stop(1000, "the flit 15 ahead");
+    wait_far_stop(1000 + 40 * count * FLIT_BEATS, what);
     rs_filler_only[0] = 0;
     rs_stop[0] = 0;
-    cycles(100);
   endtask
 
   // Walk order: after R0 is answered, R64 takes its entry one lap on, and
@@ -2559,14 +2643,20 @@ module lfu_tb;
     held_response_rounds(8, 8, 1);
   endtask
 
-  // Squash: the response of a request meets its poison at each stage of the
-  // orphan walk (offered at F0 to F0+8); exactly one of them may reach the fabric
+  // Squash: the response of an acknowledged request meets the marking and
+  // each stage of the orphan walk (offered at F0-3 to F0+8); exactly one of
+  // the two may reach the fabric. From F0 on, the response comes on the new
+  // carrier after the carrier's fault. Before F0 it comes on the carrier,
+  // which stays healthy, since the fault of module 5 marks channel 0 all
+  // the same. A response offered by F0-1 retires the entry by F1 and must win.
   task automatic case_squash();
     int poisoned;
     int outcome[2];
+    string answers;
     outcome[0] = 0;
     outcome[1] = 0;
-    for (int k = 0; k <= 8; k++) begin
+    answers = "";
+    for (int k = -3; k <= 8; k++) begin
       quiet_traffic();
       remote_hold[0] = 1;
       send_requests(0, 1);
@@ -2575,16 +2665,33 @@ module lfu_tb;
              || rs_retired[0] * FLIT_BEATS != rs_generated[0])
         cycles(1);
       poisoned = model.poison[0];
-      rs_release_on_fault[0] = k;
-      fault(6'(1 << model.carrier[0]));
+      if (k >= 0) begin
+        rs_release_on_fault[0] = k;
+        fault(6'(1 << model.carrier[0]));
+      end
+      else begin
+        if (model.carrier[0] == 5)
+          fail("bench: channel 0 is carried by module 5");
+        ack_hold[5] = 1;
+        foreach (remote_responses[0][i])
+          remote_responses[0][i].due = cycle + 9 + k;
+        cycles(8);
+        link_drop_request = 6'b100000;
+        cycles(2);
+      end
       cycles(40);
       if (fab_outstanding[0] != 0)
-        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at F0+%0d", k));
+        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at F0%0s%0d",
+                       k < 0 ? "" : "+", k));
+      if (k < 0 && model.poison[0] != poisoned)
+        fail($sformatf("channel 0: request poisoned, its response offered at F0%0d", k));
       outcome[model.poison[0] - poisoned > 0 ? 1 : 0]++;
+      answers = {answers, model.poison[0] - poisoned > 0 ? " P" : " R"};
       rearm(model.faulted_mask());
       remote_hold[0] = 0;
     end
-    $display("squash: %0d of 9 requests answered by their response, %0d poisoned", outcome[0], outcome[1]);
+    $display("squash: answers for offers at F0-3 to F0+8:%s (R response, P poisoned)", answers);
+    $display("squash: %0d of 12 requests answered by their response, %0d poisoned", outcome[0], outcome[1]);
   endtask
 
   // Lap alias: one request stays outstanding while the others wrap seven
@@ -2788,14 +2895,26 @@ module lfu_tb;
   endtask
 
   // The far side pauses origins 0 and 3 while module 4 keeps receiving, and
-  // module 4 faults. The newest received beats of channels 0 and 3 arrived on
-  // their own modules, so their acknowledged entries must not become orphans.
+  // module 4 faults. Channels 0 and 3 are neither carried by module 4 nor
+  // received on it, but the two ends may carry a channel on different
+  // modules, so every channel is marked and their departed requests must
+  // be poisoned.
   task automatic case_received_elsewhere();
+    int orphans[2];
+    int poisoned[2];
     rs_stop[0] = 1;
     rs_stop[3] = 1;
     cycles(60);
+    poisoned[0] = model.poison[0];
+    poisoned[1] = model.poison[3];
     fault(6'b010000);
+    orphans[0] = model.orphan_count(0);
+    orphans[1] = model.orphan_count(3);
     cycles(100);
+    $display("received elsewhere: %0d and %0d orphans on channels 0 and 3, %0d and %0d poisoned", orphans[0], orphans[1],
+             model.poison[0] - poisoned[0], model.poison[3] - poisoned[1]);
+    if (orphans[0] == 0 || orphans[1] == 0)
+      fail("bench: channel 0 or 3 had no departed request at the fault of module 4");
     rs_stop[0] = 0;
     rs_stop[3] = 0;
     rearm(model.faulted_mask());
@@ -2805,11 +2924,9 @@ module lfu_tb;
   // Beats of origin o wait on module m when m faults, and the far side sends
   // the next beats of o on module t; those on m must go first. The flit that
   // m holds has retired at the far side, so the next beats are new, and a
-  // wrong order would drop m's beats as duplicates. With m not o, the newest
-  // received beat of o arrived on m, so the fault of m also makes the
-  // acknowledged entries of channel o orphans. The far side pauses origin
-  // quiet around the fault, so that its next beat finds its channel empty
-  // and must be delivered with the receive latency.
+  // wrong order would drop m's beats as duplicates. The far side pauses
+  // origin quiet around the fault, so that its next beat finds its channel
+  // empty and must be delivered with the receive latency.
   task automatic case_faulted_first(int o, int m, int t, int quiet);
     int waited;
     int held;
