@@ -141,6 +141,7 @@ module lfu
   logic [5:0]   poison_valid;
   logic [767:0] poison_beat;
   logic [5:0]   poison_take;
+  logic [5:0]   receive_hold;
   // The tracker's live flag has no user at this level.
   // verilator lint_off UNUSEDSIGNAL
   logic [5:0]   tracker_live;
@@ -259,6 +260,7 @@ module lfu
       .poison_valid        (poison_valid[c]),
       .poison_beat         (poison_beat[128*c +: 128]),
       .poison_take         (poison_take[c]),
+      .receive_hold        (receive_hold[c]),
       .live                (tracker_live[c])
     );
   end
@@ -346,6 +348,8 @@ module lfu
     .fab_out_data    (fab_out_data),
     .fab_out_credit  (fab_out_credit),
     .faulted         (faulted),
+    .any_fault       (any_fault),
+    .receive_hold    (receive_hold),
     .response_valid  (response_valid),
     .response_field  (response_field),
     .response_match  (response_match),

@@ -21,6 +21,7 @@ module lfu_poison
   input  logic [7:0]               lap_live,
   input  logic [2:0]               newest_lap,
   input  logic                     mark,
+  input  logic                     fault_mark,
 
   input  logic                     kill_valid,
   input  logic [6:0]               kill_index,
@@ -34,7 +35,8 @@ module lfu_poison
   input  logic                     poison_take,
   output logic [6:0]               poison_index,
   output logic [2:0]               poison_lap,
-  output logic [3:0]               poison_generation
+  output logic [3:0]               poison_generation,
+  output logic                     active
 );
 
   localparam int SPAN = 128;
@@ -121,7 +123,8 @@ module lfu_poison
   logic beat_valid;
 
   assign any_orphan = |orphan;
-  assign busy = rst | mark | any_orphan | first_valid | second_valid | beat_valid;
+  assign active = any_orphan | first_valid | second_valid | beat_valid;
+  assign busy = rst | mark | active;
 
   lfu_clock_gate u_gate (
     .clk         (clk),
@@ -285,8 +288,24 @@ module lfu_poison
     kill_last_index <= kill_index;
   end
 
+  // A burst that starts at a fault waits in the beat register until F7. Up
+  // to F4 a pick can be lost to a response checked in F2 or to a lap that a
+  // response emptied and that still counts as live, and the empty slot would
+  // reach the output as a gap. Stalled until F7, the later picks close it up.
+  logic [2:0] settle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (fault_mark & ~active) begin
+      settle_count <= 3'd5;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
   // Poisoned response: RAM word is {tag, source, opcode, address}
-  assign poison_valid = beat_valid;
+  assign poison_valid = beat_valid & (settle_count == '0);
   assign poison_index = beat_index;
   assign poison_lap = beat_lap;
   assign poison_generation = beat_generation;

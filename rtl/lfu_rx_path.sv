@@ -14,6 +14,8 @@ module lfu_rx_path
   input  logic [5:0]   fab_out_credit,
 
   input  logic [5:0]   faulted,
+  input  logic         any_fault,
+  input  logic [5:0]   receive_hold,
 
   output logic [5:0]   response_valid,
   output logic [83:0]  response_field,
@@ -47,6 +49,19 @@ module lfu_rx_path
       faulted_q <= '0;
     end else begin
       faulted_q <= faulted;
+    end
+  end
+
+  // Every channel is marked in F1, one cycle before its tracker can hold the
+  // received beats, so F1 is held here from the fault registered in F0. A
+  // response checked after F2 could otherwise meet the orphan walk.
+  logic marking_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marking_q <= 1'b0;
+    end else begin
+      marking_q <= any_fault;
     end
   end
 
@@ -87,6 +102,7 @@ module lfu_rx_path
     lfu_rx_stage u_stage (
       .clk            (clk),
       .rst            (rst),
+      .hold           (marking_q | receive_hold[c]),
       .in_ready       (stage_ready[c]),
       .in_grant       (stage_grant[c]),
       .in_valid       (stage_valid[c]),

@@ -11,6 +11,7 @@ module lfu_rx_stage
   input  logic         clk,
   input  logic         rst,
 
+  input  logic         hold,
   output logic         in_ready,
   input  logic         in_grant,
   input  logic         in_valid,
@@ -95,16 +96,17 @@ module lfu_rx_stage
   // fab_out credits not yet spoken for. A grant or a poisoned response takes
   // one, and a beat dropped in the check register gives its one back a cycle
   // later. The flag is chosen by the grant at the end, to keep the grant path
-  // short. Poison holds off the grants and then waits until the granted beats
-  // have left the bus and the check register, so that once it starts, one
-  // poisoned response leaves in every cycle.
+  // short. No grant is made from the marking until the last orphan has gone,
+  // and poison waits until the granted beats have left the bus and the check
+  // register, so that once it starts, one poisoned response leaves in every
+  // cycle.
   logic credit_in;
   logic [4:0] credit_free;
   logic credit_spare;
   logic dropped;
   logic [4:0] credit_base;
 
-  assign in_ready = credit_spare & ~poison_valid;
+  assign in_ready = credit_spare & ~hold;
   assign poison_take = poison_valid & credit_spare & ~check_valid & ~in_valid;
   assign credit_base = credit_free + 5'(credit_in) + 5'(dropped) - 5'(poison_take);
 

@@ -38,6 +38,7 @@ module lfu_tracker
   output logic         poison_valid,
   output logic [127:0] poison_beat,
   input  logic         poison_take,
+  output logic         receive_hold,
 
   output logic         live
 );
@@ -394,6 +395,8 @@ module lfu_tracker
     end
   end
 
+  logic poison_active;
+
   lfu_poison #(
     .TRACK_DEPTH       (TRACK_DEPTH)
   ) u_poison (
@@ -406,6 +409,7 @@ module lfu_tracker
     .lap_live          (lap_live),
     .newest_lap        (last_lap),
     .mark              (mark),
+    .fault_mark        (orphan_mark),
     .kill_valid        (response_take),
     .kill_index        (response_index),
     .read_enable       (read_enable),
@@ -416,8 +420,21 @@ module lfu_tracker
     .poison_take       (poison_take),
     .poison_index      (poison_index),
     .poison_lap        (poison_lap),
-    .poison_generation (poison_generation)
+    .poison_generation (poison_generation),
+    .active            (poison_active)
   );
+
+  // Received beats wait from the marking until the last orphan has gone.
+  // A response that retired an orphan in the walk's pipeline would leave an
+  // empty slot there and let the next received beat in, and responses every
+  // third cycle could then hold the burst off indefinitely.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      receive_hold <= 1'b0;
+    end else begin
+      receive_hold <= orphan_mark | poison_active;
+    end
+  end
 
   lfu_track_ram u_ram (
     .clk   (clk),
