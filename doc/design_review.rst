@@ -162,7 +162,7 @@ them in the same form.
     review, case 5).                                      newest received beat came on an earlier
                                                           faulted module. A departed flag per entry,
                                                           marking in F1 without the retirement wait.
-2   Six replays onto one survivor after a        serious  Not fixed (listed below).                        bench ``test=directed``
+2   Six replays onto one survivor after a        serious  Not fixed (listed below).                        bench ``test=multi_fault``
     re-arm start the sixth first beat at F0+8,
     one past the specification's seven.
 3   The 4-bit generation aliases after 16        serious  System rule: at most three re-arms within the    ``model/link_messages.m``
@@ -218,7 +218,9 @@ turn limit needs its own bound on the receive latency.
 Third review, case 5: poisoned responses and responses from the far side
 are not ordered against each other per source. Normal responses come back
 in the order the remote fabric answers, which is free, so a source cannot
-rely on request order of its answers. Holding the received beats of every
-marked channel until its orphans are answered would order them, at the cost
-of up to 24 cycles of stalled receive traffic per fault. We keep the free
-order and state it in the interface.
+rely on request order of its answers. The receive stage now holds a
+channel's received beats from F1 until its orphans are answered, so that
+responses cannot break up the poison burst. That puts responses taken after
+F0 behind the burst, but a response taken by F0 can still leave ahead of the
+poisoned response of an older request, so the order stays free and the
+interface says so.

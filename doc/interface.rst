@@ -234,10 +234,11 @@ module are no longer returned.
 A beat received on any module is delivered on ``fab_out`` of its ``origin``
 channel with the link area cleared. With a ``fab_out`` credit held and
 nothing else waiting, it is valid on ``fab_out`` four cycles after the cycle
-in which it was valid on ``adp_rx`` (counted as the forward latency is). A
-beat whose origin arrived on another module crosses a receive bus and takes
-four or five cycles, depending on the bus grant. Beats of one origin that arrive on one
-module are delivered in arrival order. The unit keeps, for each origin, the
+in which it was valid on ``adp_rx`` (counted as the forward latency is),
+except where a fault holds the channel's received beats (see Orphans and
+poison). A beat whose origin arrived on another module crosses a receive bus
+and takes four or five cycles, depending on the bus grant. Beats of one
+origin that arrive on one module are delivered in arrival order. The unit keeps, for each origin, the
 (flit, index) of the last beat it delivered, flit 31 index 15 after reset. A
 beat is ahead of it when its flit number is 1 to 16 ahead modulo 32, or equal
 with a higher index. A replay reaches back at most 15 flits, since a bank
@@ -400,18 +401,25 @@ Each channel with orphans sends one poisoned response per cycle on its
 poisoned responses keep request order per source among themselves. Their
 order against responses that arrive on ``adp_rx`` is free, as is the order of
 those responses among themselves, since the remote fabric answers requests
-in any order. The
-marking is done in F1, the first poisoned response leaves within 24 cycles
-of F0, and once it has started the burst runs without a gap while credits
-last. The rate is a minimum, so it holds for any number of orphans. A
-poisoned response is a response beat with status 4'hF, the entry's tag,
+in any order. The marking is done in F1, the first poisoned response leaves
+within 24 cycles of F0, and once it has started the burst runs without a gap
+while credits last, however responses arrive. The rate is a minimum, so it
+holds for any number of orphans.
+
+To keep the burst whole, a channel takes no beat from the receive queues in
+F1 and F2 of every fault, nor after that while it has orphans. Only beats
+already on their way to ``fab_out`` at F1 are delivered in that time (by
+F3), so from F4 to the last poisoned response of a channel its ``fab_out``
+carries poisoned responses only. The waiting beats, and beats of other
+origins behind them in the same module's queue, follow after the burst.
+
+A poisoned response is a response beat with status 4'hF, the entry's tag,
 source and tracker field, the request address in [77:30] and its opcode in
 [15:12]. The entry is freed when its poisoned response leaves, and its
 generation advances, so a late response for it is stale. A response that
 reaches an orphan before its poisoned response leaves retires it instead:
-exactly one of the two reaches the fabric. A response still waiting in a
-receive queue for a ``fab_out`` credit when the poisoned response leaves is
-then stale.
+exactly one of the two reaches the fabric. A response that is still in a
+receive queue when the poisoned response leaves is then stale.
 
 With no healthy module left, every entry of every channel that is *sent* or
 *acknowledged* becomes an orphan, and so does every request that the unit

@@ -247,6 +247,30 @@ poisoned. When the orphan walk and a response pick the same entry in one
 cycle, the walk discards its pick, and exactly one of the two reaches the
 fabric.
 
+The walk feeds a pipeline of three registers (pick, tracker RAM read,
+poisoned beat). A response that retires an orphan already in that pipeline
+leaves an empty slot. The receive stage used to hold its grants only while a
+poisoned beat was ready, so the empty slot let the next received beat in,
+and responses that each retired the head of the pipeline every third cycle
+held the first poisoned response back past F0+24. The receive stage now
+takes no beat in F1, from a register of the F0 fault in the receive path,
+and the tracker holds it from F2 for as long as it has orphans or a
+poisoned response in the pipeline. The last response checked is then the
+one taken in F0 and checked in F2, and the only entry it can meet is the
+walk's first pick.
+
+Two smaller holes remain at the start. A response checked in F2 can retire
+the entry that the walk picks in F2, and a lap that such a response empties
+counts as live for two more cycles, so the walk can spend a cycle on it
+(each lap costs no cycle only while it holds orphans). Either leaves an
+empty slot behind an earlier pick up to F4. A burst that starts at a fault
+therefore keeps its first poisoned beat in the beat register until F7,
+and the picks of F5 and F6 close every hole behind it. With a credit held
+the first poisoned response leaves in F8, well inside F0+24, and the burst
+has no gap. A fault during a running burst adds no wait. Received traffic
+waits some six cycles longer per fault than before, which the interface
+states.
+
 Memories
 --------
 
