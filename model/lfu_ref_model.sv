@@ -159,6 +159,7 @@ package lfu_ref_pkg;
     int crc_err[CHANNELS];
     int poison[CHANNELS];
     longint poison_first_due[CHANNELS];
+    longint burst_only_from[CHANNELS];
     bit poison_credit_gap[CHANNELS];
     bit fab_out_usable[CHANNELS];
 
@@ -307,6 +308,7 @@ package lfu_ref_pkg;
         crc_err[m] = 0;
         poison[m] = 0;
         poison_first_due[m] = -1;
+        burst_only_from[m] = NEVER;
         poison_credit_gap[m] = 0;
         fab_out_usable[m] = 0;
         burst_first[m] = -1;
@@ -408,6 +410,8 @@ package lfu_ref_pkg;
         // Only a carrier that could send around F0 has a beat for F0 to
         // stop. A beat stopped by an earlier fault and not yet sent again
         // has left its send queue, and may still be either way.
+        if (orphan_total(c) == 0)
+          burst_only_from[c] = f0 + 4;
         mark_f0[c] = f0;
         mark_carrier[c] = faults[channel_carrier[c]] && last_with_credit[channel_carrier[c]] >= f0 - 5
                           || mark_carrier[c] && tx_fresh[c] <= departed_limit[c];
@@ -1179,6 +1183,11 @@ package lfu_ref_pkg;
       if (b[95:94] == KIND_RESPONSE)
         resolve_response(c, b);
       drop_duplicates(c);
+
+      // From F4 to the end of the poison burst, fab_out carries poisoned responses only
+      if (!no_healthy && now >= burst_only_from[c] && orphan_total(c) > 0)
+        fail($sformatf("fab_out[%0d]: received beat delivered with %0d orphans left, %0d cycles after the fault's F0",
+                       c, orphan_total(c), now - burst_only_from[c] + 4));
     endfunction
 
     // At the end of a run every copy left is a duplicate or a stale response
@@ -1267,6 +1276,16 @@ package lfu_ref_pkg;
       burst_count[c]++;
       if (orphan_count(c) == 0)
         close_burst(c);
+    endfunction
+
+    // Orphans, including those whose response has arrived but waits behind the burst
+    function int orphan_total(int c);
+      int count;
+      count = 0;
+      for (int i = 0; i < track_depth; i++)
+        if (entry_state[c][i] == ENTRY_ORPHAN)
+          count++;
+      return count;
     endfunction
 
     function int orphan_count(int c);
