@@ -3237,6 +3237,86 @@ module lfu_tb;
     cycles(50);
   endtask
 
+  // Allocation wrap on channel c: every entry busy with its response held,
+  // then one entry k freed below the last one taken, so that the search above
+  // the pointer finds nothing and the next request must take k. Entries are
+  // freed from the top down, so each test wraps. A wrap opens a new lap, and
+  // after six of them the tracker is emptied and filled again, to keep clear
+  // of the lap alias wait.
+  task automatic case_allocator_wrap(int c);
+    int waited;
+    int tested;
+    int found;
+    quiet_traffic();
+    drain_channel(c);
+    if (model.alloc_ptr[c] != 0) begin
+      send_requests(c, track_depth - model.alloc_ptr[c]);
+      drain_channel(c);
+    end
+    response_delay_min = 16;
+    response_delay_max = 30;
+    tested = 0;
+    for (int k = track_depth - 1; k >= 0; k--) begin
+      // Fill
+      if (tested % 6 == 0) begin
+        remote_hold[c] = 0;
+        foreach (remote_responses[c][i])
+          remote_responses[c][i].due = cycle;
+        waited = 0;
+        while (fab_outstanding[c] != 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        remote_hold[c] = 1;
+        send_requests(c, track_depth);
+        waited = 0;
+        while (remote_responses[c].size() != track_depth && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        if (remote_responses[c].size() != track_depth)
+          fail($sformatf("bench: %0d responses held on channel %0d, expected %0d", remote_responses[c].size(), c, track_depth));
+        if ((model.alloc_ptr[c] + track_depth - 1) % track_depth < k)
+          fail($sformatf("bench: channel %0d filled up to entry %0d, below entry %0d", c,
+                         (model.alloc_ptr[c] + track_depth - 1) % track_depth, k));
+      end
+
+      // Free entry k alone and take it again
+      found = -1;
+      foreach (remote_responses[c][i])
+        if (remote_responses[c][i].beat[29:23] == 7'(k))
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("bench: no held response for entry %0d of channel %0d", k, c));
+        break;
+      end
+      remote_responses[c][found].due = cycle;
+      waited = 0;
+      while (fab_outstanding[c] == track_depth && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(4);
+      send_requests(c, 1);
+      if (model.alloc_ptr[c] != (k + 1) % track_depth)
+        fail($sformatf("channel %0d: with entry %0d the only free one, the request took entry %0d", c, k,
+                       (model.alloc_ptr[c] + track_depth - 1) % track_depth));
+      tested++;
+    end
+    remote_hold[c] = 0;
+    foreach (remote_responses[c][i])
+      remote_responses[c][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[c] != 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("allocation wrap: channel %0d, each of entries %0d to 0 freed alone and taken again after a wrap",
+             c, track_depth - 1);
+    response_delay_min = 100;
+    response_delay_max = 200;
+  endtask
+
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
@@ -3286,6 +3366,7 @@ module lfu_tb;
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++)
       case_queued_requests(c);
+    case_allocator_wrap(0);
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++) begin
       fab_send_pct[c] = 100;
