@@ -3317,6 +3317,83 @@ module lfu_tb;
     response_delay_max = 200;
   endtask
 
+  // Poison pipeline refilled in mid-burst on channel 4: exactly two requests
+  // leave before a fault of module 0, so that their poisoned responses wait
+  // in the last two stages of the pipeline until F7. Further requests leave
+  // just after F1 and are marked by a fault of module 1 three cycles later.
+  // Their picks must fill the free first stage while the burst waits, so
+  // that all poisoned responses follow one another from F7 on.
+  task automatic case_poison_refill();
+    int waited;
+    int poisoned;
+    int orphans_first;
+    int orphans_second;
+    longint sent_before;
+    quiet_traffic();
+    drain_channel(4);
+    remote_hold[4] = 1;
+
+    // Module 4 spends the adapter credits it holds, then six requests wait
+    tx_credit_budget[4] = 0;
+    send_filler(4, int'(model.credit_count(4)));
+    waited = 0;
+    while (model.tx_next[4] != model.tx_taken[4] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    fab_req_pct = 100;
+    fab_beats_left[4] = FAB_CREDITS;
+    fab_send_pct[4] = 100;
+    while (fab_beats_left[4] != 0)
+      cycles(1);
+    fab_send_pct[4] = 0;
+    fab_beats_left[4] = -1;
+    fab_req_pct = 20;
+    cycles(10);
+    sent_before = model.tx_next[4];
+    if (model.tx_taken[4] - sent_before != FAB_CREDITS)
+      fail($sformatf("bench: %0d requests of channel 4 waiting, expected %0d", model.tx_taken[4] - sent_before, FAB_CREDITS));
+
+    // Two leave before the first fault
+    tx_credit_budget[4] = 2;
+    waited = 0;
+    while (model.tx_next[4] != sent_before + 2 && waited < 50) begin
+      cycles(1);
+      waited++;
+    end
+    poisoned = model.poison[4];
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    cycles(8);
+    link_drop_request = 6'b000001;
+    cycles(1);
+    tx_credit_budget[4] = 2;
+    cycles(2);
+    link_drop_request = 6'b000010;
+    cycles(1);
+    orphans_first = model.orphan_count(4);
+    cycles(2);
+    orphans_second = model.orphan_count(4);
+    $display("poison refill: F0 %0d and %0d, channel 4 requests sent %0d, orphans %0d then %0d",
+             model.fault_f0[0], model.fault_f0[1], model.tx_next[4] - sent_before, orphans_first, orphans_second);
+    if (orphans_first != 2 || orphans_second <= orphans_first)
+      fail("bench: channel 4 did not get two orphans at the first fault and more at the second");
+    wait_poisoned(4, poisoned, orphans_second);
+    tx_credit_budget[4] = -1;
+    ack_hold[0] = 0;
+    ack_hold[1] = 0;
+    remote_hold[4] = 0;
+    foreach (remote_responses[4][i])
+      remote_responses[4][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[4] != 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
@@ -3367,6 +3444,8 @@ module lfu_tb;
     for (int c = 0; c < CHANNELS; c++)
       case_queued_requests(c);
     case_allocator_wrap(0);
+    restart_unit(5);
+    case_poison_refill();
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++) begin
       fab_send_pct[c] = 100;
