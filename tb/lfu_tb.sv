@@ -2927,7 +2927,7 @@ module lfu_tb;
   // wrong order would drop m's beats as duplicates. The far side pauses
   // origin quiet around the fault, so that its next beat finds its channel
   // empty and must be delivered with the receive latency.
-  task automatic case_faulted_first(int o, int m, int t, int quiet);
+  task automatic case_faulted_first(int o, int m, int t, int quiet, bit quiet_at_flit_end);
     int waited;
     int held;
     int depth;
@@ -2973,7 +2973,11 @@ module lfu_tb;
     if (model.rx_pending[o].size() != depth || depth < 2)
       fail($sformatf("bench: %0d beats of origin %0d waiting, expected %0d", model.rx_pending[o].size(), o, depth));
 
-    if (quiet >= 0)
+    // A module sends whole flits, so an origin stopped in mid-flit would
+    // also stop the others on its module
+    if (quiet >= 0 && quiet_at_flit_end)
+      far_stop_after(quiet, rs_next[quiet] + (FLIT_BEATS - 1 - rs_next[quiet] % FLIT_BEATS), "a flit end");
+    else if (quiet >= 0)
       rs_stop[quiet] = 1;
     fault(6'(1 << m));
     rs_carrier[o] = t;
@@ -3455,19 +3459,22 @@ module lfu_tb;
     case_unacknowledged_entry();
     case_unknown_response(1);
     case_received_elsewhere();
-    case_faulted_first(3, 5, 4, -1);
+    case_faulted_first(3, 5, 4, -1, 0);
 
     // Sparse beats of origin 1 show whether module 5's fault holds them back
     rs_fill_pct[1] = 10;
-    case_faulted_first(0, 5, 0, 1);
+    case_faulted_first(0, 5, 0, 1, 0);
     rs_fill_pct[1] = 100;
 
     // The other origins. The receive stage takes the lowest module it may,
-    // so the next beats come on a module below the faulted one.
-    case_faulted_first(1, 4, 1, -1);
-    case_faulted_first(2, 5, 2, -1);
-    case_faulted_first(4, 5, 1, -1);
-    case_faulted_first(5, 4, 2, -1);
+    // so the next beats come on a module below the faulted one. The new
+    // carrier's own origin pauses around the fault, so that the next beats
+    // reach the head of its queue while the faulted module still holds the
+    // older ones.
+    case_faulted_first(1, 4, 1, -1, 0);
+    case_faulted_first(2, 5, 2, -1, 0);
+    case_faulted_first(4, 5, 1, 1, 1);
+    case_faulted_first(5, 4, 2, 2, 1);
 
     restart_unit(6);
     case_rearm_limit();
