@@ -518,6 +518,32 @@ budget raised to 600 ps outside the block it fails at SS (run views-1)::
     FAIL fabric input: setup -65.4 ps at fab_in_data[734]
     views_check: FAIL slow: 1 failures, first: fabric input: setup -65.4 ps at fab_in_data[734]
 
+Re-arm
+------
+
+Software re-arms a repaired module through ``REARM``, and the module then
+trains again. The interface specification (Generation limit) allows at most
+three re-arms within the longest response time of the system, measured from
+a request's beat on ``fab_in`` to its response's beat on ``adp_rx`` of the
+same unit. The unit does not check the rule. A late response outside it can
+retire a newer request that took the same tracker entry.
+
+The rule counts the re-arms of one unit, whichever of its modules they
+name. The simplest way to keep it is to space them: with the longest
+response time *T*, each re-arm of a unit comes more than *T* / 3 after the
+one before it. As an example, with responses bounded at 20 us, a unit is
+re-armed at most once in every 6.7 us. Without re-arms the
+limit cannot be reached, because six faults and the requests taken after the
+last of them poison an entry at most 12 times.
+
+Re-arms also bear on the adapters' loss rule (interface specification,
+Receive direction). Each fault may lose up to 48 acknowledged beats in an
+adapter, and the far unit's filter absorbs at most 255 lost beats of one
+origin between two of its delivered beats, which is five such faults in a
+row. Without re-arms a sixth fault leaves no healthy module. After a re-arm
+the system must make sure that a sixth fault in a row loses no beat of an
+origin, for example by letting each origin deliver a beat between re-arms.
+
 Power
 -----
 

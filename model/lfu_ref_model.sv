@@ -100,9 +100,11 @@ package lfu_ref_pkg;
     longint replay_f0[CHANNELS];
     longint replay_first_beat[CHANNELS];
     bit replay_bounded[CHANNELS];
+    int replay_limit[CHANNELS];
+    longint moved_f0[CHANNELS];
     int passed_over[CHANNELS];
     int passed_over_worst;
-    bit strict_target[CHANNELS];
+    int strict_channel[CHANNELS];
 
     // Egress per module
     int ack_wait_seq[QUEUE_SLOTS][$];
@@ -115,6 +117,7 @@ package lfu_ref_pkg;
     longint beats_sent[CHANNELS];
     longint last_blocked[CHANNELS];
     longint last_without_credit[CHANNELS];
+    longint last_with_credit[CHANNELS];
     logic [2:0] credit_recent[CHANNELS];
     bit credit_given_now[CHANNELS];
 
@@ -127,6 +130,10 @@ package lfu_ref_pkg;
     longint entry_freed[CHANNELS][MAX_DEPTH];
     int entry_responses[CHANNELS][MAX_DEPTH];
     beat_t entry_request[CHANNELS][MAX_DEPTH];
+    longint entry_either_until[CHANNELS][MAX_DEPTH];
+    longint mark_f0[CHANNELS];
+    bit mark_carrier[CHANNELS];
+    longint departed_limit[CHANNELS];
     int alloc_ptr[CHANNELS];
     int alloc_lap[CHANNELS];
     longint alloc_laps_total[CHANNELS];
@@ -152,6 +159,7 @@ package lfu_ref_pkg;
     int crc_err[CHANNELS];
     int poison[CHANNELS];
     longint poison_first_due[CHANNELS];
+    longint burst_only_from[CHANNELS];
     bit poison_credit_gap[CHANNELS];
     bit fab_out_usable[CHANNELS];
 
@@ -162,6 +170,7 @@ package lfu_ref_pkg;
     longint forward_count;
     int replay_worst;
     int replay_count;
+    int six_replay_worst;
     int credit_stop_worst;
     int credit_stop_count;
     longint credit_stop_f0[$];
@@ -182,6 +191,7 @@ package lfu_ref_pkg;
       rx_latency_count = 0;
       replay_worst = 0;
       replay_count = 0;
+      six_replay_worst = 0;
       credit_stop_worst = 0;
       credit_stop_count = 0;
       poison_rate_min = 1.0e9;
@@ -246,8 +256,10 @@ package lfu_ref_pkg;
         replay_f0[m] = -1;
         replay_first_beat[m] = -1;
         replay_bounded[m] = 0;
+        replay_limit[m] = 7;
+        moved_f0[m] = -100;
         passed_over[m] = 0;
-        strict_target[m] = 0;
+        strict_channel[m] = -1;
         seq_next[m] = 0;
         acked_seq[m] = 255;
         log_origin[m].delete();
@@ -258,6 +270,7 @@ package lfu_ref_pkg;
         beats_sent[m] = 0;
         last_blocked[m] = NEVER;
         last_without_credit[m] = NEVER;
+        last_with_credit[m] = -100;
         credit_recent[m] = 0;
         credit_given_now[m] = 0;
         for (int i = 0; i < MAX_DEPTH; i++) begin
@@ -269,6 +282,7 @@ package lfu_ref_pkg;
           entry_freed[m][i] = -100;
           entry_responses[m][i] = 0;
           entry_request[m][i] = '0;
+          entry_either_until[m][i] = -1;
         end
         alloc_ptr[m] = 0;
         alloc_lap[m] = 0;
@@ -276,6 +290,9 @@ package lfu_ref_pkg;
         alloc_count[m] = 0;
         alloc_k[m] = -1;
         orphan_unsent[m] = 0;
+        mark_f0[m] = -1;
+        mark_carrier[m] = 0;
+        departed_limit[m] = 0;
         rx_pending[m].delete();
         rx_last[m] = -1;
         rx_module[m] = -1;
@@ -291,6 +308,7 @@ package lfu_ref_pkg;
         crc_err[m] = 0;
         poison[m] = 0;
         poison_first_due[m] = -1;
+        burst_only_from[m] = NEVER;
         poison_credit_gap[m] = 0;
         fab_out_usable[m] = 0;
         burst_first[m] = -1;
@@ -353,16 +371,18 @@ package lfu_ref_pkg;
       longint f0;
       int moved_count[CHANNELS];
       int channel_carrier[CHANNELS];
+      bit waiting_before[CHANNELS];
 
       faults = mask & healthy_mask();
       if (faults == 0)
         return;
       f0 = now + 1;
       for (int t = 0; t < CHANNELS; t++)
-        strict_target[t] = 0;
+        strict_channel[t] = -1;
       for (int m = 0; m < CHANNELS; m++) begin
         channel_carrier[m] = carrier[m];
         moved_count[m] = 0;
+        waiting_before[m] = 0;
         if (faults[m]) begin
           faulted_list.push_back(m);
           module_state[m] = MODULE_FAULTED;
@@ -382,25 +402,32 @@ package lfu_ref_pkg;
         stop_last = f0 + 8;
       end
 
-      // Orphans: acknowledged entries of channels carried or received on a faulted module
+      // Orphans in every channel: acknowledged entries, and sent entries
+      // whose request beat left on adp_tx. Every sent entry the model holds
+      // was allocated on adp_tx by F0-1, and those that leave in F0 and F1
+      // are marked as they are seen.
       for (int c = 0; c < CHANNELS; c++) begin
-        bit orphan_channel;
-        orphan_channel = faults[channel_carrier[c]] || (rx_module[c] >= 0 && faults[rx_module[c]]);
-        if (healthy_list.size() == 0)
-          orphan_channel = 1;
-        if (orphan_channel)
-          for (int i = 0; i < track_depth; i++)
-            if (entry_state[c][i] == ENTRY_ACKED || (healthy_list.size() == 0 && entry_state[c][i] == ENTRY_SENT))
-              entry_state[c][i] = ENTRY_ORPHAN;
+        // Only a carrier that could send around F0 has a beat for F0 to
+        // stop. A beat stopped by an earlier fault and not yet sent again
+        // has left its send queue, and may still be either way.
+        if (orphan_total(c) == 0)
+          burst_only_from[c] = f0 + 4;
+        mark_f0[c] = f0;
+        mark_carrier[c] = faults[channel_carrier[c]] && last_with_credit[channel_carrier[c]] >= f0 - 5
+                          || mark_carrier[c] && tx_fresh[c] <= departed_limit[c];
+        if (departed_limit[c] < tx_fresh[c])
+          departed_limit[c] = tx_fresh[c];
+        for (int i = 0; i < track_depth; i++)
+          if (entry_state[c][i] == ENTRY_ACKED || entry_state[c][i] == ENTRY_SENT)
+            entry_state[c][i] = ENTRY_ORPHAN;
+        if (poison_first_due[c] < 0) begin
+          poison_first_due[c] = f0 + 24;
+          poison_credit_gap[c] = 0;
+        end
       end
 
       for (int c = 0; c < CHANNELS; c++)
         rx_obstructed[c] = f0 + 8;
-      for (int c = 0; c < CHANNELS; c++)
-        if (orphan_count(c) > 0 && poison_first_due[c] < 0) begin
-          poison_first_due[c] = f0 + 24;
-          poison_credit_gap[c] = 0;
-        end
 
       if (healthy_list.size() == 0) begin
         no_healthy = 1;
@@ -415,25 +442,52 @@ package lfu_ref_pkg;
       end
 
       // Targets and rewinds
+      for (int c = 0; c < CHANNELS; c++)
+        if (replay_f0[c] >= 0)
+          waiting_before[carrier[c]] = 1;
       for (int i = 0; i < faulted_list.size(); i++) begin
         target = healthy_list[i % healthy_list.size()];
         for (int c = 0; c < CHANNELS; c++) begin
           if (channel_carrier[c] == faulted_list[i]) begin
             carrier[c] = target;
+            moved_f0[c] = f0;
             tx_next[c] = tx_retired[c] * FLIT_BEATS;
             replay_end[c] = tx_fresh[c];
             replay_f0[c] = -1;
             replay_first_beat[c] = -1;
+            replay_limit[c] = 7;
             passed_over[c] = 0;
             if (tx_next[c] < replay_end[c]) begin
               replay_f0[c] = f0;
-              if (faulted_list.size() == 1 && moved_count[target] == 0)
-                strict_target[target] = log_origin[target].size() < WINDOW - 16;
+              if (faulted_list.size() == 1 && moved_count[target] == 0 && !waiting_before[target]
+                  && log_origin[target].size() < WINDOW - 16)
+                strict_channel[target] = c;
               replay_bounded[c] = log_origin[target].size() < WINDOW - 16;
               moved_count[target]++;
             end
           end
         end
+      end
+
+      // A first beat whose bus partner moves in the same F0, or has a first
+      // beat of its own waiting, may wait a cycle
+      for (int t = 0; t < CHANNELS; t++)
+        if (strict_channel[t] >= 0 && (moved_f0[strict_channel[t] ^ 1] == f0 || replay_f0[strict_channel[t] ^ 1] >= 0
+                                       && carrier[strict_channel[t] ^ 1] != t))
+          strict_channel[t] = -1;
+
+      // Six replays waiting on one module may send the sixth first beat at
+      // F0+8, one cycle past the bound; they are held to 8 and measured
+      for (int t = 0; t < CHANNELS; t++) begin
+        int waiting;
+        waiting = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (carrier[c] == t && replay_f0[c] >= 0)
+            waiting++;
+        if (waiting >= 6)
+          for (int c = 0; c < CHANNELS; c++)
+            if (carrier[c] == t && replay_f0[c] >= 0)
+              replay_limit[c] = 8;
       end
     endfunction
 
@@ -483,11 +537,14 @@ package lfu_ref_pkg;
         credit_given_now[m] = 0;
         if (credit_count(m) - $countones(credit_recent[m]) < 1)
           last_without_credit[m] = now;
+        if (credit_count(m) >= 1)
+          last_with_credit[m] = now;
       end
       for (int c = 0; c < CHANNELS; c++)
-        if (replay_f0[c] >= 0 && replay_bounded[c] && now > replay_f0[c] + 7 && credit_held_since(carrier[c], replay_f0[c])) begin
-          fail($sformatf("channel %0d: replay on module %0d not started within 7 cycles of F0 %0d",
-                         c, carrier[c], replay_f0[c]));
+        if (replay_f0[c] >= 0 && replay_bounded[c] && now > replay_f0[c] + replay_limit[c]
+            && credit_held_since(carrier[c], replay_f0[c])) begin
+          fail($sformatf("channel %0d: replay on module %0d not started within %0d cycles of F0 %0d",
+                         c, carrier[c], replay_limit[c], replay_f0[c]));
           replay_f0[c] = -1;
         end
     endfunction
@@ -601,7 +658,7 @@ package lfu_ref_pkg;
       reqno = alloc_count[c];
       alloc_count[c]++;
       alloc_k[c] = k;
-      entry_state[c][index] = orphan_unsent[c] ? ENTRY_ORPHAN : ENTRY_SENT;
+      entry_state[c][index] = orphan_unsent[c] || departed_at_fault(c, k) == 2 ? ENTRY_ORPHAN : ENTRY_SENT;
       entry_lap[c][index] = lap;
       entry_gen[c][index] = gen;
       entry_reqno[c][index] = reqno;
@@ -609,6 +666,22 @@ package lfu_ref_pkg;
       entry_k[c][index] = k;
       entry_responses[c][index] = 0;
       entry_request[c][index] = request;
+      entry_either_until[c][index] = departed_at_fault(c, k) == 1 ? now + 300 : -1;
+    endfunction
+
+    // How the marking of the channel's latest fault takes the request in
+    // beat k: 2 an orphan, since its beat was on adp_tx by F1; 1 either way,
+    // for the beat that F0 stopped on its faulted carrier; 0 it stays sent.
+    // Allocation happens as the beat is seen, so k at or past the limit
+    // is an orphan only while the beat shows in F0 or F1.
+    function int departed_at_fault(int c, longint k);
+      if (mark_f0[c] < 0)
+        return 0;
+      if (k < departed_limit[c] || now <= mark_f0[c] + 1)
+        return 2;
+      if (mark_carrier[c] && k == departed_limit[c])
+        return 1;
+      return 0;
     endfunction
 
     // A beat seen on adp_tx[m]; returns its position k in the origin's
@@ -634,6 +707,8 @@ package lfu_ref_pkg;
       if (module_state[m] == MODULE_FAULTED || link_down) begin
         if (module_state[m] == MODULE_FAULTED && now >= fault_f0[m] + 2)
           fail($sformatf("adp_tx[%0d]: beat sent on a faulted module, F0 %0d", m, fault_f0[m]));
+        if (module_state[m] == MODULE_FAULTED && now <= fault_f0[m] + 1)
+          departed_on_faulted(b);
         return -1;
       end
       if (module_state[m] != MODULE_HEALTHY) begin
@@ -687,6 +762,8 @@ package lfu_ref_pkg;
         end
         tx_fresh[o] = k + 1;
         tx_fresh_cycle[o] = now;
+        if (mark_f0[o] >= 0 && now <= mark_f0[o] + 1)
+          departed_limit[o] = k + 1;
       end
 
       if (b[95:0] != expected[95:0])
@@ -715,11 +792,15 @@ package lfu_ref_pkg;
       if (replayed && replay_f0[o] >= 0) begin
         latency = int'(now - replay_f0[o]);
         bounded = replay_bounded[o] && credit_held_since(m, replay_f0[o]);
-        if (strict_target[m] && bounded && latency != 3)
+        if (strict_channel[m] == o && bounded && latency != 3)
           fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, expected 3", o, m, latency));
-        strict_target[m] = 0;
-        if (bounded && latency > 7)
-          fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, over 7", o, m, latency));
+        if (strict_channel[m] == o)
+          strict_channel[m] = -1;
+        if (bounded && latency > replay_limit[o])
+          fail($sformatf("channel %0d: first replayed beat on module %0d %0d cycles after F0, over %0d",
+                         o, m, latency, replay_limit[o]));
+        if (bounded)
+          first_beat_order(m, o);
         if (bounded)
           $display("replay: channel %0d on module %0d, first beat %0d cycles after F0, %0d beats unacknowledged", o, m,
                    latency, log_origin[m].size());
@@ -729,6 +810,8 @@ package lfu_ref_pkg;
         if (bounded) begin
           if (latency > replay_worst)
             replay_worst = latency;
+          if (replay_limit[o] > 7 && latency > six_replay_worst)
+            six_replay_worst = latency;
           replay_count++;
         end
         replay_first_beat[o] = now;
@@ -753,6 +836,55 @@ package lfu_ref_pkg;
 
       tx_next[o] = k + 1;
       return k;
+    endfunction
+
+    // A first beat may be held back while its bus partner moves, or while
+    // the partner has an older first beat of its own waiting for the bus
+    function bit partner_excuse(int c);
+      int p;
+      p = c ^ 1;
+      if (moved_f0[p] >= now - 5 && moved_f0[p] <= now - 1)
+        return 1;
+      return replay_f0[p] >= 0 && carrier[p] != carrier[c];
+    endfunction
+
+    // First beats on one module go oldest F0 first, then by channel
+    function void first_beat_order(int m, int o);
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != o && carrier[c] == m && replay_f0[c] >= 0 && replay_bounded[c]
+            && (replay_f0[c] < replay_f0[o] || (replay_f0[c] == replay_f0[o] && c < o)) && !partner_excuse(c))
+          fail($sformatf("adp_tx[%0d]: first replayed beat of channel %0d (F0 %0d) ahead of channel %0d (F0 %0d)",
+                         m, o, replay_f0[o], c, replay_f0[c]));
+    endfunction
+
+    // No beat on a healthy module whose first beat waits, though it has held
+    // an adapter credit and window room for a few cycles
+    function void tx_idle(int m);
+      bit waiting;
+      if (module_state[m] != MODULE_HEALTHY || !credit_held_since(m, now - 4) || log_origin[m].size() >= WINDOW - 8)
+        return;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (carrier[c] == m && replay_f0[c] >= 0 && replay_bounded[c] && now >= replay_f0[c] + 3 && !partner_excuse(c))
+          waiting = 1;
+      if (waiting)
+        fail($sformatf("adp_tx[%0d]: no beat with a first replayed beat waiting and an adapter credit held", m));
+    endfunction
+
+    // A beat on adp_tx of a module faulted in this F0 or F1 has left, though
+    // the model does not take it as sent; its place follows from flit and
+    // index within the bank's 256 beats
+    function void departed_on_faulted(beat_t b);
+      int o;
+      longint base;
+      longint k;
+      o = b[127:125];
+      if (o >= CHANNELS)
+        return;
+      base = tx_retired[o] * FLIT_BEATS;
+      k = base + ((longint'(b[116:108]) - base) % 512 + 512) % 512;
+      if (k >= departed_limit[o] && k < tx_taken[o])
+        departed_limit[o] = k + 1;
     endfunction
 
     // Allocation may wait on a lap alias once a live entry is several laps old
@@ -952,7 +1084,7 @@ package lfu_ref_pkg;
     endfunction
 
     // The filter compares flit numbers modulo 32: a beat is ahead of the
-    // last delivered one when its flit is 1 to 15 flits further, or the same
+    // last delivered one when its flit is 1 to 16 flits further, or the same
     // flit with a higher index. After reset the last one is beat -1 (flit 31,
     // index 15).
     function bit beat_ahead(longint k, longint last);
@@ -962,7 +1094,7 @@ package lfu_ref_pkg;
         distance += 32;
       if (distance == 0)
         return (k & 15) > (last & 15);
-      return distance <= 15;
+      return distance <= 16;
     endfunction
 
     function void drop_duplicates(int c);
@@ -1051,6 +1183,11 @@ package lfu_ref_pkg;
       if (b[95:94] == KIND_RESPONSE)
         resolve_response(c, b);
       drop_duplicates(c);
+
+      // From F4 to the end of the poison burst, fab_out carries poisoned responses only
+      if (!no_healthy && now >= burst_only_from[c] && orphan_total(c) > 0)
+        fail($sformatf("fab_out[%0d]: received beat delivered with %0d orphans left, %0d cycles after the fault's F0",
+                       c, orphan_total(c), now - burst_only_from[c] + 4));
     endfunction
 
     // At the end of a run every copy left is a duplicate or a stale response
@@ -1087,13 +1224,14 @@ package lfu_ref_pkg;
         return;
       end
 
-      // A request never sent can be poisoned when no healthy module is left
-      if (orphan_unsent[c] && (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4]
-                               || entry_gen[c][index] != tf[3:0])) begin
+      // A request never sent can be poisoned when no healthy module is left,
+      // and one that left on a faulted module in F0 or F1, or was stopped
+      // there in F0, before the model sees it sent again
+      if (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4] || entry_gen[c][index] != tf[3:0]) begin
         k = alloc_k[c] + 1;
         while (k < tx_taken[c] && tx_beats[c][k - tx_base[c]][95:94] != KIND_REQUEST)
           k++;
-        if (k < tx_taken[c]) begin
+        if (k < tx_taken[c] && (orphan_unsent[c] || departed_at_fault(c, k) != 0)) begin
           beat_t stored;
           stored = tx_beats[c][k - tx_base[c]];
           check_allocation(c, k, tf, tx_entered[c][k - tx_base[c]]);
@@ -1103,6 +1241,9 @@ package lfu_ref_pkg;
         end
       end
 
+      if ((entry_state[c][index] == ENTRY_SENT || entry_state[c][index] == ENTRY_ACKED) && now <= entry_either_until[c][index]
+          && entry_lap[c][index] == tf[6:4] && entry_gen[c][index] == tf[3:0])
+        entry_state[c][index] = ENTRY_ORPHAN;
       if (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4] || entry_gen[c][index] != tf[3:0]) begin
         fail($sformatf("fab_out[%0d]: poisoned response for entry %0d lap %0d gen %0d, which is not an orphan",
                        c, index, tf[6:4], tf[3:0]));
@@ -1135,6 +1276,16 @@ package lfu_ref_pkg;
       burst_count[c]++;
       if (orphan_count(c) == 0)
         close_burst(c);
+    endfunction
+
+    // Orphans, including those whose response has arrived but waits behind the burst
+    function int orphan_total(int c);
+      int count;
+      count = 0;
+      for (int i = 0; i < track_depth; i++)
+        if (entry_state[c][i] == ENTRY_ORPHAN)
+          count++;
+      return count;
     endfunction
 
     function int orphan_count(int c);

@@ -69,7 +69,8 @@ module lfu
   logic        any_fault;
   logic [5:0]  moving;
   logic [5:0]  first_target;
-  logic [5:0]  first_fault;
+  logic [35:0] first_channel;
+  logic [35:0] older;
   logic [5:0]  healthy;
   logic [5:0]  faulted;
   logic        all_down;
@@ -78,23 +79,23 @@ module lfu
   logic [17:0] carrier;
   logic [35:0] carried;
   logic [5:0]  rearmed;
-  logic [5:0]  orphan_acknowledged;
+  logic [5:0]  orphan_mark;
   logic        orphan_live;
   logic        fault_event;
   logic [5:0]  rearm;
-  logic [17:0] rx_carrier;
 
   lfu_sequencer u_sequencer (
     .clk                 (core_clk),
     .rst                 (core_rst),
     .adp_link_up         (adp_link_up),
     .rearm               (rearm),
-    .rx_carrier          (rx_carrier),
+    .has_replay          (has_replay),
+    .first_hold          (first_hold),
     .fault_now           (fault_now),
     .any_fault           (any_fault),
     .moving              (moving),
     .first_target        (first_target),
-    .first_fault         (first_fault),
+    .first_channel       (first_channel),
     .healthy             (healthy),
     .faulted             (faulted),
     .all_down            (all_down),
@@ -103,7 +104,8 @@ module lfu
     .carrier             (carrier),
     .carried             (carried),
     .rearmed             (rearmed),
-    .orphan_acknowledged (orphan_acknowledged),
+    .older               (older),
+    .orphan_mark         (orphan_mark),
     .orphan_live         (orphan_live),
     .fault_event         (fault_event)
   );
@@ -139,6 +141,7 @@ module lfu
   logic [5:0]   poison_valid;
   logic [767:0] poison_beat;
   logic [5:0]   poison_take;
+  logic [5:0]   receive_hold;
   // The tracker's live flag has no user at this level.
   // verilator lint_off UNUSEDSIGNAL
   logic [5:0]   tracker_live;
@@ -157,7 +160,8 @@ module lfu
     logic         queue_pending;
     logic [15:0]  retire_slots;
     logic [5:0]   carrier_onehot;
-    logic         tracker_orphan;
+    logic         depart_valid;
+    logic [6:0]   depart_index;
     logic [15:0]  bank_occupied;
     logic [7:0]   bank_write_pointer;
     logic         bank_head_room;
@@ -228,8 +232,8 @@ module lfu
       .has_replay       (has_replay[c]),
       .replaying        (replaying[c]),
       .bank_beat        (bank_beat[128*c +: 128]),
-      .orphan_request   (orphan_acknowledged[c]),
-      .orphan_acknowledged (tracker_orphan),
+      .depart_valid     (depart_valid),
+      .depart_index     (depart_index),
       .retire_slots     (retire_slots)
     );
 
@@ -245,7 +249,9 @@ module lfu
       .alloc_info          (alloc_info),
       .alloc_slot          (alloc_slot),
       .retire_slots        (retire_slots),
-      .orphan_acknowledged (tracker_orphan),
+      .depart_valid        (depart_valid),
+      .depart_index        (depart_index),
+      .orphan_mark         (orphan_mark[c]),
       .orphan_live         (orphan_live),
       .response_valid      (response_valid[c]),
       .response_field      (response_field[14*c +: 14]),
@@ -254,14 +260,13 @@ module lfu
       .poison_valid        (poison_valid[c]),
       .poison_beat         (poison_beat[128*c +: 128]),
       .poison_take         (poison_take[c]),
+      .receive_hold        (receive_hold[c]),
       .live                (tracker_live[c])
     );
   end
 
   // spare buses
   logic [5:0]   allowed;
-  logic [5:0]   first_channel;
-  logic         first_ready;
   logic [383:0] bus_beat;
 
   lfu_spare_bus u_spare_bus (
@@ -270,17 +275,16 @@ module lfu
     .bus_mode         (bus_mode),
     .pending          (pending),
     .first_hold       (first_hold),
-    .has_replay       (has_replay),
     .replaying        (replaying),
     .carried          (carried),
-    .first_fault      (first_fault),
+    .any_fault        (any_fault),
+    .moving           (moving),
+    .older            (older),
     .go_bus           (go_bus),
     .go_channel       (go_channel),
     .bank_beat        (bank_beat),
     .queue_beat       (head_beat),
     .allowed          (allowed),
-    .first_channel    (first_channel),
-    .first_ready      (first_ready),
     .bus_beat         (bus_beat)
   );
 
@@ -303,14 +307,15 @@ module lfu
       .rearmed         (rearmed[m]),
       .carried         (carried[6*m +: 6]),
       .first_target    (first_target[m]),
-      .first_channel   (first_channel),
-      .first_ready     (first_ready),
+      .first_channel   (first_channel[6*m +: 6]),
+      .older           (older),
       .offer_hold      (offer_hold),
       .offer_next      (offer_next),
       .first_hold      (first_hold),
       .bus_mode        (bus_mode),
       .allowed         (allowed),
       .refuse          (refuse),
+      .replaying       (replaying),
       .own_beat        (head_beat[128*m +: 128]),
       .bus_beat        (bus_beat),
       .go_valid        (go_valid[m]),
@@ -343,6 +348,8 @@ module lfu
     .fab_out_data    (fab_out_data),
     .fab_out_credit  (fab_out_credit),
     .faulted         (faulted),
+    .any_fault       (any_fault),
+    .receive_hold    (receive_hold),
     .response_valid  (response_valid),
     .response_field  (response_field),
     .response_match  (response_match),
@@ -353,8 +360,7 @@ module lfu
     .dup_event       (dup_event),
     .stale_event     (stale_event),
     .poison_event    (poison_event),
-    .crc_error_event (crc_error_event),
-    .rx_carrier      (rx_carrier)
+    .crc_error_event (crc_error_event)
   );
 
   // register block

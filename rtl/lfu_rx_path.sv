@@ -14,6 +14,8 @@ module lfu_rx_path
   input  logic [5:0]   fab_out_credit,
 
   input  logic [5:0]   faulted,
+  input  logic         any_fault,
+  input  logic [5:0]   receive_hold,
 
   output logic [5:0]   response_valid,
   output logic [83:0]  response_field,
@@ -26,8 +28,7 @@ module lfu_rx_path
   output logic [5:0]   dup_event,
   output logic [5:0]   stale_event,
   output logic [5:0]   poison_event,
-  output logic [5:0]   crc_error_event,
-  output logic [17:0]  rx_carrier
+  output logic [5:0]   crc_error_event
 );
 
   logic [35:0] head_origin;
@@ -48,6 +49,19 @@ module lfu_rx_path
       faulted_q <= '0;
     end else begin
       faulted_q <= faulted;
+    end
+  end
+
+  // Every channel is marked in F1, one cycle before its tracker can hold the
+  // received beats, so F1 is held here from the fault registered in F0. A
+  // response checked after F2 could otherwise meet the orphan walk.
+  logic marking_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marking_q <= 1'b0;
+    end else begin
+      marking_q <= any_fault;
     end
   end
 
@@ -88,6 +102,7 @@ module lfu_rx_path
     lfu_rx_stage u_stage (
       .clk            (clk),
       .rst            (rst),
+      .hold           (marking_q | receive_hold[c]),
       .in_ready       (stage_ready[c]),
       .in_grant       (stage_grant[c]),
       .in_valid       (stage_valid[c]),
@@ -106,21 +121,6 @@ module lfu_rx_path
       .stale_event    (stale_event[c]),
       .poison_event   (poison_event[c])
     );
-  end
-
-  // Module on which each origin last arrived, the lowest one on a tie
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (rst) begin
-        rx_carrier[3*c +: 3] <= 3'(c);
-      end else begin
-        for (int m = CHANNELS - 1; m >= 0; m--) begin
-          if (adp_rx_valid[m] & (adp_rx_data[128*m + ORIGIN_LSB +: 3] == 3'(c))) begin
-            rx_carrier[3*c +: 3] <= 3'(m);
-          end
-        end
-      end
-    end
   end
 
 endmodule

@@ -11,6 +11,7 @@ module lfu_rx_stage
   input  logic         clk,
   input  logic         rst,
 
+  input  logic         hold,
   output logic         in_ready,
   input  logic         in_grant,
   input  logic         in_valid,
@@ -57,7 +58,9 @@ module lfu_rx_stage
   end
 
   // Duplicate filter: ahead means a later index in the same flit, or a flit
-  // 1 to 15 ahead modulo 32. The reset value makes flit 0, index 0 ahead.
+  // 1 to 16 ahead modulo 32. A replay reaches back 15 flits at most, so 16
+  // ahead is never a duplicate and absorbs beats lost in the adapters. The
+  // reset value makes flit 0, index 0 ahead.
   logic [8:0] last_key;
   logic [4:0] flit_step;
   logic ahead;
@@ -65,7 +68,7 @@ module lfu_rx_stage
   logic pass;
 
   assign flit_step = check_key[8:4] - last_key[8:4];
-  assign ahead = (flit_step == 5'd0) ? (check_key[3:0] > last_key[3:0]) : (flit_step < 5'd16);
+  assign ahead = (flit_step == 5'd0) ? (check_key[3:0] > last_key[3:0]) : (flit_step <= 5'd16);
   assign is_response = check_message[KIND_MSB:KIND_LSB] == KIND_RESPONSE;
 
   // The tracker takes the field of the beat entering the check register and
@@ -93,16 +96,17 @@ module lfu_rx_stage
   // fab_out credits not yet spoken for. A grant or a poisoned response takes
   // one, and a beat dropped in the check register gives its one back a cycle
   // later. The flag is chosen by the grant at the end, to keep the grant path
-  // short. Poison holds off the grants and then waits until the granted beats
-  // have left the bus and the check register, so that once it starts, one
-  // poisoned response leaves in every cycle.
+  // short. No grant is made from the marking until the last orphan has gone,
+  // and poison waits until the granted beats have left the bus and the check
+  // register, so that once it starts, one poisoned response leaves in every
+  // cycle.
   logic credit_in;
   logic [4:0] credit_free;
   logic credit_spare;
   logic dropped;
   logic [4:0] credit_base;
 
-  assign in_ready = credit_spare & ~poison_valid;
+  assign in_ready = credit_spare & ~hold;
   assign poison_take = poison_valid & credit_spare & ~check_valid & ~in_valid;
   assign credit_base = credit_free + 5'(credit_in) + 5'(dropped) - 5'(poison_take);
 

@@ -222,6 +222,7 @@ module lfu_tb;
   longint link_raise_at[CHANNELS];
   bit [5:0] link_drop_request;
   int tx_credit_pct[CHANNELS];
+  int tx_credit_budget[CHANNELS];
   int tx_credit_limit;
   longint tx_credit_out[CHANNELS];
   int tx_gap_left[CHANNELS];
@@ -245,8 +246,6 @@ module lfu_tb;
   int deliver_delay_max;
   bit injected_ack_pending[CHANNELS];
   int injected_ack_seq[CHANNELS];
-  bit faulted_ack_pending[CHANNELS];
-  int faulted_ack_seq[CHANNELS];
 
   // Remote receive and remote fabric
   typedef struct {
@@ -348,7 +347,6 @@ module lfu_tb;
       acks_ready_flit[c] = 0;
       ack_newest_flit[c] = 255;
       injected_ack_pending[c] = 0;
-      faulted_ack_pending[c] = 0;
       far_last[c] = -1;
       remote_responses[c].delete();
       rs_beats[c].delete();
@@ -387,6 +385,7 @@ module lfu_tb;
       fab_requests_left[c] = -1;
       fab_beats_left[c] = -1;
       tx_credit_pct[c] = 100;
+      tx_credit_budget[c] = -1;
       rs_fill_pct[c] = 100;
       fab_out_grants_left[c] = -1;
     end
@@ -577,8 +576,11 @@ module lfu_tb;
         if (adp_tx_valid[m])
           gap_sent[m]++;
       end
-      if (!adp_tx_valid[m])
+      if (!adp_tx_valid[m]) begin
+        if (link_state[m])
+          model.tx_idle(m);
         continue;
+      end
       b = adp_tx_data[m*128 +: 128];
       if (verbose)
         $display("%0d adp_tx[%0d] %h", cycle, m, b);
@@ -809,9 +811,11 @@ module lfu_tb;
         tx_last_gap[m] = cycle;
         continue;
       end
-      if (tx_credit_out[m] < tx_credit_limit && chance(tx_credit_pct[m])) begin
+      if (tx_credit_out[m] < tx_credit_limit && tx_credit_budget[m] != 0 && chance(tx_credit_pct[m])) begin
         adp_tx_credit[m] = 1;
         tx_credit_out[m]++;
+        if (tx_credit_budget[m] > 0)
+          tx_credit_budget[m]--;
         model.tx_credit(m);
       end
     end
@@ -821,13 +825,6 @@ module lfu_tb;
     ack_t a;
     adp_ack_valid = 0;
     for (int m = 0; m < CHANNELS; m++) begin
-      if (faulted_ack_pending[m]) begin
-        adp_ack_valid[m] = 1;
-        adp_ack_seq[m*8 +: 8] = 8'(faulted_ack_seq[m]);
-        model.ack(m, faulted_ack_seq[m]);
-        faulted_ack_pending[m] = 0;
-        continue;
-      end
       if (!link_state[m])
         continue;
       while (acks_due[m].size() > 0 && acks_due[m][0].due <= cycle) begin
@@ -1070,6 +1067,7 @@ module lfu_tb;
   // ------------------------------------------------------------------
 
   bit reg_abort;
+  bit reg_port_reset_seen;
   logic reg_ack_last;
   logic [31:0] reg_rdata_held;
 
@@ -1079,11 +1077,11 @@ module lfu_tb;
       if (verbose)
         $display("%0d reg rst_n %b edges %0d/%0d req %b ack %b rdata %h irq %b degraded %b", cycle, reg_rst_n,
                  reg_low_edges, reg_high_edges, reg_req, reg_ack, reg_rdata, sts_irq, sts_degraded);
-      if (reg_outputs_reset() && (reg_ack !== 0 || reg_rdata !== 0 || sts_irq !== 0 || sts_degraded !== 0))
+      if (reg_outputs_reset() && (reg_port_reset_seen || reg_rst_n === 1'b0) && (reg_ack !== 0 || reg_rdata !== 0 || sts_irq !== 0 || sts_degraded !== 0))
         fail($sformatf("register outputs not low in register reset, %0d edges %s (ack %b rdata %h irq %b degraded %b)",
                        reg_rst_n === 1'b0 ? reg_low_edges : reg_high_edges, reg_rst_n === 1'b0 ? "into it" : "after it",
                        reg_ack, reg_rdata, sts_irq, sts_degraded));
-      if (reg_rst_n === 1'b1 && reg_high_edges >= REG_QUIET_EDGES) begin
+      if (reg_rst_n === 1'b1 && reg_high_edges >= REG_QUIET_EDGES && reg_port_reset_seen) begin
         if (reg_ack === 1'b1 && reg_ack_last !== 1'b1 && reg_req_sampled !== 1'b1)
           fail("reg_ack raised with no request");
         if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_held)
@@ -1626,10 +1624,6 @@ module lfu_tb;
       cycles(12);
       reg_check(12'h008);
       reg_check(12'h00C);
-
-      // Acknowledgements of the faulted module are ignored
-      faulted_ack_seq[m] = random_range(0, 255);
-      faulted_ack_pending[m] = 1;
       cycles(300);
       rearm(6'(1 << m));
       cycles(300);
@@ -1641,9 +1635,11 @@ module lfu_tb;
   // 2, 4 and 5 simultaneous faults, a second fault on the target in mid-replay, all six down
   task automatic test_multi_fault();
     bit [5:0] sets[3];
+    int spreads[7][3];
     sets[0] = 6'b010010;
     sets[1] = 6'b101101;
     sets[2] = 6'b110111;
+    spreads = '{'{100, 1, 1}, '{1, 1, 1}, '{2, 1, 1}, '{1, 2, 2}, '{3, 1, 2}, '{2, 3, 1}, '{4, 3, 3}};
     start_unit(4, 40);
     model.fab_out_credit_full = 1;
     for (int i = 0; i < 3; i++) begin
@@ -1688,6 +1684,22 @@ module lfu_tb;
     quiesce(6000);
     traffic_defaults();
 
+    // Replays onto module 1 from faults spread over several cycles. The
+    // first spread is the design review's case, with the replays of the
+    // first fault long over; in the others they still wait.
+    foreach (spreads[i]) begin
+      restart_unit(5);
+      case_spread_onto_one(spreads[i][0], spreads[i][1], spreads[i][2]);
+      quiesce(6000);
+      traffic_defaults();
+    end
+
+    // Six replays onto one module after its re-arm
+    restart_unit(5);
+    case_six_onto_one();
+    quiesce(6000);
+    traffic_defaults();
+
     // All six modules down; the fabric then spends the credits it still
     // holds on requests, and each of them must come back poisoned
     restart_unit(4);
@@ -1718,6 +1730,102 @@ module lfu_tb;
     wait_links_up(6'h3F);
     cycles(500);
     quiesce(4000);
+  endtask
+
+  // Modules 4 and 5 fault together (channel 4 to module 0, channel 5 to
+  // module 1), then module 0, module 2 and module 3 alone, each gap cycles
+  // after the one before. Every channel but 1 moves onto module 1, the last
+  // healthy one, and each first beat must leave within seven cycles of the
+  // F0 of its last move.
+  task automatic case_spread_onto_one(int gap_first, int gap_second, int gap_third);
+    longint first_f0;
+    int latency;
+    int worst;
+    int started;
+    string figures;
+    cycles(300);
+    for (int m = 0; m < CHANNELS; m++)
+      if (m != 1)
+        ack_hold[m] = 1;
+    cycles(8);
+    link_drop_request = 6'b110000;
+    cycles(gap_first);
+    link_drop_request = 6'b000001;
+    cycles(gap_second);
+    link_drop_request = 6'b000100;
+    cycles(gap_third);
+    link_drop_request = 6'b001000;
+    cycles(32);
+    first_f0 = model.fault_f0[gap_first > 20 ? 0 : 4];
+    worst = 0;
+    started = 0;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.carrier[c] != 1)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected 1", c, model.carrier[c]));
+      if (c == 1 || model.replay_first_beat[c] < model.moved_f0[c] || model.moved_f0[c] < first_f0)
+        continue;
+      latency = int'(model.replay_first_beat[c] - model.moved_f0[c]);
+      figures = {figures, $sformatf(" %0d:%0d", c, latency)};
+      started++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("spread onto one: gaps %0d %0d %0d, %0d replays on module 1, first beats (channel:cycles after its F0)%s",
+             gap_first, gap_second, gap_third, started, figures);
+    if (started < (gap_first > 20 ? 4 : 5))
+      fail($sformatf("bench: %0d replays onto module 1 from the spread faults", started));
+    if (!model.credit_held_since(1, first_f0))
+      fail("bench: module 1 ran short of adapter credit after the faults, so the replay bound was not checked");
+    cycles(300);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Module 0 faults and is re-armed while channel 0 stays on module 1. A
+  // fault of modules 1 to 5 then moves all six channels onto module 0 in one
+  // cycle. The specification allows the sixth first beat at F0+8, one past
+  // the replay bound, so the model holds these replays to 8 and the run
+  // reports the delay as a figure for the sign-off goal to judge.
+  task automatic case_six_onto_one();
+    longint f0;
+    int latency;
+    int worst;
+    int started;
+    string figures;
+    cycles(300);
+    fault(6'b000001);
+    cycles(200);
+    rearm(6'b000001);
+    cycles(300);
+    if (model.carrier[0] != 1)
+      fail($sformatf("bench: channel 0 on module %0d after the re-arm of module 0, expected 1", model.carrier[0]));
+    fault(6'b111110);
+    f0 = model.fault_f0[1];
+    cycles(30);
+    worst = 0;
+    started = 0;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.carrier[c] != 0)
+        fail($sformatf("bench: channel %0d on module %0d after the fault, expected 0", c, model.carrier[c]));
+      if (model.replay_first_beat[c] < f0)
+        continue;
+      latency = int'(model.replay_first_beat[c] - f0);
+      figures = {figures, $sformatf(" %0d", latency)};
+      started++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("six onto one: %0d replays started on module 0, first beats at F0 +%s, the last at F0+%0d", started, figures, worst);
+    $display("FIGURE six_replay_latency_cycles %0d", worst);
+    if (started != CHANNELS)
+      fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
+    if (!model.credit_held_since(0, f0))
+      fail("bench: module 0 ran short of adapter credit after the fault, so the replay bound was not checked");
+    cycles(300);
+    rearm(6'b111110);
+    cycles(200);
   endtask
 
   // Full tracker, one slow request among fast ones, poison in request order
@@ -2177,6 +2285,50 @@ module lfu_tb;
     quiesce(3000);
   endtask
 
+  // Each reset alone at its minimum length from the random state at
+  // power-up. The core reset comes first, while the register side has not
+  // been reset; the register inputs stay low, so that an access the unknown
+  // handshake may pass to the core can only read ID. The register reset then
+  // meets the core in mid-traffic. Requests wait for the CONFIG read.
+  task automatic test_reset_alone();
+    logic [31:0] value;
+    noise_in_reset = 1;
+    fab_req_pct = 0;
+    core_reset_request = 4;
+    wait_core_running();
+    train_links(4, 40);
+    wait_links_up(6'h3F);
+    cycles(300);
+
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_port_reset_seen = 1;
+    while (!reg_running())
+      @(posedge reg_clk);
+    reg_read(12'h004, value);
+    track_depth = value[7:0] >= 64 && value[7:0] <= 128 ? value[7:0] : 64;
+    model.track_depth = track_depth;
+    fab_max_outstanding = track_depth;
+    reg_check(12'h000);
+    reg_check(12'h008);
+
+    // IRQ_ENABLE may hold a write that the unknown handshake passed on
+    reg_read(12'h014, value);
+    model.irq_enable = value;
+    irq_enable_changed = $realtime;
+    reg_write_task(12'h014, 32'h0000_001F);
+    reg_check(12'h014);
+    reg_check(12'h010);
+    fab_req_pct = 20;
+    cycles(300);
+    fault(6'b000100);
+    cycles(200);
+    rearm(6'b000100);
+    quiesce(3000);
+  endtask
+
   // ------------------------------------------------------------------
   // Directed cases from the protocol models' counterexamples
   // (tests/cases/model_*.txt)
@@ -2293,31 +2445,61 @@ module lfu_tb;
     rearm(model.faulted_mask());
   endtask
 
-  // Filter window loss: five faults in a row, each losing 48 beats or
-  // fewer that our adapter had acknowledged (the interface rule's bound),
-  // leave the next beat of origin 0 fifteen flits ahead, which must be
-  // delivered. That flit carries no response: a stale one would not move
-  // the filter, and the flits after it would then be 16 ahead and dropped.
+  // Filter window loss: five faults in a row, each losing 48 beats that our
+  // adapter had acknowledged (the interface rule's bound), leave the next
+  // beat of origin 0 sixteen flits ahead, the edge of the window, and it
+  // must be delivered. Six more faults then lose sixteen flits, more than
+  // the adapters' loss rule allows, so the next flit is 17 ahead and it and
+  // the fifteen after it are dropped as duplicates; the one after those is
+  // one flit ahead again. These flits carry no response: a stale one would
+  // not move the filter.
   task automatic case_filter_window();
-    int lose[5];
-    lose = '{3, 3, 3, 3, 2};
+    int dup_before;
+    lose_flits_in_a_row('{3, 3, 3, 3, 3, 0});
+    dup_before = model.dup[0];
+    send_far_flits(1, "the flit 16 ahead");
+    cycles(40);
+    if (model.dup[0] != dup_before)
+      fail($sformatf("bench: %0d beats of origin 0 counted as duplicates 16 flits ahead", model.dup[0] - dup_before));
+    lose_flits_in_a_row('{3, 3, 3, 3, 3, 1});
+    dup_before = model.dup[0];
+    send_far_flits(17, "the flit 33 ahead");
+    cycles(40);
+    $display("filter window: %0d beats of origin 0 dropped 17 to 32 flits ahead", model.dup[0] - dup_before);
+    if (model.dup[0] - dup_before != 16 * FLIT_BEATS)
+      fail($sformatf("bench: %0d beats of origin 0 counted as duplicates 17 to 32 flits ahead, expected %0d",
+                     model.dup[0] - dup_before, 16 * FLIT_BEATS));
+    cycles(100);
+  endtask
+
+  // One fault of origin 0's far carrier for each nonzero count, each losing
+  // that many whole flits in an adapter, with a re-arm after each. The far
+  // side sends filler from here on, since a flit of stale responses would
+  // leave the filter behind.
+  task automatic lose_flits_in_a_row(int lose[6]);
+    rs_filler_only[0] = 1;
     rs_stop_after[0] = rs_generated[0] + (FLIT_BEATS - 1 - rs_generated[0] % FLIT_BEATS);
     wait_far_stop(1000, "a flit end");
     cycles(20);
-    for (int i = 0; i < 5; i++) begin
+    foreach (lose[i]) begin
+      if (lose[i] == 0)
+        continue;
       rs_lose_flits[0] = lose[i];
       fault(6'(1 << rs_carrier[0]));
       if (rs_lose_flits[0] != 0)
         fail("bench: the far side lost no flits");
       rearm(model.faulted_mask());
     end
-    rs_stop_after[0] = rs_generated[0] + FLIT_BEATS - 1;
+  endtask
+
+  // The far side sends count flits of filler on origin 0, then normal beats
+  task automatic send_far_flits(int count, string what);
+    rs_stop_after[0] = rs_generated[0] + count * FLIT_BEATS - 1;
     rs_filler_only[0] = 1;
     rs_stop[0] = 0;
-    wait_far_stop(1000, "the flit 15 ahead");
+    wait_far_stop(1000 + 40 * count * FLIT_BEATS, what);
     rs_filler_only[0] = 0;
     rs_stop[0] = 0;
-    cycles(100);
   endtask
 
   // Walk order: after R0 is answered, R64 takes its entry one lap on, and
@@ -2351,52 +2533,130 @@ module lfu_tb;
     remote_hold[0] = 0;
   endtask
 
-  // Generation alias: a response held while its entry is poisoned fifteen
-  // times is still stale when it arrives
+  // Generation alias: the generation limit's bound. Entry 5 of channel 0 is
+  // taken sixteen times, so that its lap comes round to that of its first
+  // request, and poisoned fifteen of those times. The seventeenth request
+  // on it has the first one's lap and a generation fifteen ahead, and the
+  // held response of the first request must be stale when it arrives.
   task automatic case_generation_alias();
+    held_response_rounds(16, 8, 0);
+  endtask
+
+  // Channel 0 takes every tracker entry in each round with its responses
+  // held, and its carrier then faults, so that entry 5 is poisoned once a
+  // round. In round answered_round the responses come back instead. The
+  // faulted modules are re-armed after each round, or, with rearm_once, one
+  // by one after round 2 only. A last round takes entry 5 again and holds
+  // it live while the response to the first request on it arrives.
+  task automatic held_response_rounds(int rounds, int answered_round, bit rearm_once);
     beat_t late;
     bit found;
     int poisoned;
+    int generation;
+    int lap;
+    int stale_before;
+    int poisonings;
+    int waited;
     response_t r;
     quiet_traffic();
+    drain_channel(0);
     remote_hold[0] = 1;
     found = 0;
-    for (int round = 0; round < 15; round++) begin
+    generation = 0;
+    lap = 0;
+    for (int round = 0; round < rounds; round++) begin
+      if (round == answered_round) begin
+        remote_hold[0] = 0;
+        send_requests(0, track_depth);
+        waited = 0;
+        while (fab_outstanding[0] != 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        wait_acknowledged(0);
+        remote_hold[0] = 1;
+        continue;
+      end
       send_requests(0, track_depth);
       wait_acknowledged(0);
       if (round == 0)
         foreach (remote_responses[0][i])
           if (remote_responses[0][i].beat[29:23] == 7'd5) begin
             late = remote_responses[0][i].beat;
+            lap = late[22:20];
+            generation = late[19:16];
             found = 1;
           end
+      remote_responses[0].delete();
       poisoned = model.poison[0];
       fault(6'(1 << model.carrier[0]));
       wait_poisoned(0, poisoned, track_depth);
-      rearm(model.faulted_mask());
+      if (!rearm_once)
+        rearm(model.faulted_mask());
+      else if (round == 2)
+        for (int m = 0; m < CHANNELS; m++)
+          if (model.module_state[m] == MODULE_FAULTED)
+            rearm(6'(1 << m));
     end
-    remote_responses[0].delete();
-    remote_hold[0] = 0;
     if (!found)
       fail("bench: no request of the first round took tracker entry 5");
+
+    // Entry 5 live again with the first request's lap
+    send_requests(0, track_depth);
+    wait_acknowledged(0);
+    poisonings = (model.entry_gen[0][5] - generation + 16) % 16;
+    $display("held response: entry 5 of channel 0 live in lap %0d with generation %0d, the held response's %0d and %0d, after %0d poisonings",
+             model.entry_lap[0][5], model.entry_gen[0][5], lap, generation, poisonings);
+    if (model.entry_state[0][5] == ENTRY_FREE || model.entry_lap[0][5] != lap
+        || poisonings != rounds - (answered_round < rounds ? 1 : 0))
+      fail("bench: entry 5 is not live in the held response's lap after the planned poisonings");
+    stale_before = model.stale[0];
     r.beat = late;
     r.due = cycle;
-    remote_responses[0].push_back(r);
+    remote_responses[0].push_front(r);
     watch_beat = late;
     watch_seen = 0;
-    cycles(200);
+    cycles(100);
     if (!watch_seen)
       fail("bench: the late response was not sent");
+    if (model.stale[0] != stale_before + 1)
+      fail($sformatf("channel 0: the response held over %0d poisonings of its entry was not stale", poisonings));
+
+    // The newer requests get their own responses
+    remote_hold[0] = 0;
+    foreach (remote_responses[0][i])
+      remote_responses[0][i].due = cycle + 10;
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (rearm_once)
+      rearm(model.faulted_mask());
   endtask
 
-  // Squash: the response of a request meets its poison at each stage of the
-  // orphan walk (offered at F0 to F0+8); exactly one of them may reach the fabric
+  // Re-arm limit: three re-arms within one response time, the most that the
+  // generation limit allows, and a fault of channel 0's carrier in each of
+  // eight rounds, which leaves one module to bring the held response back.
+  // Entry 5 is then poisoned eight times and live again in its first lap.
+  task automatic case_rearm_limit();
+    held_response_rounds(8, 8, 1);
+  endtask
+
+  // Squash: the response of an acknowledged request meets the marking and
+  // each stage of the orphan walk (offered at F0-3 to F0+8); exactly one of
+  // the two may reach the fabric. From F0 on, the response comes on the new
+  // carrier after the carrier's fault. Before F0 it comes on the carrier,
+  // which stays healthy, since the fault of module 5 marks channel 0 all
+  // the same. A response offered by F0-1 retires the entry by F1 and must win.
   task automatic case_squash();
     int poisoned;
     int outcome[2];
+    string answers;
     outcome[0] = 0;
     outcome[1] = 0;
-    for (int k = 0; k <= 8; k++) begin
+    answers = "";
+    for (int k = -3; k <= 8; k++) begin
       quiet_traffic();
       remote_hold[0] = 1;
       send_requests(0, 1);
@@ -2405,16 +2665,33 @@ module lfu_tb;
              || rs_retired[0] * FLIT_BEATS != rs_generated[0])
         cycles(1);
       poisoned = model.poison[0];
-      rs_release_on_fault[0] = k;
-      fault(6'(1 << model.carrier[0]));
+      if (k >= 0) begin
+        rs_release_on_fault[0] = k;
+        fault(6'(1 << model.carrier[0]));
+      end
+      else begin
+        if (model.carrier[0] == 5)
+          fail("bench: channel 0 is carried by module 5");
+        ack_hold[5] = 1;
+        foreach (remote_responses[0][i])
+          remote_responses[0][i].due = cycle + 9 + k;
+        cycles(8);
+        link_drop_request = 6'b100000;
+        cycles(2);
+      end
       cycles(40);
       if (fab_outstanding[0] != 0)
-        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at F0+%0d", k));
+        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at F0%0s%0d",
+                       k < 0 ? "" : "+", k));
+      if (k < 0 && model.poison[0] != poisoned)
+        fail($sformatf("channel 0: request poisoned, its response offered at F0%0d", k));
       outcome[model.poison[0] - poisoned > 0 ? 1 : 0]++;
+      answers = {answers, model.poison[0] - poisoned > 0 ? " P" : " R"};
       rearm(model.faulted_mask());
       remote_hold[0] = 0;
     end
-    $display("squash: %0d of 9 requests answered by their response, %0d poisoned", outcome[0], outcome[1]);
+    $display("squash: answers for offers at F0-3 to F0+8:%s (R response, P poisoned)", answers);
+    $display("squash: %0d of 12 requests answered by their response, %0d poisoned", outcome[0], outcome[1]);
   endtask
 
   // Lap alias: one request stays outstanding while the others wrap seven
@@ -2618,14 +2895,26 @@ module lfu_tb;
   endtask
 
   // The far side pauses origins 0 and 3 while module 4 keeps receiving, and
-  // module 4 faults. The newest received beats of channels 0 and 3 arrived on
-  // their own modules, so their acknowledged entries must not become orphans.
+  // module 4 faults. Channels 0 and 3 are neither carried by module 4 nor
+  // received on it, but the two ends may carry a channel on different
+  // modules, so every channel is marked and their departed requests must
+  // be poisoned.
   task automatic case_received_elsewhere();
+    int orphans[2];
+    int poisoned[2];
     rs_stop[0] = 1;
     rs_stop[3] = 1;
     cycles(60);
+    poisoned[0] = model.poison[0];
+    poisoned[1] = model.poison[3];
     fault(6'b010000);
+    orphans[0] = model.orphan_count(0);
+    orphans[1] = model.orphan_count(3);
     cycles(100);
+    $display("received elsewhere: %0d and %0d orphans on channels 0 and 3, %0d and %0d poisoned", orphans[0], orphans[1],
+             model.poison[0] - poisoned[0], model.poison[3] - poisoned[1]);
+    if (orphans[0] == 0 || orphans[1] == 0)
+      fail("bench: channel 0 or 3 had no departed request at the fault of module 4");
     rs_stop[0] = 0;
     rs_stop[3] = 0;
     rearm(model.faulted_mask());
@@ -2635,12 +2924,10 @@ module lfu_tb;
   // Beats of origin o wait on module m when m faults, and the far side sends
   // the next beats of o on module t; those on m must go first. The flit that
   // m holds has retired at the far side, so the next beats are new, and a
-  // wrong order would drop m's beats as duplicates. With m not o, the newest
-  // received beat of o arrived on m, so the fault of m also makes the
-  // acknowledged entries of channel o orphans. The far side pauses origin
-  // quiet around the fault, so that its next beat finds its channel empty
-  // and must be delivered with the receive latency.
-  task automatic case_faulted_first(int o, int m, int t, int quiet);
+  // wrong order would drop m's beats as duplicates. The far side pauses
+  // origin quiet around the fault, so that its next beat finds its channel
+  // empty and must be delivered with the receive latency.
+  task automatic case_faulted_first(int o, int m, int t, int quiet, bit quiet_at_flit_end);
     int waited;
     int held;
     int depth;
@@ -2686,7 +2973,11 @@ module lfu_tb;
     if (model.rx_pending[o].size() != depth || depth < 2)
       fail($sformatf("bench: %0d beats of origin %0d waiting, expected %0d", model.rx_pending[o].size(), o, depth));
 
-    if (quiet >= 0)
+    // A module sends whole flits, so an origin stopped in mid-flit would
+    // also stop the others on its module
+    if (quiet >= 0 && quiet_at_flit_end)
+      far_stop_after(quiet, rs_next[quiet] + (FLIT_BEATS - 1 - rs_next[quiet] % FLIT_BEATS), "a flit end");
+    else if (quiet >= 0)
       rs_stop[quiet] = 1;
     fault(6'(1 << m));
     rs_carrier[o] = t;
@@ -2736,12 +3027,16 @@ module lfu_tb;
   endtask
 
   // Entry 23 of channel 4 is taken in a flit that stays unacknowledged while
-  // the older flits retire, then module 4 faults. Only the entries of the
-  // retired flits are acknowledged and poisoned. Entry 23 is replayed and
-  // answered by its own response.
+  // the older flits retire, and its response is held. The adapter credits
+  // of module 4 then run out, so that six requests wait in the send queue,
+  // and module 4 faults. Entry 23 and the entries of the retired flits have
+  // left on adp_tx and are poisoned, and entry 23's response is stale when it
+  // comes. The waiting requests have not left, so they stay sent and are
+  // answered by their own responses after the replay.
   task automatic case_unacknowledged_entry();
     int count;
     int seq;
+    int generation;
     longint flit;
     drain_channel(4);
     ack_hold[4] = 1;
@@ -2751,7 +3046,6 @@ module lfu_tb;
       send_requests(4, count);
     remote_hold[4] = 1;
     send_requests(4, 1);
-    fab_req_pct = 20;
     while (model.tx_next[4] != model.tx_taken[4])
       cycles(1);
     if (model.alloc_ptr[4] != 24)
@@ -2767,20 +3061,369 @@ module lfu_tb;
     cycles(30);
     if (model.tx_retired[4] != flit)
       fail($sformatf("bench: channel 4 retired up to flit %0d, expected %0d", model.tx_retired[4], flit));
+
+    // Use up the adapter credits with filler, then queue six requests
+    tx_credit_pct[4] = 0;
+    cycles(4);
+    send_filler(4, int'(tx_credit_out[4]));
+    cycles(20);
+    fab_req_pct = 100;
+    fab_beats_left[4] = FAB_CREDITS;
+    fab_send_pct[4] = 100;
+    while (fab_beats_left[4] != 0)
+      cycles(1);
+    fab_send_pct[4] = 0;
+    fab_beats_left[4] = -1;
+    fab_req_pct = 20;
+    cycles(20);
+    $display("unacknowledged entry: %0d requests of channel 4 waiting in the send queue at the fault",
+             model.tx_taken[4] - model.tx_next[4]);
+    if (model.tx_taken[4] - model.tx_next[4] != FAB_CREDITS)
+      fail($sformatf("bench: %0d beats of channel 4 waiting at the fault, expected %0d",
+                     model.tx_taken[4] - model.tx_next[4], FAB_CREDITS));
+
+    generation = model.entry_gen[4][23];
     fault(6'b010000);
+    tx_credit_pct[4] = 100;
     remote_hold[4] = 0;
     foreach (remote_responses[4][i])
-      remote_responses[4][i].due = cycle + 20;
+      remote_responses[4][i].due = cycle + 100;
     fab_send_pct[4] = 100;
-    cycles(200);
+    cycles(300);
+    if (model.entry_gen[4][23] != (generation + 1) % 16)
+      fail("channel 4: entry 23 was not poisoned");
     rearm(model.faulted_mask());
     cycles(100);
+  endtask
+
+  // Orphaned sent request (tests/cases/model_orphan_sent_request.txt), on
+  // channel c: requests A and B leave in a flit that its carrier never
+  // acknowledges, the far side answers them, and both responses are lost
+  // in our adapter when the carrier faults. The far side drops the replayed
+  // copies as duplicates. Both must come back poisoned, in request order,
+  // and a late copy of A's response is stale.
+  task automatic case_orphan_sent_request(int c);
+    int poisoned;
+    int stale_before;
+    int waited;
+    int m;
+    response_t late;
+    quiet_traffic();
+    drain_channel(c);
+    m = model.carrier[c];
+    ack_hold[m] = 1;
+    remote_hold[c] = 1;
+    send_requests(c, 2);
+    send_filler(c, 1);
+    waited = 0;
+    while ((remote_responses[c].size() < 2 || model.tx_next[c] != model.tx_taken[c]) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (remote_responses[c].size() != 2)
+      fail($sformatf("bench: the far side answered %0d requests of channel %0d, expected 2", remote_responses[c].size(), c));
+    else begin
+      late = remote_responses[c][0];
+      remote_responses[c].delete();
+    end
+    poisoned = model.poison[c];
+    stale_before = model.stale[c];
+    fault(6'(1 << m));
+    ack_hold[m] = 0;
+    waited = 0;
+    while (fab_outstanding[c] != 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    $display("orphaned sent request: channel %0d, %0d of 2 requests poisoned %0d cycles after F0, %0d left unanswered",
+             c, model.poison[c] - poisoned, waited + 1, fab_outstanding[c]);
+    if (model.poison[c] - poisoned != 2 || fab_outstanding[c] != 0)
+      fail($sformatf("channel %0d: %0d poisoned responses for the two lost requests, %0d requests unanswered",
+                     c, model.poison[c] - poisoned, fab_outstanding[c]));
+
+    // A late copy of A's response
+    remote_hold[c] = 0;
+    late.due = cycle;
+    remote_responses[c].push_back(late);
+    cycles(100);
+    if (model.stale[c] - stale_before != 1)
+      fail($sformatf("channel %0d: %0d stale responses after the late copy, expected 1", c, model.stale[c] - stale_before));
+    reg_check(12'h040 + 12'(4 * c));
+    reg_check(12'h0A0 + 12'(4 * c));
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
+  // Every tracker entry of channel c sent and unacknowledged at a fault of
+  // its carrier, with every response held: each entry is a departed sent
+  // entry once, so all TRACK_DEPTH must be poisoned
+  task automatic case_all_sent(int c);
+    int poisoned;
+    int m;
+    quiet_traffic();
+    drain_channel(c);
+    m = model.carrier[c];
+    ack_hold[m] = 1;
+    remote_hold[c] = 1;
+    send_requests(c, track_depth);
+    while (model.tx_next[c] != model.tx_taken[c])
+      cycles(1);
+    poisoned = model.poison[c];
+    fault(6'(1 << m));
+    wait_poisoned(c, poisoned, track_depth);
+    ack_hold[m] = 0;
+    remote_responses[c].delete();
+    remote_hold[c] = 0;
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
+  // Requests of channel c that wait in the send queue while fifteen older
+  // flits retire. Entries 20 to 25 take the requests, after 240 beats on
+  // module c wait for their acknowledgement and the module's adapter
+  // credits have run out four beats into the next flit. One acknowledgement
+  // then retires the fifteen flits, whose slots are every slot but the
+  // waiting requests' own, and module c faults. The waiting requests never
+  // left, and no beat could leave in F0, so all six must stay sent.
+  task automatic case_queued_requests(int c);
+    int count;
+    int seq;
+    int waited;
+    longint first_k;
+    quiet_traffic();
+    drain_channel(c);
+    count = (20 - model.alloc_ptr[c] + track_depth) % track_depth;
+    if (count > 0) begin
+      send_requests(c, count);
+      drain_channel(c);
+    end
+    first_k = model.tx_taken[c];
+    ack_hold[c] = 1;
+    tx_credit_budget[c] = 15 * FLIT_BEATS + 4 - int'(model.credit_count(c));
+    send_filler(c, 15 * FLIT_BEATS + 4);
+    waited = 0;
+    while (model.tx_next[c] != model.tx_taken[c] && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    fab_req_pct = 100;
+    fab_beats_left[c] = FAB_CREDITS;
+    fab_send_pct[c] = 100;
+    while (fab_beats_left[c] != 0)
+      cycles(1);
+    fab_send_pct[c] = 0;
+    fab_beats_left[c] = -1;
+    fab_req_pct = 20;
+    cycles(10);
+    if (model.tx_taken[c] - model.tx_next[c] != FAB_CREDITS || model.tx_next[c] != first_k + 15 * FLIT_BEATS + 4
+        || model.alloc_ptr[c] != 20)
+      fail($sformatf("bench: channel %0d has %0d beats waiting after %0d sent, allocation at entry %0d",
+                     c, model.tx_taken[c] - model.tx_next[c], model.tx_next[c] - first_k, model.alloc_ptr[c]));
+    seq = unacknowledged_seq(c, c, first_k + 15 * FLIT_BEATS - 1);
+    if (seq < 0)
+      fail($sformatf("bench: the fifteenth flit of channel %0d is not waiting for its acknowledgement", c));
+    else begin
+      injected_ack_seq[c] = seq;
+      injected_ack_pending[c] = 1;
+    end
+    cycles(30);
+    if (model.tx_retired[c] * FLIT_BEATS != first_k + 15 * FLIT_BEATS)
+      fail($sformatf("bench: channel %0d retired up to beat %0d, expected %0d", c, model.tx_retired[c] * FLIT_BEATS,
+                     first_k + 15 * FLIT_BEATS));
+    $display("queued requests: channel %0d, %0d requests waiting in the send queue while 15 flits retire, then a fault",
+             c, model.tx_taken[c] - model.tx_next[c]);
+    fault(6'(1 << c));
+    tx_credit_budget[c] = -1;
+    ack_hold[c] = 0;
+    fab_send_pct[c] = 100;
+    cycles(200);
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
+  // Allocation wrap on channel c: every entry busy with its response held,
+  // then one entry k freed below the last one taken, so that the search above
+  // the pointer finds nothing and the next request must take k. Entries are
+  // freed from the top down, so each test wraps. A wrap opens a new lap, and
+  // after six of them the tracker is emptied and filled again, to keep clear
+  // of the lap alias wait.
+  task automatic case_allocator_wrap(int c);
+    int waited;
+    int tested;
+    int found;
+    quiet_traffic();
+    drain_channel(c);
+    if (model.alloc_ptr[c] != 0) begin
+      send_requests(c, track_depth - model.alloc_ptr[c]);
+      drain_channel(c);
+    end
+    response_delay_min = 16;
+    response_delay_max = 30;
+    tested = 0;
+    for (int k = track_depth - 1; k >= 0; k--) begin
+      // Fill
+      if (tested % 6 == 0) begin
+        remote_hold[c] = 0;
+        foreach (remote_responses[c][i])
+          remote_responses[c][i].due = cycle;
+        waited = 0;
+        while (fab_outstanding[c] != 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        remote_hold[c] = 1;
+        send_requests(c, track_depth);
+        waited = 0;
+        while (remote_responses[c].size() != track_depth && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        if (remote_responses[c].size() != track_depth)
+          fail($sformatf("bench: %0d responses held on channel %0d, expected %0d", remote_responses[c].size(), c, track_depth));
+        if ((model.alloc_ptr[c] + track_depth - 1) % track_depth < k)
+          fail($sformatf("bench: channel %0d filled up to entry %0d, below entry %0d", c,
+                         (model.alloc_ptr[c] + track_depth - 1) % track_depth, k));
+      end
+
+      // Free entry k alone and take it again
+      found = -1;
+      foreach (remote_responses[c][i])
+        if (remote_responses[c][i].beat[29:23] == 7'(k))
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("bench: no held response for entry %0d of channel %0d", k, c));
+        break;
+      end
+      remote_responses[c][found].due = cycle;
+      waited = 0;
+      while (fab_outstanding[c] == track_depth && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(4);
+      send_requests(c, 1);
+      if (model.alloc_ptr[c] != (k + 1) % track_depth)
+        fail($sformatf("channel %0d: with entry %0d the only free one, the request took entry %0d", c, k,
+                       (model.alloc_ptr[c] + track_depth - 1) % track_depth));
+      tested++;
+    end
+    remote_hold[c] = 0;
+    foreach (remote_responses[c][i])
+      remote_responses[c][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[c] != 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("allocation wrap: channel %0d, each of entries %0d to 0 freed alone and taken again after a wrap",
+             c, track_depth - 1);
+    response_delay_min = 100;
+    response_delay_max = 200;
+  endtask
+
+  // Poison pipeline refilled in mid-burst on channel 4: exactly two requests
+  // leave before a fault of module 0, so that their poisoned responses wait
+  // in the last two stages of the pipeline until F7. Further requests leave
+  // just after F1 and are marked by a fault of module 1 three cycles later.
+  // Their picks must fill the free first stage while the burst waits, so
+  // that all poisoned responses follow one another from F7 on.
+  task automatic case_poison_refill();
+    int waited;
+    int poisoned;
+    int orphans_first;
+    int orphans_second;
+    longint sent_before;
+    quiet_traffic();
+    drain_channel(4);
+    remote_hold[4] = 1;
+
+    // Module 4 spends the adapter credits it holds, then six requests wait
+    tx_credit_budget[4] = 0;
+    send_filler(4, int'(model.credit_count(4)));
+    waited = 0;
+    while (model.tx_next[4] != model.tx_taken[4] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    fab_req_pct = 100;
+    fab_beats_left[4] = FAB_CREDITS;
+    fab_send_pct[4] = 100;
+    while (fab_beats_left[4] != 0)
+      cycles(1);
+    fab_send_pct[4] = 0;
+    fab_beats_left[4] = -1;
+    fab_req_pct = 20;
+    cycles(10);
+    sent_before = model.tx_next[4];
+    if (model.tx_taken[4] - sent_before != FAB_CREDITS)
+      fail($sformatf("bench: %0d requests of channel 4 waiting, expected %0d", model.tx_taken[4] - sent_before, FAB_CREDITS));
+
+    // Two leave before the first fault
+    tx_credit_budget[4] = 2;
+    waited = 0;
+    while (model.tx_next[4] != sent_before + 2 && waited < 50) begin
+      cycles(1);
+      waited++;
+    end
+    poisoned = model.poison[4];
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    cycles(8);
+    link_drop_request = 6'b000001;
+    cycles(1);
+    tx_credit_budget[4] = 2;
+    cycles(2);
+    link_drop_request = 6'b000010;
+    cycles(1);
+    orphans_first = model.orphan_count(4);
+    cycles(2);
+    orphans_second = model.orphan_count(4);
+    $display("poison refill: F0 %0d and %0d, channel 4 requests sent %0d, orphans %0d then %0d",
+             model.fault_f0[0], model.fault_f0[1], model.tx_next[4] - sent_before, orphans_first, orphans_second);
+    if (orphans_first != 2 || orphans_second <= orphans_first)
+      fail("bench: channel 4 did not get two orphans at the first fault and more at the second");
+    wait_poisoned(4, poisoned, orphans_second);
+    tx_credit_budget[4] = -1;
+    ack_hold[0] = 0;
+    ack_hold[1] = 0;
+    remote_hold[4] = 0;
+    foreach (remote_responses[4][i])
+      remote_responses[4][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[4] != 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    rearm(model.faulted_mask());
+    cycles(50);
   endtask
 
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
   task automatic case_spare_pair();
+    fault(6'b110000);
+    cycles(300);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Module t as the first target of a single fault: modules 0 to t-1 fault
+  // first, then module 5 alone, and the first replay on t must start at F0+3
+  task automatic case_first_target(int t);
+    fault(6'((1 << t) - 1));
+    cycles(100);
+    fault(6'b100000);
+    cycles(200);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Channels 4 and 5 move onto modules 2 and 3, after channels 0 and 1,
+  // which share another pair of spare buses, went there in an earlier fault
+  task automatic case_spare_pair_high();
+    fault(6'b000011);
+    cycles(100);
     fault(6'b110000);
     cycles(300);
     rearm(model.faulted_mask());
@@ -2795,20 +3438,60 @@ module lfu_tb;
     ack_delay_min = 4;
     ack_delay_max = 10;
     cycles(300);
+    // A restart before each keeps every channel on its own module
+    for (int c = 0; c < CHANNELS; c++) begin
+      restart_unit(5);
+      case_orphan_sent_request(c);
+      case_all_sent(c);
+    end
+    restart_unit(5);
+    for (int c = 0; c < CHANNELS; c++)
+      case_queued_requests(c);
+    case_allocator_wrap(0);
+    restart_unit(5);
+    case_poison_refill();
+    restart_unit(5);
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_send_pct[c] = 100;
+      rs_fill_pct[c] = 100;
+    end
+    cycles(200);
     case_unacknowledged_entry();
     case_unknown_response(1);
     case_received_elsewhere();
-    case_faulted_first(3, 5, 4, -1);
+    case_faulted_first(3, 5, 4, -1, 0);
 
     // Sparse beats of origin 1 show whether module 5's fault holds them back
     rs_fill_pct[1] = 10;
-    case_faulted_first(0, 5, 0, 1);
+    case_faulted_first(0, 5, 0, 1, 0);
     rs_fill_pct[1] = 100;
 
+    // The other origins. The receive stage takes the lowest module it may,
+    // so the next beats come on a module below the faulted one. The new
+    // carrier's own origin pauses around the fault, so that the next beats
+    // reach the head of its queue while the faulted module still holds the
+    // older ones.
+    case_faulted_first(1, 4, 1, -1, 0);
+    case_faulted_first(2, 5, 2, -1, 0);
+    case_faulted_first(4, 5, 1, 1, 1);
+    case_faulted_first(5, 4, 2, 2, 1);
+
+    restart_unit(6);
+    case_rearm_limit();
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_send_pct[c] = 100;
+      rs_fill_pct[c] = 100;
+    end
+    fab_req_pct = 20;
     restart_unit(6);
     case_target_rank();
+    for (int t = 2; t <= 4; t++) begin
+      restart_unit(5);
+      case_first_target(t);
+    end
     restart_unit(5);
     case_spare_pair();
+    case_spare_pair_high();
     traffic_defaults();
     quiesce(6000);
   endtask
@@ -2818,8 +3501,10 @@ module lfu_tb;
   // ------------------------------------------------------------------
 
   initial begin
+    // The reset_alone run starts with its register side out of reset and unknown
     core_rst_n = 0;
-    reg_rst_n = 0;
+    reg_port_reset_seen = !$test$plusargs("test=reset_alone");
+    reg_rst_n = reg_port_reset_seen ? 1'b0 : 1'b1;
     reg_req = 0;
     reg_write = 0;
     reg_addr = 0;
@@ -2877,6 +3562,7 @@ module lfu_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "reset_min": watchdog_cycles = 40000;
+      "reset_alone": watchdog_cycles = 20000;
       default: ;
     endcase
 
@@ -2890,6 +3576,7 @@ module lfu_tb;
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
+      "reset_alone": test_reset_alone();
       "random": test_random();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
