@@ -549,9 +549,15 @@ Power
 
 The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the
 top straps to its bumps. The static IR-drop limit of 3% per rail covers the
-block and the top together, since their drops add. We take 1.5% for the
-block's own grid, measured with the sources on the block's M9 straps, and
-leave 1.5% to the top's grid and bumps. The figure is in the README.
+block and the top together, since their drops add. Sign-off measures the
+block's own grid with the sources on its M9 straps. The plan gave the block
+1.5% and the top 1.5%, but the block has not met that share yet: its
+standard cells dropped up to 1.6% on the first pass (run signoff-4), where
+the tracker RAM pins dropped 13.4% before the RAM grid had its M5 straps,
+and the second pass dropped 4.0% on VSS at the rail beside a replay RAM
+(run signoff-5). The top can count only on 3% less the block's figure from
+the sign-off run of the delivered layout, which the README gives; at
+signoff-4's 1.6% at the cells that leaves 1.4%.
 
 Test
 ----
