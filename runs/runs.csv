@@ -22,3 +22,11 @@ route-4,2026-12-24,not in repository (branch next-synthesis; re-created in f8a94
 eco-3,2026-12-24,not in repository (branch next-synthesis; re-created in f8a949b..cf54231),ECO by Vt swap,+10.2,0,+0.6,0,0,,,1762 toward SLVT for setup and 38 toward RVT for hold; port registers within +30.4 ps (no clock swap); 76 pins over the slew limit; record second_pass.rst
 signoff-5,2026-12-24,not in repository (branch next-synthesis),whole sign-off run with --record on the second pass: SIGNOFF FAIL,+11.8,0,-3.7,,M6.W.2 48 (113 of 561 windows),20317,,23 checks pass incl. rtl and clocks; failed crossings ir (VSS 4.0%) drc slack (hold); open electrical; record second_pass.rst
 views-1,2026-12-25,34e91b3,hand-off views and views check,+10.5,0,-12.1,,,,,"make views on the final database of signoff-4 (no input drivers, so hold is 40 ps early); views-check passes at SS TT FF; shift hold -179.2 ps at SS with the current shift SDC; record views.rst"
+synth-4,2026-12-25,f8a949b,synthesis,,,,,,17409,134212,third pass: same netlist as synth-3 (121373 logic cells); record third_pass.rst
+floorplan-4,2026-12-25,ff0f83c,power grid,,,,,,,,die 326.160 x 165.510 um from flow/outline.txt; 55.9% at the floorplan; 4 V8 arrays removed; record third_pass.rst
+place-4a,2026-12-25,e1ddc82,detailed placement (discarded),-291.8,-232.43,,,,,147523,fanout limit 24 and wire length 80 um buffered 3165 nets; record third_pass.rst
+place-4b,2026-12-25,30b7d0d,detailed placement (discarded),-124.6,-17.49,,,,,142801,fanout limit 64 and wire length 200 um: a 64-load repair buffer on the worst path; record third_pass.rst
+place-4,2026-12-25,7ad0f33,detailed placement,-23.0,-0.47,,,,19664,142648,no fanout limit; wire 200 um; slew 20% and capacitance 10% margins; global placement -7.5 ps; 57.4%; record third_pass.rst
+cts-3,2026-12-25,7ad0f33,clock tree and repair,-1.3,-0.01,+13.5,,,,157390,hold margin 20 ps on 14888 endpoints; worst clock-tree pin slew 64.2 ps; 20.5 min; record third_pass.rst
+grt-5a,2026-12-25,7ad0f33,global route repair (stopped),+0.0,0,+19.7,congested,,,,first route overflow 0; repair -213.0 to +0.02 ps; incremental route after repair GRT-0116; record third_pass.rst
+grt-5b,2026-12-25,50c9592,global route repair (stopped),,,,,,,,route after repair printed no table without -verbose (FLW-0050); record third_pass.rst
