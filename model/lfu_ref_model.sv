@@ -166,6 +166,7 @@ package lfu_ref_pkg;
     // Figures
     int rx_latency_worst;
     longint rx_latency_count;
+    longint rx_latency_origin[CHANNELS];
     int forward_worst;
     longint forward_count;
     int replay_worst;
@@ -189,6 +190,8 @@ package lfu_ref_pkg;
       forward_count = 0;
       rx_latency_worst = 0;
       rx_latency_count = 0;
+      foreach (rx_latency_origin[c])
+        rx_latency_origin[c] = 0;
       replay_worst = 0;
       replay_count = 0;
       six_replay_worst = 0;
@@ -1175,6 +1178,7 @@ package lfu_ref_pkg;
           fail($sformatf("fab_out[%0d]: beat delivered %0d cycles after adp_rx on module %0d with a credit held and nothing waiting, over %0d",
                          c, latency, rx_pending[c][i].module_id, expected_latency));
         rx_latency_count++;
+        rx_latency_origin[c]++;
         if (latency > rx_latency_worst)
           rx_latency_worst = latency;
       end

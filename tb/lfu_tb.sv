@@ -289,6 +289,7 @@ module lfu_tb;
   bit remote_hold[CHANNELS];
   int rs_release_on_fault[CHANNELS];
   int rs_current[CHANNELS];
+  int rs_script[QUEUE_SLOTS][$];
   int rs_round_robin[CHANNELS];
   int rs_seq[CHANNELS];
   int rx_held[CHANNELS];
@@ -371,6 +372,7 @@ module lfu_tb;
       remote_hold[c] = 0;
       rs_release_on_fault[c] = -1;
       rs_current[c] = -1;
+      rs_script[c].delete();
       rs_round_robin[c] = 0;
       rs_seq[c] = 0;
       rx_held[c] = 0;
@@ -734,6 +736,7 @@ module lfu_tb;
     for (int m = 0; m < CHANNELS; m++)
       if (faults[m]) begin
         rs_current[m] = -1;
+        rs_script[m].delete();
         deliveries[m].delete();
         acks_due[m].delete();
       end
@@ -868,6 +871,13 @@ module lfu_tb;
 
   function automatic int remote_pick(int m);
     int c;
+
+    // A script sends the listed origins in turn, beat by beat, stopped or not
+    if (rs_script[m].size() > 0) begin
+      c = rs_script[m][0];
+      return rs_carrier[c] == m ? c : -1;
+    end
+
     c = rs_current[m];
     if (c >= 0) begin
       if (rs_carrier[c] != m || rs_stop[c])
@@ -931,6 +941,8 @@ module lfu_tb;
       if (verbose)
         $display("%0d adp_rx[%0d] %h", cycle, m, b);
       rx_held[m]--;
+      if (rs_script[m].size() > 0)
+        void'(rs_script[m].pop_front());
       model.rx_arrival(m, c, k, b, fab_out_held[c] - $countones(fab_out_recent[c]) >= 1);
 
       // Stop the channel right after a new stale response, so that the
@@ -2933,6 +2945,7 @@ module lfu_tb;
     int depth;
     int filler;
     int pending;
+    longint checked;
     longint k;
     rs_filler_only[o] = 1;
     k = rs_next[o] + (FLIT_BEATS - 1 - rs_next[o] % FLIT_BEATS);
@@ -2985,10 +2998,78 @@ module lfu_tb;
     cycles(20);
     if (quiet >= 0)
       rs_stop[quiet] = 0;
+    checked = quiet >= 0 ? model.rx_latency_origin[quiet] : 0;
     cycles(60);
+
+    // A sparse quiet origin without orphans must keep the receive latency
+    if (quiet >= 0 && !quiet_at_flit_end) begin
+      $display("faulted first: %0d beats of origin %0d held to the receive latency while module %0d held origin %0d",
+               model.rx_latency_origin[quiet] - checked, quiet, m, o);
+      if (model.rx_latency_origin[quiet] == checked)
+        fail($sformatf("bench: no beat of origin %0d checked for the receive latency", quiet));
+    end
     fab_out_grants_left[o] = -1;
     cycles(200);
     rs_filler_only[o] = 0;
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Beats of origin o wait on module m behind a beat of origin x that has
+  // no fab_out credit, when m faults, and the far side sends the next beats
+  // of o on module o. Those must wait for the beats of o on m. The far side
+  // interleaves the two origins on m beat by beat: x until the unit's fab_out
+  // credits of x are spent, o up to index 14, two more of x and index 15 of
+  // o. The flit of o then retires at the far side, so the next beats are new
+  // and a wrong order would drop index 15 as a duplicate. Neither channel
+  // has a request out, so no orphan holds its received beats.
+  task automatic case_faulted_behind_other(int o, int m, int x);
+    int held;
+    int waited;
+    drain_channel(o);
+    drain_channel(x);
+    far_stop_after(o, rs_next[o] + (FLIT_BEATS - 1 - rs_next[o] % FLIT_BEATS), "a flit end");
+    far_stop_after(x, rs_next[x] + (FLIT_BEATS - 1 - rs_next[x] % FLIT_BEATS), "a flit end");
+    fab_out_grants_left[x] = 0;
+    waited = 0;
+    while ((model.rx_pending[o].size() != 0 || model.rx_pending[x].size() != 0 || fab_out_recent[x] != 0)
+           && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    rs_carrier[o] = m;
+    rs_carrier[x] = m;
+    held = fab_out_held[x];
+    for (int i = 0; i < held; i++)
+      rs_script[m].push_back(x);
+    for (int i = 0; i < FLIT_BEATS - 1; i++)
+      rs_script[m].push_back(o);
+    rs_script[m].push_back(x);
+    rs_script[m].push_back(x);
+    rs_script[m].push_back(o);
+    waited = 0;
+    while ((rs_script[m].size() != 0 || rs_retired[o] * FLIT_BEATS != rs_generated[o]) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(4);
+    $display("faulted behind other: %0d beats of origin %0d behind %0d of origin %0d on module %0d at its fault",
+             model.rx_pending[o].size(), o, model.rx_pending[x].size(), x, m);
+    if (model.rx_pending[o].size() != 1 || model.rx_pending[x].size() == 0
+        || rs_retired[o] * FLIT_BEATS != rs_generated[o])
+      fail($sformatf("bench: %0d beats of origin %0d and %0d of origin %0d waiting on module %0d, flit retired %0d",
+                     model.rx_pending[o].size(), o, model.rx_pending[x].size(), x, m,
+                     rs_retired[o] * FLIT_BEATS == rs_generated[o]));
+
+    fault(6'(1 << m));
+    rs_carrier[o] = o;
+    rs_stop[o] = 0;
+    cycles(100);
+    fab_out_grants_left[x] = -1;
+    rs_stop[x] = 0;
+    cycles(200);
+    fab_send_pct[o] = 100;
+    fab_send_pct[x] = 100;
     rearm(model.faulted_mask());
     cycles(200);
   endtask
@@ -3179,20 +3260,20 @@ module lfu_tb;
   endtask
 
   // Requests of channel c that wait in the send queue while fifteen older
-  // flits retire. Entries 20 to 25 take the requests, after 240 beats on
+  // flits retire. Entries from first_entry take the requests, after 240 beats on
   // module c wait for their acknowledgement and the module's adapter
   // credits have run out four beats into the next flit. One acknowledgement
   // then retires the fifteen flits, whose slots are every slot but the
   // waiting requests' own, and module c faults. The waiting requests never
   // left, and no beat could leave in F0, so all six must stay sent.
-  task automatic case_queued_requests(int c);
+  task automatic case_queued_requests(int c, int first_entry);
     int count;
     int seq;
     int waited;
     longint first_k;
     quiet_traffic();
     drain_channel(c);
-    count = (20 - model.alloc_ptr[c] + track_depth) % track_depth;
+    count = (first_entry - model.alloc_ptr[c] + track_depth) % track_depth;
     if (count > 0) begin
       send_requests(c, count);
       drain_channel(c);
@@ -3216,7 +3297,7 @@ module lfu_tb;
     fab_req_pct = 20;
     cycles(10);
     if (model.tx_taken[c] - model.tx_next[c] != FAB_CREDITS || model.tx_next[c] != first_k + 15 * FLIT_BEATS + 4
-        || model.alloc_ptr[c] != 20)
+        || model.alloc_ptr[c] != first_entry)
       fail($sformatf("bench: channel %0d has %0d beats waiting after %0d sent, allocation at entry %0d",
                      c, model.tx_taken[c] - model.tx_next[c], model.tx_next[c] - first_k, model.alloc_ptr[c]));
     seq = unacknowledged_seq(c, c, first_k + 15 * FLIT_BEATS - 1);
@@ -3446,7 +3527,10 @@ module lfu_tb;
     end
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++)
-      case_queued_requests(c);
+      case_queued_requests(c, 20);
+    restart_unit(5);
+    for (int c = 0; c < CHANNELS; c++)
+      case_queued_requests(c, (45 + 10 * c) % track_depth);
     case_allocator_wrap(0);
     restart_unit(5);
     case_poison_refill();
@@ -3461,10 +3545,13 @@ module lfu_tb;
     case_received_elsewhere();
     case_faulted_first(3, 5, 4, -1, 0);
 
-    // Sparse beats of origin 1 show whether module 5's fault holds them back
+    // Sparse beats of origin 1 show whether module 5's fault holds them
+    // back. Channel 1 has no request out, so it has no orphans to wait for.
+    drain_channel(1);
     rs_fill_pct[1] = 10;
     case_faulted_first(0, 5, 0, 1, 0);
     rs_fill_pct[1] = 100;
+    fab_send_pct[1] = 100;
 
     // The other origins. The receive stage takes the lowest module it may,
     // so the next beats come on a module below the faulted one. The new
@@ -3475,6 +3562,7 @@ module lfu_tb;
     case_faulted_first(2, 5, 2, -1, 0);
     case_faulted_first(4, 5, 1, 1, 1);
     case_faulted_first(5, 4, 2, 2, 1);
+    case_faulted_behind_other(5, 3, 3);
 
     restart_unit(6);
     case_rearm_limit();
