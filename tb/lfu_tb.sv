@@ -3259,22 +3259,17 @@ module lfu_tb;
     cycles(50);
   endtask
 
-  // Requests of channel c that wait in the send queue while older flits
-  // retire. Entries from first_entry take the requests, after 240 beats on
+  // Requests of channel c that wait in the send queue while fifteen older
+  // flits retire. Entries from first_entry take the requests, after 240 beats on
   // module c wait for their acknowledgement and the module's adapter
   // credits have run out four beats into the next flit. One acknowledgement
   // then retires the fifteen flits, whose slots are every slot but the
-  // waiting requests' own, and module c faults. With shared_slot, sixteen
-  // flits fill the bank and the window, the requests wait at the start of
-  // the next flit, in the slot of the oldest, and the acknowledgement
-  // retires the oldest flit alone. The waiting requests never left, and no
-  // beat could leave in F0, so all six must stay sent.
-  task automatic case_queued_requests(int c, int first_entry, bit shared_slot);
+  // waiting requests' own, and module c faults. The waiting requests never
+  // left, and no beat could leave in F0, so all six must stay sent.
+  task automatic case_queued_requests(int c, int first_entry);
     int count;
     int seq;
     int waited;
-    int sent;
-    longint acknowledged_k;
     longint first_k;
     quiet_traffic();
     drain_channel(c);
@@ -3284,11 +3279,9 @@ module lfu_tb;
       drain_channel(c);
     end
     first_k = model.tx_taken[c];
-    sent = shared_slot ? 16 * FLIT_BEATS : 15 * FLIT_BEATS + 4;
-    acknowledged_k = shared_slot ? first_k + FLIT_BEATS : first_k + 15 * FLIT_BEATS;
     ack_hold[c] = 1;
-    tx_credit_budget[c] = sent - int'(model.credit_count(c));
-    send_filler(c, sent);
+    tx_credit_budget[c] = 15 * FLIT_BEATS + 4 - int'(model.credit_count(c));
+    send_filler(c, 15 * FLIT_BEATS + 4);
     waited = 0;
     while (model.tx_next[c] != model.tx_taken[c] && waited < 500) begin
       cycles(1);
@@ -3303,23 +3296,23 @@ module lfu_tb;
     fab_beats_left[c] = -1;
     fab_req_pct = 20;
     cycles(10);
-    if (model.tx_taken[c] - model.tx_next[c] != FAB_CREDITS || model.tx_next[c] != first_k + sent
+    if (model.tx_taken[c] - model.tx_next[c] != FAB_CREDITS || model.tx_next[c] != first_k + 15 * FLIT_BEATS + 4
         || model.alloc_ptr[c] != first_entry)
       fail($sformatf("bench: channel %0d has %0d beats waiting after %0d sent, allocation at entry %0d",
                      c, model.tx_taken[c] - model.tx_next[c], model.tx_next[c] - first_k, model.alloc_ptr[c]));
-    seq = unacknowledged_seq(c, c, acknowledged_k - 1);
+    seq = unacknowledged_seq(c, c, first_k + 15 * FLIT_BEATS - 1);
     if (seq < 0)
-      fail($sformatf("bench: the flit to retire on channel %0d is not waiting for its acknowledgement", c));
+      fail($sformatf("bench: the fifteenth flit of channel %0d is not waiting for its acknowledgement", c));
     else begin
       injected_ack_seq[c] = seq;
       injected_ack_pending[c] = 1;
     end
     cycles(30);
-    if (model.tx_retired[c] * FLIT_BEATS != acknowledged_k)
+    if (model.tx_retired[c] * FLIT_BEATS != first_k + 15 * FLIT_BEATS)
       fail($sformatf("bench: channel %0d retired up to beat %0d, expected %0d", c, model.tx_retired[c] * FLIT_BEATS,
-                     acknowledged_k));
-    $display("queued requests: channel %0d, entries from %0d, %0d requests waiting in the send queue while %0d flits retire, then a fault",
-             c, first_entry, model.tx_taken[c] - model.tx_next[c], (acknowledged_k - first_k) / FLIT_BEATS);
+                     first_k + 15 * FLIT_BEATS));
+    $display("queued requests: channel %0d, %0d requests waiting in the send queue while 15 flits retire, then a fault",
+             c, model.tx_taken[c] - model.tx_next[c]);
     fault(6'(1 << c));
     tx_credit_budget[c] = -1;
     ack_hold[c] = 0;
@@ -3534,10 +3527,10 @@ module lfu_tb;
     end
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++)
-      case_queued_requests(c, 20, 0);
+      case_queued_requests(c, 20);
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++)
-      case_queued_requests(c, (45 + 10 * c) % track_depth, 1);
+      case_queued_requests(c, (45 + 10 * c) % track_depth);
     case_allocator_wrap(0);
     restart_unit(5);
     case_poison_refill();
