@@ -42,8 +42,8 @@ their typical-only views with a 10% derate and are estimates.
 | Detailed route | no marker | 0 markers after 9 passes; the router check passes | route-3, signoff-4 |
 | Scan | 16 chains | 16 chains of 1,257 or 1,258 flops; shift simulation through every chain on the final netlist passes | own check `scan`, first pass |
 | Four-state check after reset | no unknown control output | passes | own check `xcheck`, first pass |
-| Mutants | 26 of 30, 14 of 20 in control | **25 of 30**, 16 of 20 | ci-fn, `6fbe5f4` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-fn, `6fbe5f4` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | ci-fn2, `2fe351d` |
+| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-fn2, `2fe351d` |
 | Power | measured | 212.9 mW on `test=workload` | signoff-4, `b83f00b` |
 | Static IR drop | at most 3% per rail | **13.4%** (VDD), **11.5%** (VSS) at the tracker RAM pins; cells 1.6% | signoff-4, `b83f00b` |
 | DRC, LVS | clean | DRC: **12** V8 markers in the grid; LVS passes | signoff-4, `b83f00b` |
@@ -81,7 +81,9 @@ flits, replays take beats in F0 and first beats go oldest first, received
 beats wait while orphans do, and the poison burst starts at F7. The message
 and pipeline models pass (`model/README.rst`) and all twelve bench runs
 pass; the gate-level checks, equivalence and layout have not been run on
-this RTL.
+this RTL. CI's function checks on it (run ci-fn2, commit `2fe351d`) pass:
+bench 16 of 16, coverage 99.2% of lines and 98.5% of branches, mutants 27
+of 30 and 17 of 20.
 
 **Shift constraints.** Both clocks are now timed together in the shift
 mode, with the functional crossings bounded as in the functional mode, so
@@ -99,7 +101,6 @@ What fails stands in `signoff/pending` with its figure:
 | `ir` | 13.4% VDD, 11.5% VSS at the tracker RAM pins (signoff-4) | M5 straps over the RAMs and a one-row grid halo |
 | `clocks` | port skew 48.1 against 47.15 ps (signoff-4) | the ECO's leaf buffer swap took it to +42.5 ps on the first pass's routed database (trial) |
 | `goals`: replay latency | 8 cycles against 7, six replays onto one re-armed module (bench `multi_fault`) | one egress sends one beat a cycle from F3; three fixes weighed, none taken (`doc/design_review.rst`) |
-| `mutants` | 25 of 30 against 26 | two survivors not visible at the ports, two in timing the specification leaves free, two need receive-queue cases (`tb/README.rst`) |
 
 CI (`bash .ci/run`) runs the function checks beside the flow through
 placement, then the early sign-off run and the floorplan and scan targets.
