@@ -23,6 +23,9 @@ export PNR_CLOCK_GATE_TOLERANCE = 10
 # The ECO aims at a setup margin, because sign-off's extraction differs
 # from the flow's.
 export PNR_HOLD_MARGIN = 20
+# The tree's repair aims lower, since 20 ps there took 14,888 endpoints and
+# 11,000 cells, and their congestion stopped the route after repair.
+export PNR_HOLD_MARGIN_CTS = 10
 export PNR_SETUP_MARGIN = 10
 export PNR_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 

@@ -102,3 +102,33 @@ routes every net again with the router's passes against overflow, and it
 stops when overflow remains (``50c9592``, ``54b0739``). The second try of
 the stage stopped because that route, run without ``-verbose``, printed no
 table to read (FLW-0050); the third ran to the end.
+
+The third try routed every net again after the repair with no overflow,
+but the fresh route undid much of the repair, and the stage stopped at its
+electrical gate before detailed routing::
+
+    global route after repair overflow 0
+    global route repair    setup WNS  -134.5 TNS   -16274.8 (slow)   hold WNS    -2.3 TNS      -2.7 (fast)
+    global route repair    slew 23, capacitance 0, fanout 0 pins over a limit
+    [ERROR FLW-0053] pins over the slew or capacitance limit after global route repair
+
+A scratch session on that database (``grt_failed.odb``) tried a second
+round of repair and route, to see whether the two converge. They do not:
+
+================================== ========== ========== ==========
+Step                               Setup (ps) Hold (ps)  Slew pins
+================================== ========== ========== ==========
+full route                         -134.5     -2.3       23
+repair_design, incremental route   -95.5      -2.3       0
+repair_timing, incremental route   -7.9       +19.9      19
+second full route                  -128.8     +7.6       26
+================================== ========== ========== ==========
+
+Each full route detours the nets that the repair had timed on the
+incremental route. The route after repair therefore has to stay
+incremental, and the repair must not make congestion that the incremental
+route cannot clear. The repair that congested it came after a clock tree
+repaired for hold to 20 ps: 14,888 endpoints, 157,390 instances against
+146,425 on the second pass. A trial with the clock tree's hold repair at
+10 ps (scratch build folder) gave 147,397 instances, -0.1 ps setup and
++9.8 ps hold after the tree.

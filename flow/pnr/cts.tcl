@@ -453,7 +453,7 @@ record_slack "setup repair"
 # HB delay cells with the other weak cells, which left hold repair to strings
 # of buffers, so the regular-Vt delay cells are freed for this step only.
 unset_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(PNR_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(PNR_HOLD_MARGIN_CTS) -verbose
 set_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
 record_slack "hold repair"
 

@@ -181,19 +181,21 @@ unset_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(PNR_HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(PNR_HOLD_CELLS)]
 detailed_placement
-global_route -end_incremental -allow_congestion
 
 # Route after repair
-# The incremental route after the timing repair left congestion where the
-# first route had none (GRT-0116), so every net is routed again, with the
-# router's own passes against overflow.
-set overflow [global_route_overflow -allow_congestion -verbose \
-  -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt]
-record "global route after repair overflow $overflow"
-if { $overflow > 0 } {
+# The route after the repair stays incremental: a full route of every net
+# undid the repair (setup +0.02 to -134.5 ps, 23 pins over the slew limit,
+# and the same again after a second round). Congestion that the
+# incremental route leaves stops the stage.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(PNR_DIR)/reports/route_congestion_repair.rpt
+set messages [utl::teeStringEnd]
+if { [regexp {GRT-0115} $messages] } {
   write_db $::env(PNR_DIR)/grt_failed.odb
-  utl::error FLW 54 "global route after repair overflows by $overflow"
+  utl::error FLW 54 "global route after repair left congestion, see route_congestion_repair.rpt"
 }
+record "global route after repair overflow 0"
 estimate_parasitics -global_routing
 record_slack "global route repair"
 
