@@ -30,3 +30,7 @@ place-4,2026-12-25,7ad0f33,detailed placement,-23.0,-0.47,,,,19664,142648,no fan
 cts-3,2026-12-25,7ad0f33,clock tree and repair,-1.3,-0.01,+13.5,,,,157390,hold margin 20 ps on 14888 endpoints; worst clock-tree pin slew 64.2 ps; 20.5 min; record third_pass.rst
 grt-5a,2026-12-25,7ad0f33,global route repair (stopped),+0.0,0,+19.7,congested,,,,first route overflow 0; repair -213.0 to +0.02 ps; incremental route after repair GRT-0116; record third_pass.rst
 grt-5b,2026-12-25,50c9592,global route repair (stopped),,,,,,,,route after repair printed no table without -verbose (FLW-0050); record third_pass.rst
+grt-5c,2026-12-25,54b0739,global route repair (stopped),-134.5,-16.27,-2.3,0,,,,every net routed again after repair: overflow 0 but 23 pins over the slew limit (FLW-0053); a scratch second round ended at -128.8 ps and 26 pins; record third_pass.rst
+cts-3b,2026-12-25,7ad0f33,clock tree and repair (trial),-0.1,0,+9.8,,,,147397,trial with the tree's hold repair at 10 ps in a scratch build folder; 14.9 min
+ci-fn2,2026-12-25,2fe351d,function checks (lock design bench coverage mutants),,,,,,,,bench 16/16; coverage 99.2% lines 98.5% branches; mutants 27/30 and 17/20; SIGNOFF PARTIAL
+ci-local-2,2026-12-25,ff5e459,CI on a clean clone with an empty HOME,,,,,,,,24.0 min: function 533 s beside flow 1242 s; early failed (shift exceptions) and floorplan failed (M5 straps) - fixed in d7058c8

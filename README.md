@@ -71,7 +71,12 @@ and the clock tree at -1.3 ps setup and +13.5 ps hold, but the stage after
 global route stopped three times: congestion after the repair's incremental
 route, a missing report, and then 23 pins over the slew limit (and setup
 -134.5 ps) once every net was routed again. No layout of this pass reached
-detailed routing, so none of these fixes has a sign-off figure yet.
+detailed routing, so none of these fixes has a sign-off figure yet. A
+scratch session showed that routing every net again after the repair undoes
+it, so the route after repair now stays incremental and stops on
+congestion, and the clock tree repairs hold to 10 ps instead of 20 (a trial
+tree then had 147,397 instances against 157,390); these settings have not
+been through a global route yet.
 
 **RTL since the layouts.** The failover protocol changed after every layout
 above, from the second review's case 5 and a third review of that change
