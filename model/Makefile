@@ -60,7 +60,7 @@ endef
 .PHONY: model messages pipeline hazards \
 	messages-both messages-chain messages-reuse messages-fill pipeline-tracker \
 	hazard-bank hazard-filter hazard-orphan hazard-generation hazard-window \
-	hazard-lap-alias hazard-walk-order hazard-squash
+	hazard-lap-alias hazard-walk-order hazard-squash hazard-walk-restart
 
 model: messages pipeline hazards
 
@@ -69,7 +69,7 @@ messages: messages-both messages-chain messages-reuse messages-fill
 pipeline: pipeline-tracker
 
 hazards: hazard-bank hazard-filter hazard-orphan hazard-generation hazard-window \
-	hazard-lap-alias hazard-walk-order hazard-squash
+	hazard-lap-alias hazard-walk-order hazard-squash hazard-walk-restart
 
 messages-both:
 	$(call check,$@,$(MESSAGES),$(BOTH_WAYS))
@@ -109,3 +109,6 @@ hazard-walk-order:
 
 hazard-squash:
 	$(call hazard,$@,$(PIPELINE),SQUASH_RETIRED=false,poisoned response for a request that already has its answer)
+
+hazard-walk-restart:
+	$(call hazard,$@,$(PIPELINE),WALK_LEAVES_TAKEN_LAP=false LAST_FAULT=false,invariant "walk can reach every waiting orphan" failed)
