@@ -22,6 +22,8 @@ module lfu_poison
   input  logic [2:0]               newest_lap,
   input  logic                     mark,
   input  logic                     fault_mark,
+  input  logic                     alloc_wrap,
+  input  logic [2:0]               alloc_lap,
 
   input  logic                     kill_valid,
   input  logic [6:0]               kill_index,
@@ -180,6 +182,15 @@ module lfu_poison
   // A marking pulse with no orphan left restarts the walk at the oldest live
   // lap. Marking only ever adds entries newer than every orphan, so an active
   // walk keeps its place.
+  //
+  // The lap flags lag a response by two cycles, so a restart can land on a lap
+  // that has just emptied, and allocation may then wrap into it. The walk
+  // would take its own lap for the newest and never look past it, so it steps
+  // on to the next lap instead. The lap it leaves is empty, or the wrap would
+  // have waited.
+  logic lap_taken;
+  assign lap_taken = alloc_wrap & (alloc_lap == walk_lap);
+
   always_ff @(posedge walk_clk) begin
     if (rst) begin
       walk_lap <= '0;
@@ -194,6 +205,9 @@ module lfu_poison
       if (pick_accept) begin
         walk_lap <= pick_lap;
         {floor_high_above, floor_high_equal, floor_low_above} <= floor_lines(pick_index);
+      end else if (lap_taken) begin
+        walk_lap <= walk_lap + 3'd1;
+        {floor_high_above, floor_high_equal, floor_low_above} <= {16'hFFFF, 24'd0};
       end
       if (pick_accept & ~current_first[7]) begin
         {ahead_valid, ahead_lap} <= lap_after(ahead_lap, newest_lap, lap_live);

@@ -410,6 +410,8 @@ module lfu_tracker
     .newest_lap        (last_lap),
     .mark              (mark),
     .fault_mark        (orphan_mark),
+    .alloc_wrap        (alloc_fire & next_wraps),
+    .alloc_lap         (alloc_lap),
     .kill_valid        (response_take),
     .kill_index        (response_index),
     .read_enable       (read_enable),
