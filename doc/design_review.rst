@@ -136,15 +136,18 @@ Protocol models
 ---------------
 
 The Murphi models (``model/README.rst``) were run on the specification
-before the tracker and bank RTL. Five of their findings changed the
+before the tracker and bank RTL. Six of their findings changed the
 specification: the duplicate filter's window (1 to 16 flits ahead), an
 interface bound of 48 acknowledged, undelivered beats per adapter so that
 five faults in a row stay inside that window, poisoning of requests taken
 after the last module faults, the rule that a response which reaches an
-orphan first wins, and the orphan rule for sent requests whose beat has
-left. Their counterexamples are written up in
-``tests/cases/model_*.txt``; seven of the eight are directed cases in the
-bench runs ``gaps``, ``ack_loss`` and ``tracker`` (see ``tb/README.rst``).
+orphan first wins, the orphan rule for sent requests whose beat has
+left, and the step of the orphan walk off a lap that allocation wraps into.
+The last was found in the RTL's walk after the pipeline model was brought
+to it cycle by cycle, and it is fixed in the RTL. Their counterexamples are
+written up in ``tests/cases/model_*.txt``; seven of the nine are directed
+cases in the bench runs ``gaps``, ``ack_loss`` and ``tracker`` (see
+``tb/README.rst``), and the walk case is not in the bench yet.
 
 Open findings worked off
 ------------------------

@@ -271,6 +271,21 @@ has no gap. A fault during a running burst adds no wait. Received traffic
 waits some six cycles longer per fault than before, which the interface
 states.
 
+The walk keeps its place as a lap number and the index of its last pick.
+Each cycle it searches that lap above the last pick and, in parallel, the
+first lap after it, up to the newest lap, whose live flag is set. A marking
+that finds no orphan restarts the walk at the oldest lap whose flag is set.
+Because the flags lag a response by two cycles, that lap may have just
+emptied. If it is the lap seven back from the newest, allocation wraps into
+it as soon as the flag clears (in F2 when its last response was checked in
+F0), and a walk that stood on it would take its own lap for the newest and
+never search the older laps again. The channel would then hold its received
+beats for good. The pipeline model finds this with one request outstanding
+for two laps at its size, which is seven at ours. So when allocation wraps
+into the lap on which the walk stands, and the walk makes no pick in that
+cycle, the walk moves on to the following lap with no floor. Nothing is
+skipped, because the wrap waits while the lap holds a live entry.
+
 Memories
 --------
 
