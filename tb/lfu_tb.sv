@@ -2693,8 +2693,7 @@ module lfu_tb;
       end
       cycles(40);
       if (fab_outstanding[0] != 0)
-        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at F0%0s%0d",
-                       k < 0 ? "" : "+", k));
+        fail($sformatf("channel 0: request unanswered 40 cycles after a fault, its response offered at %s", at_f0(k)));
       if (k < 0 && model.poison[0] != poisoned)
         fail($sformatf("channel 0: request poisoned, its response offered at F0%0d", k));
       outcome[model.poison[0] - poisoned > 0 ? 1 : 0]++;
@@ -3479,6 +3478,104 @@ module lfu_tb;
     cycles(50);
   endtask
 
+  // Walk restart on a lap that allocation then takes. R0 (entry 0, lap 0)
+  // stays outstanding while channel 0 runs seven more laps, in which the
+  // first requests of lap 1 (R64) and of lap 7 (Rc) are held too, so that
+  // the wrap into lap 0 waits on R0 with requests queued behind it. Module 5
+  // faults with R0's response offered at F0+offset and R64's two cycles
+  // later. The lap flags see R0's response two cycles late, so in one of
+  // the offsets the walk restarts on lap 0 just before the wrap takes it,
+  // and Rc must be poisoned all the same.
+  function automatic string at_f0(int offset);
+    return offset < 0 ? $sformatf("F0%0d", offset) : $sformatf("F0+%0d", offset);
+  endfunction
+
+  task automatic case_walk_restart(int offset, ref string answers);
+    int waited;
+    int poisoned;
+    int held_lap[3];
+    logic [9:0] held[3];
+    bit found[3];
+    int rc_index;
+    longint waiting;
+    held_lap = '{0, 1, 7};
+    found = '{0, 0, 0};
+    quiet_traffic();
+    response_delay_min = 16;
+    response_delay_max = 30;
+
+    // Seven laps past R0, holding the first response of laps 0, 1 and 7
+    fab_req_pct = 100;
+    fab_requests_left[0] = -1;
+    fab_send_pct[0] = 100;
+    waited = 0;
+    while (model.alloc_laps_total[0] < 8 && waited < 4000) begin
+      foreach (remote_responses[0][i]) begin
+        for (int j = 0; j < 3; j++) begin
+          if (!found[j] && remote_responses[0][i].beat[22:20] == 3'(held_lap[j])) begin
+            found[j] = 1;
+            held[j] = remote_responses[0][i].beat[29:20];
+          end
+          if (found[j] && remote_responses[0][i].beat[29:20] == held[j])
+            remote_responses[0][i].due = NEVER;
+        end
+      end
+      cycles(1);
+      waited++;
+    end
+    if (model.alloc_laps_total[0] < 8)
+      fail($sformatf("bench: channel 0 ran %0d laps, expected 8", model.alloc_laps_total[0]));
+    if (!found[0] || !found[1] || !found[2] || held[0] != 10'd0)
+      fail("bench: R0, R64 and Rc not all held, or R0 not in entry 0 of lap 0");
+
+    // Requests queue behind the wrap into lap 0 until the fabric credits run out
+    cycles(40);
+    fab_send_pct[0] = 0;
+    fab_req_pct = 0;
+    waited = 0;
+    while ((remote_responses[0].size() != 3 || rs_next[0] != rs_generated[0]
+            || rs_retired[0] * FLIT_BEATS != rs_generated[0]) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    rc_index = held[2][9:3];
+    waiting = model.tx_taken[0] - model.tx_next[0];
+    if (remote_responses[0].size() != 3 || model.entry_state[0][0] == ENTRY_FREE
+        || model.entry_state[0][rc_index] != ENTRY_ACKED || waiting == 0)
+      fail($sformatf("bench: before the fault %0d responses held, Rc in entry %0d %s, %0d beats waiting",
+                     remote_responses[0].size(), rc_index, model.entry_state[0][rc_index].name(), waiting));
+
+    // Fault of module 5, with R0's response at F0+offset and R64's two cycles later
+    poisoned = model.poison[0];
+    ack_hold[5] = 1;
+    foreach (remote_responses[0][i]) begin
+      if (remote_responses[0][i].beat[29:20] == held[0])
+        remote_responses[0][i].due = cycle + 9 + offset;
+      if (remote_responses[0][i].beat[29:20] == held[1])
+        remote_responses[0][i].due = cycle + 11 + offset;
+    end
+    cycles(8);
+    link_drop_request = 6'b100000;
+    cycles(2);
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    answers = {answers, $sformatf(" %0d", model.poison[0] - poisoned)};
+    $display("walk restart: R0's response offered at %s, R64 in entry %0d, Rc in entry %0d, %0d beats waiting, %0d poisoned",
+             at_f0(offset), held[1][9:3], rc_index, waiting, model.poison[0] - poisoned);
+    if (fab_outstanding[0] != 0)
+      fail($sformatf("channel 0: %0d requests unanswered 400 cycles after F0, R0's response offered at %s",
+                     fab_outstanding[0], at_f0(offset)));
+    else if (model.poison[0] == poisoned)
+      fail($sformatf("channel 0: Rc not poisoned, R0's response offered at %s", at_f0(offset)));
+    response_delay_min = 100;
+    response_delay_max = 200;
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
@@ -3512,6 +3609,7 @@ module lfu_tb;
   endtask
 
   task automatic test_directed();
+    string walk_answers;
     start_unit(4, 40);
     model.fab_out_credit_full = 0;
     response_delay_min = 100;
@@ -3534,6 +3632,12 @@ module lfu_tb;
     case_allocator_wrap(0);
     restart_unit(5);
     case_poison_refill();
+    walk_answers = "";
+    for (int offset = -4; offset <= 2; offset++) begin
+      restart_unit(5);
+      case_walk_restart(offset, walk_answers);
+    end
+    $display("walk restart: poisoned responses for R0 offered at F0-4 to F0+2:%s", walk_answers);
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++) begin
       fab_send_pct[c] = 100;
