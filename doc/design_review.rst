@@ -145,9 +145,9 @@ orphan first wins, the orphan rule for sent requests whose beat has
 left, and the step of the orphan walk off a lap that allocation wraps into.
 The last was found in the RTL's walk after the pipeline model was brought
 to it cycle by cycle, and it is fixed in the RTL. Their counterexamples are
-written up in ``tests/cases/model_*.txt``; seven of the nine are directed
-cases in the bench runs ``gaps``, ``ack_loss`` and ``tracker`` (see
-``tb/README.rst``), and the walk case is not in the bench yet.
+written up in ``tests/cases/model_*.txt``, and all nine are directed cases
+in the bench runs ``gaps``, ``ack_loss``, ``tracker`` and ``directed`` (see
+``tb/README.rst``).
 
 Open findings worked off
 ------------------------
