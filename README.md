@@ -27,11 +27,11 @@ their typical-only views with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, ci-fn at `6fbe5f4` |
-| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, `6fbe5f4` |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault; F0+3 to F0+6 for five replays onto one module from spread faults; **8** for six replays onto one re-armed module | bench `test=failover`, `test=multi_fault`, `test=directed`, `6fbe5f4` |
-| Credit stop, all six channels | one cycle | 1 | bench, every fault run, `6fbe5f4` |
-| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, `6fbe5f4` |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, ci-local-4 at `60f33cf` |
+| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, `60f33cf` |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault; F0+3 to F0+6 for five replays onto one module from spread faults; **8** for six replays onto one re-armed module | bench `test=failover`, `test=multi_fault`, `test=directed`, `60f33cf` |
+| Credit stop, all six channels | one cycle | 1 | bench, every fault run, `60f33cf` |
+| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, `60f33cf` |
 | Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-4 (`f8a949b`); own check `withdrawn` on the first pass's GDS |
 | Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 121,373 logic cells, 20,108 flops and latches | synth-4, `f8a949b` |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
@@ -42,8 +42,8 @@ their typical-only views with a 10% derate and are estimates.
 | Detailed route | no marker | 0 markers after 9 passes; the router check passes | route-3, signoff-4 |
 | Scan | 16 chains | 16 chains of 1,257 or 1,258 flops; shift simulation through every chain on the final netlist passes | own check `scan`, first pass |
 | Four-state check after reset | no unknown control output | passes | own check `xcheck`, first pass |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | ci-fn2, `2fe351d` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-fn2, `2fe351d` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | ci-local-4, `60f33cf` |
+| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-local-4, `60f33cf` |
 | Power | measured | 212.9 mW on `test=workload` | signoff-4, `b83f00b` |
 | Static IR drop | at most 3% per rail | **13.4%** (VDD), **11.5%** (VSS) at the tracker RAM pins; cells 1.6% | signoff-4, `b83f00b` |
 | DRC, LVS | clean | DRC: **12** V8 markers in the grid; LVS passes | signoff-4, `b83f00b` |
@@ -83,12 +83,14 @@ above, from the second review's case 5 and a third review of that change
 (`doc/design_review.rst`): sent requests whose beat left become orphans,
 every channel is marked at every fault, the duplicate filter takes 16
 flits, replays take beats in F0 and first beats go oldest first, received
-beats wait while orphans do, and the poison burst starts at F7. The message
-and pipeline models pass (`model/README.rst`) and all twelve bench runs
-pass; the gate-level checks, equivalence and layout have not been run on
-this RTL. CI's function checks on it (run ci-fn2, commit `2fe351d`) pass:
-bench 16 of 16, coverage 99.2% of lines and 98.5% of branches, mutants 27
-of 30 and 17 of 20.
+beats wait while orphans do, the poison burst starts at F7, and the orphan
+walk steps off a lap that allocation wraps into (found by the pipeline
+model once it followed the RTL walk). The message and pipeline models pass
+(`model/README.rst`), all nine model counterexamples are bench cases, and
+all twelve bench runs pass; the gate-level checks, equivalence and layout
+have not been run on this RTL. CI's function checks on it (run ci-local-4,
+commit `60f33cf`) pass: bench 16 of 16, coverage 99.2% of lines and 98.5%
+of branches, mutants 27 of 30 and 15 of 20.
 
 **Shift constraints.** Both clocks are now timed together in the shift
 mode, with the functional crossings bounded as in the functional mode, so
