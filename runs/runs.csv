@@ -34,3 +34,4 @@ grt-5c,2026-12-25,54b0739,global route repair (stopped),-134.5,-16.27,-2.3,0,,,,
 cts-3b,2026-12-25,7ad0f33,clock tree and repair (trial),-0.1,0,+9.8,,,,147397,trial with the tree's hold repair at 10 ps in a scratch build folder; 14.9 min
 ci-fn2,2026-12-25,2fe351d,function checks (lock design bench coverage mutants),,,,,,,,bench 16/16; coverage 99.2% lines 98.5% branches; mutants 27/30 and 17/20; SIGNOFF PARTIAL
 ci-local-2,2026-12-25,ff5e459,CI on a clean clone with an empty HOME,,,,,,,,24.0 min: function 533 s beside flow 1242 s; early failed (shift exceptions) and floorplan failed (M5 straps) - fixed in d7058c8
+ci-local-4,2026-12-25,60f33cf,CI on a clean clone with an empty HOME,,,,,,,,4 of 4 passed in 22.0 min: function 618 s (bench 16/16; coverage 99.2% and 98.5%; mutants 27/30 and 15/20) beside flow 1119 s; early 189 s; floorplan 11 s

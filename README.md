@@ -111,10 +111,9 @@ What fails stands in `signoff/pending` with its figure:
 
 CI (`bash .ci/run`) runs the function checks beside the flow through
 placement, then the early sign-off run and the floorplan and scan targets.
-A local run on a clean clone with an empty HOME took 24.0 minutes (commit
-`ff5e459`: function checks 533 s beside the flow's 1,242 s), against an aim
-of 20; it failed there on `early` and `floorplan`, which commit `d7058c8`
-fixed (the early run and the floorplan check then pass on that placement).
+A local run on a clean clone of commit `60f33cf` with an empty HOME passed
+4 of 4 in 22.0 minutes (run ci-local-4: function checks 618 s beside the
+flow's 1,119 s, early run 189 s, floorplan 11 s), against an aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew check;
