@@ -35,3 +35,4 @@ cts-3b,2026-12-25,7ad0f33,clock tree and repair (trial),-0.1,0,+9.8,,,,147397,tr
 ci-fn2,2026-12-25,2fe351d,function checks (lock design bench coverage mutants),,,,,,,,bench 16/16; coverage 99.2% lines 98.5% branches; mutants 27/30 and 17/20; SIGNOFF PARTIAL
 ci-local-2,2026-12-25,ff5e459,CI on a clean clone with an empty HOME,,,,,,,,24.0 min: function 533 s beside flow 1242 s; early failed (shift exceptions) and floorplan failed (M5 straps) - fixed in d7058c8
 ci-local-4,2026-12-25,60f33cf,CI on a clean clone with an empty HOME,,,,,,,,4 of 4 passed in 22.0 min: function 618 s (bench 16/16; coverage 99.2% and 98.5%; mutants 27/30 and 15/20) beside flow 1119 s; early 189 s; floorplan 11 s
+grt-6t,2026-12-25,dfe422e,global route repair (trial; not finished),-294.2,-127.23,-13.0,0,,,,trial on cts-3b in a scratch build folder: first route overflow 0 in 8.0 min; repair_design 418 buffers on 238 nets; setup repair still running after about an hour at the end of the session; record third_pass.rst

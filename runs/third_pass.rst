@@ -132,3 +132,13 @@ repaired for hold to 20 ps: 14,888 endpoints, 157,390 instances against
 146,425 on the second pass. A trial with the clock tree's hold repair at
 10 ps (scratch build folder) gave 147,397 instances, -0.1 ps setup and
 +9.8 ps hold after the tree.
+
+A trial global route with the committed settings (the trial tree above,
+the incremental route after repair) ran in the same scratch build folder.
+Its first route had no overflow (8.0 minutes) and read -294.2 ps setup and
+-13.0 ps hold on global-route parasitics; repair_design then added 418
+buffers on 238 nets. The setup repair that follows had run for about an
+hour without finishing when this record was written, so whether the
+incremental route after repair stays free of congestion with these
+settings is not known yet. Nothing of this pass reached detailed routing,
+and no sign-off check has judged its layout.
