@@ -281,6 +281,148 @@ for {set round 1} {$round <= 20 && [sta::worst_slack -scene fast -min] < $::env(
 }
 record "$setup_swaps cells swapped toward SLVT for setup, $hold_swaps toward RVT for hold"
 
+# Clock skew by swaps
+# Where the data path has no slower cell left to swap, the clock buffers
+# near a failing path's registers can still move: a launch-side buffer one
+# step faster, a capture-side one one step slower. On the fourth pass all
+# five failing endpoints came from one register, whose leaf arrived 23 ps
+# after the mean. Each candidate is tried alone on the whole design and
+# kept only if the worst setup slack improves, hold keeps its worst slack
+# or the margin, and no port register leaves the aim of the port budgets.
+# A buffer shared by the launch and capture paths is left alone.
+proc clock_buffers { register levels } {
+  set iterm NULL
+  foreach candidate [$register getITerms] {
+    if { [$candidate isClocked] } {
+      set iterm $candidate
+    }
+  }
+  set buffers {}
+  if { $iterm eq "NULL" } {
+    return $buffers
+  }
+  while { [llength $buffers] < $levels } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^BUF.*_(L|R|SL)$} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend buffers $inst
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } {
+        set iterm $input
+      }
+    }
+    if { $iterm eq "NULL" } {
+      break
+    }
+  }
+  return $buffers
+}
+
+proc port_offset_worst { registers } {
+  set worst 0.0
+  foreach clock {core_clk reg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means slow]
+    dict for {pin corners} $pins {
+      if { [dict exists $registers [sta::sta_to_db_inst [$pin instance]]] } {
+        set offset [expr {abs([dict get $corners slow] - $mean) * 1e12}]
+        set worst [expr {max($worst, $offset)}]
+      }
+    }
+  }
+  return $worst
+}
+
+set skew_swaps 0
+set port_limit [expr {max($::env(PNR_ECO_PORT_AIM), [port_offset_worst $registers])}]
+for {set round 1} {$round <= 10 && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
+  # Candidates from the worst path to each endpoint under the margin, kept
+  # as database instances, since a later search frees the paths.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max $::env(PNR_SETUP_MARGIN) -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [get_property $start direction] ne "output" } {
+      continue
+    }
+    set launch [sta::sta_to_db_inst [$start instance]]
+    set capture [sta::sta_to_db_inst [$end instance]]
+    if { $launch ne "NULL" && $capture ne "NULL" } {
+      lappend ends [list $launch $capture]
+    }
+  }
+  set candidates [dict create]
+  foreach pair $ends {
+    lassign $pair launch capture
+    set early [clock_buffers $launch 3]
+    set late [clock_buffers $capture 3]
+    foreach inst $early {
+      if { [lsearch -exact $late $inst] < 0 } {
+        dict set candidates $inst {R L L SL}
+      }
+    }
+    foreach inst $late {
+      if { [lsearch -exact $early $inst] < 0 && ![dict exists $candidates $inst] } {
+        dict set candidates $inst {SL L L R}
+      }
+    }
+  }
+
+  set base_setup [sta::worst_slack -scene slow -max]
+  set base_tns [sta::total_negative_slack -scene slow -max]
+  set hold_floor [expr {min([sta::worst_slack -scene fast -min], $::env(PNR_HOLD_MARGIN))}]
+  set best NULL
+  set best_key [list $base_setup $base_tns]
+  dict for {inst steps} $candidates {
+    set old [$inst getMaster]
+    if { ![regexp {_(L|R|SL)$} [$old getName] -> vt] || ![dict exists $steps $vt] } {
+      continue
+    }
+    set master [flavour_master $inst [dict get $steps $vt]]
+    if { $master eq "NULL" || [$master getName] eq [$old getName] } {
+      continue
+    }
+    $inst swapMaster $master
+    set setup [sta::worst_slack -scene slow -max]
+    set tns [sta::total_negative_slack -scene slow -max]
+    set hold [sta::worst_slack -scene fast -min]
+    if { $hold >= $hold_floor && ($setup > [lindex $best_key 0] + 0.05
+         || ($setup >= [lindex $best_key 0] - 0.05 && $tns > [lindex $best_key 1] + 0.05))
+         && [port_offset_worst $registers] <= $port_limit } {
+      set best [list $inst $master]
+      set best_key [list $setup $tns]
+    }
+    $inst swapMaster $old
+  }
+  if { $best eq "NULL" } {
+    record "clock skew round $round: [dict size $candidates] clock buffers tried, none improves setup within the hold and port limits"
+    break
+  }
+  lassign $best inst master
+  record "clock skew round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [dict size $candidates] tried"
+  $inst swapMaster $master
+  incr skew_swaps
+  record_slack "clock skew round $round"
+}
+record [format "%d clock buffers swapped for skew; port registers at most %.1f ps from their mean arrival" \
+  $skew_swaps [port_offset_worst $registers]]
+
 # Slew
 # The driver of a pin over the slew limit moves one step toward SLVT where
 # hold keeps its guard at the driver's output.
