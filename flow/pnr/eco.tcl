@@ -22,8 +22,6 @@ foreach {corner process} {slow SS fast FF} {
 
 file delete $::env(PNR_DIR)/eco.odb $::env(PNR_DIR)/eco_swaps.txt
 read_db $::env(PNR_DIR)/route.odb
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set db [ord::get_db]
@@ -49,6 +47,14 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(PNR_DIR)/eco.spef
 read_spef -corner slow $::env(PNR_DIR)/eco.spef
 read_spef -corner fast $::env(PNR_DIR)/eco.spef
+
+# Constraints
+# The port delays count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the SDC picks as it is read, so it is read on the
+# extracted parasitics, as sign-off reads it. Read before them, it picked a
+# register by placement-free delays.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
 record_slack "routed"
 
 # Threshold-voltage swaps
@@ -348,6 +354,24 @@ proc port_offset_worst { registers } {
   return $worst
 }
 
+# The registers that the port delays count from keep their clock: a swap
+# on their path would move every port budget in this session but not in
+# sign-off, which picks its register afresh. On the fourth pass a swap
+# above such a register read +1.5 ps here and -4.9 ps at sign-off, on an
+# input port path.
+set reference_buffers [dict create]
+foreach clock {core_clk reg_clk} {
+  set words [at_mean_arrival $clock]
+  set index [lsearch -exact $words -reference_pin]
+  if { $index >= 0 } {
+    set register [[sta::sta_to_db_pin [lindex $words [expr {$index + 1}]]] getInst]
+    foreach inst [clock_buffers $register 100] {
+      dict set reference_buffers $inst 1
+    }
+    record "port delays of $clock count from [$register getName]"
+  }
+}
+
 set skew_swaps 0
 set port_limit [expr {max($::env(PNR_ECO_PORT_AIM), [port_offset_worst $registers])}]
 for {set round 1} {$round <= 10 && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
@@ -373,12 +397,13 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -scene slow -max] < $::env(
     set early [clock_buffers $launch 3]
     set late [clock_buffers $capture 3]
     foreach inst $early {
-      if { [lsearch -exact $late $inst] < 0 } {
+      if { [lsearch -exact $late $inst] < 0 && ![dict exists $reference_buffers $inst] } {
         dict set candidates $inst {R L L SL}
       }
     }
     foreach inst $late {
-      if { [lsearch -exact $early $inst] < 0 && ![dict exists $candidates $inst] } {
+      if { [lsearch -exact $early $inst] < 0 && ![dict exists $candidates $inst]
+           && ![dict exists $reference_buffers $inst] } {
         dict set candidates $inst {SL L L R}
       }
     }
