@@ -217,6 +217,76 @@ macros
 =========== ======================== ======= ==========================================
 
 ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
-``routing`` had not reported when this record was written (the run was
-at about 80 minutes); their rows in signoff/pending stand as before, with
-the first pass's figures.
+``routing`` had not reported when the session that ran it ended, at about
+100 minutes, and the run died with it: signoff-6 gave no verdict, and its
+partial ``--record`` file was not kept. Those checks were run again on the
+same final database in run signoff-6b (below).
+
+ECO with clock skew (eco-6a, eco-6b)
+------------------------------------
+
+All five failing endpoints of signoff-6 start at one register,
+``g_module[5].u_egress.credit_in_q``, whose leaf clock buffer arrives
+23 ps after the mean, and every cell on their data paths was already
+SLVT. A scratch session on eco.odb with eco.spef swapped single clock
+buffers and timed the whole design at SS and FF:
+
+===================================== ========= ========= =========
+Swap, alone (flow's extraction)       setup WNS TNS (ps)  hold WNS
+===================================== ========= ========= =========
+none                                  -11.8     -28.6     +0.2
+launch leaf clkbuf_leaf_707, LVT      -6.1      -10.4     +0.2
+to SLVT
+its parent clkbuf_7_92__f, LVT to     -5.9      -9.9      +0.2
+SLVT
+capture leaf clkbuf_leaf_89, LVT to   -10.1     -21.5     +0.2
+RVT
+both launch-side swaps                -0.3      -0.3      +0.2
+===================================== ========= ========= =========
+
+``flow/pnr/eco.tcl`` now ends its setup and hold swaps with a clock skew
+step: for the worst path to each endpoint under the setup margin, the
+three clock buffers nearest the launching register may move one step
+faster and the three nearest the capturing register one step slower
+(buffers on both paths are left alone). Each candidate is tried alone on
+the whole design, and the best is kept only if the worst setup slack
+improves, the worst hold slack at FF stays at its value or the 20 ps
+margin, and no port register moves further from its clock's mean arrival
+than the port budgets' aim (40 ps, or the worst already there).
+
+The first version (eco-6a, commit ``3426ec5``) read the SDC before the
+extraction, as the ECO always had. Its three swaps took the flow's figure
+to +1.5 ps, but a check run on its final database (``signoff run
+signoff/lfu.toml --only slack,clocks``, run check-6a) found -4.9 ps at SS
+on two input paths, ``adp_rx_data[730]`` and ``[688]`` to
+``u_rx_path.g_queue[5].u_queue.crc_state[5][1]``, whose capture clock two
+of the swaps (``clkbuf_7_92__f`` and ``clkbuf_5_23_0``, both to SLVT) had
+made earlier; the flow had read those paths at +5.9 ps before the swaps
+and at no less than +1.5 ps after them. Port delays count from the
+register nearest the mean clock arrival (``at_mean_arrival``), which the
+SDC picks as it is read; read before the parasitics, the register was
+picked by delays without wires, and a swap on its clock path moves every
+port budget in the flow's session but not in sign-off's, which picks
+afresh. The second version (eco-6b, commit ``dfa54dd``) reads the
+SDC on the extracted parasitics and keeps the skew swaps off the
+reference register's clock path:
+
+============================= ========= ========= ========= ==============================
+Step (flow's extraction)      setup WNS TNS (ns)  hold WNS  note
+============================= ========= ========= ========= ==============================
+routed (route-5)              -100.1    -7.83     +0.4      the SDC read on the extracted
+                                                            parasitics
+setup swaps, 8 rounds         -11.8     -0.029    +0.4      4,129 cells toward SLVT
+hold swaps, 3 rounds          -11.8     -0.029    +0.4      136 cells toward RVT
+skew 1: clkbuf_7_92__f        -5.9      -0.010    +0.4      LVT to SLVT (launch side)
+skew 2: clkbuf_leaf_707       -0.3      -0.000    +0.4      LVT to SLVT (launch side)
+skew 3: clkbuf_leaf_89        +1.5      0         +0.4      LVT to RVT (capture side)
+skew 4: clkbuf_leaf_609       +5.4      0         +0.4      LVT to RVT (capture side); the
+                                                            fifth round found no candidate
+============================= ========= ========= ========= ==============================
+
+Port registers stay within 20.9 ps of their clock's mean arrival (the
+limit is 47 ps). Port delays of ``core_clk`` count from
+``g_channel[1].u_tracker.entry_generation[24][3]``. The ECO took 10.0
+minutes on twelve threads. ``make final`` on it gave final-6b.
+
