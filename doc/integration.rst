@@ -553,14 +553,17 @@ Power
 The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the
 top straps to its bumps. The static IR-drop limit of 3% per rail covers the
 block and the top together, since their drops add. Sign-off measures the
-block's own grid with the sources on its M9 straps. The plan gave the block
-1.5% and the top 1.5%, but the block has not met that share yet: its
-standard cells dropped up to 1.6% on the first pass (run signoff-4), where
-the tracker RAM pins dropped 13.4% before the RAM grid had its M5 straps,
-and the second pass dropped 4.0% on VSS at the rail beside a replay RAM
-(run signoff-5). The top can count only on 3% less the block's figure from
-the sign-off run of the delivered layout, which the README gives; at
-signoff-4's 1.6% at the cells that leaves 1.4%.
+block's own grid with the sources on its M9 pin shapes, as ideal supplies,
+at the power of the bench workload. On the fourth pass's layout (run
+signoff-6b, ``ir`` on the final database of eco-5, 216 mW) the block drops
+at most 1.60% on ``VDD`` (11.2 mV) and 2.09% on ``VSS`` (14.6 mV), both at
+filler cells on a row rail; the 18 RAMs' supply pins drop at most 0.98% on
+``VDD`` and 0.89% on ``VSS``. The plan gave the block 1.5% and the top
+1.5%: the block takes more than that share, and leaves the top 1.40% on
+``VDD`` and 0.91% on ``VSS`` between its bumps and the block's M9 pins.
+Earlier layouts dropped more: 13.4% at the tracker RAM pins on the first
+pass (run signoff-4), before the RAM grid had its M5 straps, and 4.0% on
+``VSS`` beside a replay RAM on the second pass (run signoff-5).
 
 Test
 ----

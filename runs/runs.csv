@@ -49,3 +49,5 @@ signoff-6,2026-12-25,a6a2154,whole sign-off run with --record on the fourth pass
 eco-6a,2026-12-25,3426ec5,ECO by Vt swap and clock skew swaps,+1.5,0,+0.2,,,,,"3 clock buffers swapped for skew; SDC read before the extraction; check-6a (signoff --only slack on its final) found -4.9 ps on adp_rx_data inputs; record fourth_pass.rst"
 eco-6b,2026-12-25,dfa54dd,ECO by Vt swap and clock skew swaps,+5.4,0,+0.4,,,,,"SDC read on the extracted parasitics; 4129 toward SLVT 136 toward RVT; 4 clock buffers swapped for skew off the port reference register's path; port registers within 20.9 ps; 10.0 min; record fourth_pass.rst"
 check-6a,2026-12-25,3426ec5,sign-off --only slack clocks on final-6a,-4.9,-0.008,pass,,,,,"setup/func/SS fails on 2 endpoints: adp_rx_data[730] and [688] to u_rx_path.g_queue[5].u_queue.crc_state[5][1]; the internal paths of eco-5 pass (+1.5 ps); stopped before clocks reported, once eco-6b was ready; record fourth_pass.rst"
+signoff-6b,2026-12-25,a6a2154 (checks at 3426ec5),"sign-off --only ir clocks sdc constrained exceptions routing on final-5",,,,,,,,"127 min at -j 8; ir clocks pass (only their pending rows fail: rows removed); sdc constrained exceptions routing pass; ir VDD 1.60% VSS 2.09% at filler cells, RAM pins at most 0.98%, 216 mW; wire length 1.512e6 um; record fourth_pass.rst"
+check-6b,2026-12-25,dfa54dd,sign-off --only slack on final-6b,pass,,pass,,,,,"slack 36 of 36 (setup and hold at every corner in both modes); clocks not awaited; record fourth_pass.rst"
