@@ -4,10 +4,12 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 8
+# The sign-off run's checks are mostly single-threaded sessions side by side.
+SIGNOFF_JOBS ?= 12
 SIGNOFF_CONFIG := signoff/lfu.toml
 SIGNOFF_ARGS ?= --record
 
-.PHONY: all bench ci early model signoff clean
+.PHONY: all bench ci early model signoff release clean
 
 all: place
 
@@ -34,7 +36,22 @@ model:
 signoff: final views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Release: what make signoff does, with the release bars applied to the same
+# result by a second sign-off run beside the recorded one. Each run's
+# output is printed when both have ended.
+RELEASE_JOBS ?= 8
+release: final views
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_JOBS) --record > build/signoff/record.log 2>&1 & record=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_JOBS) --release --out build/signoff/release > build/signoff/release.log 2>&1 & release=$$!; \
+	wait $$record || status=1; \
+	wait $$release || status=1; \
+	cat build/signoff/record.log build/signoff/release.log; \
 	exit $$status
 
 clean:

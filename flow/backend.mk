@@ -61,7 +61,7 @@ $(PNR_DIR)/route.odb $(PNR_DIR)/eco.odb $(PNR_DIR)/eco_route.odb: PNR_THREADS = 
 # finishing
 export PNR_FILL_CELLS = FILLER_ASAP7_75t FILLERxp5_ASAP7_75t
 
-.PHONY: cts grt route eco eco_route final views final_picture
+.PHONY: cts grt route eco eco_route final views view-files final_picture
 
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb
@@ -69,7 +69,11 @@ route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 eco_route: $(PNR_DIR)/eco_route.odb
 final: $(PNR_FINAL_DIR)/6_final.gds
-views: $(PNR_VIEWS_DIR)/lfu_slow.lib $(PNR_VIEWS_DIR)/lfu_typical.lib $(PNR_VIEWS_DIR)/lfu_fast.lib \
+# The three corners' views are written side by side, each in a session of
+# its own on four threads, which saves about 20 minutes of make signoff.
+views: $(PNR_FINAL_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -j 3 view-files
+view-files: $(PNR_VIEWS_DIR)/lfu_slow.lib $(PNR_VIEWS_DIR)/lfu_typical.lib $(PNR_VIEWS_DIR)/lfu_fast.lib \
   $(PNR_VIEWS_DIR)/lfu_shift.sdc
 
 $(PNR_DIR)/cts.odb: flow/pnr/cts.tcl $(PNR_DIR)/place.odb flow/backend.mk $(PNR_SDC)
@@ -109,6 +113,7 @@ $(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_route.odb
 	@test -f $(PNR_FINAL_DIR)/6_final.odb
 	@test -f $@
 
+$(PNR_VIEWS_DIR)/lfu_%.lib $(PNR_VIEWS_DIR)/lfu_shift.sdc: PNR_THREADS = 4
 $(PNR_VIEWS_DIR)/lfu_%.lib: flow/pnr/views.tcl $(PNR_FINAL_DIR)/6_final.gds flow/sdc/lfu_func.sdc
 	@mkdir -p $(PNR_VIEWS_DIR) $(PNR_DIR)/logs
 	PNR_VIEW_CORNER=$* PNR_VIEW_MODE=func PNR_SDC=flow/sdc/lfu_func.sdc \
