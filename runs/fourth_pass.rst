@@ -290,3 +290,54 @@ limit is 47 ps). Port delays of ``core_clk`` count from
 ``g_channel[1].u_tracker.entry_generation[24][3]``. The ECO took 10.0
 minutes on twelve threads. ``make final`` on it gave final-6b.
 
+
+Sign-off checks on final-5 that signoff-6 left (signoff-6b)
+-----------------------------------------------------------
+
+``signoff run signoff/lfu.toml --only ir,clocks,sdc,constrained,exceptions,routing
+-j 8`` on the same final database as signoff-6 (final-5), with the
+pending list of commit ``3426ec5``, took 127 minutes; most of it is one
+single-threaded audit session a mode::
+
+    PASS  exceptions   3 of 3 items passed, 6711 s
+    PASS  constrained  19 of 19 items passed, 6712 s
+    FAIL  clocks       16 of 17 items passed, 6712 s
+            fail pending/*: nothing fails under the pending row lfu:clocks: remove the row
+    PASS  sdc          21 of 21 items passed, 6714 s
+    FAIL  ir           2 of 3 items passed, 7275 s
+            fail pending/*: nothing fails under the pending row lfu:ir: remove the row
+    PASS  routing      6 of 6 items passed, 7645 s
+
+``clocks`` and ``ir`` pass apart from their pending rows, which are
+removed (commits ``a08fa05`` and ``15db9bc``). From ``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv`` of that run: at 216 mW, the worst cell drops
+11.2 mV (1.60%) on ``VDD`` and 14.6 mV (2.09%) on ``VSS``, both filler
+cells on a row rail, and the 18 RAMs' supply pins at most 0.98% (``VDD``,
+``g_channel[4].u_tracker.u_ram.u_regfile``) and 0.89% (``VSS``). The
+first pass had dropped 13.4% at the tracker RAM pins (signoff-4).
+
+Views and own checks on final-6b (views-3, own-7)
+-------------------------------------------------
+
+``make views`` on final-6b and ``make own-checks`` on it, in a clone of
+commit ``15db9bc`` whose build folder held final-6b, the fourth pass's
+synthesis and placement databases, and the platform copy:
+
+* ``withdrawn`` passes (no ``fakeram_256x128`` in the GDS or netlist),
+  ``vt_share`` 9.73% SLVT against 35%, ``outline`` 56.46% at the
+  floorplan, ``xcheck`` passes, ``scan`` 16 chains deliver with 20,528
+  scan flops.
+* ``views`` (``make views-check``) passes at SS, TT and FF. Its first
+  attempt in that clone failed for want of the platform copy in the
+  clone's build folder (``ORD-0001``), which is the check failing on a
+  missing file as it should; with the platform linked, it passed.
+* The views' slow report gives setup +6.8 ps and the replay read +121.1
+  ps at SS. It also gives hold -7.4 ps at SS from ``fab_in_data[512]`` to
+  ``g_channel[4].u_tx_stage.arrive_beat_q[0]``: the views' session times
+  inputs without a driving cell (so that the Liberty models carry none),
+  which makes inputs arrive earlier than sign-off's drivers do. Sign-off's
+  hold on the same database (check-6b) is +12.4 ps at SS, +5.5 ps at TT
+  and +0.4 ps at FF.
+* The clock insertion delays are those of views-2 to 0.1 ps; the port
+  slacks of views-check moved by at most 14.5 ps (fabric inputs at SS,
+  now +61.2 ps).

@@ -51,3 +51,5 @@ eco-6b,2026-12-25,dfa54dd,ECO by Vt swap and clock skew swaps,+5.4,0,+0.4,,,,,"S
 check-6a,2026-12-25,3426ec5,sign-off --only slack clocks on final-6a,-4.9,-0.008,pass,,,,,"setup/func/SS fails on 2 endpoints: adp_rx_data[730] and [688] to u_rx_path.g_queue[5].u_queue.crc_state[5][1]; the internal paths of eco-5 pass (+1.5 ps); stopped before clocks reported, once eco-6b was ready; record fourth_pass.rst"
 signoff-6b,2026-12-25,a6a2154 (checks at 3426ec5),"sign-off --only ir clocks sdc constrained exceptions routing on final-5",,,,,,,,"127 min at -j 8; ir clocks pass (only their pending rows fail: rows removed); sdc constrained exceptions routing pass; ir VDD 1.60% VSS 2.09% at filler cells, RAM pins at most 0.98%, 216 mW; wire length 1.512e6 um; record fourth_pass.rst"
 check-6b,2026-12-25,dfa54dd,sign-off --only slack on final-6b,pass,,pass,,,,,"slack 36 of 36 (setup and hold at every corner in both modes); clocks not awaited; record fourth_pass.rst"
+views-3,2026-12-25,dfa54dd,hand-off views and views-check on final-6b,+6.8,0,,,,,,"views at SS TT FF and the shift SDC; views-check passes at every corner; insertion delays as views-2; replay read +121.1 ps at SS (estimate); the views' own hold at SS -7.4 ps on fab_in_data[512] without input drivers (sign-off +12.4 ps); record fourth_pass.rst"
+own-7,2026-12-25,15db9bc,own checks on final-6b,,,,,,,,"withdrawn vt_share (SLVT 9.73%) outline xcheck scan (16 chains 20528 flops) views pass; record fourth_pass.rst"
