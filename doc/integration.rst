@@ -10,12 +10,12 @@ specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
 The clock insertion delays, reference arrivals and port slacks below come
-from run views-2: ``make views`` and ``make views-check`` on the fourth
-pass's final database (commit ``a6a2154``), the first layout of the
-current RTL. Other figures come from the first pass, whose final database
-was judged by the whole sign-off run signoff-4, and its views (run
-views-1). Every figure names its run. The block is not signed off, and
-the README lists what is open.
+from run views-3: ``make views`` and ``make views-check`` on the final
+database of the fourth pass after its clock-skew ECO (eco-6b, commit
+``dfa54dd``), whose sign-off run is signoff-7. Other figures come from the
+first pass, whose final database was judged by the whole sign-off run
+signoff-4, and its views (run views-1). Every figure names its run. The
+block is not signed off, and the README lists what is open.
 
 Views
 -----
@@ -61,7 +61,7 @@ What was done with each view, and what was not:
   the size of the frozen outline, with exactly the signal pins of the
   Liberty models. It has not been placed and routed to in a top.
 * Liberty: ``make views-check`` times every port of the block through
-  each model against the budgets below (runs views-1 and views-2). There is no model
+  each model against the budgets below (runs views-1, views-2 and views-3). There is no model
   of the shift mode, and the models carry no power data.
 * Netlist: it is written from the final database, which sign-off
   simulated and checked for equivalence in run signoff-4, and in run
@@ -420,7 +420,7 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-2, the views' reports, with
+register clock pins is given below (run views-3, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
@@ -472,8 +472,8 @@ adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
-arrival at SS lies between 358.4 and 412.6 ps for ``core_clk`` and between
-105.8 and 121.9 ps for ``reg_clk`` (run views-2).
+arrival at SS lies between 358.3 and 412.6 ps for ``core_clk`` and between
+105.8 and 121.9 ps for ``reg_clk`` (run views-3).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -483,22 +483,22 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-2):
+interface, in ps (run views-3):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     46.7   65.6   175.6  43.5   246.0  28.5
-fabric    out    63.9   115.7  169.2  77.0   229.7  53.7
-adapter   in     48.3   56.4   174.8  35.8   231.7  22.1
-adapter   out    205.9  84.3   325.1  53.5   394.2  34.9
+fabric    in     61.2   61.0   184.4  42.9   252.4  28.6
+fabric    out    63.8   115.7  168.6  76.4   229.8  53.8
+adapter   in     51.1   56.3   178.1  35.2   231.6  22.2
+adapter   out    205.8  84.3   324.5  52.9   394.3  35.0
 register  in     5408.7 166.9  5496.3 119.9  5540.9 89.8
 register  out    5495.9 132.5  5562.0 90.0   5599.2 64.9
-scan      in     230.2  122.3  334.7  77.4   386.9  51.1
-scan      out    234.8  103.9  326.7  68.2   376.1  47.0
-reset     in     812.0         841.7         856.4
+scan      in     230.2  122.1  334.1  76.8   387.0  51.2
+scan      out    234.7  103.9  326.1  67.6   376.2  47.1
+reset     in     812.0         841.2         856.6
 ========= ====== ====== ====== ====== ====== ====== ======
 
 Some ports have no arc in the models, because the block never reads them
@@ -578,14 +578,15 @@ one, so a chain inverts when it holds an odd number of flops:
 ====================== ======= ==========
 Chains                 Flops   Inverting
 ====================== ======= ==========
-0, 2, 4, ..., 14       1,257   yes
-1, 3, 5, ..., 15       1,258   no
+0 to 15                1,283   yes
 ====================== ======= ==========
 
-These are the 20,120 flops of the final netlist, shifted through every
-chain by the scan shift simulation (own check ``scan`` on the final netlist
-of runs route-3 and eco-2, ``scripts/sim_scan.sh``). The pattern generator
-must expect the inversion of the even-numbered chains.
+These are the 20,528 flops of the fourth pass's final netlist (final-6b),
+shifted through every chain by the scan shift simulation (own check
+``scan``, ``scripts/sim_scan.sh``, run own-7). Every chain holds an odd
+number of flops, so the pattern generator must expect every chain to
+invert. (The first pass's 20,120 flops made chains of 1,257 and 1,258, and
+only the even-numbered ones inverted.)
 
 System rules
 ------------
