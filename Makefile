@@ -41,13 +41,18 @@ signoff: final views
 
 # Release: what make signoff does, with the release bars applied to the same
 # result by a second sign-off run beside the recorded one. Each run's
-# output is printed when both have ended.
-RELEASE_JOBS ?= 8
+# output is printed when both have ended. The second run starts
+# RELEASE_STAGGER seconds after the first: three runs started together
+# took more than the machine's 47 GB in their first checks, and the kernel
+# stopped one check's Yosys.
+RELEASE_JOBS ?= 6
+RELEASE_STAGGER ?= 900
 release: final views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_JOBS) --record > build/signoff/record.log 2>&1 & record=$$!; \
+	sleep $(RELEASE_STAGGER); \
 	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_JOBS) --release --out build/signoff/release > build/signoff/release.log 2>&1 & release=$$!; \
 	wait $$record || status=1; \
 	wait $$release || status=1; \
