@@ -32,38 +32,48 @@ floorplan keeps a strip beside each RAM's pin edge for them.
 Results
 -------
 
+The figures below are the fourth pass's, on the current RTL: the final
+database after the clock-skew ECO (eco-6b, commit ``dfa54dd``), judged by
+the whole sign-off run signoff-7.
+
 ========================================= ======================= =====================
 Result                                    Figure                  Run
 ========================================= ======================= =====================
-Replay read (RAM, bus select, wire to the +108.4 ps at SS,        views-1
+Macros and their area                     18 (12 + 6),            synth-5; ``macros``
+                                          10,112 um2 by their LEF passes in signoff-7
+                                          sizes
+Replay read (RAM, bus select, wire to the +121.1 ps at SS,        views-3
 egress register), setup slack             estimate
-Static IR drop at the tracker RAMs'       13.4% (VDD),            signoff-4
-supply pins, limit 3%                     11.5% (VSS)
-The same with M5 straps over the RAMs     tracker RAM pins pass;  signoff-5
-(second pass, branch ``next-synthesis``)  worst 4.0% (VSS), at a
-                                          cell on the rail below
-                                          a replay RAM
+Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-6b
+pins, limit 3%                            0.89% (VSS); every cell
+                                          at most 1.60% (VDD) and
+                                          2.09% (VSS)
 Withdrawn shape in the netlist and GDS    none                    own check
-                                                                  ``withdrawn``, final
-                                                                  GDS and netlist
-Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-4
+                                                                  ``withdrawn`` on
+                                                                  final-6b
+Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-7
                                           interface specification
                                           gives it
-Replay latency, registered fault to first 3 cycles for one        bench in signoff-4
-replayed beat                             fault, 7 for five onto  (``test=failover``,
-                                          one survivor, as        ``test=multi_fault``)
-                                          specified
+Replay latency, registered fault to first 3 cycles for one        bench in signoff-7
+replayed beat                             fault; F0+3 to F0+6 for (``test=failover``,
+                                          five replays onto one   ``test=multi_fault``,
+                                          module; **8** for six   ``test=directed``)
+                                          onto one re-armed
+                                          module, against 7 (a
+                                          listed miss)
 ========================================= ======================= =====================
 
 The replay read's figure is the worst setup slack of any path from a
 replay RAM, at SS with extracted parasitics and the 10% derate on the
 RAMs, from the views' report of the slow corner. Sign-off takes the IR
-drop at the power of the bench workload (212.9 mW in signoff-4). The
-specification's all-active figure for the macros, 4.0 mW per 256x64 and
-3.0 mW per 128x64, is 66 mW. In signoff-4 only 6 of the 44 ``VDD`` pins
-of a tracker RAM had a via stack, which the M5 straps cure. The rail below
-the replay RAMs has a change on the branch that has not been through
-layout.
+drop at the power of the bench workload (216 mW in signoff-6b), with ideal
+supplies on the block's M9 pins; the RAM grid's M5 straps across the
+pins, a one-row halo and four rows of cuts in the M5 to M8 stacks took
+the tracker RAM pins from 13.4% on the first pass (signoff-4) to under
+1%. The specification's all-active figure for the macros, 4.0 mW per
+256x64 and 3.0 mW per 128x64, is 66 mW. The six-replay case misses its
+bound for a reason outside the memories: one egress sends one beat a
+cycle (``doc/design_review.rst``).
 
 The withdrawn shape is kept out mechanically. The flow builds a run-time
 copy of the platform without it (``flow/platform/make_platform.sh``), so a

@@ -341,3 +341,40 @@ synthesis and placement databases, and the platform copy:
 * The clock insertion delays are those of views-2 to 0.1 ps; the port
   slacks of views-check moved by at most 14.5 ps (fabric inputs at SS,
   now +61.2 ps).
+
+Sign-off run signoff-7 on final-6b
+----------------------------------
+
+``signoff run signoff/lfu.toml -j 12 --record`` at commit ``15db9bc`` on
+final-6b (the skew ECO's final database), from a clone outside the
+project's folder whose build folder held final-6b, the fourth pass's
+synthesis and placement databases, and the platform copy. It took 2 h 5
+min::
+
+    SIGNOFF FAIL lfu (not signed off): 25 passed; failed: rtl; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    ERROR rtl          0 of 1 items passed, 280 s
+            error run: read_slang: yosys exited with -9: no output; ...
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail bench_max_replay_latency_cycles: 8 (at most 7) [open: ...]
+    figures: ... cell_area_um2=21074 wire_length_um=1.5122e+06 power_mw=216.04 period_ns=0.943 setup_slack_ns=0.005382 hold_slack_ns=0.000352 timed_endpoints=87434 ...
+
+Three minutes into the run, a dry run (``make -n``) of the new ``release``
+target executed its recipe, since the recipe calls ``$(MAKE)``, and
+started two more sign-off runs on the fourth pass's older final database.
+With three runs in their first checks the machine ran out of memory and
+the kernel stopped the Yosys session of signoff-7's ``rtl`` check and the
+two extra runs (``dmesg``: ``Out of memory: Killed process ... (yosys.bin)``).
+``rtl`` therefore reports an error, not a design miss; it was run alone
+afterwards (signoff-7r). ``lock`` is not applicable in a clone outside the
+project's folder; ``signoff lock`` passes in the working copy. Hence the
+release target starts its second sign-off run 15 minutes after the first,
+with six cores each.
+
+Every other check passes. Setup at SS is +5.4 ps in func (the flow's
+extraction read +5.4 ps, eco-6b), and hold +0.4 ps at FF, +5.5 ps at TT
+and +12.4 ps at SS in both modes. ``clocks`` (16 of 16), ``ir`` (2 of 2),
+``drc`` (3 of 3, the deck on 113 of 561 windows), ``lvs``, ``electrical``
+(13 of 13), ``crossings`` (8 of 8), ``gatesim`` (24 of 24), ``equiv``,
+``mutants`` (27 of 30, 15 of 20 in control), ``coverage``, ``power``
+(216.0 mW), ``routing``, ``macros``, ``sdc``, ``constrained`` and
+``exceptions`` pass.

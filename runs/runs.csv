@@ -53,3 +53,4 @@ signoff-6b,2026-12-25,a6a2154 (checks at 3426ec5),"sign-off --only ir clocks sdc
 check-6b,2026-12-25,dfa54dd,sign-off --only slack on final-6b,pass,,pass,,,,,"slack 36 of 36 (setup and hold at every corner in both modes); clocks not awaited; record fourth_pass.rst"
 views-3,2026-12-25,dfa54dd,hand-off views and views-check on final-6b,+6.8,0,,,,,,"views at SS TT FF and the shift SDC; views-check passes at every corner; insertion delays as views-2; replay read +121.1 ps at SS (estimate); the views' own hold at SS -7.4 ps on fab_in_data[512] without input drivers (sign-off +12.4 ps); record fourth_pass.rst"
 own-7,2026-12-25,15db9bc,own checks on final-6b,,,,,,,,"withdrawn vt_share (SLVT 9.73%) outline xcheck scan (16 chains 20528 flops) views pass; record fourth_pass.rst"
+signoff-7,2026-12-25,15db9bc,whole sign-off run with --record on final-6b: SIGNOFF FAIL (rtl error),+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"2 h 5 min at -j 12; 25 checks pass; rtl's Yosys stopped by the kernel (out of memory: two stray sign-off runs beside it); goals open (six-replay latency 8 against 7, listed); lock N/A (clone outside the project folder); power 216.0 mW; runs/signoff.csv written; record fourth_pass.rst"
