@@ -378,3 +378,9 @@ and +12.4 ps at SS in both modes. ``clocks`` (16 of 16), ``ir`` (2 of 2),
 ``mutants`` (27 of 30, 15 of 20 in control), ``coverage``, ``power``
 (216.0 mW), ``routing``, ``macros``, ``sdc``, ``constrained`` and
 ``exceptions`` pass.
+
+``signoff run signoff/lfu.toml --only rtl -j 8`` on the same database
+(signoff-7r) passed 7 of 7 in 882 s; 1,008 of 65,152 compare points rest
+on 20,000 random cycles rather than a proof, as in signoff-6. On final-6b
+every check thus passes in signoff-7 or signoff-7r, and ``goals`` is open
+with the listed six-replay miss only.

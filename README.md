@@ -14,128 +14,149 @@ withdrawn.
 
 The picture shows the placed design of the fourth pass (run place-5, on
 the current RTL), with the RAMs outlined and each standard cell coloured by
-the unit of the registers it connects to (`make picture`). A routed picture
-of the first pass is in `runs/layout_routed_first_pass.png`.
+the unit of the registers it connects to (`make picture`). Routed pictures
+are in `runs/layout_routed_fourth_pass.png` (final-6b) and
+`runs/layout_routed_first_pass.png`.
 
 ## Targets and results
 
 Each figure names its run and the commit it ran at; runs are listed in
-`runs/runs.csv`. Layout figures come from the last whole sign-off run,
-signoff-4, on the first pass (commit `b83f00b`); the function figures come
-from the bench on the current RTL. Figures through the SRAM macros rest on
-their typical-only views with a 10% derate and are estimates.
+`runs/runs.csv`, and the fourth pass is recorded in `runs/fourth_pass.rst`.
+Layout figures come from the fourth pass's final database after the
+clock-skew ECO (final-6b: synthesis to detailed route built from commits
+`a2bcf08` and `a6a2154`, the ECO from `dfa54dd`), judged by the whole
+sign-off run signoff-7 at commit `15db9bc`. Figures through the SRAM
+macros rest on their typical-only views with a 10% derate and are
+estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, ci-local-4 at `60f33cf` |
-| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, `60f33cf` |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault; F0+3 to F0+6 for five replays onto one module from spread faults; **8** for six replays onto one re-armed module | bench `test=failover`, `test=multi_fault`, `test=directed`, `60f33cf` |
-| Credit stop, all six channels | one cycle | 1 | bench, every fault run, `60f33cf` |
-| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, `60f33cf` |
-| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-5 (`a2bcf08`); own check `withdrawn` on the first pass's GDS |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-7 (`15db9bc`) |
+| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-7 |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault; F0+3 to F0+6 for five replays onto one module from spread faults; **8** for six replays onto one re-armed module | bench `test=failover`, `test=multi_fault`, `test=directed`, signoff-7 |
+| Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-7 |
+| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-7 |
+| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-5 (`a2bcf08`); own check `withdrawn` on final-6b (own-7) |
 | Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 123,518 logic cells, 20,528 flops and latches | synth-5, `a2bcf08` |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt`; 56.5% utilization at the floorplan | fourth pass floorplan, `a2bcf08` |
-| SLVT share | at most 35% | 9.68% | own check `vt_share`, fourth pass (eco-5, `a6a2154`) |
-| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | **-11.8 ps** in func at SS, 5 of 42,305 endpoints | signoff-6, fourth pass (`a6a2154`) |
-| Hold at FF and SS | 0 ps | passes at every corner | signoff-6, fourth pass (`a6a2154`) |
+| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt`; 56.5% utilization at the floorplan | fourth pass floorplan, `a2bcf08`; own check `outline` (own-7) |
+| SLVT share | at most 35% | 9.73% | own check `vt_share` on final-6b (own-7, `15db9bc`) |
+| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +5.4 ps in func at SS (shift +4.3 ns); the flow's extraction read +5.4 ps (eco-6b) | signoff-7 (`15db9bc`) |
+| Hold at FF, TT and SS | 0 ps | +0.4 ps at FF, +5.5 ps at TT, +12.4 ps at SS, in both modes | signoff-7 (`15db9bc`) |
+| Port registers' clock arrival | within 5% of the period of the mean | within 20.9 ps of 47.15 ps (flow's measure, eco-6b); `clocks` passes | signoff-7 |
 | Detailed route | no marker | 0 markers | route-5, fourth pass (`a6a2154`) |
-| Scan | 16 chains | 16 chains of 1,257 or 1,258 flops; shift simulation through every chain on the final netlist passes | own check `scan`, first pass |
-| Four-state check after reset | no unknown control output | passes | own check `xcheck`, first pass |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | ci-local-4, `60f33cf` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-local-4, `60f33cf` |
-| Power | measured | 212.9 mW on `test=workload` | signoff-4, `b83f00b` |
-| Static IR drop | at most 3% per rail | **13.4%** (VDD), **11.5%** (VSS) at the tracker RAM pins; cells 1.6% | signoff-4, `b83f00b` |
-| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-6, fourth pass (`a6a2154`) |
-| Antennas | clean | the kit has no antenna rules (N/A) | signoff-4 |
+| Scan | 16 chains | 16 chains of 1,283 flops (20,528), each inverting; shift simulation through every chain on the final netlist passes | own check `scan` on final-6b (own-7) |
+| Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-7) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-7 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | ci-local-4 (`60f33cf`); `coverage` passes in signoff-7 |
+| Power | measured | 216.0 mW on `test=workload` | signoff-7 |
+| Static IR drop | at most 3% per rail | 1.60% (VDD), 2.09% (VSS) at the cells; the RAM pins at most 0.98% | signoff-6b (final-5, whose grid final-6b keeps); `ir` passes in signoff-7 |
+| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-7 |
+| Antennas | clean | the kit has no antenna rules (N/A) | signoff-7 |
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not cut.
 
-**Last whole sign-off run.** signoff-4 (`signoff run signoff/lfu.toml -j 8
---record`, commit `b83f00b`, the first pass) ended **SIGNOFF OPEN**: 23
-checks pass, and `rtl`, `electrical`, `drc`, `ir` and `clocks` fail with
-every item on the pending list (`runs/signoff.rst`). The second pass, made
-on a branch that did not land, ended SIGNOFF FAIL in run signoff-5
-(`runs/second_pass.rst`).
+**Last whole sign-off run: signoff-7** (`signoff run signoff/lfu.toml -j 12
+--record`, at commit `15db9bc`, on final-6b, 2 h 5 min). It ended
+**SIGNOFF FAIL**: 25 checks pass, `goals` is open with the listed
+replay-latency miss, and `rtl` could not run: its Yosys session was
+stopped by the kernel when memory ran out (an accidental dry run of
+`make release` had started two more sign-off runs beside it, which were
+stopped too), so the check reported an error, not a design miss. `rtl`
+was then run alone on the same database (signoff-7r, below). `lock` was
+not applicable because the run was made from a clone outside the
+project's folder; `signoff lock` passes in the working copy. Every other
+check passes, among them `slack` (setup +5.4 ps, hold +0.4 ps), `clocks`,
+`ir`, `drc`, `lvs`, `electrical`, `crossings`, `gatesim`, `equiv`,
+`mutants`, `coverage`, `power` (216.0 mW), `routing` and `macros`;
+`runs/signoff.csv` holds its figures.
 
-**Fourth pass (this line).** The current RTL, with the failover protocol
-changes of the second and third reviews (`doc/design_review.rst`), went
-through layout from synthesis in an empty build folder to GDS and views
-(`runs/fourth_pass.rst`). Synthesis gave 123,518 logic cells (synth-5).
-The protocol changes cost the placed design about 250 ps before repair
-(-269.6 ps at placement, place-5); the repair after the clock tree took it
-to -18.3 ps (cts-5). Global routing is now resistance-aware, which took the
-first route from -294 to -26 ps on the third pass's tree (trial grt-7b);
-the global route stage ended at -7.5 ps with no pin over a limit (grt-8,
-commit `a6a2154`). Detailed routing ended with 0 markers but at -100.1 ps
-on the flow's extraction (route-5): the routed nets carry more
-capacitance than the global route's estimate (8.5% on the worst paths'
-nets, 30 to 40% on long ones). The ECO's Vt swaps took it to -11.8 ps and
-+0.2 ps hold (eco-5); the views pass `make views-check` at every corner
-(views-2).
+**signoff-7r** (`signoff run signoff/lfu.toml --only rtl -j 8`, same
+commit and database, alone but for the release run's detailed route):
+`rtl` passes 7 of 7 (1,008 of 65,152 compare points rest on 20,000
+random cycles rather than a proof). So on final-6b every sign-off check
+passes in one of the two runs, and the only open item is the listed
+replay-latency goal: a whole run from a clean checkout would be expected
+to end SIGNOFF OPEN, which no single run has yet shown.
 
-**Sign-off run signoff-6** (`signoff run signoff/lfu.toml -j 12 --record`
-on the fourth pass's final database, built from commit `a6a2154`): `rtl`,
-`drc` and `electrical`, open since signoff-4, now pass (their only
-failure was the pending row that no longer matches a miss, and the rows
-are removed); `crossings`, `lvs`, `gatesim`, `equiv`, `grid`, `power`,
-`macros`, `placement`, `parasitics` and `corners` pass. `slack` fails: setup
-at SS in the functional mode is -11.8 ps on 5 of 42,305 endpoints (28.6 ps
-in all), the same figure as the flow's own extraction; hold passes at
-every corner. The run's remaining checks and verdict are in
-`runs/fourth_pass.rst` as far as they had reported when this commit was
-made. Own checks on the final database: `withdrawn`, `vt_share` (SLVT
-9.68%), `outline`, `scan` and `views` pass; `xcheck` failed to compile
-under Icarus (signals used in a port list before their declaration),
-fixed in `a146c2e` with no logic change and passing since, and now run by
-CI.
+**Release 1.0 is not cut.** It needs `make release` from a clean clone
+of main: the whole flow from synthesis, the project's own checks, and the
+recorded sign-off run with the release run beside it. One was started
+from a clean clone of commit `f18d32c` with an empty build folder (run
+release-1). Its stages repeat the fourth pass exactly (placement -269.6
+ps and 148,141 instances, clock tree -18.3 and +8.3 ps, global route -7.5
+and +0.4 ps, as place-5, cts-5 and grt-8), and they took 7 minutes to
+the floorplan, 47 for global placement, 3 for detailed placement, 17 for
+the clock tree and 27 for global routing; it was in detailed routing
+(about 100 minutes) when this commit was made. With the ECO, views, own
+checks and the two sign-off runs (about 2 h 20 min) the whole takes about
+six and a half hours, and it has not yet given a verdict. Under the
+release bars the listed replay-latency miss fails the release run; what
+the release then states is that verdict with that miss.
 
-**Third pass.** The third pass (`runs/third_pass.rst`) took the second
-pass's fixes through the clock tree on the old RTL and stopped at global
-route (congestion after the repair's incremental route, then 23 pins over
-the slew limit). Its findings shaped the fourth pass's route stage.
+**How the fourth pass closed.** The current RTL, with the failover
+protocol changes of the second and third reviews
+(`doc/design_review.rst`), went through layout from synthesis in an
+empty build folder (`runs/fourth_pass.rst`). Synthesis gave 123,518
+logic cells (synth-5); placement read -269.6 ps (place-5) and the clock
+tree's repair -18.3 ps (cts-5). Global routing is resistance-aware,
+which took the first route from -294 to -26 ps on the third pass's tree
+(trial grt-7b); the stage ended at -7.5 ps with no pin over a limit
+(grt-8). Detailed routing ended with 0 markers but at -100.1 ps
+(route-5): the routed nets carry 8.5% more capacitance than the global
+route's estimate on the worst paths (30 to 40% on long ones). The ECO's
+Vt swaps took it to -11.8 ps (eco-5), which sign-off confirmed (signoff-6:
+5 endpoints, all from one register whose paths were already all SLVT).
+The ECO now ends with clock skew swaps (eco-6b): four clock buffers move
+one Vt step, two on the launching register's side faster and two on the
+capturing side slower, each kept only if setup improves with hold and
+the port budgets held. A first version read +1.5 ps but sign-off found
+-4.9 ps on two input ports (check-6a), because the SDC had been read
+before the extraction and picked the port delays' reference register by
+delays without wires; the ECO now reads it on the extracted parasitics
+and leaves that register's clock path alone, and reads +5.4 ps.
 
-**RTL.** The failover protocol changed after the first three passes, from
-the second review's case 5 and a third review of that change
-(`doc/design_review.rst`): sent requests whose beat left become orphans,
-every channel is marked at every fault, the duplicate filter takes 16
-flits, replays take beats in F0 and first beats go oldest first, received
-beats wait while orphans do, the poison burst starts at F7, and the orphan
-walk steps off a lap that allocation wraps into (found by the pipeline
-model once it followed the RTL walk). The message and pipeline models pass
-(`model/README.rst`), all nine model counterexamples are bench cases, and
-all twelve bench runs pass. CI's function checks on it (run ci-local-4,
-commit `60f33cf`) pass: bench 16 of 16, coverage 99.2% of lines and 98.5%
-of branches, mutants 27 of 30 and 15 of 20. The gate-level checks and
-equivalence on this RTL come with the fourth pass's sign-off run.
-
-**Shift constraints.** Both clocks are now timed together in the shift
-mode, with the functional crossings bounded as in the functional mode, so
-that every lockup latch is timed for setup and hold. The early run passes
-`sdc`, `constrained` and `exceptions` on CI's placement; `crossings` passed
-8 of 8 on the first pass's database with these clocks.
-
-What fails stands in `signoff/pending` with its figure:
+What still fails stands in `signoff/pending` with its figure:
 
 | Item | Miss | Cause, and what it needs |
 |---|---|---|
-| `slack` | setup -11.8 ps at SS in func on 5 endpoints (signoff-6) | routed capacitance above the global route estimate; scale the estimate's layer capacitance to the routed extraction before the global route repair, or a sizing and buffering ECO with an incremental route |
-| `ir` | 13.4% VDD, 11.5% VSS at the tracker RAM pins (signoff-4) | M5 straps over the RAMs and a one-row grid halo |
-| `clocks` | port skew 48.1 against 47.15 ps (signoff-4) | the ECO's leaf buffer swap took it to +42.5 ps on the first pass's routed database (trial) |
-| `goals`: replay latency | 8 cycles against 7, six replays onto one re-armed module (bench `multi_fault`) | one egress sends one beat a cycle from F3; three fixes weighed, none taken (`doc/design_review.rst`) |
+| `goals`: replay latency | 8 cycles against 7, six replays onto one re-armed module (bench `multi_fault`) | one egress sends one beat a cycle from F3; three fixes weighed in the design review, none taken (`doc/design_review.rst`) |
 
-CI (`bash .ci/run`) runs the function checks beside the flow through
-placement, then the early sign-off run and the floorplan and scan targets.
-A local run on a clean clone of commit `60f33cf` with an empty HOME passed
-4 of 4 in 22.0 minutes (run ci-local-4: function checks 618 s beside the
-flow's 1,119 s, early run 189 s, floorplan 11 s), against an aim of 20.
+Weaknesses that the runs show, beside the pending list:
+
+* Setup closes by 5.4 ps at SS, and only through the ECO's swaps:
+  the global route repair does not see the routed capacitance. The
+  estimate's layer capacitance scaled to the routed extraction before
+  that repair is the next step, not yet tried.
+* Hold at FF is +0.4 ps at sign-off (signoff-7), within the 8 ps
+  uncertainty but with no further margin; the views' own session, which
+  times inputs without drivers, reads -7.4 ps at SS on one fabric input.
+* The block takes 1.60% (VDD) and 2.09% (VSS) of the 3% IR budget, more
+  than the 1.5% that the plan gave it (`doc/integration.rst`).
+* Eight mutants survive (three of 30 over all modules, five of 20 in
+  control); `tb/README.rst` gives each one's reason.
+
+**Earlier runs.** signoff-4 (commit `b83f00b`, the first pass) ended
+SIGNOFF OPEN with `rtl`, `electrical`, `drc`, `ir` and `clocks` on the
+pending list (`runs/signoff.rst`). The second pass, made on a branch that
+did not land, ended SIGNOFF FAIL in run signoff-5
+(`runs/second_pass.rst`). The third pass (`runs/third_pass.rst`) stopped
+at global route. signoff-6, the first whole run on the fourth pass, died
+with the session that ran it after 100 minutes; signoff-6b ran the checks
+that it had left.
+
+**CI.** `bash .ci/run` runs the function checks beside the flow through
+placement, then the early sign-off run and the floorplan and scan
+targets. A local run on a clean clone of commit `60f33cf` with an empty
+HOME passed 4 of 4 in 22.0 minutes (run ci-local-4: function checks 618 s
+beside the flow's 1,119 s, early run 189 s, floorplan 11 s), against an
+aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew check;
-the clock tree's worst pin slew was 64.2 ps at SS on placement parasitics
-(cts-3).
+the worst clock tree pin slew at SS is 63.5 ps on final-6b (views-3).
 
 ## Layout of the repository
 
@@ -168,7 +189,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `rumur`
 | `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode |
 | `make views-check` | the LEF and each corner's Liberty model in a top of their own, every port timed against its budget |
 | `make pin-tables` | the pin order tables of the integration notes, from `flow/pins/lfu.pins` |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the project's own scripts (`make own-checks`), then `signoff run signoff/lfu.toml` |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the project's own scripts (`make own-checks`), then `signoff run signoff/lfu.toml --record` |
+| `make release` | what `make signoff` does, with a second sign-off run under the release bars (`--release`) beside the recorded one |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is not committed; make it a link to a folder outside the checkout
