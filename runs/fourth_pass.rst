@@ -217,9 +217,9 @@ macros
 =========== ======================== ======= ==========================================
 
 ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
-``routing`` had not reported when the session that ran it ended, at about
-100 minutes, and the run died with it: signoff-6 gave no verdict, and its
-partial ``--record`` file was not kept. Those checks were run again on the
+``routing`` had not reported when the run was stopped, at about 100
+minutes: signoff-6 gave no verdict, and its partial ``--record`` file was
+not kept. Those checks were run again on the
 same final database in run signoff-6b (below).
 
 ECO with clock skew (eco-6a, eco-6b)

@@ -45,7 +45,7 @@ grt-8,2026-12-25,a6a2154,global route and repair,-7.5,-0.05,+0.4,0,,,,first rout
 route-5,2026-12-25,a6a2154,detailed route,-100.1,-7.77,+0.2,,0,,,101.5 min on 12 threads; 29.9 GB; flow's extraction; record fourth_pass.rst
 eco-5,2026-12-25,a6a2154,ECO by Vt swap,-11.8,-0.03,+0.2,,,,,3890 toward SLVT and 246 toward RVT; port registers within +20.9 ps; 0 pins over a limit; eco_route unchanged; record fourth_pass.rst
 views-2,2026-12-25,a6a2154,hand-off views and views-check,,,,,,,,views at SS TT FF and the shift SDC; views-check passes at every corner; own checks on final-5: withdrawn vt_share (SLVT 9.68%) outline scan views pass; xcheck failed to compile (fixed in a146c2e); record fourth_pass.rst
-signoff-6,2026-12-25,a6a2154,whole sign-off run with --record on the fourth pass: no verdict (the session ended at about 100 min),-11.8,-0.029,pass,,drc passes (113 of 561 windows),,,"rtl drc electrical pass (pending rows removed); slack fails setup/func/SS on 5 endpoints; ir clocks sdc constrained exceptions routing had not reported; record fourth_pass.rst"
+signoff-6,2026-12-25,a6a2154,whole sign-off run with --record on the fourth pass: no verdict (stopped at about 100 min),-11.8,-0.029,pass,,drc passes (113 of 561 windows),,,"rtl drc electrical pass (pending rows removed); slack fails setup/func/SS on 5 endpoints; ir clocks sdc constrained exceptions routing had not reported; record fourth_pass.rst"
 eco-6a,2026-12-25,3426ec5,ECO by Vt swap and clock skew swaps,+1.5,0,+0.2,,,,,"3 clock buffers swapped for skew; SDC read before the extraction; check-6a (signoff --only slack on its final) found -4.9 ps on adp_rx_data inputs; record fourth_pass.rst"
 eco-6b,2026-12-25,dfa54dd,ECO by Vt swap and clock skew swaps,+5.4,0,+0.4,,,,,"SDC read on the extracted parasitics; 4129 toward SLVT 136 toward RVT; 4 clock buffers swapped for skew off the port reference register's path; port registers within 20.9 ps; 10.0 min; record fourth_pass.rst"
 check-6a,2026-12-25,3426ec5,sign-off --only slack clocks on final-6a,-4.9,-0.008,pass,,,,,"setup/func/SS fails on 2 endpoints: adp_rx_data[730] and [688] to u_rx_path.g_queue[5].u_queue.crc_state[5][1]; the internal paths of eco-5 pass (+1.5 ps); stopped before clocks reported, once eco-6b was ready; record fourth_pass.rst"

@@ -43,7 +43,7 @@ estimates.
 | SLVT share | at most 35% | 9.73% | own check `vt_share` on final-6b (own-7, `15db9bc`) |
 | Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +5.4 ps in func at SS (shift +4.3 ns); the flow's extraction read +5.4 ps (eco-6b) | signoff-7 (`15db9bc`) |
 | Hold at FF, TT and SS | 0 ps | +0.4 ps at FF, +5.5 ps at TT, +12.4 ps at SS, in both modes | signoff-7 (`15db9bc`) |
-| Port registers' clock arrival | within 5% of the period of the mean | within 20.9 ps of 47.15 ps (flow's measure, eco-6b); `clocks` passes | signoff-7 |
+| Port registers' clock arrival | within 5% of the period of the mean | at most 20.9 ps from the mean, against 47.15 ps (flow's measure, eco-6b); `clocks` passes | signoff-7 |
 | Detailed route | no marker | 0 markers | route-5, fourth pass (`a6a2154`) |
 | Scan | 16 chains | 16 chains of 1,283 flops (20,528), each inverting; shift simulation through every chain on the final netlist passes | own check `scan` on final-6b (own-7) |
 | Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-7) |
@@ -130,13 +130,22 @@ Weaknesses that the runs show, beside the pending list:
   the global route repair does not see the routed capacitance. The
   estimate's layer capacitance scaled to the routed extraction before
   that repair is the next step, not yet tried.
-* Hold at FF is +0.4 ps at sign-off (signoff-7), within the 8 ps
-  uncertainty but with no further margin; the views' own session, which
-  times inputs without drivers, reads -7.4 ps at SS on one fabric input.
+* Hold at FF is +0.4 ps at sign-off (signoff-7), after the 8 ps hold
+  uncertainty: the ECO aims at 20 ps, but its swaps could not move the
+  worst endpoint. The views' own session, which times inputs without
+  drivers, reads -7.4 ps at SS on one fabric input.
 * The block takes 1.60% (VDD) and 2.09% (VSS) of the 3% IR budget, more
   than the 1.5% that the plan gave it (`doc/integration.rst`).
 * Eight mutants survive (three of 30 over all modules, five of 20 in
   control); `tb/README.rst` gives each one's reason.
+
+**RTL and verification.** The failover protocol changed after the first
+three passes, from the second review's case 5 and a third review of that
+change (`doc/design_review.rst`). The message and pipeline models pass
+(`model/README.rst`), all nine model counterexamples are bench cases, and
+the bench passes 16 of 16 runs (signoff-7). Both timing modes are
+constrained (`flow/sdc/`); in shift both clocks are timed together, so
+that every lockup latch is timed for setup and hold.
 
 **Earlier runs.** signoff-4 (commit `b83f00b`, the first pass) ended
 SIGNOFF OPEN with `rtl`, `electrical`, `drc`, `ir` and `clocks` on the
@@ -144,7 +153,7 @@ pending list (`runs/signoff.rst`). The second pass, made on a branch that
 did not land, ended SIGNOFF FAIL in run signoff-5
 (`runs/second_pass.rst`). The third pass (`runs/third_pass.rst`) stopped
 at global route. signoff-6, the first whole run on the fourth pass, died
-with the session that ran it after 100 minutes; signoff-6b ran the checks
+when it was stopped after 100 minutes; signoff-6b ran the checks
 that it had left.
 
 **CI.** `bash .ci/run` runs the function checks beside the flow through
