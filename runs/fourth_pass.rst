@@ -384,3 +384,20 @@ and +12.4 ps at SS in both modes. ``clocks`` (16 of 16), ``ir`` (2 of 2),
 on 20,000 random cycles rather than a proof, as in signoff-6. On final-6b
 every check thus passes in signoff-7 or signoff-7r, and ``goals`` is open
 with the listed six-replay miss only.
+
+Release run release-1 (in progress)
+-----------------------------------
+
+``make release`` in a clean clone of commit ``f18d32c`` with an empty
+build folder, started at 17:38. Its stages repeat the fourth pass to the
+figure: detailed placement -269.6 ps with 148,141 instances (as place-5),
+the clock tree -18.3 ps and +8.3 ps hold with 152,689 instances (cts-5),
+and global routing -0.6 ps after its setup repair and -7.5 ps and +0.4 ps
+after its hold step (grt-8). Stage times: 7 minutes to the floorplan
+(synthesis included), global placement 47, detailed placement 3, clock
+tree 17, global routing 27 (14 for the first route, 9 for the setup
+repair, 4 for the hold step). Detailed routing started at 19:20; the
+ECO, views, own checks and the two sign-off runs were still to come when
+these figures were written, so release-1 has no verdict. That clone's
+``make release`` still starts both sign-off runs together on eight cores
+each; the stagger came in commit ``17a5942``.

@@ -152,8 +152,8 @@ SIGNOFF OPEN with `rtl`, `electrical`, `drc`, `ir` and `clocks` on the
 pending list (`runs/signoff.rst`). The second pass, made on a branch that
 did not land, ended SIGNOFF FAIL in run signoff-5
 (`runs/second_pass.rst`). The third pass (`runs/third_pass.rst`) stopped
-at global route. signoff-6, the first whole run on the fourth pass, died
-when it was stopped after 100 minutes; signoff-6b ran the checks
+at global route. signoff-6, the first whole run on the fourth pass, gave
+no verdict: it was stopped after 100 minutes, and signoff-6b ran the checks
 that it had left.
 
 **CI.** `bash .ci/run` runs the function checks beside the flow through
