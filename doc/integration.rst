@@ -470,6 +470,13 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
+Inside the block, hold at FF keeps only +0.4 ps beyond that uncertainty
+(+5.5 ps at TT, +12.4 ps at SS; run signoff-7), and setup at SS +5.4 ps.
+A top that times the block flat, with its own parasitics and clock
+delivery, should expect hold inside the block to read a few ps worse than
+the block's own run, and must keep the clock edge at the block's pins as
+sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
+
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
 arrival at SS lies between 358.3 and 412.6 ps for ``core_clk`` and between
