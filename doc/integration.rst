@@ -474,7 +474,9 @@ Inside the block, hold at FF keeps only +0.4 ps beyond that uncertainty
 (+5.5 ps at TT, +12.4 ps at SS; run signoff-7), and setup at SS +5.4 ps.
 A top that times the block flat, with its own parasitics and clock
 delivery, should expect hold inside the block to read a few ps worse than
-the block's own run, and must keep the clock edge at the block's pins as
+the block's own run (the sign-off command's notes on closing, section
+"asap7, at 20,000 cells and more", report 4 to 6 ps on another block;
+not measured on this one), and must keep the clock edge at the block's pins as
 sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 
 The block's SDC refers every port delay to the register whose clock
