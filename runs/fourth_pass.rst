@@ -396,8 +396,12 @@ and global routing -0.6 ps after its setup repair and -7.5 ps and +0.4 ps
 after its hold step (grt-8). Stage times: 7 minutes to the floorplan
 (synthesis included), global placement 47, detailed placement 3, clock
 tree 17, global routing 27 (14 for the first route, 9 for the setup
-repair, 4 for the hold step). Detailed routing started at 19:20; the
-ECO, views, own checks and the two sign-off runs were still to come when
-these figures were written, so release-1 has no verdict. That clone's
+repair, 4 for the hold step). Detailed routing ran from 19:20 to 20:39
+(79 minutes) and the routed design read -100.1 ps on the ECO's extraction,
+as route-5; the ECO then ended at +5.4 ps setup and +0.4 ps hold with the
+same four clock buffer swaps, and its swap list is identical byte for
+byte to eco-6b's. The views, own checks and the two sign-off runs were
+still to come when these figures were written, so release-1 has no
+verdict. That clone's
 ``make release`` still starts both sign-off runs together on eight cores
 each; the stagger came in commit ``17a5942``.

@@ -55,4 +55,4 @@ views-3,2026-12-25,dfa54dd,hand-off views and views-check on final-6b,+6.8,0,,,,
 own-7,2026-12-25,15db9bc,own checks on final-6b,,,,,,,,"withdrawn vt_share (SLVT 9.73%) outline xcheck scan (16 chains 20528 flops) views pass; record fourth_pass.rst"
 signoff-7,2026-12-25,15db9bc,whole sign-off run with --record on final-6b: SIGNOFF FAIL (rtl error),+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"2 h 5 min at -j 12; 25 checks pass; rtl's Yosys stopped by the kernel (out of memory: two stray sign-off runs beside it); goals open (six-replay latency 8 against 7, listed); lock N/A (clone outside the project folder); power 216.0 mW; runs/signoff.csv written; record fourth_pass.rst"
 signoff-7r,2026-12-25,15db9bc,sign-off --only rtl on final-6b,,,,,,,,"rtl 7 of 7 in 882 s (1008 of 65152 compare points on 20000 random cycles); run again because signoff-7's rtl session was stopped for want of memory; record fourth_pass.rst"
-release-1,2026-12-25,f18d32c,make release from a clean clone with an empty build folder (in progress),-7.5,-0.046,+0.4,0,,,,"stages repeat the fourth pass exactly: place -269.6 ps 148141 instances; cts -18.3/+8.3 ps 152689; grt -0.6 then -7.5/+0.4 ps; times: floorplan 7 min, global placement 47, place 3, cts 17, grt 27; in detailed routing at the time of the README's figures; no verdict yet"
+release-1,2026-12-25,f18d32c,make release from a clean clone with an empty build folder (in progress),+5.4,0,+0.4,0,,,,"stages repeat the fourth pass exactly: place -269.6 ps 148141 instances; cts -18.3/+8.3 ps 152689; grt -0.6 then -7.5/+0.4 ps; routed -100.1 ps; ECO +5.4/+0.4 ps with a swap list identical to eco-6b; times: floorplan 7 min, global placement 47, place 3, cts 17, grt 27, detailed route 79, ECO 10; no verdict yet; record fourth_pass.rst"

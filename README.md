@@ -89,8 +89,9 @@ release-1). Its stages repeat the fourth pass exactly (placement -269.6
 ps and 148,141 instances, clock tree -18.3 and +8.3 ps, global route -7.5
 and +0.4 ps, as place-5, cts-5 and grt-8), and they took 7 minutes to
 the floorplan, 47 for global placement, 3 for detailed placement, 17 for
-the clock tree and 27 for global routing; it was in detailed routing
-(about 100 minutes) when this commit was made. With the ECO, views, own
+the clock tree, 27 for global routing and 79 for detailed routing; its
+ECO's swap list is identical to eco-6b's (+5.4 ps, +0.4 ps hold). It was
+writing the views when this commit was made. With the ECO, views, own
 checks and the two sign-off runs (about 2 h 20 min) the whole takes about
 six and a half hours, and it has not yet given a verdict. Under the
 release bars the listed replay-latency miss fails the release run; what
