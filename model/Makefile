@@ -17,6 +17,7 @@ CHAIN := MODULES=3 MASKS=7 REQUESTS_1=0 NULLS_0=1 MAX_NULLS=1 MAX_STREAM=3
 REUSE := MODULES=3 MASKS=7 FLIT=1 FLIT_NUMBERS=8 ENTRIES=1 MAX_REQUESTS=3 \
 	REQUESTS_0=3 REQUESTS_1=0 MAX_STREAM=3
 FILL := REQUESTS_0=1 REQUESTS_1=0 NULLS_0=8 MAX_NULLS=8 MAX_STREAM=9
+REARM := FLIT=1 REQUESTS_0=2 REQUESTS_1=0 MAX_STREAM=2 REARMS=1
 
 # Copy a model with its overrides, generate and compile the verifier.
 # An override whose constant is missing stops the run.
@@ -60,7 +61,8 @@ endef
 .PHONY: model messages pipeline hazards \
 	messages-both messages-chain messages-reuse messages-fill pipeline-tracker \
 	hazard-bank hazard-filter hazard-orphan hazard-generation hazard-window \
-	hazard-lap-alias hazard-walk-order hazard-squash hazard-walk-restart
+	hazard-lap-alias hazard-walk-order hazard-squash hazard-walk-restart \
+	home-back messages-rearm hazard-home-back
 
 model: messages pipeline hazards
 
@@ -112,3 +114,12 @@ hazard-squash:
 
 hazard-walk-restart:
 	$(call hazard,$@,$(PIPELINE),WALK_LEAVES_TAKEN_LAP=false LAST_FAULT=false,invariant "walk can reach every waiting orphan" failed)
+
+# re-arm with the channel left on its carrier, then with the rejected home-back rule
+home-back: messages-rearm hazard-home-back
+
+messages-rearm:
+	$(call check,$@,$(MESSAGES),$(REARM))
+
+hazard-home-back:
+	$(call hazard,$@,$(MESSAGES),$(REARM) HOME_BACK=true,undelivered beat dropped as a duplicate)

@@ -17,6 +17,7 @@ const
   MAX_REQUESTS: 2;
   MAX_NULLS: 0;
   MAX_STREAM: 2;
+  REARMS: 0;
 
 -- traffic: die 0 sends requests on channel 0, die 1 on channel 1
 const
@@ -30,6 +31,10 @@ const
   WHOLE_FLIT_BANK: true;
   FILTER_ON_INDEX: true;
   ORPHAN_SENT: true;
+
+-- rejected rule: a re-armed module takes its home channel back
+const
+  HOME_BACK: false;
 
 type
   die_t: 0..DIES - 1;
@@ -49,6 +54,7 @@ type
   nulls_t: 0..MAX_NULLS;
   depth_t: 0..ADAPTER_DEPTH;
   mask_t: 1..MASKS;
+  rearm_count_t: 0..REARMS;
   kind_t: enum { null_beat, request_beat, response_beat };
   health_t: enum { healthy, faulted };
   state_t: enum { free, sent, acknowledged, orphan };
@@ -105,6 +111,8 @@ type
     last_index: index_t;
     delivered: position_t;
     any_delivered: boolean;
+    -- bookkeeping, kept only in runs with re-arms
+    seen: array [position_t] of boolean;
   end;
 
   tracker_t: record
@@ -131,6 +139,7 @@ var
   responder: array [die_t] of array [channel_t] of array [request_t] of responder_t;
   all_down: array [die_t] of boolean;
   faults_closed: boolean;
+  rearms: rearm_count_t;
 
 -- traffic plan
 function request_budget(d: die_t; c: channel_t): count_t;
@@ -407,6 +416,8 @@ ruleset d: die_t; m: module_t do
       if !ahead(beat.flit, beat.index, r) then
         assert r.any_delivered & beat.body.position <= r.delivered
                "new beat dropped as a duplicate";
+        assert REARMS = 0 | r.seen[beat.body.position]
+               "undelivered beat dropped as a duplicate";
         cover "replayed beat dropped as a duplicate" true;
       else
         assert beat.flit = (beat.body.position / FLIT) % FLIT_NUMBERS &
@@ -421,6 +432,9 @@ ruleset d: die_t; m: module_t do
         end;
         r.delivered := beat.body.position;
         r.any_delivered := true;
+        if REARMS > 0 then
+          r.seen[beat.body.position] := true;
+        end;
 
         switch beat.body.kind
         case request_beat:
@@ -586,6 +600,37 @@ ruleset e: die_t; mask: mask_t do
   end;
 end;
 
+-- Re-arm of a module whose link has retrained. Both units are re-armed in
+-- one step, because a unit with no healthy module left waits for reset, and
+-- a module re-armed on one side only would carry requests nobody answers.
+ruleset m: module_t do
+  rule "re-arm"
+    rearms < REARMS &
+    dead[m] &
+    (forall d: die_t do egress[d][m].health = faulted & !all_down[d] end)
+  ==>
+  begin
+    dead[m] := false;
+    rearms := rearms + 1;
+    for e: die_t do
+      egress[e][m].health := healthy;
+      egress[e][m].next_seq := 0;
+      egress[e][m].unacked := 0;
+
+      -- Home channel back: the old carrier sends none of its beats from now
+      -- on, and the home module replays from the oldest unretired flit.
+      if HOME_BACK & m < CHANNELS then
+        alias t: transmit[e][m] do
+          if t.carrier != m then
+            t.carrier := m;
+            t.next := t.retired;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 rule "close faults"
   !faults_closed
 ==>
@@ -620,6 +665,11 @@ begin
         r.last_flit := FLIT_NUMBERS - 1;
         r.last_index := FLIT - 1;
         r.any_delivered := false;
+        if REARMS > 0 then
+          for p: position_t do
+            r.seen[p] := false;
+          end;
+        end;
       end;
       for e: entry_t do
         tracker[d][c][e].state := free;
@@ -642,4 +692,5 @@ begin
     dead[m] := false;
   end;
   faults_closed := false;
+  rearms := 0;
 end;
