@@ -198,7 +198,10 @@ were weighed and none was taken:
   replay on the home module starts after them, and once a newer replayed
   beat is delivered first (the order between two healthy modules is free)
   the far filter drops them as duplicates. A safe move needs a rule on the
-  far side's delivery that the interface does not have.
+  far side's delivery that the interface does not have. The rule was tried
+  in the message model (``make -C model home-back``), and with one re-arm and
+  two requests it loses a request that the old carrier's adapter had
+  acknowledged, which is then never answered.
 * Every replay starts a cycle earlier. That needs the stamp in the cycle of
   the bank read, which already carries the longest path (about 510 ps of
   RAM, bus and wire), and it changes the replay latency of a single fault
