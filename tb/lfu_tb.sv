@@ -196,6 +196,7 @@ module lfu_tb;
   int fab_out_credit_pct;
   int fab_out_grants_left[CHANNELS];
   int late_requests;
+  int six_worst;
   beat_t watch_beat;
   bit watch_seen;
   int fab_requests_left[CHANNELS];
@@ -1706,11 +1707,17 @@ module lfu_tb;
       traffic_defaults();
     end
 
-    // Six replays onto one module after its re-arm
+    // Six replays onto one module after its re-arm, from one F0 and from two
+    six_worst = 0;
     restart_unit(5);
     case_six_onto_one();
     quiesce(6000);
     traffic_defaults();
+    restart_unit(5);
+    case_six_spread();
+    quiesce(6000);
+    traffic_defaults();
+    $display("FIGURE six_replay_latency_cycles %0d", six_worst);
 
     // All six modules down; the fabric then spends the credits it still
     // holds on requests, and each of them must come back poisoned
@@ -1830,11 +1837,69 @@ module lfu_tb;
         worst = latency;
     end
     $display("six onto one: %0d replays started on module 0, first beats at F0 +%s, the last at F0+%0d", started, figures, worst);
-    $display("FIGURE six_replay_latency_cycles %0d", worst);
+    if (worst > six_worst)
+      six_worst = worst;
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
     if (!model.credit_held_since(0, f0))
       fail("bench: module 0 ran short of adapter credit after the fault, so the replay bound was not checked");
+    cycles(300);
+    rearm(6'b111110);
+    cycles(200);
+  endtask
+
+  // Module 0 is re-armed with channel 0 left on module 1. Modules 2 and 3
+  // then fault together, so channel 2 goes to module 0 and channel 3 to
+  // module 1, and each is left out of its target's F0 grant because its bus
+  // partner goes elsewhere. In the next cycle modules 1, 4 and 5 fault and
+  // the five other channels join channel 2 on module 0, which then has six
+  // first beats waiting and has sent none of them.
+  task automatic case_six_spread();
+    longint f0;
+    int latency;
+    int worst;
+    int started;
+    string figures;
+    cycles(300);
+    fault(6'b000001);
+    cycles(200);
+    rearm(6'b000001);
+    cycles(300);
+    if (model.carrier[0] != 1)
+      fail($sformatf("bench: channel 0 on module %0d after the re-arm of module 0, expected 1", model.carrier[0]));
+    for (int m = 1; m < CHANNELS; m++)
+      ack_hold[m] = 1;
+    cycles(8);
+    link_drop_request = 6'b001100;
+    cycles(1);
+    link_drop_request = 6'b110010;
+    cycles(30);
+    f0 = model.fault_f0[2];
+    if (model.fault_f0[1] != f0 + 1)
+      fail($sformatf("bench: second F0 %0d cycles after the first, expected 1", model.fault_f0[1] - f0));
+    worst = 0;
+    started = 0;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.carrier[c] != 0)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected 0", c, model.carrier[c]));
+      if (model.replay_first_beat[c] < model.moved_f0[c] || model.moved_f0[c] < f0)
+        continue;
+      latency = int'(model.replay_first_beat[c] - model.moved_f0[c]);
+      figures = {figures, $sformatf(" %0d:%0d", c, latency)};
+      started++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("six from two faults: %0d replays started on module 0, first beats (channel:cycles after its F0)%s", started, figures);
+    if (worst > six_worst)
+      six_worst = worst;
+    if (started != CHANNELS)
+      fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
+    if (model.moved_f0[2] != f0)
+      fail("bench: channel 2 did not move in the first of the two faults");
+    if (!model.credit_held_since(0, f0))
+      fail("bench: module 0 ran short of adapter credit after the faults, so the replay bound was not checked");
     cycles(300);
     rearm(6'b111110);
     cycles(200);
