@@ -101,6 +101,7 @@ package lfu_ref_pkg;
     longint replay_first_beat[CHANNELS];
     bit replay_bounded[CHANNELS];
     int replay_limit[CHANNELS];
+    bit replay_six[CHANNELS];
     longint moved_f0[CHANNELS];
     int passed_over[CHANNELS];
     int passed_over_worst;
@@ -260,6 +261,7 @@ package lfu_ref_pkg;
         replay_first_beat[m] = -1;
         replay_bounded[m] = 0;
         replay_limit[m] = 7;
+        replay_six[m] = 0;
         moved_f0[m] = -100;
         passed_over[m] = 0;
         strict_channel[m] = -1;
@@ -459,6 +461,7 @@ package lfu_ref_pkg;
             replay_f0[c] = -1;
             replay_first_beat[c] = -1;
             replay_limit[c] = 7;
+            replay_six[c] = 0;
             passed_over[c] = 0;
             if (tx_next[c] < replay_end[c]) begin
               replay_f0[c] = f0;
@@ -479,8 +482,9 @@ package lfu_ref_pkg;
                                        && carrier[strict_channel[t] ^ 1] != t))
           strict_channel[t] = -1;
 
-      // Six replays waiting on one module may send the sixth first beat at
-      // F0+8, one cycle past the bound; they are held to 8 and measured
+      // Six replays waiting on one module send a second first beat at F2,
+      // which needs three adapter credits at F0; with fewer the sixth first
+      // beat may leave at F0+8. They are measured apart.
       for (int t = 0; t < CHANNELS; t++) begin
         int waiting;
         waiting = 0;
@@ -489,8 +493,11 @@ package lfu_ref_pkg;
             waiting++;
         if (waiting >= 6)
           for (int c = 0; c < CHANNELS; c++)
-            if (carrier[c] == t && replay_f0[c] >= 0)
-              replay_limit[c] = 8;
+            if (carrier[c] == t && replay_f0[c] >= 0) begin
+              replay_six[c] = 1;
+              if (credit_count(t) - $countones(credit_recent[t]) < 3)
+                replay_limit[c] = 8;
+            end
       end
     endfunction
 
@@ -813,7 +820,7 @@ package lfu_ref_pkg;
         if (bounded) begin
           if (latency > replay_worst)
             replay_worst = latency;
-          if (replay_limit[o] > 7 && latency > six_replay_worst)
+          if (replay_six[o] && latency > six_replay_worst)
             six_replay_worst = latency;
           replay_count++;
         end

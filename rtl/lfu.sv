@@ -70,6 +70,7 @@ module lfu
   logic [5:0]  moving;
   logic [5:0]  first_target;
   logic [35:0] first_channel;
+  logic [35:0] second_channel;
   logic [35:0] older;
   logic [5:0]  healthy;
   logic [5:0]  faulted;
@@ -99,6 +100,7 @@ module lfu
     .moving              (moving),
     .first_target        (first_target),
     .first_channel       (first_channel),
+    .second_channel      (second_channel),
     .healthy             (healthy),
     .faulted             (faulted),
     .all_down            (all_down),
@@ -309,6 +311,7 @@ module lfu
       .carried         (carried[6*m +: 6]),
       .first_target    (first_target[m]),
       .first_channel   (first_channel[6*m +: 6]),
+      .second_channel  (second_channel[6*m +: 6]),
       .older           (older),
       .offer_hold      (offer_hold),
       .offer_next      (offer_next),

@@ -5,7 +5,9 @@
 // are granted round robin, one beat at a time, so no channel waits behind a
 // long replay.
 // T4 stamps the sequence number and the CRC of the origin channel into
-// adp_tx and processes the cumulative acknowledgement.
+// adp_tx and processes the cumulative acknowledgement. When six first beats
+// wait and none is granted, a second one from another spare bus goes from
+// the bus straight into adp_tx in F1, a cycle ahead of the first.
 module lfu_egress
   import lfu_pkg::*;
 #(
@@ -29,6 +31,7 @@ module lfu_egress
   input  logic [5:0]   carried,
   input  logic         first_target,
   input  logic [5:0]   first_channel,
+  input  logic [5:0]   second_channel,
   input  logic [35:0]  older,
 
   // channel offers
@@ -62,6 +65,9 @@ module lfu_egress
   logic [5:0]   go_channel_q;
   logic [5:0]   turn_q;
   logic [3:0]   select_q;
+  logic         bypass_q;
+  logic [2:0]   bypass_select_q;
+  logic         bypass_sent_q;
 
   logic         stage_valid_q;
   logic [127:0] stage_beat_q;
@@ -168,6 +174,14 @@ module lfu_egress
   assign grant_first = any_fault && go_first && first == 6'd0;
   assign refused = live && (go_channel_q & refuse) != 6'd0;
 
+  // The second first beat is granted only with no grant in flight, so the
+  // T4 stage is empty in F1, and with room for both beats before the check
+  // of the grant made in F1, which counts one take.
+  logic credits_three;
+  logic grant_second;
+  assign credits_three = credits_q[4:2] != 3'd0 || credits_q[1:0] == 2'b11;
+  assign grant_second = grant_first && second_channel != 6'd0 && !go_valid_q && credits_three && inflight_q < 9'd254;
+
   // T3 input: own queue or one of the spare buses
   logic [3:0] select_normal;
   logic [3:0] select_first;
@@ -184,20 +198,32 @@ module lfu_egress
       go_channel_q <= channel_bit(3'(MODULE));
       turn_q <= channel_bit(3'(MODULE));
       select_q <= 4'b1000;
+      bypass_q <= 1'b0;
+      bypass_select_q <= '0;
     end else if (grant_none) begin
       go_valid_q <= 1'b0;
       first_spec_q <= 1'b0;
+      bypass_q <= 1'b0;
+      bypass_select_q <= '0;
     end else if (grant_first) begin
       go_valid_q <= 1'b1;
       first_spec_q <= !credit_now;
-      go_channel_q <= first_channel;
+      go_channel_q <= first_channel | (second_channel & {6{grant_second}});
       select_q <= select_first;
+      bypass_q <= grant_second;
+      bypass_select_q[0] <= grant_second && (second_channel[0] || second_channel[1]);
+      bypass_select_q[1] <= grant_second && (second_channel[2] || second_channel[3]);
+      bypass_select_q[2] <= grant_second && (second_channel[4] || second_channel[5]);
     end else if (refused) begin
       go_valid_q <= 1'b0;
       first_spec_q <= 1'b0;
+      bypass_q <= 1'b0;
+      bypass_select_q <= '0;
     end else begin
       go_valid_q <= go_normal;
       first_spec_q <= 1'b0;
+      bypass_q <= 1'b0;
+      bypass_select_q <= '0;
       go_channel_q <= choice;
       select_q <= select_normal;
       if (!turn_wanting || (go_normal && turn_free && first == 6'd0)) begin
@@ -216,6 +242,14 @@ module lfu_egress
   logic replay_grant;
   assign replay_grant = (go_channel_q & replaying) != 6'd0;
   assign taken = live && !refused && (!any_fault || (replay_grant && !fault_now));
+
+  // second first beat, taken with the first
+  logic bypass_taken;
+  logic bypass_send;
+  logic [2:0] bypass_pick;
+  assign bypass_taken = taken && bypass_q;
+  assign bypass_send = bypass_taken && !blocked && !fault_now;
+  assign bypass_pick = bypass_select_q & {3{bypass_send}};
 
   // T3 select register
   always_ff @(posedge clk) begin
@@ -270,17 +304,50 @@ module lfu_egress
     stamped[CRC_MSB:CRC_LSB] = (stage_index == 4'd15) ? crc_end : 12'd0;
   end
 
-  always_ff @(posedge clk) begin
-    tx_valid_q <= send;
-    tx_beat_q <= stamped & {128{send}};
+  // A replay starts at beat 0 of a flit, so the second first beat carries
+  // no CRC field and goes into adp_tx without the CRC tree. T4 is empty in
+  // that cycle.
+  logic [127:0] bypass_beat;
+  always_comb begin
+    bypass_beat = ({128{bypass_pick[0]}} & bus_beat[127:0])
+                | ({128{bypass_pick[1]}} & bus_beat[255:128])
+                | ({128{bypass_pick[2]}} & bus_beat[383:256]);
+    bypass_beat[SEQ_MSB:SEQ_LSB] = next_seq_q[7:0] & {8{bypass_send}};
+    bypass_beat[CRC_MSB:CRC_LSB] = 12'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      for (int o = 0; o < 6; o++) begin
-        if (stage_origin == 3'(o)) begin
-          crc_state_q[o] <= crc_end;
-        end
+    tx_valid_q <= send || bypass_send;
+    tx_beat_q <= (stamped & {128{send}}) | bypass_beat;
+  end
+
+  // The CRC state of the second first beat's origin is found a cycle later
+  // from adp_tx. Its next beat reaches T4 in F3 at the earliest, and the
+  // beat in T4 in F2 is of another origin.
+  logic [2:0]  sent_origin;
+  logic [11:0] crc_sent;
+  assign sent_origin = tx_beat_q[ORIGIN_MSB:ORIGIN_LSB];
+
+  lfu_crc12 u_crc_bypass (
+    .crc_in  (CRC_INIT),
+    .word    (crc_word(tx_beat_q)),
+    .crc_out (crc_sent)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_sent_q <= 1'b0;
+    end else begin
+      bypass_sent_q <= bypass_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 6; o++) begin
+      if (send && stage_origin == 3'(o)) begin
+        crc_state_q[o] <= crc_end;
+      end else if (bypass_sent_q && sent_origin == 3'(o)) begin
+        crc_state_q[o] <= crc_sent;
       end
     end
   end
@@ -323,7 +390,7 @@ module lfu_egress
       first_unacked_q <= '0;
       step_q <= '0;
     end else begin
-      next_seq_q <= next_seq_q + {8'd0, send};
+      next_seq_q <= next_seq_q + {8'd0, send || bypass_send};
       previous_seq_q <= next_seq_q;
       if (ack_accept) begin
         first_unacked_q <= first_unacked_q + {1'b0, ack_distance} + 9'd1;
@@ -353,7 +420,7 @@ module lfu_egress
   // both when the next one is checked. The late fault and refusal therefore
   // reach only the counters, and the grant path starts from flops.
   logic [5:0] credit_sum;
-  assign credit_sum = {1'b0, credits_q} + {5'd0, credit_in_q} - {5'd0, taken};
+  assign credit_sum = {1'b0, credits_q} + {5'd0, credit_in_q} - {5'd0, taken} - {5'd0, bypass_taken};
   // The credit in the port register already counts for the grant. A first
   // grant that is dropped in F1 still holds its credit back for that cycle,
   // which keeps the late drop off the grant path.
@@ -368,7 +435,7 @@ module lfu_egress
       inflight_q <= '0;
     end else begin
       credits_q <= credit_sum[5] ? 5'd31 : credit_sum[4:0];
-      inflight_q <= inflight_q + {8'd0, taken} - step_q;
+      inflight_q <= inflight_q + {8'd0, taken} + {8'd0, bypass_taken} - step_q;
     end
   end
 

@@ -3,8 +3,8 @@
 // one cycle (F0) as one event. At F0 it moves the channels of each faulted
 // module to its target and starts the eight-cycle credit stop, and in F1 it
 // asks for the orphan marking of every channel. It also names each target's
-// first replayed beat in F0 and keeps the age order of the first beats that
-// wait. It is a Moore machine: every output is a register or a decode of
+// first replayed beat in F0, and a second one for a target that would hold
+// six first beats, and keeps the age order of the first beats that wait. It is a Moore machine: every output is a register or a decode of
 // registers, and the inputs only steer the next state.
 module lfu_sequencer
   import lfu_pkg::*;
@@ -23,6 +23,7 @@ module lfu_sequencer
   output logic [5:0]  moving,
   output logic [5:0]  first_target,
   output logic [35:0] first_channel,
+  output logic [35:0] second_channel,
 
   // state
   output logic [5:0]  healthy,
@@ -149,6 +150,26 @@ module lfu_sequencer
       end
       first_channel[6*h +: 6] = lowest_bit(arriving[h]);
       first_target[h] = arriving[h] != 6'd0;
+    end
+  end
+
+  // A target that will hold six first beats, none of them granted, also
+  // names a second one on another spare bus, which its egress sends
+  // straight into adp_tx. One egress alone would send the sixth at F0+8.
+  logic [5:0] waiting [6];
+  logic [5:0] first_pair [6];
+
+  always_comb begin
+    for (int h = 0; h < 6; h++) begin
+      for (int c = 0; c < 6; c++) begin
+        waiting[h][c] = (carrier_q[c][h] && first_hold[c]) || arriving[h][c];
+        first_pair[h][c] = first_channel[6*h + c] || first_channel[6*h + (c ^ 1)];
+      end
+      if (waiting[h] == 6'h3F) begin
+        second_channel[6*h +: 6] = lowest_bit(arriving[h] & ~first_pair[h]);
+      end else begin
+        second_channel[6*h +: 6] = 6'd0;
+      end
     end
   end
 

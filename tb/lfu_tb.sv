@@ -1803,9 +1803,8 @@ module lfu_tb;
 
   // Module 0 faults and is re-armed while channel 0 stays on module 1. A
   // fault of modules 1 to 5 then moves all six channels onto module 0 in one
-  // cycle. The specification allows the sixth first beat at F0+8, one past
-  // the replay bound, so the model holds these replays to 8 and the run
-  // reports the delay as a figure for the sign-off goal to judge.
+  // cycle, and module 0 sends the second first beat at F2, so the six leave
+  // in F2 to F7.
   task automatic case_six_onto_one();
     longint f0;
     int latency;
@@ -1839,6 +1838,8 @@ module lfu_tb;
     $display("six onto one: %0d replays started on module 0, first beats at F0 +%s, the last at F0+%0d", started, figures, worst);
     if (worst > six_worst)
       six_worst = worst;
+    if (worst > 7)
+      fail($sformatf("six onto one: the last first beat at F0+%0d, over 7", worst));
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
     if (!model.credit_held_since(0, f0))
@@ -1894,6 +1895,8 @@ module lfu_tb;
     $display("six from two faults: %0d replays started on module 0, first beats (channel:cycles after its F0)%s", started, figures);
     if (worst > six_worst)
       six_worst = worst;
+    if (worst > 7)
+      fail($sformatf("six from two faults: a first beat %0d cycles after its F0, over 7", worst));
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
     if (model.moved_f0[2] != f0)
