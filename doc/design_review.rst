@@ -165,9 +165,11 @@ them in the same form.
     review, case 5).                                      newest received beat came on an earlier
                                                           faulted module. A departed flag per entry,
                                                           marking in F1 without the retirement wait.
-2   Six replays onto one survivor after a        serious  Not fixed (listed below).                        bench ``test=multi_fault``
-    re-arm start the sixth first beat at F0+8,
-    one past the specification's seven.
+2   Six replays onto one survivor after a        serious  Where six first beats wait on one egress and     bench ``test=multi_fault``
+    re-arm start the sixth first beat at F0+8,            none is granted, a second one from another       (``six_replay_latency_cycles`` 7,
+    one past the specification's seven.                   spare bus goes from the bus straight into the    both six-replay cases)
+                                                          ``adp_tx`` register in F1 and leaves in F2, so
+                                                          the six leave in F2 to F7 (below).
 3   The 4-bit generation aliases after 16        serious  System rule: at most three re-arms within the    ``model/link_messages.m``
     poisonings of one entry, and re-arms make             longest response time, which bounds the          (``hazard-generation``);
     the number of faults unbounded.                       poisonings at 15. The generation stays at 4      bench ``test=tracker``,
@@ -175,22 +177,16 @@ them in the same form.
                                                           tracker field of the beat format.
 === ============================================ ======== ================================================ =====================================
 
-Open findings
--------------
-
-Second review, case 3, is fixed for loss and for the poison rate, but a
-module that carries two channels after a remap can hold one channel's beats
-behind the other's while that one has no fabric credit. This is a
-throughput limit in degraded operation, not a deadlock, as long as each
-fabric channel returns its credits independently of the others.
-
-Six replays waiting on one module can send the sixth first beat at F0+8,
-one cycle past the specification's bound of seven. In the plainest case a
+Six replays waiting on one module sent the sixth first beat at F0+8, one
+cycle past the specification's bound of seven. In the plainest case a
 re-armed survivor that carries none of the six channels sees the other five
 modules fault in one cycle. The fixes of the third review bring every case
-of five replays inside the bound, but not six: one egress sends one beat per
-cycle and the first replayed beat leaves at F3 at the earliest. Three fixes
-were weighed and none was taken:
+of five replays inside the bound, but not six, because one egress sent one
+beat per cycle and the first replayed beat left at F3 at the earliest. The
+same miss arises from faults one cycle apart: modules 2 and 3 fault
+together, their channels go to two targets and neither is in its target's
+F0 grant, and then modules 1, 4 and 5 fault, so that all six first beats
+wait on the re-armed module 0 with none granted. Three fixes were weighed:
 
 * A re-armed module takes its home channel back. Moving a channel between
   two healthy modules loses beats: the far adapter of the old carrier may
@@ -206,11 +202,33 @@ were weighed and none was taken:
   the bank read, which already carries the longest path (about 510 ps of
   RAM, bus and wire), and it changes the replay latency of a single fault
   from 3 to 2, which the neighbors would see.
-* Only when all six channels move, a second first beat goes from another
-  spare bus straight into the ``adp_tx`` register in F1. The path (RAM,
-  bus, wire and the CRC tree, about 710 ps) fits, but the egress would take
-  two beats in one cycle, which its credit, window and sequence counting do
-  not allow. It is the candidate if the case has to be closed.
+* Only where six first beats wait on one egress, a second first beat goes
+  from another spare bus straight into the ``adp_tx`` register in F1.
+
+The third was taken, as the specification describes under "Six first beats
+on one egress". The egress counts two takes in F1 for its credits and
+window, the sequence number still advances once per cycle because the two
+beats enter ``adp_tx`` in F1 and F2, and the grant names both channels, so
+both banks advance. The second beat is beat 0 of a flit and has no CRC
+field, so the CRC tree stays off its path, and a second CRC unit finds its
+CRC state from ``adp_tx`` a cycle later, before the origin's next beat can
+reach T4. The path is the replay read with the three-bus select and an OR
+in front of the ``adp_tx`` register instead of the T3 select, about 530 ps
+of the 943 ps. The second grant needs three adapter credits at F0, and with
+fewer the sixth first beat still leaves at F0+8. Every case of five or fewer
+first beats is unchanged, since the second grant needs six waiting. In the
+bench's ``multi_fault`` run the six first beats leave at F0+2 to F0+7 in the
+plain case and at most seven cycles after their own F0 in the spread case,
+where both gave F0+8 before, and every other run's figures are as they were.
+
+Open findings
+-------------
+
+Second review, case 3, is fixed for loss and for the poison rate, but a
+module that carries two channels after a remap can hold one channel's beats
+behind the other's while that one has no fabric credit. This is a
+throughput limit in degraded operation, not a deadlock, as long as each
+fabric channel returns its credits independently of the others.
 
 Third review, case 3, in the receive direction: three receive buses are
 shared by the six receive stages, and a stage keeps its bus while it has a

@@ -343,7 +343,9 @@ free, with these exceptions:
 * The first beat of a replay goes ahead of every other beat. First beats go
   in the order of their F0, oldest first, and in channel order within one
   F0. A first beat may wait one cycle in an F0 in which the channel that
-  shares its spare bus (channel *c* xor 1) moves.
+  shares its spare bus (channel *c* xor 1) moves. Where six first beats
+  wait on one module, one of them may leave a cycle ahead of this order
+  (below).
 * A module with a first beat waiting sends a beat in every cycle in which it
   holds an adapter credit and window room.
 * A channel with a beat ready is never passed over for more than 16 beats of
@@ -352,13 +354,21 @@ free, with these exceptions:
 Each module that becomes a target in F0 can send one first beat in F3, and
 the others follow one per cycle from F4. Each replay that starts sends its
 first beat within seven cycles of its F0 (replay latency, three for a single
-fault) while at most five replays wait on one module, however their faults
-are spread over cycles. Six replays that start on one module in the same F0
-send their first beats in F3 to F8, one cycle past the bound, which is an
-open point of the design review. Beats of different channels may interleave
-inside flits: each beat names its origin, flit and index, the CRC is kept
-per origin, and retirement needs only the sequence number of each flit's
-beat 15.
+fault), however the faults are spread over cycles.
+
+Six first beats can wait on one module only when it carries no other
+channel, for example a re-armed module when the other five fault in one
+cycle. Such a module sends all six by F0+7 if it holds at least three
+adapter credits at F0 and fewer than 254 beats in its window, and with
+fewer credits the sixth may leave at F0+8. Where none of the six has left
+or been granted before F0, one of them leaves in F2, ahead of the beat in
+F3: the lowest channel that moves to the module in that F0 on another spare
+bus than the beat in F3 (channels 2\ *b* and 2\ *b* + 1 share bus *b*).
+The six then leave in F2 to F7.
+
+Beats of different channels may interleave inside flits: each beat names
+its origin, flit and index, the CRC is kept per origin, and retirement
+needs only the sequence number of each flit's beat 15.
 
 Orphans and poison
 ~~~~~~~~~~~~~~~~~~

@@ -155,14 +155,70 @@ new channels at once, so at most one of them has its bus partner elsewhere,
 its F0 grant is made, and cycle *p* + 1 takes the fifth beat. Where faults
 are spread, a first beat can lose the F0 cycle to its bus partner's move,
 and the argument then rests on the slack that the spread gives. The bench's
-``multi_fault`` run measures it. Six beats can need one cycle more, so the
-sixth first beat can leave at F0+8. All six start in one F0 when a re-armed survivor that carries
-none of the six channels sees the other five modules fault in one cycle.
-This stays an open finding of the design review. After the first beats the egress serves its channels in turn. Beats
+``multi_fault`` run measures it. After the first beats the egress serves its channels in turn. Beats
 of different channels may interleave inside flits, since each beat names
 its origin, flit and index, the CRC is kept per origin, and retirement reads
 only the sequence number of each flit's beat 15. An open flit therefore
 never blocks a module when its channel has no beat ready.
+
+Six first beats on one egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six first beats that wait on one egress with none of them granted need one
+take more than cycles F1 to F5 give, so the sixth would leave at F0+8. In
+the plainest case a re-armed survivor that carries none of the six
+channels sees the other five modules fault in one cycle. Spread faults can
+do the same. When modules 2 and 3 fault together and their channels go to
+two different targets, neither channel is in its target's F0 grant,
+because its bus partner goes elsewhere. If modules 1, 4 and 5 then fault in
+the next cycle, all six channels wait on the re-armed module 0 and none has
+been granted.
+
+For this case the egress takes two first beats in F1. In F0 the sequencer
+checks, for each target, whether every channel either waits on it with a
+first beat or moves to it with a replay. If so, it names a second channel
+beside the F0 grant: the lowest channel that moves to the target on another
+spare bus than the F0 grant's channel. The egress grants both. The F0
+grant's beat goes through T3 and T4 as usual and leaves in F3. The second
+beat goes from its bus straight into the ``adp_tx`` register in F1, with its
+sequence number stamped there, and leaves in F2. The other four are granted
+from F1 and leave in F4 to F7. In the plain case the order on ``adp_tx`` is
+channel 2 in F2, then channels 0, 1, 3, 4 and 5.
+
+The egress makes the second grant only when all of these hold in F0:
+
+* the F0 grant is the sequencer's first channel, with no older first beat
+  ready;
+* no grant of its own is in flight from the cycle before F0;
+* it holds at least three adapter credits and has fewer than 254 beats in
+  its window.
+
+The second condition keeps T4 empty in F1, which frees the ``adp_tx``
+register for the second beat. It always holds when six first beats wait,
+because a grant from the cycle before would name a channel that the target
+already carries, and that channel is then either not a first beat or
+already granted. The RTL still checks it, since it is one flop. The third
+condition covers both takes in F1 together with the check of the grant
+made in F1, which counts only one.
+
+Adapter credits and the window count both takes in F1. The sequence number
+still advances by one per cycle, since the two beats enter the ``adp_tx``
+register in F1 and F2. The grant names both channels, on two different
+spare buses, so both banks read and advance as for any taken grant. No
+other egress drives those buses in F1, because the target carries every
+channel.
+
+A replay starts at beat 0 of a flit, so the second beat carries no CRC
+field and stays off the CRC tree. A second CRC unit in the egress computes
+its CRC state in F2 from the ``adp_tx`` register, from the initial value,
+and writes it into the state of its origin. That is in time, because the
+origin's next beat can be granted in F1 at the earliest, taken in F2 and
+stamped in F3. The beat in T4 in F2 is the F0 grant's, which has another
+origin, so the two writes never meet.
+
+With fewer than three adapter credits at F0 the egress makes no second
+grant, and the sixth first beat leaves at F0+8 as before. Every case with
+five or fewer first beats on an egress is untouched.
 
 The credit stop is one OR and one AND from the registered fault to the
 credit register, which meets the one-cycle bound. Credits stay stopped from
@@ -401,6 +457,10 @@ Replay read: RAM clock-to-output 218 ps     about 510 ps
 (240 with the 10% derate), bus select 60,
 up to 220 um of wire 150, setup and
 uncertainty 60
+Second first beat: as the replay read,      about 530 ps
+with the three-bus select and the OR with
+T4's beat in front of the ``adp_tx``
+register instead of the T3 select
 Replay address: registered fault and rewind about 250 ps
 pointer to the RAM address pins, 50 ps
 setup, within the column
@@ -414,9 +474,10 @@ Register port: 4.0 ns outside of 10 ns      6 ns inside
 
 The F0 grant of each target runs from the registered faults through the
 target rule, the moving channels and a lowest-channel pick into the grant
-and select registers of the south band. It is longer than the replay
-address path and has no figure from synthesis yet, so it is the first path
-to read in the next timing report.
+and select registers of the south band. The second first beat adds a
+second lowest-channel pick behind the first and a six-input AND beside it.
+The path is longer than the replay address path and has no figure from
+synthesis yet, so it is the first path to read in the next timing report.
 
 Setup uncertainty is 3% of the period (28.3 ps) and hold uncertainty 8 ps.
 On-chip variation is 5% on cells and nets. SLVT cells may be at most 35% of
