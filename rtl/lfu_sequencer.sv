@@ -3,9 +3,10 @@
 // one cycle (F0) as one event. At F0 it moves the channels of each faulted
 // module to its target and starts the eight-cycle credit stop, and in F1 it
 // asks for the orphan marking of every channel. It also names each target's
-// first replayed beat in F0, and a second one for a target that would hold
-// six first beats, and keeps the age order of the first beats that wait. It is a Moore machine: every output is a register or a decode of
-// registers, and the inputs only steer the next state.
+// first replayed beat in F0, and a second one where six would wait, and
+// keeps the age order of the first beats that wait. It is a Moore machine:
+// every output is a register or a decode of registers, and the inputs only
+// steer the next state.
 module lfu_sequencer
   import lfu_pkg::*;
 (
@@ -153,9 +154,9 @@ module lfu_sequencer
     end
   end
 
-  // A target that will hold six first beats, none of them granted, also
-  // names a second one on another spare bus, which its egress sends
-  // straight into adp_tx. One egress alone would send the sixth at F0+8.
+  // A target on which all six channels would wait with a first beat also
+  // gets a second one on another spare bus, which its egress sends straight
+  // into adp_tx, because one beat a cycle would send the sixth at F0+8.
   logic [5:0] waiting [6];
   logic [5:0] first_pair [6];
 
