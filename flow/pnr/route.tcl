@@ -75,6 +75,31 @@ read_db $::env(PNR_DIR)/[dict get {global cts.odb hold grt_setup.odb} $step]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed capacitance
+# Signal layers take the platform's capacitance times the ratio that the
+# fourth pass measured from routed to estimated.
+set rc_source [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_text [read $rc_source]
+close $rc_source
+regexp {^M(\d+)-M(\d+)$} $::env(PNR_SIGNAL_LAYERS) -> lowest highest
+set signal_layers {}
+for { set level $lowest } { $level <= $highest } { incr level } {
+  lappend signal_layers M$level
+}
+set scaled_layers {}
+foreach {line layer resistance capacitance} [regexp -all -inline -line \
+    {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $rc_text] {
+  if { $layer in $signal_layers } {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $::env(PNR_GRT_CAP_SCALE)}]
+    lappend scaled_layers $layer
+  }
+}
+if { [llength $scaled_layers] == 0 } {
+  utl::error FLW 55 "no signal layer capacitance found in setRC.tcl"
+}
+record "signal layer capacitance x$::env(PNR_GRT_CAP_SCALE) on $scaled_layers"
 set_routing_layers -signal $::env(PNR_SIGNAL_LAYERS) -clock $::env(PNR_CLOCK_LAYERS)
 set_dont_use $::env(PNR_DONT_USE)
 
