@@ -102,6 +102,10 @@ package lfu_ref_pkg;
     bit replay_bounded[CHANNELS];
     int replay_limit[CHANNELS];
     bit replay_six[CHANNELS];
+    bit replay_short[CHANNELS];
+    longint six_f0[CHANNELS];
+    longint six_given[CHANNELS];
+    longint six_held[CHANNELS];
     longint moved_f0[CHANNELS];
     int passed_over[CHANNELS];
     int passed_over_worst;
@@ -262,6 +266,8 @@ package lfu_ref_pkg;
         replay_bounded[m] = 0;
         replay_limit[m] = 7;
         replay_six[m] = 0;
+        replay_short[m] = 0;
+        six_f0[m] = -1;
         moved_f0[m] = -100;
         passed_over[m] = 0;
         strict_channel[m] = -1;
@@ -462,6 +468,7 @@ package lfu_ref_pkg;
             replay_first_beat[c] = -1;
             replay_limit[c] = 7;
             replay_six[c] = 0;
+            replay_short[c] = 0;
             passed_over[c] = 0;
             if (tx_next[c] < replay_end[c]) begin
               replay_f0[c] = f0;
@@ -482,22 +489,32 @@ package lfu_ref_pkg;
                                        && carrier[strict_channel[t] ^ 1] != t))
           strict_channel[t] = -1;
 
-      // Six replays waiting on one module send a second first beat at F2,
-      // which needs three adapter credits at F0; with fewer the sixth first
-      // beat may leave at F0+8. They are measured apart.
+      // Six replays waiting on one module send a second first beat at F2.
+      // That needs three credits counted at F0: those given up to F0-2 less
+      // the beats taken. Beats taken but not yet seen on adp_tx are not
+      // subtracted. A target has none where all six first beats are untaken,
+      // and where one of them is taken the other five need no second grant.
+      // Later credits are checked in tick. Without them the sixth first beat
+      // may leave at F0+8, and such replays stay out of the latency figures.
       for (int t = 0; t < CHANNELS; t++) begin
         int waiting;
         waiting = 0;
         for (int c = 0; c < CHANNELS; c++)
           if (carrier[c] == t && replay_f0[c] >= 0)
             waiting++;
-        if (waiting >= 6)
+        if (waiting >= 6) begin
+          six_f0[t] = credit_count(t) >= 3 ? f0 : -1;
+          six_given[t] = credits_given[t];
+          six_held[t] = credit_count(t);
+          $display("replay: six first beats waiting on module %0d, %0d adapter credits counted at F0 %0d", t,
+                   credit_count(t), f0);
           for (int c = 0; c < CHANNELS; c++)
             if (carrier[c] == t && replay_f0[c] >= 0) begin
               replay_six[c] = 1;
-              if (credit_count(t) - $countones(credit_recent[t]) < 3)
-                replay_limit[c] = 8;
+              if (credit_count(t) < 3)
+                six_short(c);
             end
+        end
       end
     endfunction
 
@@ -518,6 +535,29 @@ package lfu_ref_pkg;
         end
     endfunction
 
+    function void six_short(int c);
+      replay_limit[c] = 8;
+      replay_short[c] = 1;
+    endfunction
+
+    // Credits for the six first beats after F0: counted with the three held
+    // at F0, the fourth must be given by F0+1, the fifth by F0+2 and the
+    // sixth by F0+3
+    function void six_credit_check();
+      for (int t = 0; t < CHANNELS; t++)
+        if (six_f0[t] >= 0 && now >= six_f0[t] + 1) begin
+          if (six_held[t] + credits_given[t] - six_given[t] < 3 + now - six_f0[t]) begin
+            $display("replay: module %0d short of adapter credit at F0+%0d for six first beats", t, now - six_f0[t]);
+            for (int c = 0; c < CHANNELS; c++)
+              if (carrier[c] == t && replay_six[c] && replay_f0[c] >= 0)
+                six_short(c);
+            six_f0[t] = -1;
+          end
+          else if (now >= six_f0[t] + 3)
+            six_f0[t] = -1;
+        end
+    endfunction
+
     // The replay bounds hold only where the target had an adapter credit in
     // every cycle from F0. A credit may take a few cycles to reach the
     // unit's count, so those given in the last three cycles are left out.
@@ -528,6 +568,7 @@ package lfu_ref_pkg;
     // Per-cycle checks that do not wait for a beat
     function void tick();
       update_blocked();
+      six_credit_check();
       for (int c = 0; c < CHANNELS; c++)
         if (!fab_out_usable[c])
           rx_obstructed[c] = now;
@@ -811,13 +852,16 @@ package lfu_ref_pkg;
                          o, m, latency, replay_limit[o]));
         if (bounded)
           first_beat_order(m, o);
-        if (bounded)
+        if (bounded && replay_short[o])
+          $display("replay: channel %0d on module %0d, first beat %0d cycles after F0 (six waiting, short of adapter credit for the second, not counted)",
+                   o, m, latency);
+        else if (bounded)
           $display("replay: channel %0d on module %0d, first beat %0d cycles after F0, %0d beats unacknowledged", o, m,
                    latency, log_origin[m].size());
         else
           $display("replay: channel %0d on module %0d, first beat %0d cycles after F0 (target short of credit, not counted)",
                    o, m, latency);
-        if (bounded) begin
+        if (bounded && !replay_short[o]) begin
           if (latency > replay_worst)
             replay_worst = latency;
           if (replay_six[o] && latency > six_replay_worst)

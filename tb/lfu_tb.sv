@@ -1649,10 +1649,12 @@ module lfu_tb;
   task automatic test_multi_fault();
     bit [5:0] sets[3];
     int spreads[7][3];
+    int credit_cases[5][2];
     sets[0] = 6'b010010;
     sets[1] = 6'b101101;
     sets[2] = 6'b110111;
     spreads = '{'{100, 1, 1}, '{1, 1, 1}, '{2, 1, 1}, '{1, 2, 2}, '{3, 1, 2}, '{2, 3, 1}, '{4, 3, 3}};
+    credit_cases = '{'{1, 0}, '{2, 0}, '{3, 0}, '{3, 2}, '{3, 3}};
     start_unit(4, 40);
     model.fab_out_credit_full = 1;
     for (int i = 0; i < 3; i++) begin
@@ -1707,7 +1709,9 @@ module lfu_tb;
       traffic_defaults();
     end
 
-    // Six replays onto one module after its re-arm, from one F0 and from two
+    // Six replays onto one module after its re-arm: from one F0, from two
+    // one and two cycles apart, with few adapter credits around F0, and from
+    // a single fault. The figure leaves out the cases short of credit.
     six_worst = 0;
     restart_unit(5);
     case_six_onto_one();
@@ -1715,6 +1719,22 @@ module lfu_tb;
     traffic_defaults();
     restart_unit(5);
     case_six_spread();
+    quiesce(6000);
+    traffic_defaults();
+    for (int parity = 0; parity < 2; parity++) begin
+      restart_unit(5);
+      case_six_two_apart(parity);
+      quiesce(6000);
+      traffic_defaults();
+    end
+    foreach (credit_cases[i]) begin
+      restart_unit(5);
+      case_six_credits(credit_cases[i][0], credit_cases[i][1]);
+      quiesce(6000);
+      traffic_defaults();
+    end
+    restart_unit(5);
+    case_six_single_fault();
     quiesce(6000);
     traffic_defaults();
     $display("FIGURE six_replay_latency_cycles %0d", six_worst);
@@ -1905,6 +1925,176 @@ module lfu_tb;
       fail("bench: module 0 ran short of adapter credit after the faults, so the replay bound was not checked");
     cycles(300);
     rearm(6'b111110);
+    cycles(200);
+  endtask
+
+  // Latencies of the first beats of the channels that moved from F0 on, each
+  // from the F0 of its last move
+  task automatic six_latencies(longint f0, int survivor, output int started, output int earliest, output int worst,
+                               output string figures);
+    int latency;
+    started = 0;
+    earliest = 100;
+    worst = 0;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.carrier[c] != survivor)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected %0d", c, model.carrier[c], survivor));
+      if (model.replay_first_beat[c] < model.moved_f0[c] || model.moved_f0[c] < f0)
+        continue;
+      latency = int'(model.replay_first_beat[c] - model.moved_f0[c]);
+      figures = {figures, $sformatf(" %0d:%0d", c, latency)};
+      started++;
+      if (latency < earliest)
+        earliest = latency;
+      if (latency > worst)
+        worst = latency;
+    end
+  endtask
+
+  // Channels 0 and 2 to 5 on module 2 and channel 1 on module 1, with the
+  // other four modules re-armed. Modules 0, 1, 2 and 4 fault together, so
+  // channel 1 goes to module 5 and the others to module 3, and two cycles
+  // later module 3 faults and all six wait on module 5. In between,
+  // channels 0 and 1 want bus 0 for first beats of the same F0, so the
+  // faults are placed once on each parity of the cycles since reset.
+  task automatic case_six_two_apart(int parity);
+    longint f0;
+    int started;
+    int earliest;
+    int worst;
+    string figures;
+    cycles(300);
+    fault(6'b001000);
+    cycles(200);
+    rearm(6'b001000);
+    cycles(200);
+    fault(6'b010011);
+    cycles(200);
+    rearm(6'b000010);
+    cycles(200);
+    fault(6'b101000);
+    cycles(200);
+    rearm(6'b111001);
+    cycles(300);
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.carrier[c] != (c == 1 ? 1 : 2))
+        fail($sformatf("bench: channel %0d on module %0d before the faults two cycles apart", c, model.carrier[c]));
+    for (int m = 1; m <= 3; m++)
+      ack_hold[m] = 1;
+    cycles(8);
+    while (core_high_edges % 2 != parity)
+      cycles(1);
+    link_drop_request = 6'b010111;
+    cycles(2);
+    link_drop_request = 6'b001000;
+    cycles(30);
+    f0 = model.fault_f0[0];
+    if (model.fault_f0[3] != f0 + 2)
+      fail($sformatf("bench: second F0 %0d cycles after the first, expected 2", model.fault_f0[3] - f0));
+    six_latencies(f0, 5, started, earliest, worst, figures);
+    $display("six from faults two cycles apart, parity %0d: %0d replays started on module 5, first beats (channel:cycles after its F0)%s",
+             parity, started, figures);
+    if (worst > six_worst)
+      six_worst = worst;
+    if (worst > 7)
+      fail($sformatf("six from faults two cycles apart: a first beat %0d cycles after its F0, over 7", worst));
+    if (started != CHANNELS)
+      fail($sformatf("bench: %0d of 6 channels replayed onto module 5", started));
+    if (!model.credit_held_since(5, f0))
+      fail("bench: module 5 ran short of adapter credit after the faults, so the replay bound was not checked");
+    cycles(300);
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Six replays onto module 0 as in case_six_onto_one, but modules 1 to 5
+  // fault while the adapter of module 0, just trained again, has given held
+  // credits up to F0-2, one per cycle, and then withholds them for gap
+  // cycles from F0-1. With three and the fourth by F0+1 the six first beats
+  // leave in F2 to F7. With one or two the module makes no second grant,
+  // and with the fourth only at F0+2 it cannot grant in F2, so the sixth
+  // leaves at F0+8. Those cases are outside the bound's precondition and
+  // stay out of the figure.
+  task automatic case_six_credits(int held, int gap);
+    longint f0;
+    int started;
+    int earliest;
+    int worst;
+    string figures;
+    cycles(300);
+    fault(6'b000001);
+    cycles(200);
+    if (model.carrier[0] != 1)
+      fail($sformatf("bench: channel 0 on module %0d after the fault of module 0, expected 1", model.carrier[0]));
+    for (int m = 1; m < CHANNELS; m++)
+      ack_hold[m] = 1;
+    fork
+      reg_write_task(12'h018, 32'h0000_0001);
+    join_none
+    while (!link_state[0])
+      @(posedge core_clk);
+    cycles(held - 1);
+    link_drop_request = 6'b111110;
+    if (gap > 0) begin
+      tx_credit_budget[0] = 0;
+      cycles(gap);
+      tx_credit_budget[0] = -1;
+    end
+    cycles(30);
+    f0 = model.fault_f0[1];
+    if (model.six_held[0] != held)
+      fail($sformatf("bench: module 0 held %0d adapter credits at F0, expected %0d", model.six_held[0], held));
+    six_latencies(f0, 0, started, earliest, worst, figures);
+    $display("six onto one with %0d adapter credits at F0%s: %0d replays started on module 0, first beats (channel:cycles after F0)%s",
+             held, gap > 0 ? $sformatf(" and the next at F0+%0d", gap - 1) : "", started, figures);
+    if (started != CHANNELS)
+      fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
+    if (held >= 3 && gap <= 2) begin
+      if (worst > six_worst)
+        six_worst = worst;
+      if (earliest != 2 || worst > 7)
+        fail($sformatf("six onto one with %0d credits: first beats from F0+%0d to F0+%0d, expected F0+2 to F0+7", held,
+                       earliest, worst));
+    end
+    else if (worst != 8)
+      fail($sformatf("six onto one with %0d credits, the next at F0+%0d: the last first beat at F0+%0d, expected F0+8",
+                     held, gap - 1, worst));
+    cycles(300);
+    rearm(6'b111110);
+    cycles(200);
+  endtask
+
+  // Modules 1 to 5 fault onto module 0 and module 1 is re-armed. A fault of
+  // module 0 alone then moves all six channels onto module 1, so this single
+  // fault sends a first beat at F2 and the sixth at F7.
+  task automatic case_six_single_fault();
+    longint f0;
+    int started;
+    int earliest;
+    int worst;
+    string figures;
+    cycles(300);
+    fault(6'b111110);
+    cycles(200);
+    rearm(6'b000010);
+    cycles(300);
+    fault(6'b000001);
+    f0 = model.fault_f0[0];
+    cycles(30);
+    six_latencies(f0, 1, started, earliest, worst, figures);
+    $display("six from a single fault: %0d replays started on module 1, first beats (channel:cycles after F0)%s", started,
+             figures);
+    if (worst > six_worst)
+      six_worst = worst;
+    if (started != CHANNELS)
+      fail($sformatf("bench: %0d of 6 channels replayed onto module 1", started));
+    if (earliest != 2 || worst != 7)
+      fail($sformatf("six from a single fault: first beats from F0+%0d to F0+%0d, expected F0+2 to F0+7", earliest, worst));
+    if (!model.credit_held_since(1, f0))
+      fail("bench: module 1 ran short of adapter credit after the fault, so the replay bound was not checked");
+    cycles(300);
+    rearm(model.faulted_mask());
     cycles(200);
   endtask
 
@@ -3821,6 +4011,7 @@ module lfu_tb;
     watchdog_cycles = 60000;
     case (test_name)
       "workload": watchdog_cycles = 40000;
+      "multi_fault": watchdog_cycles = 100000;
       "reset_min": watchdog_cycles = 40000;
       "reset_alone": watchdog_cycles = 20000;
       default: ;
