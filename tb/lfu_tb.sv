@@ -197,6 +197,7 @@ module lfu_tb;
   int fab_out_grants_left[CHANNELS];
   int late_requests;
   int six_worst;
+  bit [1:0] six_bus_outcomes;
   beat_t watch_beat;
   bit watch_seen;
   int fab_requests_left[CHANNELS];
@@ -1721,12 +1722,15 @@ module lfu_tb;
     case_six_spread();
     quiesce(6000);
     traffic_defaults();
+    six_bus_outcomes = 0;
     for (int parity = 0; parity < 2; parity++) begin
       restart_unit(5);
       case_six_two_apart(parity);
       quiesce(6000);
       traffic_defaults();
     end
+    if (six_bus_outcomes != 2'b11)
+      fail("bench: the faults two cycles apart did not give bus 0 to each of channels 0 and 1 once");
     foreach (credit_cases[i]) begin
       restart_unit(5);
       case_six_credits(credit_cases[i][0], credit_cases[i][1]);
@@ -1856,6 +1860,8 @@ module lfu_tb;
         worst = latency;
     end
     $display("six onto one: %0d replays started on module 0, first beats at F0 +%s, the last at F0+%0d", started, figures, worst);
+    if (figures != " 3 4 2 5 6 7")
+      fail($sformatf("six onto one: first beats at F0 +%s by channel, expected 3 4 2 5 6 7", figures));
     if (worst > six_worst)
       six_worst = worst;
     if (worst > 7)
@@ -1913,6 +1919,8 @@ module lfu_tb;
         worst = latency;
     end
     $display("six from two faults: %0d replays started on module 0, first beats (channel:cycles after its F0)%s", started, figures);
+    if (figures != " 0:3 1:5 2:5 3:2 4:6 5:7")
+      fail($sformatf("six from two faults: first beats%s, expected 0:3 1:5 2:5 3:2 4:6 5:7", figures));
     if (worst > six_worst)
       six_worst = worst;
     if (worst > 7)
@@ -1930,11 +1938,9 @@ module lfu_tb;
 
   // Latencies of the first beats of the channels that moved from F0 on, each
   // from the F0 of its last move
-  task automatic six_latencies(longint f0, int survivor, output int started, output int earliest, output int worst,
-                               output string figures);
+  task automatic six_latencies(longint f0, int survivor, output int started, output int worst, output string figures);
     int latency;
     started = 0;
-    earliest = 100;
     worst = 0;
     figures = "";
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1945,8 +1951,6 @@ module lfu_tb;
       latency = int'(model.replay_first_beat[c] - model.moved_f0[c]);
       figures = {figures, $sformatf(" %0d:%0d", c, latency)};
       started++;
-      if (latency < earliest)
-        earliest = latency;
       if (latency > worst)
         worst = latency;
     end
@@ -1961,9 +1965,9 @@ module lfu_tb;
   task automatic case_six_two_apart(int parity);
     longint f0;
     int started;
-    int earliest;
     int worst;
     string figures;
+    string expected;
     cycles(300);
     fault(6'b001000);
     cycles(200);
@@ -1992,9 +1996,22 @@ module lfu_tb;
     f0 = model.fault_f0[0];
     if (model.fault_f0[3] != f0 + 2)
       fail($sformatf("bench: second F0 %0d cycles after the first, expected 2", model.fault_f0[3] - f0));
-    six_latencies(f0, 5, started, earliest, worst, figures);
+    six_latencies(f0, 5, started, worst, figures);
     $display("six from faults two cycles apart, parity %0d: %0d replays started on module 5, first beats (channel:cycles after its F0)%s",
              parity, started, figures);
+
+    // Channel 1 gets bus 0 in the cycle between the faults and leaves at
+    // F0+2 of the second, or else the second grant sends channel 2 then
+    if (model.replay_first_beat[1] == f0 + 4) begin
+      six_bus_outcomes[1] = 1;
+      expected = " 0:3 1:4 2:4 3:5 4:6 5:7";
+    end
+    else begin
+      six_bus_outcomes[0] = 1;
+      expected = " 0:3 1:6 2:2 3:5 4:6 5:7";
+    end
+    if (figures != expected)
+      fail($sformatf("six from faults two cycles apart: first beats%s, expected%s", figures, expected));
     if (worst > six_worst)
       six_worst = worst;
     if (worst > 7)
@@ -2019,9 +2036,9 @@ module lfu_tb;
   task automatic case_six_credits(int held, int gap);
     longint f0;
     int started;
-    int earliest;
     int worst;
     string figures;
+    string expected;
     cycles(300);
     fault(6'b000001);
     cycles(200);
@@ -2045,21 +2062,21 @@ module lfu_tb;
     f0 = model.fault_f0[1];
     if (model.six_held[0] != held)
       fail($sformatf("bench: module 0 held %0d adapter credits at F0, expected %0d", model.six_held[0], held));
-    six_latencies(f0, 0, started, earliest, worst, figures);
+    six_latencies(f0, 0, started, worst, figures);
     $display("six onto one with %0d adapter credits at F0%s: %0d replays started on module 0, first beats (channel:cycles after F0)%s",
              held, gap > 0 ? $sformatf(" and the next at F0+%0d", gap - 1) : "", started, figures);
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 0", started));
-    if (held >= 3 && gap <= 2) begin
-      if (worst > six_worst)
-        six_worst = worst;
-      if (earliest != 2 || worst > 7)
-        fail($sformatf("six onto one with %0d credits: first beats from F0+%0d to F0+%0d, expected F0+2 to F0+7", held,
-                       earliest, worst));
-    end
-    else if (worst != 8)
-      fail($sformatf("six onto one with %0d credits, the next at F0+%0d: the last first beat at F0+%0d, expected F0+8",
-                     held, gap - 1, worst));
+    if (held < 3)
+      expected = " 0:3 1:4 2:5 3:6 4:7 5:8";
+    else if (gap > 2)
+      expected = " 0:3 1:4 2:2 3:6 4:7 5:8";
+    else
+      expected = " 0:3 1:4 2:2 3:5 4:6 5:7";
+    if (figures != expected)
+      fail($sformatf("six onto one with %0d credits: first beats%s, expected%s", held, figures, expected));
+    if (held >= 3 && gap <= 2 && worst > six_worst)
+      six_worst = worst;
     cycles(300);
     rearm(6'b111110);
     cycles(200);
@@ -2071,7 +2088,6 @@ module lfu_tb;
   task automatic case_six_single_fault();
     longint f0;
     int started;
-    int earliest;
     int worst;
     string figures;
     cycles(300);
@@ -2082,15 +2098,15 @@ module lfu_tb;
     fault(6'b000001);
     f0 = model.fault_f0[0];
     cycles(30);
-    six_latencies(f0, 1, started, earliest, worst, figures);
+    six_latencies(f0, 1, started, worst, figures);
     $display("six from a single fault: %0d replays started on module 1, first beats (channel:cycles after F0)%s", started,
              figures);
     if (worst > six_worst)
       six_worst = worst;
     if (started != CHANNELS)
       fail($sformatf("bench: %0d of 6 channels replayed onto module 1", started));
-    if (earliest != 2 || worst != 7)
-      fail($sformatf("six from a single fault: first beats from F0+%0d to F0+%0d, expected F0+2 to F0+7", earliest, worst));
+    if (figures != " 0:3 1:4 2:2 3:5 4:6 5:7")
+      fail($sformatf("six from a single fault: first beats%s, expected 0:3 1:4 2:2 3:5 4:6 5:7", figures));
     if (!model.credit_held_since(1, f0))
       fail("bench: module 1 ran short of adapter credit after the fault, so the replay bound was not checked");
     cycles(300);
