@@ -344,8 +344,8 @@ free, with these exceptions:
   in the order of their F0, oldest first, and in channel order within one
   F0. A first beat may wait one cycle in an F0 in which the channel that
   shares its spare bus (channel *c* xor 1) moves. Where six first beats
-  wait on one module, one of them may leave a cycle ahead of this order
-  (below).
+  wait on one module, the one that leaves in F2 goes ahead of this order,
+  and the other five keep it (below).
 * A module with a first beat waiting sends a beat in every cycle in which it
   holds an adapter credit and window room.
 * A channel with a beat ready is never passed over for more than 16 beats of
@@ -353,18 +353,55 @@ free, with these exceptions:
 
 Each module that becomes a target in F0 can send one first beat in F3, and
 the others follow one per cycle from F4. Each replay that starts sends its
-first beat within seven cycles of its F0 (replay latency, three for a single
-fault), however the faults are spread over cycles.
+first beat within seven cycles of its F0 (replay latency), however the
+faults are spread over cycles. For a single fault the replay latency is
+three, except where the fault moves all six channels onto one module, when
+one first beat leaves in F2 (below).
 
 Six first beats can wait on one module only when it carries no other
 channel, for example a re-armed module when the other five fault in one
-cycle. Such a module sends all six by F0+7 if it holds at least three
-adapter credits at F0 and fewer than 254 beats in its window, and with
-fewer credits the sixth may leave at F0+8. Where none of the six has left
-or been granted before F0, one of them leaves in F2, ahead of the beat in
-F3: the lowest channel that moves to the module in that F0 on another spare
-bus than the beat in F3 (channels 2\ *b* and 2\ *b* + 1 share bus *b*).
-The six then leave in F2 to F7.
+cycle or a few cycles apart. Where none of the six has been granted before
+F0, the module sends them in F2 to F7, in this order:
+
+* F2: the lowest channel that moves to the module in that F0 on another
+  spare bus than the beat of F3 (channels 2\ *b* and 2\ *b* + 1 share bus
+  *b*);
+* F3: the lowest channel that moves to the module in that F0;
+* F4 to F7: the other four, in the order of their F0 and then by channel.
+
+A first beat that waits from an earlier F0 and whose bus partner moves in
+this F0 leaves after the beat of F3 (its one-cycle wait). For example,
+channels 2 and 3 move to modules 0 and 1, and in the next cycle channels
+0, 1, 3, 4 and 5 move to module 0: the order on module 0 is then 3, 0, 2,
+1, 4 and 5. Where one of the six was granted in F0-1, it leaves in F2 and
+the other five follow from F3 in the order above.
+
+The bound of seven cycles for six first beats holds only where the
+module's adapter credits allow it. Let *G*\ (*t*) count the cycles up to
+*t* in which ``adp_tx_credit[m]`` was high since the last reset or re-arm,
+and *S* the beats sent on ``adp_tx[m]`` before F0. The module sends all six
+by F0+7 if fewer than 254 of the beats sent on *m* are left uncovered by
+the acknowledgements sampled up to F0-3, and:
+
+====== =====================
+Cycle  *G*\ (cycle) - *S*
+====== =====================
+F0-2   at least 3
+F0+1   at least 4
+F0+2   at least 5
+F0+3   at least 6
+====== =====================
+
+A credit of F0-1 or F0 counts only toward the later rows. An adapter that
+has returned three credits beyond the beats sent by F0-2 and asserts
+``adp_tx_credit[m]`` in every cycle from F0-1 meets the condition. With
+fewer than three by F0-2 no beat leaves in F2: the beat of F3 is the same
+as above and the other five follow in F4 to F8. With three and the fourth
+only at F0+2 the beats of F2 and F3 leave as above and the other four in F4
+and F6 to F8. Both outcomes assume a credit in every cycle from the first
+one after F0-2. An adapter that restarts its credits one per cycle after
+training has three by F0-2 only where its first credit came at F0-4 or
+earlier.
 
 Beats of different channels may interleave inside flits: each beat names
 its origin, flit and index, the CRC is kept per origin, and retirement

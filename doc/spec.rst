@@ -130,7 +130,9 @@ F3    stamp and CRC into ``adp_tx``: the first replayed beat
 ===== ==============================================================
 
 The replay latency is therefore three cycles for one fault, against the
-specification's seven. The F0 grant of a target names the lowest channel
+specification's seven. The exception is a single fault that moves all six
+channels onto one module, whose second first beat leaves in F2 (see "Six
+first beats on one egress" below). The F0 grant of a target names the lowest channel
 that moves to it and has a flit to replay. The spare bus carries one beat
 per cycle, so a channel is left out of that grant when its bus partner moves
 to another target, and in F0 an egress grants no channel whose bus partner
@@ -138,12 +140,18 @@ moves. A target that still has an older first beat ready grants that one
 instead. Every other first beat is granted from F1, when
 the carrier table has moved, and leaves from F4. An egress serves first
 beats ahead of all other beats, oldest F0 first and then by channel, and a
-spare bus that two modules want for first beats goes to the older one. A
-bank whose first beat waits keeps its address and reads again. In F0 no beat
+spare bus that two modules want for first beats goes to the older one.
+Between first beats of the same F0 the bus alternates as for any other
+beats: in the first cycle after core reset buses 0 and 2 favour the even
+channel of their pair and bus 1 the odd one, and each bus changes sides
+every cycle. A bank whose first beat waits keeps its address and reads
+again. In F0 no beat
 leaves a send queue, because the departed flags read in F1 must name
 exactly the beats that left before F0. Running replays keep taking beats in
 F0, and every healthy egress grants for F1 as in any other cycle, so an
-egress with a first beat waiting never idles.
+egress with a first beat waiting never idles. An egress whose own fault
+registers in F0 grants nothing in that cycle and takes nothing, its grant
+of F0-1 included, so it never makes an F0 grant or a second one.
 
 These rules are meant to let any five replays on one egress meet the
 bound, however their faults are spread. Take the first beats that wait on
@@ -172,34 +180,48 @@ do the same. When modules 2 and 3 fault together and their channels go to
 two different targets, neither channel is in its target's F0 grant,
 because its bus partner goes elsewhere. If modules 1, 4 and 5 then fault in
 the next cycle, all six channels wait on the re-armed module 0 and none has
-been granted.
+been granted. A single fault can do it too: once modules 1 to 5 have
+faulted onto module 0 and module 1 is re-armed, a fault of module 0 alone
+moves all six channels onto module 1.
 
 For this case the egress takes two first beats in F1. In F0 the sequencer
-checks, for each target, whether every channel either waits on it with a
-first beat or moves to it with a replay. If so, it names a second channel
-beside the F0 grant: the lowest channel that moves to the target on another
-spare bus than the F0 grant's channel. The egress grants both. The F0
-grant's beat goes through T3 and T4 as usual and leaves in F3. The second
-beat goes from its bus straight into the ``adp_tx`` register in F1, with its
-sequence number stamped there, and leaves in F2. The other four are granted
-from F1 and leave in F4 to F7. In the plain case the order on ``adp_tx`` is
-channel 2 in F2, then channels 0, 1, 3, 4 and 5.
+checks, for each target, whether every channel either moves to it in this
+F0 with a replay to send, or is already carried by it with its first beat
+not yet taken. A first beat granted in F0-1 is taken in F0, so it still
+counts. If so, the sequencer names a second channel beside the F0 grant's:
+the lowest channel that moves to the target in this F0 on another spare bus
+than the F0 grant's channel, which is the lowest channel that moves to it.
+The egress grants both when all of these hold in F0:
 
-The egress makes the second grant only when all of these hold in F0:
+* it makes its F0 grant, which it does when none of the first beats that it
+  already carries can be granted in F0;
+* it made no grant in F0-1;
+* its count holds at least three adapter credits, and it has fewer than 254
+  beats in its window.
 
-* the F0 grant is the sequencer's first channel, with no older first beat
-  ready;
-* no grant of its own is in flight from the cycle before F0;
-* it holds at least three adapter credits and has fewer than 254 beats in
-  its window.
+A first beat that the egress already carries cannot be granted in F0 when
+its bus partner moves in that cycle. In the spread case channel 2 waits on
+module 0 from the first F0, and its partner, channel 3, moves in the second
+F0, so channel 2 does not stop the F0 grant there. The second condition
+keeps T4 empty in F1, which frees the ``adp_tx`` register for the second
+beat. It also leaves out the case in which one of the six was granted in
+F0-1. The sequencer still counts that beat, but it leaves in F2 from its
+own grant, and the other five need no second grant. The bench meets this
+with faults two cycles apart: channels 0 and 2 to 5 on module 2 and channel
+1 on module 1, modules 0, 1, 2 and 4 fault (channel 1 to module 5, the
+others to module 3), and module 3 faults two cycles later. Channel 1 may
+win bus 0 from channel 0 in the cycle between and leave at F0+2 of the
+second fault, or lose it and be held back, and then channel 2 goes in F2 as
+the second beat. The third condition covers both takes in F1 together with
+the check of the grant made in F1, which counts only one.
 
-The second condition keeps T4 empty in F1, which frees the ``adp_tx``
-register for the second beat. It always holds when six first beats wait,
-because a grant from the cycle before would name a channel that the target
-already carries, and that channel is then either not a first beat or
-already granted. The RTL still checks it, since it is one flop. The third
-condition covers both takes in F1 together with the check of the grant
-made in F1, which counts only one.
+The six then leave on ``adp_tx`` in this order: the second channel in F2,
+the F0 grant's channel in F3, and the other four in F4 to F7, oldest F0
+first and then by channel. In the plain case that is channel 2, then 0, 1,
+3, 4 and 5. In the spread case it is channel 3, then 0, 2, 1, 4 and 5.
+Channel 2 leaves after channel 0, though its F0 is older, because it was
+held back in the second F0 while its partner moved. It still leaves at F0+5
+of its own F0.
 
 Adapter credits and the window count both takes in F1. The sequence number
 still advances by one per cycle, since the two beats enter the ``adp_tx``
@@ -216,9 +238,23 @@ origin's next beat can be granted in F1 at the earliest, taken in F2 and
 stamped in F3. The beat in T4 in F2 is the F0 grant's, which has another
 origin, so the two writes never meet.
 
-With fewer than three adapter credits at F0 the egress makes no second
-grant, and the sixth first beat leaves at F0+8 as before. Every case with
-five or fewer first beats on an egress is untouched.
+The bound of seven cycles for six first beats therefore rests on the
+adapter's credits. A credit asserted on ``adp_tx_credit`` is in the port
+register a cycle later and in the count a cycle after that, so the F0 check
+sees the credits asserted up to F0-2, less the beats taken. A credit of
+F0-1 or F0 is too late for the second grant. Three credits pay for the two
+takes in F1 and the grant made in F1. Each later grant is checked against
+the count and the port register, less the grant taken in that cycle, so the
+grants of F2, F3 and F4 need a fourth credit asserted by F0+1, a fifth by
+F0+2 and a sixth by F0+3. An adapter that asserts ``adp_tx_credit`` in
+every cycle from F0-1 meets this. The interface specification states the
+precondition at the port. A re-armed survivor is the usual case that
+misses it, because its adapter restarts credits from zero after training
+and returns them one per cycle. With fewer than three counted at F0 the
+egress makes no second grant and the sixth first beat leaves at F0+8. With
+three and the fourth only at F0+2 it cannot grant in F2, and the sixth also
+leaves at F0+8. Every case with five or fewer first beats on an egress is
+untouched.
 
 The credit stop is one OR and one AND from the registered fault to the
 credit register, which meets the one-cycle bound. Credits stay stopped from
@@ -476,8 +512,9 @@ The F0 grant of each target runs from the registered faults through the
 target rule, the moving channels and a lowest-channel pick into the grant
 and select registers of the south band. The second first beat adds a
 second lowest-channel pick behind the first and a six-input AND beside it.
-The path is longer than the replay address path and has no figure from
-synthesis yet, so it is the first path to read in the next timing report.
+The slack of this path, and that of the path from the spare buses into the
+``adp_tx`` register, will come from the next layout pass. Neither is
+measured yet.
 
 Setup uncertainty is 3% of the period (28.3 ps) and hold uncertainty 8 ps.
 On-chip variation is 5% on cells and nets. SLVT cells may be at most 35% of
