@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed twice against the requirements, from the plan alone,
 by working concrete cases through it, and the specification change for the
-orphan rule was reviewed a third time in the same way. The table keeps every finding in the
-specification's terms, with its fix and the test or run that covers it.
-Severity is *serious* where data is lost or corrupted, a request hangs, or
-a specification bound is missed, and *minor* otherwise.
+orphan rule was reviewed a third time in the same way. The documents of the
+six-replay change were reviewed once more (below). The table keeps every
+finding in the specification's terms, with its fix and the test or run that
+covers it. Severity is *serious* where data is lost or corrupted, a request
+hangs, or a specification bound is missed, and *minor* otherwise.
 
 First review
 ------------
@@ -165,11 +166,14 @@ them in the same form.
     review, case 5).                                      newest received beat came on an earlier
                                                           faulted module. A departed flag per entry,
                                                           marking in F1 without the retirement wait.
-2   Six replays onto one survivor after a        serious  Where six first beats wait on one egress and     bench ``test=multi_fault``
-    re-arm start the sixth first beat at F0+8,            none is granted, a second one from another       (``six_replay_latency_cycles`` 7,
-    one past the specification's seven.                   spare bus goes from the bus straight into the    both six-replay cases)
-                                                          ``adp_tx`` register in F1 and leaves in F2, so
-                                                          the six leave in F2 to F7 (below).
+2   Six replays onto one survivor after a re-arm serious  Where six first beats wait on one egress and     bench ``test=multi_fault``
+    start the sixth first beat at F0+8, one past          none is granted, a second one from another spare (``six_replay_latency_cycles`` 7 over
+    the specification's seven.                            bus goes from the bus straight into the          seven six-replay cases; three cases
+                                                          ``adp_tx`` register in F1 and leaves in F2, so   short of credit give F0+8, as stated)
+                                                          the six leave in F2 to F7 (below). The bound
+                                                          holds where the module's adapter credits meet
+                                                          the precondition that the interface
+                                                          specification gives (Replay).
 3   The 4-bit generation aliases after 16        serious  System rule: at most three re-arms within the    ``model/link_messages.m``
     poisonings of one entry, and re-arms make             longest response time, which bounds the          (``hazard-generation``);
     the number of faults unbounded.                       poisonings at 15. The generation stays at 4      bench ``test=tracker``,
@@ -214,12 +218,58 @@ field, so the CRC tree stays off its path, and a second CRC unit finds its
 CRC state from ``adp_tx`` a cycle later, before the origin's next beat can
 reach T4. The path is the replay read with the three-bus select and an OR
 in front of the ``adp_tx`` register instead of the T3 select, about 530 ps
-of the 943 ps. The second grant needs three adapter credits at F0, and with
-fewer the sixth first beat still leaves at F0+8. Every case of five or fewer
-first beats is unchanged, since the second grant needs six waiting. In the
-bench's ``multi_fault`` run the six first beats leave at F0+2 to F0+7 in the
-plain case and at most seven cycles after their own F0 in the spread case,
-where both gave F0+8 before, and every other run's figures are as they were.
+of the 943 ps. The second grant needs three adapter credits counted at F0,
+and the later grants need the fourth to sixth credits by F0+1 to F0+3.
+Without them the sixth first beat still leaves at F0+8. Every case of five
+or fewer first beats is unchanged, since the second grant needs six
+waiting. In the bench's ``multi_fault`` run the six first beats leave at
+F0+2 to F0+7 in the plain case and at most seven cycles after their own F0
+in the spread case, where both gave F0+8 before, and every other run's
+figures are as they were.
+
+Review of the six-replay change
+-------------------------------
+
+The documents changed for the second first beat were reviewed once more
+in the same way, from the documents alone. Each finding was then worked
+against the RTL, which needed no change.
+
+=== ============================================ ======== ================================================ =====================================
+#   Failing case                                 Severity Fix                                              Covered by
+=== ============================================ ======== ================================================ =====================================
+1   The conditions for the second first beat,    serious  Documents only. A first beat already carried is  bench ``test=multi_fault``: order
+    read literally, exclude the spread case that          held back in an F0 in which its bus partner      checked channel by channel in every
+    the specification claims for it, since                moves, so channel 2 does not stop the F0 grant.  six-replay case; faults two cycles
+    channel 2 waits there as an older first               The specification states the conditions as the   apart at most 7 after each channel's
+    beat. By that reading, faults two cycles              RTL checks them and the order of the six (F2 the F0, in both bus outcomes
+    apart also give F0+8 (channels 0 and 2 to 5           second channel, F3 the F0 grant, then F0 order).
+    on module 2 and channel 1 on module 1;                The interface gives that order and the spread
+    modules 0, 1, 2 and 4 fault, module 3 two             case's 3, 0, 2, 1, 4, 5. In the two-cycle case
+    cycles later). The interface allowed only             channel 1 either wins bus 0 between the faults
+    one beat to leave ahead of F0 order.                  and leaves in F2, or is held back, and the
+                                                          second grant sends channel 2 in F2.
+2   A re-armed survivor that holds one or two    serious  No RTL change. The interface states the bound's  bench ``test=multi_fault``: three
+    adapter credits at F0 makes no second grant,          precondition at the port: three credits beyond   credits, and three with the fourth at
+    so the sixth first beat still leaves at               the beats sent by F0-2, the fourth by F0+1, the  F0+1, F0+7; one, two, and three with
+    F0+8.                                                 fifth by F0+2 and the sixth by F0+3. The         the fourth at F0+2, F0+8 (not in the
+                                                          integration notes list it as a system rule.      figures)
+                                                          Cases outside it are checked against F0+8 and
+                                                          stay out of the latency figures.
+3   A single fault can give a replay latency of  minor    Stated as the exception in the specification and bench ``test=multi_fault`` (F2 to
+    2 (modules 1 to 5 fault onto module 0,                the interface. Only this case sends a first beat F7); ``test=failover``
+    module 1 is re-armed, module 0 faults                 at F2, so the figure of a single fault elsewhere (``replay_latency_cycles`` 3)
+    alone), where the documents say 3.                    stays 3.
+4   The specification said that the F0 grant     minor    The specification says that both slacks come     next layout pass (not run yet)
+    path has no figure from synthesis yet, and            from the next layout pass and are not measured
+    not where its slack and that of the                   yet.
+    bus-to-``adp_tx`` path will come from.
+=== ============================================ ======== ================================================ =====================================
+
+The review could not check from the documents whether a module grants in
+the F0 of its own fault, nor which of two modules gets a spare bus for
+first beats of the same F0. The specification now gives both from the RTL:
+a faulting module grants and takes nothing in its F0, and such a tie goes
+by the bus's alternation, counted from core reset.
 
 Open findings
 -------------

@@ -613,6 +613,15 @@ with its reason, in the interface specification.
   adapter on ``adp_rx`` only against a credit. The fabric and the
   adapters keep at most 31 credits outstanding toward the block on
   ``fab_out_credit`` and ``adp_tx_credit``.
+* Where faults can leave all six channels waiting on one module, that
+  module's adapter has returned at least three ``adp_tx_credit`` credits
+  beyond the beats sent on it by F0-2, and returns the fourth by F0+1, the
+  fifth by F0+2 and the sixth by F0+3 (a credit in every cycle from F0-1
+  does this). Otherwise the sixth first replayed beat can leave at F0+8,
+  one cycle past the replay bound. The usual case is a module re-armed
+  while the others carry the traffic: its adapter restarts its credits
+  one per cycle after training, so F0 must come four or more cycles after
+  its first credit.
 * The fabric leaves the link area (bits 127 to 96, the tracker field
   included) of every ``fab_in`` beat at zero.
 * ``scan_en`` and ``scan_mode`` are held low in functional operation.

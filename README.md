@@ -33,7 +33,7 @@ estimates.
 |---|---|---|---|
 | Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-7 (`15db9bc`) |
 | Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-7 |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault; F0+3 to F0+6 for five replays onto one module from spread faults; F0+2 to F0+7 for six replays onto one re-armed module from one fault, and at most 7 after their own F0 from two | bench `test=failover`, `test=directed`, signoff-7; bench `test=multi_fault` at `1ed92ea` (`signoff run signoff/lfu.toml --only lock,design,bench`) |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, signoff-7; bench `test=multi_fault` at `0617183` (`signoff run signoff/lfu.toml --only lock,design,bench`) |
 | Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-7 |
 | Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-7 |
 | Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-5 (`a2bcf08`); own check `withdrawn` on final-6b (own-7) |
