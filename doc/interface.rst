@@ -361,7 +361,8 @@ one first beat leaves in F2 (below).
 Six first beats can wait on one module only when it carries no other
 channel, for example a re-armed module when the other five fault in one
 cycle or a few cycles apart. Where none of the six has been granted before
-F0, the module sends them in F2 to F7, in this order:
+F0 and the module's adapter credits meet the condition below, the module
+sends them in F2 to F7, in this order:
 
 * F2: the lowest channel that moves to the module in that F0 on another
   spare bus than the beat of F3 (channels 2\ *b* and 2\ *b* + 1 share bus
