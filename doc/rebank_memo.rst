@@ -73,7 +73,10 @@ the tracker RAM pins from 13.4% on the first pass (signoff-4) to under
 1%. The specification's all-active figure for the macros, 4.0 mW per
 256x64 and 3.0 mW per 128x64, is 66 mW. The six-replay case misses its
 bound for a reason outside the memories: one egress sends one beat a
-cycle (``doc/design_review.rst``).
+cycle (``doc/design_review.rst``). Main's RTL sends a second first beat
+straight into ``adp_tx`` in that case and meets the bound under an adapter
+credit rule (bench run ci-fn3); its layout, the fifth pass, is not yet
+routed.
 
 The withdrawn shape is kept out mechanically. The flow builds a run-time
 copy of the platform without it (``flow/platform/make_platform.sh``), so a

@@ -98,8 +98,9 @@ out, because acknowledged flits have already left the bank, and the unit
 cannot see what the far adapter still holds. A safe move would need the far side to hold
 delivery from the home module until the old carrier's adapter has drained,
 or an adapter rule that reports when it holds no acknowledged beat. The
-interface has neither, so the six-replay case stays open and home channel
-back is not taken.
+interface has neither, so home channel back is not taken. The six-replay
+case was closed instead by a second first beat straight into ``adp_tx``
+(specification, "Six first beats on one egress").
 
 Not checked
 -----------

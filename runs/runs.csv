@@ -56,3 +56,5 @@ own-7,2026-12-25,15db9bc,own checks on final-6b,,,,,,,,"withdrawn vt_share (SLVT
 signoff-7,2026-12-25,15db9bc,whole sign-off run with --record on final-6b: SIGNOFF FAIL (rtl error),+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"2 h 5 min at -j 12; 25 checks pass; rtl's Yosys stopped by the kernel (out of memory: two stray sign-off runs beside it); goals open (six-replay latency 8 against 7, listed); lock N/A (clone outside the project folder); power 216.0 mW; runs/signoff.csv written; record fourth_pass.rst"
 signoff-7r,2026-12-25,15db9bc,sign-off --only rtl on final-6b,,,,,,,,"rtl 7 of 7 in 882 s (1008 of 65152 compare points on 20000 random cycles); run again because signoff-7's rtl session was stopped for want of memory; record fourth_pass.rst"
 release-1,2026-12-25,f18d32c,make release from a clean clone with an empty build folder (in progress),+5.4,0,+0.4,0,,,,"stages repeat the fourth pass exactly: place -269.6 ps 148141 instances; cts -18.3/+8.3 ps 152689; grt -0.6 then -7.5/+0.4 ps; routed -100.1 ps; ECO +5.4/+0.4 ps with a swap list identical to eco-6b; times: floorplan 7 min, global placement 47, place 3, cts 17, grt 27, detailed route 79, ECO 10; no verdict yet; record fourth_pass.rst"
+ci-fn3,2026-12-25,6f8712c,function checks (lock design bench coverage mutants) on the RTL with the second first beat,,,,,,,,"888 s at -j 4; bench 16/16 with bench_six_replay_latency_cycles 7 (8 before); coverage passes; mutants 27/30 and 16/20; SIGNOFF PARTIAL; record fifth_pass.rst"
+synth-6,2026-12-25,5b15f31,synthesis,-31.0,-0.15,-16.6,,,18113,139739,"fifth pass on the RTL with the second first beat (126688 logic cells); starting utilization 57.36% at its floorplan against 56 (listed); record fifth_pass.rst"

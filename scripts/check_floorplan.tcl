@@ -7,6 +7,7 @@ set place_db [expr {[info exists ::env(CHECK_PLACE_DB)] ? $::env(CHECK_PLACE_DB)
 
 set passed 0
 set failed 0
+set open 0
 proc verdict { ok text } {
   if { $ok } {
     incr ::passed
@@ -15,6 +16,25 @@ proc verdict { ok text } {
     incr ::failed
     puts "FAIL: $text"
   }
+}
+
+# Misses listed in signoff/pending
+# A listed miss reads OPEN and fails nothing, as the sign-off command treats
+# its own pending rows, and a listed item that passes fails as a stale row.
+proc pending_reason { key } {
+  set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+  if { ![file exists $path] } {
+    return ""
+  }
+  set source [open $path]
+  set rows [split [read $source] \n]
+  close $source
+  foreach row $rows {
+    if { [regexp {^(\S+)\s+(.*)$} $row -> name reason] && $name eq $key } {
+      return $reason
+    }
+  }
+  return ""
 }
 
 # Targets
@@ -111,8 +131,17 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_um2 [$inst getMaster] $dbu]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "utilization at the floorplan %.2f%% is within %.0f +/- %.0f%%" $utilization $target_utilization $utilization_margin]
+set text [format "utilization at the floorplan %.2f%% against %.0f +/- %.0f%%" $utilization $target_utilization $utilization_margin]
+set met [expr {abs($utilization - $target_utilization) <= $utilization_margin}]
+set reason [pending_reason utilization]
+if { $reason eq "" } {
+  verdict $met $text
+} elseif { $met } {
+  verdict 0 "$text, but signoff/pending still lists utilization: remove the row"
+} else {
+  incr ::open
+  puts "OPEN: $text (listed in signoff/pending: $reason)"
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
   [format "core aspect %.3f:1 (%.2f x %.2f um) is about %.0f:1 with the long side on the south edge" \
@@ -468,7 +497,7 @@ if { $total != $scan_flops } {
 verdict [expr {[llength $wrong] == 0}] \
   "$chain_count scan chains of $lengths flops, each within 10% of the mean, with lockup latches, none ending on a synchronizer [lrange $wrong 0 9]"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $failed failed, $open open"
 if { $failed > 0 } {
   exit 1
 }

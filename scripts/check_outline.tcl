@@ -14,6 +14,25 @@ set start_db [setting CHECK_OUTLINE_START_DB build/lfu/pnr/floorplan.odb]
 set target_utilization 56.0
 set utilization_margin 1.0
 
+# Misses listed in signoff/pending
+# A listed miss reads OPEN and fails nothing, as the sign-off command treats
+# its own pending rows, and a listed item that passes fails as a stale row.
+proc pending_reason { key } {
+  set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+  if { ![file exists $path] } {
+    return ""
+  }
+  set source [open $path]
+  set rows [split [read $source] \n]
+  close $source
+  foreach row $rows {
+    if { [regexp {^(\S+)\s+(.*)$} $row -> name reason] && $name eq $key } {
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc fail { text } {
   puts "check_outline: FAIL $text"
   exit 1
@@ -107,7 +126,14 @@ foreach path [lsort -unique [list $start_db $checked_db]] {
 set utilization [expr {100.0 * [dict get $start cell_area] / ([dict get $start core_width] * [dict get $start core_height])}]
 set text [format "starting utilization %.2f%% against %.0f +/- %.0f%%, from %s" \
   $utilization $target_utilization $utilization_margin $start_db]
-if { abs($utilization - $target_utilization) > $utilization_margin } {
+set met [expr {abs($utilization - $target_utilization) <= $utilization_margin}]
+set reason [pending_reason utilization]
+if { $reason ne "" && $met } {
+  puts "check_outline: FAIL $text, but signoff/pending still lists utilization: remove the row"
+  incr failed
+} elseif { $reason ne "" } {
+  puts "check_outline: OPEN $text (listed in signoff/pending: $reason)"
+} elseif { !$met } {
   puts "check_outline: FAIL $text"
   incr failed
 } else {

@@ -13,7 +13,7 @@ withdrawn.
 ![placement](doc/layout.png)
 
 The picture shows the placed design of the fourth pass (run place-5, on
-the current RTL), with the RAMs outlined and each standard cell coloured by
+the RTL of release 1.0, before the second first beat described below), with the RAMs outlined and each standard cell coloured by
 the unit of the registers it connects to (`make picture`). Routed pictures
 are in `runs/layout_routed_fourth_pass.png` (final-6b) and
 `runs/layout_routed_first_pass.png`.
@@ -27,19 +27,22 @@ clock-skew ECO (final-6b: synthesis to detailed route built from commits
 `a2bcf08` and `a6a2154`, the ECO from `dfa54dd`), judged by the whole
 sign-off run signoff-7 at commit `15db9bc`. Figures through the SRAM
 macros rest on their typical-only views with a 10% derate and are
-estimates.
+estimates. Main has since changed the RTL for six replays on one egress
+(the second first beat, `doc/spec.rst`); rows marked *new RTL* come from
+it, and its layout is the fifth pass, which has not reached routing yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-7 (`15db9bc`) |
 | Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-7 |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, signoff-7; bench `test=multi_fault` at `0617183` (`signoff run signoff/lfu.toml --only lock,design,bench`) |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, signoff-7; bench `test=multi_fault` at `6f8712c` (run ci-fn3) |
 | Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-7 |
 | Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-7 |
 | Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-5 (`a2bcf08`); own check `withdrawn` on final-6b (own-7) |
-| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 123,518 logic cells, 20,528 flops and latches | synth-5, `a2bcf08` |
+| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 123,518 logic cells, 20,528 flops and latches; *new RTL*: 126,688 and 20,558 | synth-5, `a2bcf08`; synth-6 (fifth pass) |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
 | Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt`; 56.5% utilization at the floorplan | fourth pass floorplan, `a2bcf08`; own check `outline` (own-7) |
+| Starting utilization | 56% | 56.46% (fourth pass); *new RTL*: **57.36%**, listed in `signoff/pending` | fourth pass floorplan; fifth pass floorplan |
 | SLVT share | at most 35% | 9.73% | own check `vt_share` on final-6b (own-7, `15db9bc`) |
 | Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +5.4 ps in func at SS (shift +4.3 ns); the flow's extraction read +5.4 ps (eco-6b) | signoff-7 (`15db9bc`) |
 | Hold at FF, TT and SS | 0 ps | +0.4 ps at FF, +5.5 ps at TT, +12.4 ps at SS, in both modes | signoff-7 (`15db9bc`) |
@@ -56,46 +59,60 @@ estimates.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not cut.
+The design is **not signed off**, and release 1.0 is not cut yet.
+
+**Main's RTL is ahead of the layout.** Six first replayed beats waiting
+on one egress sent the sixth at F0+8, one past the specification's bound
+of 7. Where that happens, the target now grants a second first beat in
+F0 from another spare bus, and that beat goes from the bus straight into
+the `adp_tx` register in F1, so the six leave at F0+2 to F0+7
+(`doc/spec.rst`, "Six first beats on one egress"; the review of the
+change in `doc/design_review.rst`). The bound then holds where the
+survivor's adapter has returned three credits by F0-2 and one in each
+cycle after (a system rule in `doc/integration.rst`). Of the other two
+fixes weighed, the re-armed module taking its home channel back was tried
+in the message model, which loses an acknowledged request with it
+(`runs/home_channel_back.rst`). On the new RTL the bench passes 16 of 16
+with `bench_six_replay_latency_cycles` 7, coverage passes, and the mutants
+check catches 27 of 30 and 16 of 20 (`signoff run signoff/lfu.toml --only
+lock,design,bench,coverage,mutants -j 4`, run ci-fn3 in `runs/runs.csv`), so
+the replay-latency goal row has left `signoff/pending`. The change costs
+466 um2 of standard cells, which takes the starting utilization in the
+frozen outline from 56.46% to 57.36% (listed below). Its layout is the
+fifth pass, which also scales the global route's layer capacitance to the
+fourth pass's routed extraction (`runs/fifth_pass.rst`); it has not yet
+reached routing, so no sign-off figure of the new RTL exists.
+
+**Release 1.0** is the fourth pass's design at commit `d7653c7` (RTL
+before the second first beat), made by `make release` in a clean clone:
+run release-1. Its stages repeat the fourth pass exactly (placement
+-269.6 ps and 148,141 instances, clock tree -18.3 and +8.3 ps, global
+route -7.5 and +0.4 ps, as place-5, cts-5 and grt-8) and took 7 minutes
+to the floorplan, 47 for global placement, 3 for detailed placement, 17
+for the clock tree, 27 for global routing and 79 for detailed routing;
+its ECO's swap list is identical to eco-6b's (+5.4 ps, +0.4 ps hold).
+The run was interrupted while writing the views and resumed in the same
+folder after `git pull` from `f18d32c` to `d7653c7`, which changed only
+the Makefile's release target, documents and records; make rebuilt the
+views and went on. The views equal views-3 and every own check passes.
+Its recorded sign-off run was stopped by the kernel for lack of memory
+(a synthesis had been started beside the two sign-off runs), so it is
+run again alone after the release run, which is still going.
 
 **Last whole sign-off run: signoff-7** (`signoff run signoff/lfu.toml -j 12
 --record`, at commit `15db9bc`, on final-6b, 2 h 5 min). It ended
-**SIGNOFF FAIL**: 25 checks pass, `goals` is open with the listed
+**SIGNOFF FAIL**: 25 checks pass, `goals` was open with the then listed
 replay-latency miss, and `rtl` could not run: its Yosys session was
-stopped by the kernel when memory ran out (an accidental dry run of
-`make release` had started two more sign-off runs beside it, which were
-stopped too), so the check reported an error, not a design miss. `rtl`
-was then run alone on the same database (signoff-7r, below). `lock` was
-not applicable because the run was made from a clone outside the
-project's folder; `signoff lock` passes in the working copy. Every other
-check passes, among them `slack` (setup +5.4 ps, hold +0.4 ps), `clocks`,
-`ir`, `drc`, `lvs`, `electrical`, `crossings`, `gatesim`, `equiv`,
-`mutants`, `coverage`, `power` (216.0 mW), `routing` and `macros`;
+stopped by the kernel when memory ran out, so the check reported an
+error, not a design miss. `rtl` passed 7 of 7 when run alone on the same
+database (signoff-7r: `signoff run signoff/lfu.toml --only rtl -j 8`;
+1,008 of 65,152 compare points rest on 20,000 random cycles rather than
+a proof). `lock` was not applicable in a clone outside the project's
+folder; `signoff lock` passes in the working copy. Every other check
+passed, among them `slack` (setup +5.4 ps, hold +0.4 ps), `clocks`, `ir`,
+`drc`, `lvs`, `electrical`, `crossings`, `gatesim`, `equiv`, `mutants`,
+`coverage`, `power` (216.0 mW), `routing` and `macros`;
 `runs/signoff.csv` holds its figures.
-
-**signoff-7r** (`signoff run signoff/lfu.toml --only rtl -j 8`, same
-commit and database, alone but for the release run's detailed route):
-`rtl` passes 7 of 7 (1,008 of 65,152 compare points rest on 20,000
-random cycles rather than a proof). So on final-6b every sign-off check
-passes in one of the two runs, and the only open item is the listed
-replay-latency goal: a whole run from a clean checkout would be expected
-to end SIGNOFF OPEN, which no single run has yet shown.
-
-**Release 1.0 is not cut.** It needs `make release` from a clean clone
-of main: the whole flow from synthesis, the project's own checks, and the
-recorded sign-off run with the release run beside it. One was started
-from a clean clone of commit `f18d32c` with an empty build folder (run
-release-1). Its stages repeat the fourth pass exactly (placement -269.6
-ps and 148,141 instances, clock tree -18.3 and +8.3 ps, global route -7.5
-and +0.4 ps, as place-5, cts-5 and grt-8), and they took 7 minutes to
-the floorplan, 47 for global placement, 3 for detailed placement, 17 for
-the clock tree, 27 for global routing and 79 for detailed routing; its
-ECO's swap list is identical to eco-6b's (+5.4 ps, +0.4 ps hold). It was
-writing the views when this commit was made. With the ECO, views, own
-checks and the two sign-off runs (about 2 h 20 min) the whole takes about
-six and a half hours, and it has not yet given a verdict. Under the
-release bars the listed replay-latency miss fails the release run; what
-the release then states is that verdict with that miss.
 
 **How the fourth pass closed.** The current RTL, with the failover
 protocol changes of the second and third reviews
@@ -119,26 +136,34 @@ before the extraction and picked the port delays' reference register by
 delays without wires; the ECO now reads it on the extracted parasitics
 and leaves that register's clock path alone, and reads +5.4 ps.
 
-What still fails stands in `signoff/pending` with its figure:
+What still fails on main stands in `signoff/pending` with its figure. Release 1.0 still has the replay-latency miss (8 cycles against 7, bench `multi_fault` at `d7653c7`), which its RTL cannot meet.
 
 | Item | Miss | Cause, and what it needs |
 |---|---|---|
-| `goals`: replay latency | 8 cycles against 7, six replays onto one re-armed module (bench `multi_fault`) | one egress sends one beat a cycle from F3; three fixes weighed in the design review, none taken (`doc/design_review.rst`) |
+| `utilization` (own checks `outline` and `check_floorplan`) | 57.36% starting utilization at the fifth pass's floorplan against 56% (the checks allow 1 point) | the second first beat adds 466 um2 (synth-6 against synth-5), most of it a second CRC unit in each egress, inside the frozen outline; the die is unchanged. The checks print it as OPEN while it is listed, and fail if the row stays once it passes |
 
 Weaknesses that the runs show, beside the pending list:
 
-* Setup closes by 5.4 ps at SS, and only through the ECO's swaps:
-  the global route repair does not see the routed capacitance. The
-  estimate's layer capacitance scaled to the routed extraction before
-  that repair is the next step, not yet tried.
+* Setup closes by 5.4 ps at SS on final-6b, and only through the ECO's
+  swaps: the global route repair did not see the routed capacitance. The
+  fifth pass scales the estimate's layer capacitance by the measured
+  ratio (1.085) before that repair; whether that holds after detailed
+  routing is not yet known.
+* The second first beat puts new logic on the egress's grant and credit
+  paths (the fourth pass's worst path runs from `credit_in_q` to
+  `inflight_q`) and a bus-to-`adp_tx` path beside the replay read. Their
+  slack comes from the fifth pass and is not measured yet.
+* The six-replay bound holds only under the credit rule above; the bench
+  checks three cases that miss it against F0+8.
 * Hold at FF is +0.4 ps at sign-off (signoff-7), after the 8 ps hold
   uncertainty: the ECO aims at 20 ps, but its swaps could not move the
   worst endpoint. The views' own session, which times inputs without
   drivers, reads -7.4 ps at SS on one fabric input.
 * The block takes 1.60% (VDD) and 2.09% (VSS) of the 3% IR budget, more
   than the 1.5% that the plan gave it (`doc/integration.rst`).
-* Eight mutants survive (three of 30 over all modules, five of 20 in
-  control); `tb/README.rst` gives each one's reason.
+* Seven mutants survive on the new RTL (three of 30 over all modules, four
+  of 20 in control; eight on release 1.0's); `tb/README.rst` gives each
+  one's reason.
 
 **RTL and verification.** The failover protocol changed after the first
 three passes, from the second review's case 5 and a third review of that
