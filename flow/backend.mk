@@ -55,8 +55,8 @@ export PNR_GLOBAL_ROUTE_ARGS = -resistance_aware -critical_nets_percentage 30
 # platform's correlation table. On the fourth pass's routed database the
 # nets of the 300 worst paths carried 14,240 fF extracted against 13,128 fF
 # estimated (8.5% more), and setup fell by 93 ps in detailed routing. The
-# global and hold steps scale the signal layers' capacitance by that ratio,
-# so that their repair aims at the routed figure.
+# setup repair at global route scales the signal layers' capacitance by
+# that ratio, so that it aims at the routed figure.
 export PNR_GRT_CAP_SCALE = 1.085
 export PNR_ROUTE_ITERATIONS = 64
 export PNR_ROUTE_GCELL = 1.14

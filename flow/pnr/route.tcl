@@ -76,30 +76,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Routed capacitance
-# Signal layers take the platform's capacitance times the ratio that the
-# fourth pass measured from routed to estimated.
-set rc_source [open $::env(PLATFORM_DIR)/setRC.tcl]
-set rc_text [read $rc_source]
-close $rc_source
-regexp {^M(\d+)-M(\d+)$} $::env(PNR_SIGNAL_LAYERS) -> lowest highest
-set signal_layers {}
-for { set level $lowest } { $level <= $highest } { incr level } {
-  lappend signal_layers M$level
-}
-set scaled_layers {}
-foreach {line layer resistance capacitance} [regexp -all -inline -line \
-    {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $rc_text] {
-  if { $layer in $signal_layers } {
-    set_layer_rc -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $::env(PNR_GRT_CAP_SCALE)}]
-    lappend scaled_layers $layer
-  }
-}
-if { [llength $scaled_layers] == 0 } {
-  utl::error FLW 55 "no signal layer capacitance found in setRC.tcl"
-}
-record "signal layer capacitance x$::env(PNR_GRT_CAP_SCALE) on $scaled_layers"
 set_routing_layers -signal $::env(PNR_SIGNAL_LAYERS) -clock $::env(PNR_CLOCK_LAYERS)
 set_dont_use $::env(PNR_DONT_USE)
 
@@ -110,6 +86,36 @@ proc record_slack { step } {
   record [format "%-22s setup WNS %7.1f TNS %10.1f (slow)   hold WNS %7.1f TNS %9.1f (fast)" $step \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
     [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min]]
+}
+
+# Routed capacitance
+# The setup repair at global route sees the signal layers' capacitance
+# times the ratio that the fourth pass measured from routed to estimated.
+# The electrical repair before it keeps the platform's values: with the
+# scale there, the incremental route under repair_design stopped with
+# GRT-0183 (heap underflow in the 3D maze route, fifth pass).
+proc scale_signal_capacitance {} {
+  set rc_source [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set rc_text [read $rc_source]
+  close $rc_source
+  regexp {^M(\d+)-M(\d+)$} $::env(PNR_SIGNAL_LAYERS) -> lowest highest
+  set signal_layers {}
+  for { set level $lowest } { $level <= $highest } { incr level } {
+    lappend signal_layers M$level
+  }
+  set scaled_layers {}
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $rc_text] {
+    if { $layer in $signal_layers } {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $::env(PNR_GRT_CAP_SCALE)}]
+      lappend scaled_layers $layer
+    }
+  }
+  if { [llength $scaled_layers] == 0 } {
+    utl::error FLW 55 "no signal layer capacitance found in setRC.tcl"
+  }
+  record "signal layer capacitance x$::env(PNR_GRT_CAP_SCALE) on $scaled_layers"
 }
 
 # Route after repair
@@ -221,7 +227,9 @@ if { $step eq "global" } {
   detailed_placement
   global_route -end_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
 
+  scale_signal_capacitance
   estimate_parasitics -global_routing
+  record_slack "routed capacitance"
   global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
   repair_timing -setup -repair_tns 100 -verbose
   detailed_placement
