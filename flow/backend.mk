@@ -89,10 +89,14 @@ $(PNR_DIR)/cts.odb: flow/pnr/cts.tcl $(PNR_DIR)/place.odb flow/backend.mk $(PNR_
 	@test -f $@
 
 # The congestion map of the global route exists only in the GUI, which
-# runs offscreen. The global step ends after the setup repair; the hold
-# repair and the electrical gate follow in a session of their own.
-$(PNR_DIR)/grt_setup.odb: flow/pnr/route.tcl $(PNR_DIR)/cts.odb
+# runs offscreen. The setup repair, then the hold repair with the
+# electrical gate, follow in sessions of their own.
+$(PNR_DIR)/grt_routed.odb: flow/pnr/route.tcl $(PNR_DIR)/cts.odb
 	PNR_ROUTE_STEP=global $(PNR_GUI) -log $(PNR_DIR)/logs/grt.log flow/pnr/route.tcl
+	@test -f $@
+
+$(PNR_DIR)/grt_setup.odb: flow/pnr/route.tcl $(PNR_DIR)/grt_routed.odb
+	PNR_ROUTE_STEP=setup $(PNR_RUN) -log $(PNR_DIR)/logs/grt_setup.log flow/pnr/route.tcl
 	@test -f $@
 
 $(PNR_DIR)/grt.odb: flow/pnr/route.tcl $(PNR_DIR)/grt_setup.odb

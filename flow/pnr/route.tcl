@@ -71,7 +71,7 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
-read_db $::env(PNR_DIR)/[dict get {global cts.odb hold grt_setup.odb} $step]
+read_db $::env(PNR_DIR)/[dict get {global cts.odb setup grt_routed.odb hold grt_setup.odb} $step]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -213,14 +213,22 @@ if { $step eq "global" } {
     utl::error FLW 51 "global route overflows by $overflow, see $map"
   }
 
-  # Repair on global route parasitics
-  # Each repair is legalized and its nets are routed again incrementally. The
-  # routed database is saved first, so that a change to the repair can start
-  # from it.
   estimate_parasitics -global_routing
   record_slack "global route"
   write_db $::env(PNR_DIR)/grt_routed.odb
+  close $report
+  exit
+}
 
+# Setup repair on global route parasitics
+# Each repair is legalized and its nets are routed again incrementally.
+# The step starts from the saved route in a session of its own: run on in
+# the routing session, the first incremental route under repair_design
+# stopped twice with GRT-0183 (heap underflow in the 3D maze route, fifth
+# pass), and from the saved route it passed.
+if { $step eq "setup" } {
+  set_global_routing_layer_adjustment $::env(PNR_SIGNAL_LAYERS) $::env(PNR_ROUTE_ADJUSTMENT)
+  estimate_parasitics -global_routing
   global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
   repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN) \
     -max_wire_length $::env(PNR_MAX_WIRE_LENGTH)
