@@ -89,13 +89,17 @@ $(PNR_DIR)/cts.odb: flow/pnr/cts.tcl $(PNR_DIR)/place.odb flow/backend.mk $(PNR_
 	@test -f $@
 
 # The congestion map of the global route exists only in the GUI, which
-# runs offscreen. The setup repair, then the hold repair with the
-# electrical gate, follow in sessions of their own.
+# runs offscreen. The electrical repair, the setup repair, then the hold
+# repair with the electrical gate follow in sessions of their own.
 $(PNR_DIR)/grt_routed.odb: flow/pnr/route.tcl $(PNR_DIR)/cts.odb
 	PNR_ROUTE_STEP=global $(PNR_GUI) -log $(PNR_DIR)/logs/grt.log flow/pnr/route.tcl
 	@test -f $@
 
-$(PNR_DIR)/grt_setup.odb: flow/pnr/route.tcl $(PNR_DIR)/grt_routed.odb
+$(PNR_DIR)/grt_design.odb: flow/pnr/route.tcl $(PNR_DIR)/grt_routed.odb
+	PNR_ROUTE_STEP=design $(PNR_RUN) -log $(PNR_DIR)/logs/grt_design.log flow/pnr/route.tcl
+	@test -f $@
+
+$(PNR_DIR)/grt_setup.odb: flow/pnr/route.tcl $(PNR_DIR)/grt_design.odb
 	PNR_ROUTE_STEP=setup $(PNR_RUN) -log $(PNR_DIR)/logs/grt_setup.log flow/pnr/route.tcl
 	@test -f $@
 

@@ -71,7 +71,7 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
-read_db $::env(PNR_DIR)/[dict get {global cts.odb setup grt_routed.odb hold grt_setup.odb} $step]
+read_db $::env(PNR_DIR)/[dict get {global cts.odb design grt_routed.odb setup grt_design.odb hold grt_setup.odb} $step]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -220,21 +220,30 @@ if { $step eq "global" } {
   exit
 }
 
-# Setup repair on global route parasitics
-# Each repair is legalized and its nets are routed again incrementally.
-# The step starts from the saved route in a session of its own: run on in
-# the routing session, the first incremental route under repair_design
-# stopped twice with GRT-0183 (heap underflow in the 3D maze route, fifth
-# pass), and from the saved route it passed.
-if { $step eq "setup" } {
+# Repairs on global route parasitics
+# Each repair is legalized and its nets are routed again incrementally, and
+# each starts from the saved route in a session of its own. Run on in one
+# session, the incremental route stopped with GRT-0183 (heap underflow in
+# the 3D maze route) under repair_design, twice, and with GRT-0228 (edge
+# usage 65533) under repair_timing after it (fifth pass). The electrical
+# repair comes first.
+if { $step eq "design" } {
   set_global_routing_layer_adjustment $::env(PNR_SIGNAL_LAYERS) $::env(PNR_ROUTE_ADJUSTMENT)
   estimate_parasitics -global_routing
   global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
   repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN) \
     -max_wire_length $::env(PNR_MAX_WIRE_LENGTH)
   detailed_placement
-  global_route -end_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
+  route_after_repair design
+  record_slack "design repair"
+  record_time "design repair"
+  write_db $::env(PNR_DIR)/grt_design.odb
+  close $report
+  exit
+}
 
+if { $step eq "setup" } {
+  set_global_routing_layer_adjustment $::env(PNR_SIGNAL_LAYERS) $::env(PNR_ROUTE_ADJUSTMENT)
   scale_signal_capacitance
   estimate_parasitics -global_routing
   record_slack "routed capacitance"
