@@ -7,6 +7,9 @@ beats on one egress"). It runs in a clone of main at the commit that main
 holds as ``5b15f31``, whose build inputs the later commits up to
 ``6f8712c`` leave unchanged, into an empty build folder, with the default
 thread counts of the Makefile (eight, twelve for routing and the ECO).
+From the global route on, stages were run with ``make -o`` on the stages
+before them, whose inputs had not changed in content (the flow changes of
+this record touch only the global route's steps).
 
 What changed against the fourth pass
 ------------------------------------
@@ -17,7 +20,9 @@ Input                           Change
 RTL                             ``lfu_egress``: second first beat straight into ``adp_tx``,
                                 a second CRC unit, two takes in the credit and window counts;
                                 ``lfu_sequencer``: the second channel where six wait
-Global and hold route steps     signal layers' capacitance times 1.085 (``PNR_GRT_CAP_SCALE``)
+Global route's setup repair     signal layers' capacitance times 1.085 (``PNR_GRT_CAP_SCALE``)
+Global route's repairs          electrical and setup repair each from the saved route in a
+                                session of its own (steps ``design`` and ``setup``)
 =============================== =============================================================
 
 The capacitance scale comes from the fourth pass's routed database (section
@@ -92,9 +97,67 @@ none                         57.36% (5th)   FAIL, exit 1 or 2
 listed                       57.36% (5th)   OPEN, exit 0
 ============================ ============== ============================================
 
+Placement and clock tree
+------------------------
+
+=================== ================ ================ ==================
+Figure              fourth pass      fifth pass       Note
+=================== ================ ================ ==================
+detailed placement  -269.6 ps        -182.4 ps        slow corner,
+                                                      placement RC
+utilization         58.6%            59.7%            with taps
+instances           148,141          152,183
+clock tree repair   -18.3 / +10.0 ps -0.8 / +10.0 ps  setup at SS, hold
+                                                      at FF
+instances           152,689          156,916
+=================== ================ ================ ==================
+
+Global route
+------------
+
+The first route has no overflow (152,814 nets, 12.4 minutes of routing)
+and reads -43.8 ps at SS on the platform's capacitance (-56.4 ps with it
+scaled). The repairs after it stop inside the global router:
+
+======== =============================================== =============================================
+Run      Setting                                         Outcome
+======== =============================================== =============================================
+grt-9a   one session, scale on every repair              GRT-0183 at ``repair_design``'s first
+                                                         incremental route (net37902)
+grt-9b   one session, scale on the setup repair only     GRT-0183 at the same point (net37886)
+grt-9c   electrical repair from the saved route          217 slew misses, 449 buffers in 243 nets,
+         (``grt_routed.odb``) in a session of its own    -42.3 ps, 3.8 min, no fault
+grt-9d   setup repair from that result, scale 1.085      -65.3 ps, 2,248 endpoints; GRT-0228 at
+                                                         iteration 1,133 (at -29.2 ps)
+grt-9e   the same with ``-skip_gate_cloning``            GRT-0228 at iteration 1,128
+grt-9f   the same with ``-skip_pin_swap``                GRT-0228 at iteration 1,095
+grt-9g   the same with the platform's capacitance        GRT-0228 at iteration 1,070 (at -4.6 ps)
+grt-9h   setup repair without incremental routing, then  repair to -10.4 ps, then -51.9 ps after the
+         one full global route                           full route (21.6 min)
+======== =============================================== =============================================
+
+The fault reads::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (79, 10) usage=65533 limit=3300
+
+A usage of 65533 is a count that went below zero. Every failing run stops
+on gcell row 10, along the adapter edge where the ``adp_tx`` registers
+stand (grt-9g at column 283), while the repair works on the path to
+``g_module[5].u_egress.adp_tx_data[114]``, the new bus-to-``adp_tx``
+path. The same repair on the fourth pass's netlist ran through. grt-9c
+was run first in a scratch session (the flow's command read from the
+saved route), and the flow now runs the electrical repair that way
+(``PNR_ROUTE_STEP=design``). grt-9h shows why the route after a repair
+stays incremental: a full route put back most of what the repair had won.
+
 Open
 ----
 
-The pass had not reached routing when this record was written. Its
-placement, tree, routes, ECO, views and sign-off figures, and the slack of
-the new grant and bus-to-``adp_tx`` paths, are still to come.
+The pass stops at the setup repair of the global route, so its tree of
+record is cts.odb and it has no routed database, views or sign-off
+figure. Next, in this order: find the repair move at the failing
+iteration (the path above) and keep it off that net, or repair that path
+on placement parasitics before the route; judge the capacitance scale
+once a routed database exists; then the hold step, whose incremental
+route may meet the same fault. The slack of the new grant and
+bus-to-``adp_tx`` paths on a routed database is still to come.

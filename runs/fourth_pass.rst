@@ -385,8 +385,8 @@ on 20,000 random cycles rather than a proof, as in signoff-6. On final-6b
 every check thus passes in signoff-7 or signoff-7r, and ``goals`` is open
 with the listed six-replay miss only.
 
-Release run release-1 (in progress)
------------------------------------
+Release run release-1
+---------------------
 
 ``make release`` in a clean clone of commit ``f18d32c`` with an empty
 build folder, started at 17:38. Its stages repeat the fourth pass to the
@@ -396,12 +396,45 @@ and global routing -0.6 ps after its setup repair and -7.5 ps and +0.4 ps
 after its hold step (grt-8). Stage times: 7 minutes to the floorplan
 (synthesis included), global placement 47, detailed placement 3, clock
 tree 17, global routing 27 (14 for the first route, 9 for the setup
-repair, 4 for the hold step). Detailed routing ran from 19:20 to 20:39
-(79 minutes) and the routed design read -100.1 ps on the ECO's extraction,
-as route-5; the ECO then ended at +5.4 ps setup and +0.4 ps hold with the
-same four clock buffer swaps, and its swap list is identical byte for
-byte to eco-6b's. The views, own checks and the two sign-off runs were
-still to come when these figures were written, so release-1 has no
-verdict. That clone's
-``make release`` still starts both sign-off runs together on eight cores
-each; the stagger came in commit ``17a5942``.
+repair, 4 for the hold step). Detailed routing took 79 minutes and the
+routed design read -100.1 ps on the ECO's extraction, as route-5; the ECO
+ended at +5.4 ps setup and +0.4 ps hold with the same four clock buffer
+swaps, and its swap list is identical byte for byte to eco-6b's.
+
+The run was interrupted while it wrote the views. It was resumed in the
+same folder after ``git pull`` to ``d7653c7``; the commits in between
+changed the Makefile's release target (the second sign-off run starts 15
+minutes after the first, at six jobs each), documents and records, and no
+input of a stage. The half-written views were deleted, and ``make
+release`` went on from the views (163 minutes from the resume):
+
+================ =============================================== ========================================
+Part             Command                                         Result
+================ =============================================== ========================================
+views            ``make views`` (three corners side by side)     equal to views-3 (reports, LEF, SDC)
+own checks       ``make own-checks``                             all six pass (SLVT 9.73%, 16 chains)
+rel-record-1     ``signoff run signoff/lfu.toml -j 6 --record``  stopped by the kernel after 23 minutes
+rel-release      ``signoff run signoff/lfu.toml -j 6 --release`` SIGNOFF FAIL: 27 pass, ``goals`` fails
+rel-record-2     ``make signoff`` (own checks, then ``-j 12``    SIGNOFF OPEN: 26 pass, ``goals`` open
+                 ``--record``), alone, 130 minutes
+================ =============================================== ========================================
+
+rel-record-1 was the sign-off process that the kernel chose when memory
+ran out: a synthesis of the fifth pass had been started beside the two
+sign-off runs, whose main processes held 18 to 19 GB each::
+
+    Out of memory: Killed process 5788 (python3) total-vm:24054672kB, anon-rss:19150424kB
+
+Its partial results (every check up to ``gatesim`` passed) were not used,
+and ``make signoff`` was run again in the same folder with nothing else
+that size on the machine. Both verdicts name the same miss::
+
+    fail bench_max_replay_latency_cycles: 8 (at most 7) [open: six replays onto one survivor ...]
+    SIGNOFF FAIL lfu (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN lfu (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Their figures equal signoff-7's (setup +5.382 ps, hold +0.352 ps, power
+216.04 mW, cell area 21,074 um2, wire length 1.512e6 um), and the recorded
+run wrote ``runs/signoff.csv`` unchanged. ``lock`` is not applicable in a
+clone outside the project's folder; ``signoff lock`` passes in the working
+copy. Release 1.0 is this design at ``d7653c7``.

@@ -55,6 +55,13 @@ views-3,2026-12-25,dfa54dd,hand-off views and views-check on final-6b,+6.8,0,,,,
 own-7,2026-12-25,15db9bc,own checks on final-6b,,,,,,,,"withdrawn vt_share (SLVT 9.73%) outline xcheck scan (16 chains 20528 flops) views pass; record fourth_pass.rst"
 signoff-7,2026-12-25,15db9bc,whole sign-off run with --record on final-6b: SIGNOFF FAIL (rtl error),+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"2 h 5 min at -j 12; 25 checks pass; rtl's Yosys stopped by the kernel (out of memory: two stray sign-off runs beside it); goals open (six-replay latency 8 against 7, listed); lock N/A (clone outside the project folder); power 216.0 mW; runs/signoff.csv written; record fourth_pass.rst"
 signoff-7r,2026-12-25,15db9bc,sign-off --only rtl on final-6b,,,,,,,,"rtl 7 of 7 in 882 s (1008 of 65152 compare points on 20000 random cycles); run again because signoff-7's rtl session was stopped for want of memory; record fourth_pass.rst"
-release-1,2026-12-25,f18d32c,make release from a clean clone with an empty build folder (in progress),+5.4,0,+0.4,0,,,,"stages repeat the fourth pass exactly: place -269.6 ps 148141 instances; cts -18.3/+8.3 ps 152689; grt -0.6 then -7.5/+0.4 ps; routed -100.1 ps; ECO +5.4/+0.4 ps with a swap list identical to eco-6b; times: floorplan 7 min, global placement 47, place 3, cts 17, grt 27, detailed route 79, ECO 10; no verdict yet; record fourth_pass.rst"
 ci-fn3,2026-12-25,6f8712c,function checks (lock design bench coverage mutants) on the RTL with the second first beat,,,,,,,,"888 s at -j 4; bench 16/16 with bench_six_replay_latency_cycles 7 (8 before); coverage passes; mutants 27/30 and 16/20; SIGNOFF PARTIAL; record fifth_pass.rst"
 synth-6,2026-12-25,5b15f31,synthesis,-31.0,-0.15,-16.6,,,18113,139739,"fifth pass on the RTL with the second first beat (126688 logic cells); starting utilization 57.36% at its floorplan against 56 (listed); record fifth_pass.rst"
+release-1,2026-12-25,d7653c7,make release from a clean clone with an empty build folder (resumed at the views after git pull from f18d32c),+5.4,0,+0.4,0,0,21074,,"stages repeat the fourth pass exactly (place -269.6 ps 148141 instances; cts -18.3/+8.3 ps; grt -7.5/+0.4 ps; routed -100.1 ps; ECO +5.4/+0.4 ps, swap list identical to eco-6b); times floorplan 7 min, global placement 47, place 3, cts 17, grt 27, detailed route 79, ECO 10; views equal views-3; own checks all pass; record fourth_pass.rst"
+rel-record-1,2026-12-25,d7653c7,signoff run --record beside the release run,,,,,,,,"stopped by the kernel after 23 minutes (out of memory: a synthesis started beside two sign-off runs); not used; record fourth_pass.rst"
+rel-release,2026-12-25,d7653c7,signoff run -j 6 --release on release-1: SIGNOFF FAIL,+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"27 checks pass; goals fails on the listed six-replay latency (8 against 7); lock N/A (clone outside the project folder); 137 min; record fourth_pass.rst"
+rel-record-2,2026-12-26,d7653c7,make signoff (own checks then signoff run -j 12 --record) on release-1: SIGNOFF OPEN,+5.4,0,+0.4,,drc passes (113 of 561 windows),21074,,"26 checks pass; goals open (six-replay latency 8 against 7, listed); own checks all pass; 130 min; figures equal signoff-7; runs/signoff.csv unchanged; release 1.0; record fourth_pass.rst"
+ci-local-5,2026-12-26,d836ae2,CI on a clean clone with an empty HOME,,,,,,,,"4 of 4 passed in 17.2 min: function 590 s beside flow 892 s; early 136 s; floorplan 5 s (utilization 57.36% OPEN as listed)"
+place-6,2026-12-25,5b15f31,detailed placement,-182.4,-72.29,,,,20845,152183,"fifth pass; utilization 59.7%; record fifth_pass.rst"
+cts-6,2026-12-25,5b15f31,clock tree with repair,-0.8,-0.0025,+10.0,,,,156916,"fifth pass; 20.9 min; record fifth_pass.rst"
+grt-9,2026-12-26,5b15f31,global route and its repairs (trials grt-9a to 9h),-43.8,-8.34,-11.4,0,,,,"first route no overflow; repairs stop with GRT-0183 in one session (9a 9b), pass from the saved route for repair_design (9c -42.3 ps), then GRT-0228 under repair_timing at row 10 (9d to 9g); without incremental routing the full route after repair read -51.9 ps (9h); record fifth_pass.rst"

@@ -59,7 +59,7 @@ it, and its layout is the fifth pass, which has not reached routing yet.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not cut yet.
+The design is **not signed off**. Release 1.0 is cut at `d7653c7` (below): its `make signoff` from a clean clone ended SIGNOFF OPEN on the one listed miss, and the release bars fail on it.
 
 **Main's RTL is ahead of the layout.** Six first replayed beats waiting
 on one egress sent the sixth at F0+8, one past the specification's bound
@@ -84,22 +84,43 @@ fourth pass's routed extraction (`runs/fifth_pass.rst`); it has not yet
 reached routing, so no sign-off figure of the new RTL exists.
 
 **Release 1.0** is the fourth pass's design at commit `d7653c7` (RTL
-before the second first beat), made by `make release` in a clean clone:
-run release-1. Its stages repeat the fourth pass exactly (placement
--269.6 ps and 148,141 instances, clock tree -18.3 and +8.3 ps, global
-route -7.5 and +0.4 ps, as place-5, cts-5 and grt-8) and took 7 minutes
-to the floorplan, 47 for global placement, 3 for detailed placement, 17
-for the clock tree, 27 for global routing and 79 for detailed routing;
-its ECO's swap list is identical to eco-6b's (+5.4 ps, +0.4 ps hold).
-The run was interrupted while writing the views and resumed in the same
+before the second first beat), made by `make release` in a clean clone
+with an empty build folder: run release-1. Its stages repeat the fourth
+pass exactly (placement -269.6 ps and 148,141 instances, clock tree -18.3
+and +8.3 ps, global route -7.5 and +0.4 ps, as place-5, cts-5 and grt-8)
+and took 7 minutes to the floorplan, 47 for global placement, 3 for
+detailed placement, 17 for the clock tree, 27 for global routing and 79
+for detailed routing; its ECO's swap list is identical to eco-6b's. The
+run was interrupted while writing the views and resumed in the same
 folder after `git pull` from `f18d32c` to `d7653c7`, which changed only
 the Makefile's release target, documents and records; make rebuilt the
-views and went on. The views equal views-3 and every own check passes.
-Its recorded sign-off run was stopped by the kernel for lack of memory
-(a synthesis had been started beside the two sign-off runs), so it is
-run again alone after the release run, which is still going.
+views, which equal views-3, and every own check passed. The release run
+(`--release`) ended **SIGNOFF FAIL** with 27 checks passing and `goals`
+failing on the listed miss. The recorded run beside it was stopped by the
+kernel for lack of memory, because a synthesis had been started on the
+same machine, so `make signoff` was run again alone in that folder: **SIGNOFF
+OPEN**, 26 checks pass and `goals` is open with the listed miss (runs
+rel-release and rel-record-2). Both give the figures of signoff-7 to the
+last digit.
 
-**Last whole sign-off run: signoff-7** (`signoff run signoff/lfu.toml -j 12
+**The fifth pass stops at global-route repair.** Placement reads -182.4
+ps (place-5: -269.6) at 59.7% utilization, and the clock tree -0.8 ps
+setup and +10.0 ps hold (cts-5: -18.3 ps). The first global route has no
+overflow and reads -43.8 ps. The repairs after it stop inside the global
+router: GRT-0183 (heap underflow in the 3D maze route) under
+`repair_design` when the session runs on from the route, and GRT-0228
+(edge usage 65533 against 3300, on gcell row 10 along the adapter edge)
+under `repair_timing`, at the same iteration in every run, with or
+without the capacitance scale, gate cloning or pin swaps. Starting the
+electrical repair from the saved route in a session of its own got past
+the first; a setup repair without incremental routing got past the
+second but the full route after it lost half the repair (-51.9 ps on the
+scaled capacitance). The worst path that the repair works on ends at
+`g_module[5].u_egress.adp_tx_data`, the new bus-to-`adp_tx` path
+(`runs/fifth_pass.rst`). So main's `make signoff` does not yet get
+through global routing.
+
+**signoff-7**, the last whole run before release-1 (`signoff run signoff/lfu.toml -j 12
 --record`, at commit `15db9bc`, on final-6b, 2 h 5 min). It ended
 **SIGNOFF FAIL**: 25 checks pass, `goals` was open with the then listed
 replay-latency miss, and `rtl` could not run: its Yosys session was
@@ -184,14 +205,50 @@ that it had left.
 
 **CI.** `bash .ci/run` runs the function checks beside the flow through
 placement, then the early sign-off run and the floorplan and scan
-targets. A local run on a clean clone of commit `60f33cf` with an empty
-HOME passed 4 of 4 in 22.0 minutes (run ci-local-4: function checks 618 s
-beside the flow's 1,119 s, early run 189 s, floorplan 11 s), against an
-aim of 20.
+targets. A local run on a clean clone of commit `d836ae2` (the RTL with
+the second first beat) with an empty HOME passed 4 of 4 in 17.2 minutes
+(run ci-local-5: function checks 590 s beside the flow's 892 s, early run
+136 s, floorplan 5 s, where the utilization miss reads OPEN as listed),
+against an aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew check;
 the worst clock tree pin slew at SS is 63.5 ps on final-6b (views-3).
+
+## Release 1.0
+
+Release 1.0 is commit `d7653c7` (tag `release-1.0`): the fourth pass's
+design, before the second first beat. `make release` in a clean clone of
+it with an empty build folder (run release-1) builds everything below
+from the committed files, and its verdicts are those of that run.
+
+| Part | Where | Figures |
+|---|---|---|
+| RTL, bench, models, constraints, flow, sign-off configuration | the commit | bench 16 of 16; mutants 27 of 30 and 15 of 20 |
+| GDS and final database | `build/lfu/final/6_final.gds`, `6_final.odb` | 0 routing markers; `drc` and `lvs` pass |
+| LEF abstract, netlist | `build/lfu/views/lfu.lef`, `lfu.v` | `views-check` passes at SS, TT and FF |
+| Liberty models | `build/lfu/views/lfu_slow.lib`, `lfu_typical.lib`, `lfu_fast.lib` | one session per corner, without input drivers |
+| SPEF, SDC of each mode | `build/lfu/views/lfu_*.spef`, `lfu_func.sdc`, `lfu_shift.sdc` | |
+| Integration notes, rebank memo | `doc/integration.rst`, `doc/rebank_memo.rst` at the commit | figures of views-3, equal to release-1's views |
+
+Verdicts, both on release-1's final database (the figures are those of
+signoff-7 to the last digit: setup +5.382 ps, hold +0.352 ps, power
+216.04 mW, cell area 21,074 um2):
+
+| Run | Command | Verdict |
+|---|---|---|
+| release-1, `make signoff` | own checks, then `signoff run signoff/lfu.toml -j 12 --record` | **SIGNOFF OPEN** (exit 0, 130 min with the own checks): 26 checks pass, `goals` is open with the listed replay-latency miss, and every own check passes |
+| release-1, release bars | `signoff run signoff/lfu.toml -j 6 --release --out build/signoff/release` | **SIGNOFF FAIL**: 27 checks pass; `goals` fails on the replay-latency miss that the pending list carried (8 cycles against 7) |
+
+Release 1.0 is therefore **not signed off**. Its one open item is the
+six-replay latency: six replays onto one re-armed module send the sixth
+first beat at F0+8 against the specification's 7. Main's RTL closes it
+(status above) but has no layout yet. In both runs `lock` is not
+applicable, because the clone stands outside the project's folder;
+`signoff lock` passes in the working copy. The recorded run was run a
+second time: its first run, started beside the release run by `make
+release`, was stopped by the kernel for lack of memory when a synthesis
+was started on the same machine.
 
 ## Layout of the repository
 
