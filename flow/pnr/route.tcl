@@ -247,8 +247,11 @@ if { $step eq "setup" } {
   scale_signal_capacitance
   estimate_parasitics -global_routing
   record_slack "routed capacitance"
+  # Buffer removal is left out: undoing a removal in the incremental route
+  # drove an edge's usage below zero (GRT-0228 at the same iteration in
+  # every run of the fifth pass), and without it the repair ran through.
   global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   detailed_placement
   route_after_repair setup
   record_slack "setup repair"
