@@ -134,6 +134,10 @@ grt-9f   the same with ``-skip_pin_swap``                GRT-0228 at iteration 1
 grt-9g   the same with the platform's capacitance        GRT-0228 at iteration 1,070 (at -4.6 ps)
 grt-9h   setup repair without incremental routing, then  repair to -10.4 ps, then -51.9 ps after the
          one full global route                           full route (21.6 min)
+grt-9i   grt-9d with ``-skip_buffer_removal``            ran through: -3.0 ps, TNS -7.4 ps on the
+                                                         scaled capacitance, 193 buffers, 861 cells
+                                                         resized, 8.8 min
+grt-9j   grt-9d with ``-skip_buffering``                 GRT-0228 at iteration 1,410
 ======== =============================================== =============================================
 
 The fault reads::
@@ -149,15 +153,25 @@ was run first in a scratch session (the flow's command read from the
 saved route), and the flow now runs the electrical repair that way
 (``PNR_ROUTE_STEP=design``). grt-9h shows why the route after a repair
 stays incremental: a full route put back most of what the repair had won.
+grt-9i and grt-9j point at buffer removal: undoing a removed buffer in the
+incremental route gives back usage that the edge no longer holds. The
+setup repair now runs with ``-skip_buffer_removal``, and the pass goes on
+from there.
 
 Open
 ----
 
-The pass stops at the setup repair of the global route, so its tree of
-record is cts.odb and it has no routed database, views or sign-off
-figure. Next, in this order: find the repair move at the failing
-iteration (the path above) and keep it off that net, or repair that path
-on placement parasitics before the route; judge the capacitance scale
-once a routed database exists; then the hold step, whose incremental
-route may meet the same fault. The slack of the new grant and
-bus-to-``adp_tx`` paths on a routed database is still to come.
+With buffer removal left out, the setup repair ended at -3.0 ps on the
+scaled capacitance (7.7 min), and the hold step, which reads the
+platform's capacitance, at +3.6 ps setup and +7.9 ps hold with no pin
+over a limit and no overflow (grt-10; the fourth pass's grt-8 read -7.5
+and +0.4 ps)::
+
+    setup repair           setup WNS    -3.0 TNS       -7.4 (slow)   hold WNS   -10.5 TNS     -62.3 (fast)
+    global route repair    setup WNS     3.6 TNS        0.0 (slow)   hold WNS     7.9 TNS       0.0 (fast)
+    global route repair    slew 0, capacitance 0, fanout 0 pins over a limit
+
+Detailed routing started at 02:39 and had not ended when this record was
+written; the pass has no routed figure, views or sign-off figure yet. The capacitance scale is to be judged on
+the routed database, and the slack of the new grant and bus-to-``adp_tx``
+paths with it.

@@ -65,3 +65,4 @@ ci-local-5,2026-12-26,d836ae2,CI on a clean clone with an empty HOME,,,,,,,,"4 o
 place-6,2026-12-25,5b15f31,detailed placement,-182.4,-72.29,,,,20845,152183,"fifth pass; utilization 59.7%; record fifth_pass.rst"
 cts-6,2026-12-25,5b15f31,clock tree with repair,-0.8,-0.0025,+10.0,,,,156916,"fifth pass; 20.9 min; record fifth_pass.rst"
 grt-9,2026-12-26,5b15f31,global route and its repairs (trials grt-9a to 9h),-43.8,-8.34,-11.4,0,,,,"first route no overflow; repairs stop with GRT-0183 in one session (9a 9b), pass from the saved route for repair_design (9c -42.3 ps), then GRT-0228 under repair_timing at row 10 (9d to 9g); without incremental routing the full route after repair read -51.9 ps (9h); record fifth_pass.rst"
+grt-10,2026-12-26,edd6dc7,global route with repairs (setup repair without buffer removal),+3.6,0,+7.9,0,,,,"fifth pass; setup repair -3.0 ps on the capacitance x1.085 (7.7 min); hold step +3.6/+7.9 ps on the platform capacitance; no pin over a limit; record fifth_pass.rst"

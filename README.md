@@ -103,22 +103,22 @@ OPEN**, 26 checks pass and `goals` is open with the listed miss (runs
 rel-release and rel-record-2). Both give the figures of signoff-7 to the
 last digit.
 
-**The fifth pass stops at global-route repair.** Placement reads -182.4
-ps (place-5: -269.6) at 59.7% utilization, and the clock tree -0.8 ps
-setup and +10.0 ps hold (cts-5: -18.3 ps). The first global route has no
-overflow and reads -43.8 ps. The repairs after it stop inside the global
+**The fifth pass is in detailed routing.** Placement reads -182.4 ps
+(place-5: -269.6) at 59.7% utilization, and the clock tree -0.8 ps setup
+and +10.0 ps hold (cts-5: -18.3 ps). The first global route has no
+overflow and reads -43.8 ps. Its repairs first stopped inside the global
 router: GRT-0183 (heap underflow in the 3D maze route) under
-`repair_design` when the session runs on from the route, and GRT-0228
+`repair_design` when the session ran on from the route, and GRT-0228
 (edge usage 65533 against 3300, on gcell row 10 along the adapter edge)
-under `repair_timing`, at the same iteration in every run, with or
-without the capacitance scale, gate cloning or pin swaps. Starting the
-electrical repair from the saved route in a session of its own got past
-the first; a setup repair without incremental routing got past the
-second but the full route after it lost half the repair (-51.9 ps on the
-scaled capacitance). The worst path that the repair works on ends at
-`g_module[5].u_egress.adp_tx_data`, the new bus-to-`adp_tx` path
-(`runs/fifth_pass.rst`). So main's `make signoff` does not yet get
-through global routing.
+under `repair_timing`, at the same iteration in every run. The electrical
+and setup repairs now start from the saved route in sessions of their
+own, and the setup repair leaves out buffer removal, whose undo drove the
+usage below zero. The global route stage then ends at +3.6 ps setup and
++7.9 ps hold with no pin over a limit (grt-10; grt-8 read -7.5 and +0.4
+ps), with the setup repair aimed at the capacitance scaled by 1.085
+(-3.0 ps there). Detailed routing started at 02:39 on 26 December; no
+routed, view or sign-off figure of the new RTL exists yet
+(`runs/fifth_pass.rst`).
 
 **signoff-7**, the last whole run before release-1 (`signoff run signoff/lfu.toml -j 12
 --record`, at commit `15db9bc`, on final-6b, 2 h 5 min). It ended
