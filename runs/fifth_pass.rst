@@ -7,8 +7,9 @@ beats on one egress"). It runs in a clone of main at the commit that main
 holds as ``5b15f31``, whose build inputs the later commits up to
 ``6f8712c`` leave unchanged, into an empty build folder, with the default
 thread counts of the Makefile (eight, twelve for routing and the ECO).
-From the global route on, stages were run with ``make -o`` on the stages
-before them, whose inputs had not changed in content (the flow changes of
+The flow changes of this pass (commits ``5ab414a`` to ``edd6dc7`` on
+main) were made in that clone as the pass went. From the global route on,
+stages were run with ``make -o`` on the stages before them, whose inputs had not changed in content (the flow changes of
 this record touch only the global route's steps).
 
 What changed against the fourth pass
