@@ -80,8 +80,8 @@ the replay-latency goal row has left `signoff/pending`. The change costs
 466 um2 of standard cells, which takes the starting utilization in the
 frozen outline from 56.46% to 57.36% (listed below). Its layout is the
 fifth pass, which also scales the global route's layer capacitance to the
-fourth pass's routed extraction (`runs/fifth_pass.rst`); it has not yet
-reached routing, so no sign-off figure of the new RTL exists.
+fourth pass's routed extraction (`runs/fifth_pass.rst`); it is in
+detailed routing (below), so no sign-off figure of the new RTL exists.
 
 **Release 1.0** is the fourth pass's design at commit `d7653c7` (RTL
 before the second first beat), made by `make release` in a clean clone
