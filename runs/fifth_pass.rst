@@ -172,7 +172,18 @@ and +0.4 ps)::
     global route repair    setup WNS     3.6 TNS        0.0 (slow)   hold WNS     7.9 TNS       0.0 (fast)
     global route repair    slew 0, capacitance 0, fanout 0 pins over a limit
 
-Detailed routing started at 02:39 and had not ended when this record was
-written; the pass has no routed figure, views or sign-off figure yet. The capacitance scale is to be judged on
+Detailed routing (route-6) ended with 0 markers after 83.9 minutes at a
+peak of 33.7 GB, and the routed database reads -51.9 ps at SS on the
+ECO's extraction, against -100.1 ps for route-5: the scaled capacitance
+took the loss from global to detailed route from 93 to 55 ps. The ECO's
+Vt swaps took it to -10.3 ps and its clock skew swaps to +0.5 ps setup
+with +5.1 ps hold at FF by the sixth round (eco-7, flow's extraction)::
+
+    routed                 setup WNS   -51.9 TNS    -3559.6 (slow)   hold WNS     3.3 TNS       0.0 (fast)
+    setup round 3          setup WNS   -10.3 TNS     -103.9 (slow)   hold WNS     3.3 TNS       0.0 (fast)
+    clock skew round 6     setup WNS     0.5 TNS        0.0 (slow)   hold WNS     5.1 TNS       0.0 (fast)
+
+The ECO was still running when this record was written, and the final
+database, views, own checks and sign-off of the pass are still to come. The capacitance scale is to be judged on
 the routed database, and the slack of the new grant and bus-to-``adp_tx``
 paths with it.

@@ -66,3 +66,5 @@ place-6,2026-12-25,5b15f31,detailed placement,-182.4,-72.29,,,,20845,152183,"fif
 cts-6,2026-12-25,5b15f31,clock tree with repair,-0.8,-0.0025,+10.0,,,,156916,"fifth pass; 20.9 min; record fifth_pass.rst"
 grt-9,2026-12-26,5b15f31,global route and its repairs (trials grt-9a to 9h),-43.8,-8.34,-11.4,0,,,,"first route no overflow; repairs stop with GRT-0183 in one session (9a 9b), pass from the saved route for repair_design (9c -42.3 ps), then GRT-0228 under repair_timing at row 10 (9d to 9g); without incremental routing the full route after repair read -51.9 ps (9h); record fifth_pass.rst"
 grt-10,2026-12-26,edd6dc7,global route with repairs (setup repair without buffer removal),+3.6,0,+7.9,0,,,,"fifth pass; setup repair -3.0 ps on the capacitance x1.085 (7.7 min); hold step +3.6/+7.9 ps on the platform capacitance; no pin over a limit; record fifth_pass.rst"
+route-6,2026-12-26,edd6dc7,detailed route,-51.9,-3.56,+3.3,,0,,,"fifth pass; 83.9 min at 12 threads, peak 33.7 GB; ECO extraction at SS; route-5 read -100.1 ps; record fifth_pass.rst"
+eco-7,2026-12-26,edd6dc7,timing ECO (in progress at its sixth clock skew round),+0.5,0,+5.1,,,,,"fifth pass; Vt swaps to -10.3 ps, clock skew swaps to +0.5 ps by round 6; flow extraction, not sign-off; record fifth_pass.rst"

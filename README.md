@@ -80,8 +80,8 @@ the replay-latency goal row has left `signoff/pending`. The change costs
 466 um2 of standard cells, which takes the starting utilization in the
 frozen outline from 56.46% to 57.36% (listed below). Its layout is the
 fifth pass, which also scales the global route's layer capacitance to the
-fourth pass's routed extraction (`runs/fifth_pass.rst`); it is in
-detailed routing (below), so no sign-off figure of the new RTL exists.
+fourth pass's routed extraction (`runs/fifth_pass.rst`); it is routed
+and at its ECO (below), so no sign-off figure of the new RTL exists.
 
 **Release 1.0** is the fourth pass's design at commit `d7653c7` (RTL
 before the second first beat), made by `make release` in a clean clone
@@ -103,7 +103,7 @@ OPEN**, 26 checks pass and `goals` is open with the listed miss (runs
 rel-release and rel-record-2). Both give the figures of signoff-7 to the
 last digit.
 
-**The fifth pass is in detailed routing.** Placement reads -182.4 ps
+**The fifth pass is at its ECO.** Placement reads -182.4 ps
 (place-5: -269.6) at 59.7% utilization, and the clock tree -0.8 ps setup
 and +10.0 ps hold (cts-5: -18.3 ps). The first global route has no
 overflow and reads -43.8 ps. Its repairs first stopped inside the global
@@ -116,9 +116,11 @@ own, and the setup repair leaves out buffer removal, whose undo drove the
 usage below zero. The global route stage then ends at +3.6 ps setup and
 +7.9 ps hold with no pin over a limit (grt-10; grt-8 read -7.5 and +0.4
 ps), with the setup repair aimed at the capacitance scaled by 1.085
-(-3.0 ps there). Detailed routing started at 02:39 on 26 December; no
-routed, view or sign-off figure of the new RTL exists yet
-(`runs/fifth_pass.rst`).
+(-3.0 ps there). Detailed routing ended with 0 markers at -51.9 ps
+(route-5: -100.1 ps), and the ECO's swaps read +0.5 ps setup and +5.1 ps
+hold on the flow's extraction at its sixth round (eco-7, still running
+when this was written). No final database, view or sign-off figure of the
+new RTL exists yet (`runs/fifth_pass.rst`).
 
 **signoff-7**, the last whole run before release-1 (`signoff run signoff/lfu.toml -j 12
 --record`, at commit `15db9bc`, on final-6b, 2 h 5 min). It ended
