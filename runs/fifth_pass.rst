@@ -159,8 +159,8 @@ incremental route gives back usage that the edge no longer holds. The
 setup repair now runs with ``-skip_buffer_removal``, and the pass goes on
 from there.
 
-Open
-----
+Global route result
+-------------------
 
 With buffer removal left out, the setup repair ended at -3.0 ps on the
 scaled capacitance (7.7 min), and the hold step, which reads the
@@ -172,18 +172,108 @@ and +0.4 ps)::
     global route repair    setup WNS     3.6 TNS        0.0 (slow)   hold WNS     7.9 TNS       0.0 (fast)
     global route repair    slew 0, capacitance 0, fanout 0 pins over a limit
 
+Detailed route and ECO
+----------------------
+
 Detailed routing (route-6) ended with 0 markers after 83.9 minutes at a
 peak of 33.7 GB, and the routed database reads -51.9 ps at SS on the
-ECO's extraction, against -100.1 ps for route-5: the scaled capacitance
-took the loss from global to detailed route from 93 to 55 ps. The ECO's
-Vt swaps took it to -10.3 ps and its clock skew swaps to +0.5 ps setup
-with +5.1 ps hold at FF by the sixth round (eco-7, flow's extraction)::
+ECO's extraction, against -100.1 ps for route-5. The scaled capacitance
+took the loss from global to detailed route from 93 to 55 ps, so it
+covers a little over half of the routing loss, as expected from one ratio
+that does not follow the long nets.
+
+The first ECO run was stopped at its sixth clock skew round when the
+machine's session ended. The clone was then brought to main's commit
+``0c1565d``, which changes no input of a stage (only documents, records,
+the own checks' scripts and ``signoff/pending``), and the ECO was run
+again from ``route.odb`` (eco-7, 27.6 min, 4.7 GB). It took the same
+steps to round six and went on to round ten::
 
     routed                 setup WNS   -51.9 TNS    -3559.6 (slow)   hold WNS     3.3 TNS       0.0 (fast)
     setup round 3          setup WNS   -10.3 TNS     -103.9 (slow)   hold WNS     3.3 TNS       0.0 (fast)
-    clock skew round 6     setup WNS     0.5 TNS        0.0 (slow)   hold WNS     5.1 TNS       0.0 (fast)
+    hold round 1           setup WNS   -10.3 TNS     -103.6 (slow)   hold WNS     5.1 TNS       0.0 (fast)
+    clock skew round 10    setup WNS     5.2 TNS        0.0 (slow)   hold WNS     5.1 TNS       0.0 (fast)
+    2305 cells swapped toward SLVT for setup, 206 toward RVT for hold
+    10 clock buffers swapped for skew; port registers at most 21.3 ps from their mean arrival
 
-The ECO was still running when this record was written, and the final
-database, views, own checks and sign-off of the pass are still to come. The capacitance scale is to be judged on
-the routed database, and the slack of the new grant and bus-to-``adp_tx``
-paths with it.
+Ten pins stayed over the slew limit on the ECO's extraction, so the ECO
+route (eco_route-6, 24.1 min, 33.7 GB) added or resized 2 cells, routed 4
+nets again with 0 markers, and left no pin over a limit::
+
+    routed, swapped        setup WNS     5.2 (slow)   hold WNS     1.6 (fast)   slew 10, capacitance 0 pins over a limit
+    2 cells added or resized, 4 nets to route again
+    detailed route violations 0
+    rerouted (estimate)    setup WNS    55.1 (slow)   hold WNS   -22.0 (fast)   slew 0, capacitance 0 pins over a limit
+
+The last line times every net on the global route's estimate, since the
+session extracts nothing, and is not a closure figure: sign-off extracts
+the result and reads +5.2 ps setup and +5.0 ps hold (below). The final
+database (final-7) has 812,767 instances with fill.
+
+Views and own checks (views-4, own-8)
+-------------------------------------
+
+``make views`` and ``make own-checks`` on final-7, in the same folder:
+
+* ``views`` passes at SS, TT and FF (every timed port meets its budget).
+  The views' slow report gives setup +5.2 ps, the worst path from
+  ``g_module[4].u_egress.go_valid_q`` to ``adp_tx_data[17]``, and the
+  replay read +31.8 ps (estimate) to ``g_module[0].u_egress.adp_tx_data[110]``,
+  which is now the bus-to-``adp_tx`` path of the second first beat
+  (+121.1 ps in views-3, where the read ended in the T3 register). The
+  views' own hold at SS is -6.7 ps on ``fab_in_data[524]``, timed without
+  input drivers, as in views-3; sign-off, with drivers, passes it.
+* ``withdrawn``, ``vt_share`` (SLVT 8.48% against 35%), ``xcheck``,
+  ``scan`` (16 chains, 20,558 scan flops) pass.
+* ``outline`` prints the listed utilization miss as OPEN (57.36% against
+  56 +/- 1%, in ``signoff/pending``) and passes.
+
+Sign-off run signoff-8
+----------------------
+
+``signoff run signoff/lfu.toml -j 12 --record`` on final-7 (2 h 22 min;
+the clock tree and global route of the utilization trial ran beside it,
+``runs/utilization.rst``)::
+
+    SIGNOFF PASS lfu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's folder, and
+``record`` wrote ``runs/signoff.csv`` afresh. The main figures against
+signoff-7 (the fourth pass):
+
+=========================== ================== ==================
+Figure                      signoff-7          signoff-8
+=========================== ================== ==================
+setup at SS (func)          +5.4 ps            +5.2 ps
+hold at FF                  +0.4 ps            +5.0 ps
+hold at TT                  +5.5 ps            +12.2 ps
+hold at SS                  +12.4 ps           +20.0 ps
+port registers, core_clk    20.9 ps            21.2 ps (limit 47.15)
+six-replay latency          8 (listed)         7
+IR drop, VDD / VSS          1.60% / 2.09%      1.76% / 2.02%
+RAM supply pins, VDD / VSS  0.98% / 0.89%      0.98% / 0.89%
+power on test=workload      216.0 mW           216.9 mW
+standard cell area          21,074 um2         21,637 um2
+wire length                 1.512e6 um         1.521e6 um
+mutants, all / control      27 of 30, 15 of 20 27 of 30, 16 of 20
+=========================== ================== ==================
+
+The worst setup path is the new grant path, from
+``g_module[4].u_egress.go_valid_q`` to ``adp_tx_data[17]`` through the
+second first beat's select. Hold at FF rose from +0.4 to +5.0 ps: the
+new netlist's worst hold endpoint is a tracker-to-transmit path
+(``u_poison.beat_info[2]`` to ``u_tx_stage.entry_beat_q[0][53]``), and
+the fourth pass's worst endpoint on the ``adp_rx`` inputs is no longer the
+worst. The worst slew is 311.8 ps at SS against 320 ps
+(``g_module[2].u_egress.ack_event_first[4]``). ``rtl`` proves 19,640 of
+20,648 register next states and all outputs, and the 1,008 compare points
+that rest on 20,000 random cycles are the ``adp_tx_data`` bits of the
+egresses. The IR figures come from ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the run.
+
+Open
+----
+
+The starting utilization, 57.36% at this pass's floorplan against 56%,
+stays listed. ``runs/utilization.rst`` has the trials that bring it back
+inside the window and the sixth pass that carries one of them.

@@ -67,4 +67,14 @@ cts-6,2026-12-25,5b15f31,clock tree with repair,-0.8,-0.0025,+10.0,,,,156916,"fi
 grt-9,2026-12-26,5b15f31,global route and its repairs (trials grt-9a to 9h),-43.8,-8.34,-11.4,0,,,,"first route no overflow; repairs stop with GRT-0183 in one session (9a 9b), pass from the saved route for repair_design (9c -42.3 ps), then GRT-0228 under repair_timing at row 10 (9d to 9g); without incremental routing the full route after repair read -51.9 ps (9h); record fifth_pass.rst"
 grt-10,2026-12-26,edd6dc7,global route with repairs (setup repair without buffer removal),+3.6,0,+7.9,0,,,,"fifth pass; setup repair -3.0 ps on the capacitance x1.085 (7.7 min); hold step +3.6/+7.9 ps on the platform capacitance; no pin over a limit; record fifth_pass.rst"
 route-6,2026-12-26,edd6dc7,detailed route,-51.9,-3.56,+3.3,,0,,,"fifth pass; 83.9 min at 12 threads, peak 33.7 GB; ECO extraction at SS; route-5 read -100.1 ps; record fifth_pass.rst"
-eco-7,2026-12-26,edd6dc7,timing ECO (in progress at its sixth clock skew round),+0.5,0,+5.1,,,,,"fifth pass; Vt swaps to -10.3 ps, clock skew swaps to +0.5 ps by round 6; flow extraction, not sign-off; record fifth_pass.rst"
+eco-7,2026-12-26,0c1565d (stages from edd6dc7),timing ECO by Vt swap and clock skew swaps,+5.2,0,+5.1,,,,,"fifth pass; rerun from route.odb after the first run was stopped at its sixth skew round by the session end; 2305 toward SLVT 206 toward RVT; 10 clock buffers swapped; port registers within 21.3 ps; 27.6 min; flow extraction; record fifth_pass.rst"
+eco_route-6,2026-12-26,0c1565d (stages from edd6dc7),slew ECO with incremental route,+5.2,0,+1.6,,0,,,"fifth pass; 10 slew pins on the ECO extraction; 2 cells added or resized, 4 nets routed again, 0 markers; 24.1 min, 33.7 GB; figures before rerouting; record fifth_pass.rst"
+final-7,2026-12-26,0c1565d (stages from edd6dc7),final database and GDS,,,,,,,812767,"fifth pass; fill included; 0.7 min; record fifth_pass.rst"
+views-4,2026-12-26,0c1565d,hand-off views and views-check on final-7,+5.2,0,,,,,,"views at SS TT FF and the shift SDC; views-check passes at every corner; replay read +31.8 ps at SS (estimate; now the bus-to-adp_tx path); views' own hold at SS -6.7 ps on fab_in_data[524] without input drivers; record fifth_pass.rst"
+own-8,2026-12-26,0c1565d,own checks on final-7,,,,,,,,"withdrawn vt_share (SLVT 8.48%) xcheck scan (16 chains 20558 flops) views pass; outline prints the listed utilization miss (57.36%) as OPEN; record fifth_pass.rst"
+signoff-8,2026-12-26,0c1565d,whole sign-off run with --record on final-7: SIGNOFF PASS,+5.2,0,+5.0,,drc passes (113 of 561 windows),21637,,"27 checks pass; lock N/A (clone outside the project folder); hold +12.2 ps at TT and +20.0 ps at SS; IR 1.76% VDD 2.02% VSS; power 216.9 mW; six-replay latency 7; 2 h 22 min at -j 12; runs/signoff.csv written; record fifth_pass.rst"
+util-1,2026-12-26,0c1565d with XOR2xp5 and XNOR2xp5 freed,synthesis and floorplan (trial),+41.3,0,-16.6,,,17741,139662,"starting utilization 56.64% against 57.36% for synth-6; the same netlist at 4 and 8 threads; record utilization.rst"
+util-2,2026-12-26,0c1565d with every xp cell but the hold buffers freed,synthesis and floorplan (trial),+56.4,0,-14.7,,,15075,132193,"starting utilization 51.5%, under the 55% floor of the window; not carried on; record utilization.rst"
+place-7,2026-12-26,0c1565d with util-1,detailed placement (sixth pass),-157.3,-51.61,,0,,20395,151200,"global placement -211.5 ps; utilization 58.8%; congestion route no overflow; record utilization.rst"
+cts-7,2026-12-26,0c1565d with util-1,clock tree with repair (sixth pass),-0.3,-0.0005,+9.6,,,,155857,"21.9 min; record utilization.rst"
+grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.6,0,+6.4,0,,,,"first route -48.3 ps; electrical repair -26.7 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record utilization.rst"
