@@ -1,0 +1,98 @@
+Starting utilization
+====================
+
+The outline was frozen at RTL freeze (die 326.16 x 165.51 um, core 321.84
+x 161.19 um), so starting utilization follows from the scan netlist. The
+second first beat for six replays on one egress added 466 um2 of standard
+cells (synth-6 18,113 um2 against synth-5 17,647 um2), and the fifth
+pass's floorplan read 57.36% against the specification's 56%, outside the
+1-point window of the own checks. The die does not change, so the cells
+have to shrink.
+
+Where the area is
+-----------------
+
+XOR gates are the largest single class after the flops and the synthesis
+buffers. synth-6 holds 12,525 of them, all at x1 or x2 drive
+(``XNOR2x2`` is 0.594 um wide, ``XOR2x2`` as well), about 2,000 um2 in
+all. Most belong to the CRC trees: each egress has two 108-bit CRC-12
+units now, and each receive queue checks one. The platform's
+don't-use list bars every ``*xp*`` cell (``XOR2xp5`` and ``XNOR2xp5``
+are 0.486 um wide), a list that was first written because some weak
+cells with three or more inputs are hard for the router to reach. The
+two-input XOR cells have their three pins on separate M1 columns like
+the x2 cells.
+
+Trials
+------
+
+Both trials start from commit ``0c1565d`` with only the don't-use lists
+of synthesis and of the layout changed, in a clone with an empty build
+folder, at the Makefile's thread counts. A repeat of util-1's synthesis
+at four threads gave the same netlist byte for byte.
+
+========= ============================================= ============ ============ ==============
+Run       Cells freed                                   Cell area    Floorplan    Synthesis WNS
+========= ============================================= ============ ============ ==============
+synth-6   none (fifth pass)                             18,113 um2   57.36%       -31.0 ps
+util-1    ``XOR2xp5``, ``XNOR2xp5``                     17,741 um2   56.64%       +41.3 ps
+util-2    every ``*xp*`` cell but the hold buffers       15,075 um2   51.5%        +56.4 ps
+========= ============================================= ============ ============ ==============
+
+In util-1, ABC put 12,600 of the 12,625 XOR gates on the smaller cell,
+and synthesis timing got better, since the smaller cell loads the XOR
+tree above it less. util-2 shrinks the design by 3,000 um2, which puts
+starting utilization 4.5 points under the specification, below the own
+checks' window. It also brings in the weak three-input cells that the
+list was written for, so it was not taken further.
+
+util-1 was carried through placement (``make place``) beside the fifth
+pass. Global placement reads 43 ps worse than the fifth pass's (place-6),
+and detailed placement, after its repair, 25 ps better, with less
+negative slack in all and a smaller placed area:
+
+==================== ============== ===============
+Figure               place-6        util-1
+==================== ============== ===============
+global placement     -168.0 ps      -211.5 ps
+detailed placement   -182.4 ps      -157.3 ps
+TNS                  -72.29 ns      -51.61 ns
+utilization, placed  59.7%          58.8%
+instances            152,183        151,200
+congestion route     not kept       no overflow
+==================== ============== ===============
+
+Sixth pass (util-1 carried on)
+------------------------------
+
+util-1's build folder went on through the clock tree and the global
+route with main's flow otherwise unchanged (runs place-7, cts-7 and
+grt-11), while the fifth pass was signed off:
+
+==================== ================== ==================
+Figure               fifth pass         sixth pass
+==================== ================== ==================
+clock tree repair    -0.8 / +10.0 ps    -0.3 / +9.6 ps
+instances            156,916            155,857
+first global route   -43.8 ps           -48.3 ps
+electrical repair    -42.3 ps           -26.7 ps
+setup repair, scaled -3.0 ps            -1.5 ps
+global route repair  +3.6 / +7.9 ps     +6.6 / +6.4 ps
+overflow             0                  0
+==================== ================== ==================
+
+Setup is at SS and hold at FF, on the platform's capacitance unless
+marked scaled (the layer capacitance times 1.085 that the setup repair
+aims at). As in the fifth pass, the first global route took ten extra iterations
+to clear its overflow and ended with none. Detailed
+routing of the sixth pass started once signoff-8 had ended, since the
+two together need more memory than the machine has.
+
+Open
+----
+
+util-1 brings the starting utilization back inside the window, but it
+changes every cell of the layout. It goes into the flow on main once the
+sixth pass is signed off, and until then ``utilization`` stays in
+``signoff/pending`` with the fifth pass's figure. The pin access of the
+two freed cells is judged by the sixth pass's detailed route.
