@@ -10,12 +10,12 @@ specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
 The clock insertion delays, reference arrivals and port slacks below come
-from run views-3: ``make views`` and ``make views-check`` on the final
-database of the fourth pass after its clock-skew ECO (eco-6b, commit
-``dfa54dd``), whose sign-off run is signoff-7. Other figures come from the
-first pass, whose final database was judged by the whole sign-off run
-signoff-4, and its views (run views-1). Every figure names its run. The
-block is not signed off, and the README lists what is open.
+from run views-4: ``make views`` and ``make views-check`` on the final
+database of the fifth pass (final-7, commit ``0c1565d``), whose sign-off
+run signoff-8 passed. Other figures come from the first pass, whose final
+database was judged by the whole sign-off run signoff-4, and its views
+(run views-1). Every figure names its run. The README lists what is
+still open.
 
 Views
 -----
@@ -61,7 +61,7 @@ What was done with each view, and what was not:
   the size of the frozen outline, with exactly the signal pins of the
   Liberty models. It has not been placed and routed to in a top.
 * Liberty: ``make views-check`` times every port of the block through
-  each model against the budgets below (runs views-1, views-2 and views-3). There is no model
+  each model against the budgets below (runs views-1 to views-4). There is no model
   of the shift mode, and the models carry no power data.
 * Netlist: it is written from the final database, which sign-off
   simulated and checked for equivalence in run signoff-4, and in run
@@ -420,19 +420,19 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-3, the views' reports, with
+register clock pins is given below (run views-4, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
 ========== ======== ======= ======= =======
 Clock      Corner   Min     Mean    Max
 ========== ======== ======= ======= =======
-core_clk   slow     327.1   385.5   435.9
-core_clk   typical  248.9   295.2   338.1
-core_clk   fast     205.6   245.0   283.9
-reg_clk    slow     103.6   114.6   121.9
-reg_clk    typical  78.4    86.2    92.9
-reg_clk    fast     64.1    70.3    76.4
+core_clk   slow     342.7   387.2   442.5
+core_clk   typical  259.0   296.6   341.0
+core_clk   fast     212.5   246.2   286.9
+reg_clk    slow     84.5    92.9    99.5
+reg_clk    typical  64.1    70.1    75.5
+reg_clk    fast     52.4    57.2    61.8
 ========== ======== ======= ======= =======
 
 Figures in ps. Sign-off drives the clock pins through
@@ -470,8 +470,8 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
-Inside the block, hold at FF keeps only +0.4 ps beyond that uncertainty
-(+5.5 ps at TT, +12.4 ps at SS; run signoff-7), and setup at SS +5.4 ps.
+Inside the block, hold at FF keeps +5.0 ps beyond that uncertainty
+(+12.2 ps at TT, +20.0 ps at SS; run signoff-8), and setup at SS +5.2 ps.
 A top that times the block flat, with its own parasitics and clock
 delivery, should expect hold inside the block to read a few ps worse than
 the block's own run (the sign-off command's notes on closing, section
@@ -481,8 +481,8 @@ sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
-arrival at SS lies between 358.3 and 412.6 ps for ``core_clk`` and between
-105.8 and 121.9 ps for ``reg_clk`` (run views-3).
+arrival at SS lies between 359.8 and 414.6 ps for ``core_clk`` and between
+86.4 and 99.5 ps for ``reg_clk`` (run views-4).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -492,22 +492,22 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-3):
+interface, in ps (run views-4):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     61.2   61.0   184.4  42.9   252.4  28.6
-fabric    out    63.8   115.7  168.6  76.4   229.8  53.8
-adapter   in     51.1   56.3   178.1  35.2   231.6  22.2
-adapter   out    205.8  84.3   324.5  52.9   394.3  35.0
-register  in     5408.7 166.9  5496.3 119.9  5540.9 89.8
-register  out    5495.9 132.5  5562.0 90.0   5599.2 64.9
-scan      in     230.2  122.1  334.1  76.8   387.0  51.2
-scan      out    234.7  103.9  326.1  67.6   376.2  47.1
-reset     in     812.0         841.2         856.6
+fabric    in     63.2   58.5   184.2  40.2   249.4  25.6
+fabric    out    74.8   113.2  189.8  75.9   255.9  53.1
+adapter   in     52.7   63.1   174.5  39.4   240.1  21.5
+adapter   out    268.7  85.4   371.7  55.9   426.8  37.4
+register  in     5468.0 136.6  5541.5 93.6   5581.5 65.0
+register  out    5497.0 128.6  5562.5 87.6   5599.4 63.3
+scan      in     228.5  107.4  332.8  67.1   383.2  39.7
+scan      out    245.4  112.3  332.2  75.1   379.3  53.2
+reset     in     808.3         840.2         856.3
 ========= ====== ====== ====== ====== ====== ====== ======
 
 Some ports have no arc in the models, because the block never reads them
@@ -563,13 +563,14 @@ The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the
 top straps to its bumps. The static IR-drop limit of 3% per rail covers the
 block and the top together, since their drops add. Sign-off measures the
 block's own grid with the sources on its M9 pin shapes, as ideal supplies,
-at the power of the bench workload. On the fourth pass's layout (run
-signoff-6b, ``ir`` on the final database of eco-5, 216 mW) the block drops
-at most 1.60% on ``VDD`` (11.2 mV) and 2.09% on ``VSS`` (14.6 mV), both at
-filler cells on a row rail; the 18 RAMs' supply pins drop at most 0.98% on
-``VDD`` and 0.89% on ``VSS``. The plan gave the block 1.5% and the top
-1.5%: the block takes more than that share, and leaves the top 1.40% on
-``VDD`` and 0.91% on ``VSS`` between its bumps and the block's M9 pins.
+at the power of the bench workload. On the fifth pass's layout (run
+signoff-8, 216.9 mW) the block drops at most 1.76% on ``VDD`` (12.3 mV)
+and 2.02% on ``VSS`` (14.1 mV), at ``ram_clock_buffer_11`` and at
+``clkbuf_7_91__f_core_clk_regs``; the 18 RAMs' supply pins drop at most 0.98% on ``VDD`` and
+0.89% on ``VSS``. The plan gave the block 1.5% and the top 1.5%: the
+block takes more than that share, and leaves the top 1.24% on ``VDD`` and
+0.98% on ``VSS`` between its bumps and the block's M9 pins. The fourth
+pass dropped 1.60% and 2.09% (run signoff-6b).
 Earlier layouts dropped more: 13.4% at the tracker RAM pins on the first
 pass (run signoff-4), before the RAM grid had its M5 straps, and 4.0% on
 ``VSS`` beside a replay RAM on the second pass (run signoff-5).
@@ -587,15 +588,16 @@ one, so a chain inverts when it holds an odd number of flops:
 ====================== ======= ==========
 Chains                 Flops   Inverting
 ====================== ======= ==========
-0 to 15                1,283   yes
+0 and 5                1,284   no
+1 to 4, 6 to 15        1,285   yes
 ====================== ======= ==========
 
-These are the 20,528 flops of the fourth pass's final netlist (final-6b),
+These are the 20,558 flops of the fifth pass's final netlist (final-7),
 shifted through every chain by the scan shift simulation (own check
-``scan``, ``scripts/sim_scan.sh``, run own-7). Every chain holds an odd
-number of flops, so the pattern generator must expect every chain to
-invert. (The first pass's 20,120 flops made chains of 1,257 and 1,258, and
-only the even-numbered ones inverted.)
+``scan``, ``scripts/sim_scan.sh``, run own-8). A chain with an odd number
+of flops inverts, so the pattern generator must expect 14 of the 16
+chains to invert. (The fourth pass's 20,528 flops made chains of 1,283,
+which all inverted.)
 
 System rules
 ------------

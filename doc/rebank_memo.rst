@@ -32,51 +32,51 @@ floorplan keeps a strip beside each RAM's pin edge for them.
 Results
 -------
 
-The figures below are the fourth pass's, on the current RTL: the final
-database after the clock-skew ECO (eco-6b, commit ``dfa54dd``), judged by
-the whole sign-off run signoff-7.
+The figures below are the fifth pass's, on the current RTL: the final
+database after the ECO (final-7, commit ``0c1565d``), judged by the whole
+sign-off run signoff-8.
 
 ========================================= ======================= =====================
 Result                                    Figure                  Run
 ========================================= ======================= =====================
-Macros and their area                     18 (12 + 6),            synth-5; ``macros``
-                                          10,112 um2 by their LEF passes in signoff-7
+Macros and their area                     18 (12 + 6),            synth-6; ``macros``
+                                          10,112 um2 by their LEF passes in signoff-8
                                           sizes
-Replay read (RAM, bus select, wire to the +121.1 ps at SS,        views-3
+Replay read (RAM, bus select, wire to the +31.8 ps at SS,         views-4
 egress register), setup slack             estimate
-Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-6b
+Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-8
 pins, limit 3%                            0.89% (VSS); every cell
-                                          at most 1.60% (VDD) and
-                                          2.09% (VSS)
+                                          at most 1.76% (VDD) and
+                                          2.02% (VSS)
 Withdrawn shape in the netlist and GDS    none                    own check
                                                                   ``withdrawn`` on
-                                                                  final-6b
-Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-7
+                                                                  final-7
+Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-8
                                           interface specification
                                           gives it
-Replay latency, registered fault to first 3 cycles for one        bench in signoff-7
+Replay latency, registered fault to first 3 cycles for one        bench in signoff-8
 replayed beat                             fault; F0+3 to F0+6 for (``test=failover``,
                                           five replays onto one   ``test=multi_fault``,
-                                          module; **8** for six   ``test=directed``)
-                                          onto one re-armed
-                                          module, against 7 (a
-                                          listed miss)
+                                          module; at most 7 for   ``test=directed``)
+                                          six onto one module
+                                          under the adapter
+                                          credit rule
 ========================================= ======================= =====================
 
 The replay read's figure is the worst setup slack of any path from a
 replay RAM, at SS with extracted parasitics and the 10% derate on the
-RAMs, from the views' report of the slow corner. Sign-off takes the IR
-drop at the power of the bench workload (216 mW in signoff-6b), with ideal
-supplies on the block's M9 pins; the RAM grid's M5 straps across the
-pins, a one-row halo and four rows of cuts in the M5 to M8 stacks took
-the tracker RAM pins from 13.4% on the first pass (signoff-4) to under
-1%. The specification's all-active figure for the macros, 4.0 mW per
-256x64 and 3.0 mW per 128x64, is 66 mW. The six-replay case misses its
-bound for a reason outside the memories: one egress sends one beat a
-cycle (``doc/design_review.rst``). Main's RTL sends a second first beat
-straight into ``adp_tx`` in that case and meets the bound under an adapter
-credit rule (bench run ci-fn3); its layout, the fifth pass, is not yet
-routed.
+RAMs, from the views' report of the slow corner. It fell from +121.1 ps
+on the fourth pass because the read now also ends in ``adp_tx`` when a
+second first beat goes straight from the bus (``doc/spec.rst``, "Six
+first beats on one egress"). Sign-off takes the IR drop at the power of
+the bench workload (216.9 mW in signoff-8), with ideal supplies on the
+block's M9 pins; the RAM grid's M5 straps across the pins, a one-row halo
+and four rows of cuts in the M5 to M8 stacks took the tracker RAM pins
+from 13.4% on the first pass (signoff-4) to under 1%. The
+specification's all-active figure for the macros, 4.0 mW per 256x64 and
+3.0 mW per 128x64, is 66 mW. The six-replay case had missed its bound on
+the fourth pass for a reason outside the memories: one egress sent one
+beat a cycle (``doc/design_review.rst``).
 
 The withdrawn shape is kept out mechanically. The flow builds a run-time
 copy of the platform without it (``flow/platform/make_platform.sh``), so a
