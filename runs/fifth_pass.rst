@@ -271,6 +271,23 @@ that rest on 20,000 random cycles are the ``adp_tx_data`` bits of the
 egresses. The IR figures come from ``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv`` of the run.
 
+Global route rebuilt from main's scripts (grt-10r)
+-------------------------------------------------
+
+The pass's global route was run with ``make -o`` on ``grt_routed.odb``
+and ``grt_design.odb``, which earlier versions of ``flow/pnr/route.tcl``
+had written. To see whether main's scripts give the same database, a
+clean clone of main at ``4532abd`` took a copy of the pass's build folder
+up to ``cts.odb`` (whose inputs main leaves unchanged) and ran ``make -o
+build/lfu/pnr/cts.odb build/lfu/pnr/grt.odb``. Every step's report
+(``route_design.txt``, ``route_setup.txt``, ``route_hold.txt``) gives the
+same figures as grt-10, the congestion map is identical, and
+``write_def`` of the two ``grt.odb`` files gives identical DEF. Only the
+run times differ. The stages before the clock tree and after the global
+route were run from inputs that main holds unchanged, at the Makefile's
+thread counts, so final-7 is what main's flow builds from its checkout.
+A whole ``make signoff`` from a clean checkout has still not been run.
+
 Open
 ----
 

@@ -78,3 +78,4 @@ util-2,2026-12-26,0c1565d with every xp cell but the hold buffers freed,synthesi
 place-7,2026-12-26,0c1565d with util-1,detailed placement (sixth pass),-157.3,-51.61,,0,,20395,151200,"global placement -211.5 ps; utilization 58.8%; congestion route no overflow; record utilization.rst"
 cts-7,2026-12-26,0c1565d with util-1,clock tree with repair (sixth pass),-0.3,-0.0005,+9.6,,,,155857,"21.9 min; record utilization.rst"
 grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.6,0,+6.4,0,,,,"first route -48.3 ps; electrical repair -26.7 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record utilization.rst"
+grt-10r,2026-12-26,4532abd,global route rebuilt from main's scripts on a copy of cts-6,+3.6,0,+7.9,0,,,,"every step's figures equal grt-10; congestion map and the DEF of grt.odb identical; only run times differ; record fifth_pass.rst"

@@ -114,9 +114,10 @@ Weaknesses that the runs show, beside the pending list:
   read, which now ends in `adp_tx` through the second first beat, has
   +31.8 ps at SS (views-4, estimate).
 * The fifth pass's figures were made stage by stage: the global route's
-  steps with `make -o` on earlier stages whose inputs had not changed in
-  content, and the ECO rerun after a session ended. A clean `make
-  signoff` of `0c1565d` has not been run.
+  steps with `make -o` on earlier stages, and the ECO rerun after a
+  session ended. Main's scripts rebuild the global route's database
+  identically from the pass's clock tree (grt-10r, `runs/fifth_pass.rst`),
+  but a whole `make signoff` from a clean checkout has not been run.
 * The six-replay bound holds only under the credit rule above; the bench
   checks three cases that miss it against F0+8.
 * The views' own session, which times inputs without drivers, reads
