@@ -285,8 +285,10 @@ same figures as grt-10, the congestion map is identical, and
 ``write_def`` of the two ``grt.odb`` files gives identical DEF. Only the
 run times differ. The stages before the clock tree and after the global
 route were run from inputs that main holds unchanged, at the Makefile's
-thread counts, so final-7 is what main's flow builds from its checkout.
-A whole ``make signoff`` from a clean checkout has still not been run.
+thread counts, so final-7 should be what main's flow builds from its
+checkout, since the stages repeat exactly at fixed thread counts (as in
+release-1). A whole ``make signoff`` from a clean checkout has still not
+been run.
 
 Open
 ----
