@@ -79,3 +79,5 @@ place-7,2026-12-26,0c1565d with util-1,detailed placement (sixth pass),-157.3,-5
 cts-7,2026-12-26,0c1565d with util-1,clock tree with repair (sixth pass),-0.3,-0.0005,+9.6,,,,155857,"21.9 min; record utilization.rst"
 grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.6,0,+6.4,0,,,,"first route -48.3 ps; electrical repair -26.7 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record utilization.rst"
 grt-10r,2026-12-26,4532abd,global route rebuilt from main's scripts on a copy of cts-6,+3.6,0,+7.9,0,,,,"every step's figures equal grt-10; congestion map and the DEF of grt.odb identical; only run times differ; record fifth_pass.rst"
+route-7,2026-12-26,0c1565d with util-1,detailed route (sixth pass),-59.6,-2.71,-4.1,,0,,,"90.7 min at 12 threads, peak 30.5 GB; ECO extraction at SS; record utilization.rst"
+eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,+0.3,,,,,"2275 toward SLVT 302 toward RVT; no clock skew swap; 22 slew pins left; -0.1 ps hold after the swaps are applied; 6.3 min; flow extraction; record utilization.rst"

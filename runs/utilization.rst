@@ -88,6 +88,31 @@ to clear its overflow and ended with none. Detailed
 routing of the sixth pass started once signoff-8 had ended, since the
 two together need more memory than the machine has.
 
+Detailed routing (route-7) ended with 0 markers after 90.7 minutes at a
+peak of 30.5 GB, taking the same course as route-6 (67,521 markers after
+the first iteration against 66,923, then 12,479 against 11,687), so the
+router reaches the pins of the freed cells. On the ECO's extraction:
+
+==================== ================== ==================
+Figure               fifth pass         sixth pass
+==================== ================== ==================
+routed, setup        -51.9 ps           -59.6 ps
+routed, TNS          -3.56 ns           -2.71 ns
+routed, hold at FF   +3.3 ps            -4.1 ps
+ECO, setup           +5.2 ps            +10.1 ps
+ECO, hold at FF      +5.1 ps            +0.3 ps
+swaps to SLVT / RVT  2,305 / 206        2,275 / 302
+pins over the slew   10                 22
+limit after the ECO
+==================== ================== ==================
+
+The sixth pass's ECO met its setup aim with Vt swaps alone, so it made
+no clock skew swap, but its hold swaps stopped at +0.3 ps at FF, which
+the ECO route's reading after the swaps puts at -0.1 ps. The ECO adds
+no hold buffer, and its hold swaps gained only 4.4 ps, so hold at FF is
+the figure to judge at sign-off, and a hold buffer step in the ECO is the
+fix if sign-off finds a miss.
+
 Open
 ----
 
