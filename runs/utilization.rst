@@ -113,6 +113,23 @@ no hold buffer, and its hold swaps gained only 4.4 ps, so hold at FF is
 the figure to judge at sign-off, and a hold buffer step in the ECO is the
 fix if sign-off finds a miss.
 
+The ECO route found 22 pins over the slew limit on the ECO's extraction,
+but its repair, which times the global route's estimate, changed no
+cell. The detailed router then ran all the same and stopped with
+DRT-1231 (no access point on the ``SE`` pin of
+``u_rx_path.g_queue[1].u_queue.slot_beat[0][13]``, a net that nothing had
+touched), a fault that the sign-off command's notes on closing also
+report for ECO routes. The ECO route now writes the database unchanged
+when no cell has changed, and eco_route-7 ran that way::
+
+    routed, swapped        setup WNS    10.1 (slow)   hold WNS    -0.1 (fast)   slew 22, capacitance 0 pins over a limit
+    0 cells added or resized, 0 nets to route again
+    no cell changed, wires unchanged
+
+The 22 pins are left to sign-off's ``electrical`` check. On the fifth
+pass the ECO's extraction found 10 and sign-off none, with the worst pin
+at 311.8 ps against 320 ps.
+
 Open
 ----
 

@@ -104,6 +104,16 @@ foreach net [dict keys $nets] {
 record "[llength $changed] cells added or resized, [dict size $nets] nets to route again"
 global_route -end_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
 
+# The repair sees the misses on the global route's estimate, and may find
+# none. The detailed router is then not run: on the sixth pass it stopped
+# with DRT-1231 on a scan pin of an untouched net when nothing had changed.
+if { [llength $changed] == 0 } {
+  record "no cell changed, wires unchanged"
+  write_db $::env(PNR_DIR)/eco_route.odb
+  close $report
+  exit
+}
+
 # Router gcells as in the routing stage, for the router's memory
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
