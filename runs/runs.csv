@@ -81,4 +81,4 @@ grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.
 grt-10r,2026-12-26,4532abd,global route rebuilt from main's scripts on a copy of cts-6,+3.6,0,+7.9,0,,,,"every step's figures equal grt-10; congestion map and the DEF of grt.odb identical; only run times differ; record fifth_pass.rst"
 route-7,2026-12-26,0c1565d with util-1,detailed route (sixth pass),-59.6,-2.71,-4.1,,0,,,"90.7 min at 12 threads, peak 30.5 GB; ECO extraction at SS; record utilization.rst"
 eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,+0.3,,,,,"2275 toward SLVT 302 toward RVT; no clock skew swap; 22 slew pins left; -0.1 ps hold after the swaps are applied; 6.3 min; flow extraction; record utilization.rst"
-eco_route-7,2026-12-26,f42f724 with util-1 and the no-change exit,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record utilization.rst"
+eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record utilization.rst"
