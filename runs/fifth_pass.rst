@@ -287,8 +287,10 @@ run times differ. The stages before the clock tree and after the global
 route were run from inputs that main holds unchanged, at the Makefile's
 thread counts, so final-7 should be what main's flow builds from its
 checkout, since the stages repeat exactly at fixed thread counts (as in
-release-1). A whole ``make signoff`` from a clean checkout has still not
-been run.
+release-1). The ECO route's exit for a repair that changes no cell,
+added later for the sixth pass (``runs/utilization.rst``), does not come
+into play here, since this repair changed two cells. A whole ``make
+signoff`` from a clean checkout has still not been run.
 
 Open
 ----
