@@ -82,3 +82,5 @@ grt-10r,2026-12-26,4532abd,global route rebuilt from main's scripts on a copy of
 route-7,2026-12-26,0c1565d with util-1,detailed route (sixth pass),-59.6,-2.71,-4.1,,0,,,"90.7 min at 12 threads, peak 30.5 GB; ECO extraction at SS; record utilization.rst"
 eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,+0.3,,,,,"2275 toward SLVT 302 toward RVT; no clock skew swap; 22 slew pins left; -0.1 ps hold after the swaps are applied; 6.3 min; flow extraction; record utilization.rst"
 eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record utilization.rst"
+views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pass),+10.1,0,,,,,,"views-check FAILS at SS: fabric output setup -4.9 ps at fab_out_data[521] (views-4 +74.8 ps); views' own hold at SS -25.0 ps on fab_in_data[558] without input drivers; replay read +108.0 ps; record utilization.rst"
+own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record utilization.rst"

@@ -130,6 +130,21 @@ The 22 pins are left to sign-off's ``electrical`` check. On the fifth
 pass the ECO's extraction found 10 and sign-off none, with the worst pin
 at 311.8 ps against 320 ps.
 
+``make views`` and ``make own-checks`` on the sixth pass's final database
+(views-5, own-9; ``signoff/pending`` emptied in the trial, since the row
+would otherwise fail as stale): ``outline`` passes at 56.64%, and
+``withdrawn``, ``vt_share`` (SLVT 10.55%), ``xcheck`` and ``scan`` pass.
+``views`` fails at SS on one fabric output::
+
+    fabric    output    780      192        0       -4.9      110.8   fab_out_data[521] fab_out_data[411]
+    FAIL fabric output: setup -4.9 ps at fab_out_data[521]
+
+The fifth pass had +74.8 ps on the fabric outputs there (views-4), so
+the output path to ``fab_out_data[521]`` lost about 80 ps in this pass.
+Its cause is not yet found. The views' own slow report also reads hold
+-25.0 ps on ``fab_in_data[558]``, timed without input drivers (views-4:
+-6.7 ps).
+
 Open
 ----
 
