@@ -84,3 +84,4 @@ eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,
 eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record utilization.rst"
 views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pass),+10.1,0,,,,,,"views-check FAILS at SS: fabric output setup -4.9 ps at fab_out_data[521] (views-4 +74.8 ps); views' own hold at SS -25.0 ps on fab_in_data[558] without input drivers; replay read +108.0 ps; record utilization.rst"
 own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record utilization.rst"
+check-7,2026-12-26,97593a8 with util-1,"sign-off --only slack,electrical,parasitics,corners on the sixth pass's final database",+10.1,0,+0.3,,,,,"slack passes; electrical FAILS: 22 pins over the 320 ps slew limit at FF (worst 342.1 ps), the ECO route's unrepaired pins; 29 min; record utilization.rst"

@@ -141,9 +141,27 @@ would otherwise fail as stale): ``outline`` passes at 56.64%, and
 
 The fifth pass had +74.8 ps on the fabric outputs there (views-4), so
 the output path to ``fab_out_data[521]`` lost about 80 ps in this pass.
-Its cause is not yet found. The views' own slow report also reads hold
+The port's output register,
+``u_rx_path.g_stage[4].u_stage.out_message[9]``, stands at y = 51.6 um,
+114 um south of its port on the north edge, where the fifth pass placed
+it at y = 161.2 um beside the port; the path now runs through an
+``INVx1`` at y = 97.7 um. The views' own slow report also reads hold
 -25.0 ps on ``fab_in_data[558]``, timed without input drivers (views-4:
 -6.7 ps).
+
+A sign-off run of the timing checks alone (check-7, ``signoff run
+signoff/lfu.toml --only slack,electrical,parasitics,corners -j 8``, 29
+min) passes ``slack`` at +10.1 ps setup and +0.3 ps hold and fails
+``electrical``::
+
+    fail slew/func/SS: 7 pins over; worst _191194_/B 0.3239 ns (at most 0.32), _191559_/A 0.3239 ns (at most 0.32)
+    fail slew/func/FF: 22 pins over; worst _191194_/B 0.3421 ns (at most 0.32), _191559_/A 0.3421 ns (at most 0.32)
+
+These are the ECO route's 22 pins: its repair times the global route's
+estimate, on which they are within the limit, so it changed nothing. The
+ECO route has to repair these pins on the extracted parasitics (sizing
+their drivers), and the output register needs to be held near its port,
+before the sixth pass can be signed off.
 
 Open
 ----
