@@ -85,3 +85,4 @@ eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0
 views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pass),+10.1,0,,,,,,"views-check FAILS at SS: fabric output setup -4.9 ps at fab_out_data[521] (views-4 +74.8 ps); views' own hold at SS -25.0 ps on fab_in_data[558] without input drivers; replay read +108.0 ps; record utilization.rst"
 own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record utilization.rst"
 check-7,2026-12-26,97593a8 with util-1,"sign-off --only slack,electrical,parasitics,corners on the sixth pass's final database",+10.1,0,+0.3,,,,,"slack passes; electrical FAILS: 22 pins over the 320 ps slew limit at FF (worst 342.1 ps), the ECO route's unrepaired pins; 29 min; record utilization.rst"
+eco_route-7b,2026-12-26,a9d6253 with util-1 and a driver sizing step (trial only),slew ECO with the slew drivers sized on the extraction (sixth pass),,,,,,,,"1 driver (place29249 BUFx10 SL, 97 loads) sized to BUFx12, 2 nets to route again; detailed router stopped with DRT-1231 on the untouched SE pin of u_rx_path.g_queue[1].u_queue.slot_beat[0][13]; record utilization.rst"

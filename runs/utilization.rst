@@ -158,10 +158,25 @@ min) passes ``slack`` at +10.1 ps setup and +0.3 ps hold and fails
     fail slew/func/FF: 22 pins over; worst _191194_/B 0.3421 ns (at most 0.32), _191559_/A 0.3421 ns (at most 0.32)
 
 These are the ECO route's 22 pins: its repair times the global route's
-estimate, on which they are within the limit, so it changed nothing. The
-ECO route has to repair these pins on the extracted parasitics (sizing
-their drivers), and the output register needs to be held near its port,
-before the sixth pass can be signed off.
+estimate, on which they are within the limit, so it changed nothing. All 22
+are loads of one net, ``net29248``, which has 97 loads and is driven by
+``place29249`` (``BUFx10_ASAP7_75t_SL``, already SLVT, so the ECO's Vt
+swap could not help).
+
+A trial version of the ECO route (eco_route-7b, in the trial clone only)
+first sizes up, one step at the same Vt, the buffer or inverter that
+drives a pin over the limit on the extraction. It took ``place29249`` to
+``BUFx12`` and marked 2 nets to route again, and the detailed router
+stopped again with DRT-1231 on the same untouched ``SE`` pin
+(``u_rx_path.g_queue[1].u_queue.slot_beat[0][13]``). The ECO route's
+detailed router therefore cannot run on this database as it stands. The
+sign-off command's notes on closing report the same fault and a
+workaround (destroy the wires of the nets on such pins too, and route
+again), which has not been tried. The other course is to keep the
+97-load net from reaching the routed database, by a fanout or wire
+length limit in the repair before routing. The output register also
+needs to be held near its port. Until one of these is done the sixth
+pass cannot be signed off.
 
 Open
 ----
