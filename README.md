@@ -74,7 +74,7 @@ What still fails stands in `signoff/pending` with its figure:
 
 | Item | Miss | Cause, and what it needs |
 |---|---|---|
-| `utilization` (own checks `outline` and `check_floorplan`) | 57.36% starting utilization at the fifth pass's floorplan against 56% (the checks allow 1 point) | the second first beat added 466 um2 (synth-6 against synth-5), most of it a second CRC unit in each egress, inside the frozen outline. Freeing `XOR2xp5` and `XNOR2xp5` in synthesis gives 56.64% and better placement and global route timing (trial util-1, `runs/utilization.rst`); its layout, the sixth pass, is routed with 0 markers and through its ECO at +10.1 ps setup and +0.3 ps hold on the flow's extraction (route-7, eco-8), and the change goes into the flow once that pass is signed off. The checks print the miss as OPEN while it is listed, and fail if the row stays once it passes |
+| `utilization` (own checks `outline` and `check_floorplan`) | 57.36% starting utilization at the fifth pass's floorplan against 56% (the checks allow 1 point) | the second first beat added 466 um2 (synth-6 against synth-5), most of it a second CRC unit in each egress, inside the frozen outline. Freeing `XOR2xp5` and `XNOR2xp5` in synthesis gives 56.64% and better placement and global route timing (trial util-1, `runs/utilization.rst`); its layout, the sixth pass, is routed with 0 markers, and sign-off's timing checks pass on it (+10.1 ps setup, +0.3 ps hold, check-7), but `electrical` fails on 22 loads of one 97-load net (342.1 ps against 320 ps) that the ECO route could not repair, and `views` fails on one fabric output whose register was placed 114 um from its port. The change goes into the flow once that pass is signed off. The checks print the miss as OPEN while it is listed, and fail if the row stays once it passes |
 
 **The six-replay fix.** Six first replayed beats waiting on one egress
 sent the sixth at F0+8, one past the specification's bound of 7. Where
