@@ -116,10 +116,21 @@ $(PNR_DIR)/eco.odb: flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)/route.odb
 	$(PNR_RUN) -log $(PNR_DIR)/logs/eco_apply.log flow/pnr/eco_apply.tcl
 	@test -f $@
 
-# Pins still over a Liberty limit after the swaps get buffers and sizes,
-# routed incrementally. With none, the database passes unchanged.
+# Pins still over a Liberty limit after the swaps, and outputs short of
+# the views' budget, get buffers and sizes, routed incrementally. With
+# none, the database passes unchanged. When the detailed router stops with
+# DRT-1231 (a pin without an access point), the pin's net joins the nets
+# to route again, and the stage runs again, at most four times in all.
 $(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl $(PNR_DIR)/eco.odb
-	$(PNR_RUN) -log $(PNR_DIR)/logs/eco_route.log flow/pnr/eco_route.tcl
+	@rm -f $(PNR_DIR)/eco_route_rewire.txt $(PNR_DIR)/logs/eco_route_*.log
+	@for run in 1 2 3 4; do \
+	  $(PNR_RUN) -log $(PNR_DIR)/logs/eco_route.log flow/pnr/eco_route.tcl && exit 0; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR_DIR)/logs/eco_route.log | head -n 1); \
+	  test -n "$$pin" || exit 1; \
+	  cp $(PNR_DIR)/logs/eco_route.log $(PNR_DIR)/logs/eco_route_$$run.log; \
+	  echo "eco_route: run $$run stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(PNR_DIR)/eco_route_rewire.txt; \
+	done; exit 1
 	@test -f $@
 
 $(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_route.odb

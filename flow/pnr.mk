@@ -37,7 +37,7 @@ export PNR_POWER_LAYERS = M8 M9
 # took 3 minutes, and the placed design ended 390 ps worse (175,000 cells).
 export PNR_GLOBAL_PLACEMENT ?= -timing_driven -routability_driven
 export PNR_PLACE_DENSITY = 0.60
-export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+export PNR_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 export PNR_SCAN_CHAINS = 16
 
 # repair limits, in percent and um
@@ -49,6 +49,8 @@ export PNR_SCAN_CHAINS = 16
 export PNR_SLEW_MARGIN = 20
 export PNR_CAP_MARGIN = 10
 export PNR_MAX_WIRE_LENGTH = 200
+# outside delay added to outputs in the ECO route, in ps (eco_route.tcl)
+export PNR_PORT_MARGIN = 50
 
 PNR_RUN = openroad -no_init -no_splash -exit
 PNR_GUI = QT_QPA_PLATFORM=offscreen $(PNR_RUN) -gui

@@ -8,8 +8,11 @@ THREADS ?= 8
 
 # The asap7 platform sets DONT_USE_CELLS outright, so our list must go on
 # make's command line. DFFHQx4 and DFFLQx4 have no scan twin, so Yosys is
-# kept to the DFFHQN and DFFLQN flops that the scan flow can swap.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+# kept to the DFFHQN and DFFLQN flops that the scan flow can swap. Of the
+# platform's xp cells only XOR2xp5 and XNOR2xp5 are used: they brought the
+# starting utilization from 57.36% to 56.64% (runs/utilization.rst), and
+# the layout flow (PNR_DONT_USE) frees the same two.
+SYNTH_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \

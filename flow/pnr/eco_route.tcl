@@ -1,5 +1,6 @@
-# Slew ECO on the routed database: buffers and sizes where routed wires
-# left a pin over a Liberty limit, routed incrementally
+# ECO on the routed database: buffers and sizes where routed wires left a
+# pin over a Liberty limit or an output short of the views' budget, routed
+# incrementally
 set start_time [clock seconds]
 set_thread_count $::env(PNR_THREADS)
 suppress_message STA 1111
@@ -48,24 +49,119 @@ read_spef -corner slow $::env(PNR_DIR)/eco.spef
 read_spef -corner fast $::env(PNR_DIR)/eco.spef
 record_checks "routed, swapped"
 
-if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 } {
-  record "no pin over a limit, database unchanged"
+# Output ports against the hand-off views' budget
+# The views' check, in a top of its own, reads the fabric outputs 40 to 43
+# ps worse at SS than the block's own constraints do (fifth pass 117.7
+# against 74.8 ps, sixth 36.0 against -4.9); the gap has not been traced
+# to its cause. Outputs within the margin of their budget are therefore
+# repaired with the margin added to the outside delay of the block's
+# constraints (470 ps fabric, 330 ps adapter), which is then put back.
+set port_margin $::env(PNR_PORT_MARGIN)
+proc port_budgets { extra } {
+  set_output_delay {*}$::core_outside -max [expr {470 + $extra}] $::fabric_outputs
+  set_output_delay {*}$::core_outside -max [expr {330 + $extra}] $::adapter_outputs
+}
+port_budgets $port_margin
+set outputs_short [expr {[sta::worst_slack -scene slow -max] < 0}]
+port_budgets 0
+record [format "outputs with %.0f ps more outside delay: setup WNS %s" $port_margin \
+  [expr {$outputs_short ? "under 0, to repair" : "0 or over"}]]
+
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 && !$outputs_short } {
+  record "no pin over a limit and no output short of the views' budget, database unchanged"
   write_db $::env(PNR_DIR)/eco_route.odb
   close $report
   exit
 }
 
 # Repair
-# Only pins over a limit are repaired, with no margin, so that few nets
-# change. Every cell that the repair neither adds nor resizes is locked
-# while the new ones are legalized.
+# Only pins over a limit and outputs short of the margin are repaired, so
+# that few nets change. Every cell that the repair neither adds nor resizes
+# is locked while the new ones are legalized. The incremental global route
+# starts first, so that it follows every change.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
+# The resizer's own repair comes first: once cells have changed, it builds
+# its trees from the global routes and stops (RSZ-0074) on nets that the
+# routes do not reach in full.
 repair_design
+
+if { $outputs_short } {
+  port_budgets $port_margin
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 100
+  port_budgets 0
+  record_checks "outputs repaired"
+}
+
+# Nets with pins over the slew limit on the extraction
+# repair_design times the global route's estimate, on which these pins may
+# pass, and a stronger driver does not cure a long net: on the sixth pass
+# 22 loads of one 96-load net stayed over the limit with the driver sized
+# from BUFx10 up to BUFx24 (342 to 334 ps). So each such net is split: the
+# half of its loads farthest from the driver move to a new buffer at their
+# centroid, of the driver's Vt.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set text [utl::teeStringEnd]
+set slow_nets [dict create]
+foreach line [split $text "\n"] {
+  if { ![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [get_pins $name]
+  dict set slow_nets [[sta::sta_to_db_pin $pin] getNet] [get_nets -of_objects $pin]
+}
+set split 0
+dict for {net sta_net} $slow_nets {
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects $sta_net] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 } {
+    continue
+  }
+  set vt SL
+  regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt
+  lassign [$driver getAvgXY] ok dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    lappend pins [dict get $sta_pins $iterm]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set units [$block getDefUnits]
+  set cx [expr {$sx / double([llength $far]) / $units}]
+  set cy [expr {$sy / double([llength $far]) / $units}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -net $sta_net -load_pins $pins \
+    -location [list $cx $cy] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+  record [format "net %s: %d loads, the farthest %d moved to eco_slew_%d (BUFx6f_ASAP7_75t_%s) at %.2f %.2f um" \
+    [$net getName] [llength $loads] [llength $far] $split $vt $cx $cy]
+  incr split
+}
+record "[dict size $slow_nets] nets with pins over the slew limit, $split split"
 
 set changed {}
 set locked {}
@@ -95,6 +191,38 @@ foreach inst $changed {
     }
   }
 }
+# The detailed router can stop with DRT-1231 (a pin without an access
+# point) on a net that no change touched. The make rule then lists the pin
+# in eco_route_rewire.txt and runs this stage again, and the wires of such
+# pins' nets are routed again too.
+set rewire_file $::env(PNR_DIR)/eco_route_rewire.txt
+set rewired 0
+if { [file exists $rewire_file] } {
+  set source [open $rewire_file]
+  foreach name [split [string trim [read $source]] "\n"] {
+    set name [string trim $name]
+    if { $name eq "" } {
+      continue
+    }
+    set cut [string last / $name]
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 1 "eco_route_rewire.txt names $name, which is not in the database"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 2 "eco_route_rewire.txt names $name, which has no net"
+    }
+    dict set nets [$iterm getNet] 1
+    incr rewired
+  }
+  close $source
+}
+record "$rewired pins from earlier DRT-1231 stops, their nets routed again"
 foreach net [dict keys $nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
