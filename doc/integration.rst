@@ -10,9 +10,9 @@ specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
 The clock insertion delays, reference arrivals and port slacks below come
-from run views-4: ``make views`` and ``make views-check`` on the final
-database of the fifth pass (final-7, commit ``0c1565d``), whose sign-off
-run signoff-8 passed. Other figures come from the first pass, whose final
+from run views-6: ``make view-files`` and ``make views-check`` on the final
+database of the sixth pass (final-8, commit ``75f1000``), whose sign-off
+run is signoff-9. Other figures come from the first pass, whose final
 database was judged by the whole sign-off run signoff-4, and its views
 (run views-1). Every figure names its run. The README lists what is
 still open.
@@ -61,7 +61,7 @@ What was done with each view, and what was not:
   the size of the frozen outline, with exactly the signal pins of the
   Liberty models. It has not been placed and routed to in a top.
 * Liberty: ``make views-check`` times every port of the block through
-  each model against the budgets below (runs views-1 to views-4). There is no model
+  each model against the budgets below (runs views-1 to views-6). There is no model
   of the shift mode, and the models carry no power data.
 * Netlist: it is written from the final database, which sign-off
   simulated and checked for equivalence in run signoff-4, and in run
@@ -420,19 +420,19 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-4, the views' reports, with
+register clock pins is given below (run views-6, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
 ========== ======== ======= ======= =======
 Clock      Corner   Min     Mean    Max
 ========== ======== ======= ======= =======
-core_clk   slow     342.7   387.2   442.5
-core_clk   typical  259.0   296.6   341.0
-core_clk   fast     212.5   246.2   286.9
-reg_clk    slow     84.5    92.9    99.5
-reg_clk    typical  64.1    70.1    75.5
-reg_clk    fast     52.4    57.2    61.8
+core_clk   slow     341.8   389.2   442.3
+core_clk   typical  260.4   297.9   343.2
+core_clk   fast     214.1   247.0   288.3
+reg_clk    slow     82.9    91.4    98.4
+reg_clk    typical  62.6    69.1    75.1
+reg_clk    fast     51.0    56.4    61.8
 ========== ======== ======= ======= =======
 
 Figures in ps. Sign-off drives the clock pins through
@@ -481,8 +481,8 @@ sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
-arrival at SS lies between 359.8 and 414.6 ps for ``core_clk`` and between
-86.4 and 99.5 ps for ``reg_clk`` (run views-4).
+arrival at SS lies between 361.4 and 416.9 ps for ``core_clk`` and between
+84.7 and 98.1 ps for ``reg_clk`` (run views-6).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -492,22 +492,22 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-4):
+interface, in ps (run views-6):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     63.2   58.5   184.2  40.2   249.4  25.6
-fabric    out    74.8   113.2  189.8  75.9   255.9  53.1
-adapter   in     52.7   63.1   174.5  39.4   240.1  21.5
-adapter   out    268.7  85.4   371.7  55.9   426.8  37.4
-register  in     5468.0 136.6  5541.5 93.6   5581.5 65.0
-register  out    5497.0 128.6  5562.5 87.6   5599.4 63.3
-scan      in     228.5  107.4  332.8  67.1   383.2  39.7
-scan      out    245.4  112.3  332.2  75.1   379.3  53.2
-reset     in     808.3         840.2         856.3
+fabric    in     66.2   44.0   188.2  29.2   253.4  17.5
+fabric    out    48.3   111.3  166.3  73.4   232.4  50.5
+adapter   in     58.9   59.9   192.4  37.0   258.9  20.0
+adapter   out    241.8  85.4   348.5  57.0   411.7  39.8
+register  in     5458.1 145.9  5534.5 100.6  5575.9 70.9
+register  out    5501.4 132.8  5565.9 91.1   5602.0 65.9
+scan      in     229.3  109.1  329.6  65.4   379.8  41.1
+scan      out    251.7  116.0  337.1  77.6   380.4  55.4
+reset     in     810.6         841.4         857.7
 ========= ====== ====== ====== ====== ====== ====== ======
 
 Some ports have no arc in the models, because the block never reads them
@@ -588,16 +588,18 @@ one, so a chain inverts when it holds an odd number of flops:
 ====================== ======= ==========
 Chains                 Flops   Inverting
 ====================== ======= ==========
-0 and 5                1,284   no
-1 to 4, 6 to 15        1,285   yes
+0, 5 and 8             1,284   no
+7                      1,286   no
+1 to 4, 6, 9 to 15     1,285   yes
 ====================== ======= ==========
 
-These are the 20,558 flops of the fifth pass's final netlist (final-7),
+These are the 20,558 flops of the sixth pass's final netlist (final-8),
 shifted through every chain by the scan shift simulation (own check
-``scan``, ``scripts/sim_scan.sh``, run own-8). A chain with an odd number
-of flops inverts, so the pattern generator must expect 14 of the 16
-chains to invert. (The fourth pass's 20,528 flops made chains of 1,283,
-which all inverted.)
+``scan``, ``scripts/sim_scan.sh``, run own-10). A chain with an odd number
+of flops inverts, so the pattern generator must expect 12 of the 16
+chains to invert. (The fifth pass's chains of 1,284 and 1,285 flops
+inverted in 14 chains, and the fourth pass's 20,528 flops made chains of
+1,283, which all inverted.)
 
 System rules
 ------------

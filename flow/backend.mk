@@ -36,6 +36,8 @@ export PNR_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # cell, and one for hold this much setup slack
 export PNR_ECO_HOLD_GUARD = 15
 export PNR_ECO_SETUP_GUARD = 30
+# hold margin at FF of the hold ECO after the ECO route, in ps (eco_hold.tcl)
+export PNR_ECO_FLOP_HOLD_MARGIN = 2
 
 # ECO aim for port registers, in ps from the mean clock arrival: the
 # limit is 5% of the period, 47 ps
@@ -63,18 +65,19 @@ export PNR_ROUTE_GCELL = 1.14
 
 # The detailed router counted the same markers at every step on four and
 # twelve threads. Twelve took 89 minutes and peaked at 30 GB.
-$(PNR_DIR)/route.odb $(PNR_DIR)/eco.odb $(PNR_DIR)/eco_route.odb: PNR_THREADS = 12
+$(PNR_DIR)/route.odb $(PNR_DIR)/eco.odb $(PNR_DIR)/eco_route.odb $(PNR_DIR)/eco_hold.odb: PNR_THREADS = 12
 
 # finishing
 export PNR_FILL_CELLS = FILLER_ASAP7_75t FILLERxp5_ASAP7_75t
 
-.PHONY: cts grt route eco eco_route final views view-files final_picture
+.PHONY: cts grt route eco eco_route eco_hold final views view-files final_picture
 
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 eco_route: $(PNR_DIR)/eco_route.odb
+eco_hold: $(PNR_DIR)/eco_hold.odb
 final: $(PNR_FINAL_DIR)/6_final.gds
 # The three corners' views are written side by side, each in a session of
 # its own on four threads, which saves about 20 minutes of make signoff.
@@ -133,7 +136,15 @@ $(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl $(PNR_DIR)/eco.odb
 	done; exit 1
 	@test -f $@
 
-$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_route.odb
+# Endpoints under the flop hold margin after the ECO route get a slower
+# flavour of their capturing flop, which changes no wire.
+$(PNR_DIR)/eco_hold.odb: flow/pnr/eco_hold.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)/eco_route.odb
+	$(PNR_RUN) -log $(PNR_DIR)/logs/eco_hold.log flow/pnr/eco_hold.tcl
+	PNR_ECO_IN=eco_route.odb PNR_ECO_SWAPS=eco_hold_swaps.txt PNR_ECO_OUT=eco_hold.odb \
+	  $(PNR_RUN) -log $(PNR_DIR)/logs/eco_hold_apply.log flow/pnr/eco_apply.tcl
+	@test -f $@
+
+$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_hold.odb
 	@mkdir -p $(PNR_FINAL_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/final.log flow/pnr/final.tcl
 	@test -f $(PNR_FINAL_DIR)/6_final.odb

@@ -86,3 +86,10 @@ views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pas
 own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record utilization.rst"
 check-7,2026-12-26,97593a8 with util-1,"sign-off --only slack,electrical,parasitics,corners on the sixth pass's final database",+10.1,0,+0.3,,,,,"slack passes; electrical FAILS: 22 pins over the 320 ps slew limit at FF (worst 342.1 ps), the ECO route's unrepaired pins; 29 min; record utilization.rst"
 eco_route-7b,2026-12-26,a9d6253 with util-1 and a driver sizing step (trial only),slew ECO with the slew drivers sized on the extraction (sixth pass),,,,,,,,"1 driver (place29249 BUFx10 SL, 97 loads) sized to BUFx12, 2 nets to route again; detailed router stopped with DRT-1231 on the untouched SE pin of u_rx_path.g_queue[1].u_queue.slot_beat[0][13]; record utilization.rst"
+eco_route-8,2026-12-26,75f1000,"ECO route: outputs to the views' budget, slew nets split (sixth pass)",+10.1,0,-0.1,,0,,,"on eco-8; outputs with 50 ps more outside delay: one Vt swap (_136873_ INVx1 RVT to SLVT; fab_out_data[521] 35.4 to 51.7 ps); net29248 split (48 of 96 loads onto eco_slew_0 BUFx6f SL); first run stopped with DRT-1231 on the untouched SE pin, the rerun with that net rerouted ended with 0 markers; 24.4 min, 33.9 GB; setup/hold are the ECO extraction before the change; record utilization.rst"
+final-8,2026-12-26,75f1000,final database and GDS (sixth pass),,,,,,,,"from eco_route-8; record utilization.rst"
+views-6,2026-12-26,75f1000,hand-off views (sixth pass),+10.2,0,,,,,,"each corner in its own session; views' own SS report: fabric outputs +87.4 ps (views-5 +36.0), hold -24.9 ps on fab_in_data[558] without input drivers; replay read +106.9 ps; record utilization.rst"
+own-10,2026-12-26,75f1000,own checks (sixth pass),,,,,,,,"all six pass: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps setup at fab_out_data[717], FF fabric in hold +17.5 ps); record utilization.rst"
+signoff-9,2026-12-26,75f1000,"signoff run signoff/lfu.toml -j 12 --record on final-8 (sixth pass), stopped after the timing checks",+10.2,0,-0.3,,,,,"stopped at 31 min once slack had failed: size structure bench design coverage equiv gatesim mutants rtl parasitics electrical corners pass; slack FAILS on hold at FF: -0.3 ps from fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46] (func and shift), after the ECO route; no verdict recorded; record utilization.rst"
+eco_hold-1,2026-12-26,75f1000 with eco_hold.tcl,hold ECO by flop Vt swaps after the ECO route (sixth pass),+10.2,0,+2.3,,,,,"on eco_route-8, flow extraction: hold at FF +0.1 ps before; 3 capturing flops of fab_in_data ports SDFHx1 LVT to RVT (arrive_beat_q[46] [34] [35] of g_channel[4]); no wire changed; 4.0 min; record utilization.rst"
+final-9,2026-12-26,75f1000 with eco_hold.tcl,final database and GDS (sixth pass),,,,,,,,"from eco_hold-1; record utilization.rst"

@@ -172,11 +172,77 @@ stopped again with DRT-1231 on the same untouched ``SE`` pin
 detailed router therefore cannot run on this database as it stands. The
 sign-off command's notes on closing report the same fault and a
 workaround (destroy the wires of the nets on such pins too, and route
-again), which has not been tried. The other course is to keep the
+again), which had not been tried then. The other course is to keep the
 97-load net from reaching the routed database, by a fanout or wire
-length limit in the repair before routing. The output register also
-needs to be held near its port. Until one of these is done the sixth
-pass cannot be signed off.
+length limit in the repair before routing; the placement stage's notes
+(flow/pnr.mk) record why the flow sets no fanout limit.
+
+The ECO route's fixes (eco_route-8)
+-----------------------------------
+
+The sizing trial showed why a stronger driver does not help. On the
+ECO's extraction, in a scratch session, ``place29249`` was swapped through
+the buffer ladder and the worst load read each time (SS and FF loaded,
+the FF figure shown):
+
+========== ============== =====================
+driver     worst pin      pins over the limit
+========== ============== =====================
+BUFx10     342.1 ps       22
+BUFx12     339.4 ps       20
+BUFx12f    339.5 ps       20
+BUFx16f    336.2 ps       18
+BUFx24     333.9 ps       16
+========== ============== =====================
+
+The net's 96 loads span 28 x 16 um, so the wire sets the slew. The
+output path to ``fab_out_data[521]`` read, on the same extraction at SS:
+the output register ``SDFHx1`` (162 ps, 239 ps slew on its ``QN``), an
+``INVx1`` of RVT (148 ps, 188 ps slew) half way up the die, and the
+output buffer beside the port (76 ps); slack 35.4 ps against the
+block's own constraints, which the views' check reads 41 ps worse.
+
+``flow/pnr/eco_route.tcl`` now does three things that it did not:
+
+* It starts the incremental global route before any change, so that
+  the route follows each of them, and runs the resizer's
+  ``repair_design`` first: run after other changes, it built its trees
+  from the global routes and stopped with RSZ-0074 on an unrelated net.
+* Outputs within ``PNR_PORT_MARGIN`` (50 ps, flow/pnr.mk) of their
+  budget are repaired with ``repair_timing -setup`` with the margin added
+  to their outside delay, which is then put back. On the sixth pass
+  this made one Vt swap, ``_136873_`` from ``INVx1`` RVT to SLVT, which
+  took ``fab_out_data[521]`` from 35.4 to 51.7 ps on the extraction.
+* Each net with a pin over the slew limit on the extraction is split:
+  the half of its loads farthest from the driver move to a new
+  ``BUFx6f`` of the driver's Vt at their centroid. ``net29248`` kept 48
+  loads and ``eco_slew_0`` took the other 48, at (270.80, 148.58) um.
+
+The make rule runs the stage again, at most four times, when the
+detailed router stops with DRT-1231, and adds the named pin's net to the
+nets that are routed again, as the sign-off command's notes on closing
+advise. eco_route-8 ran on eco-8's database: its first run stopped with
+DRT-1231 on the same ``SE`` pin, and the second routed the 5 nets (the
+4 nets of the 2 changed cells and the ``SE`` net) to 0 markers in 24.4
+minutes at a peak of 33.9 GB (``build/lfu/pnr/reports/eco_route.txt``)::
+
+    routed, swapped        setup WNS    10.1 (slow)   hold WNS    -0.1 (fast)   slew 22, capacitance 0 pins over a limit
+    outputs with 50 ps more outside delay: setup WNS under 0, to repair
+    outputs repaired       setup WNS    10.1 (slow)   hold WNS    -0.1 (fast)   slew 22, capacitance 0 pins over a limit
+    net net29248: 96 loads, the farthest 48 moved to eco_slew_0 (BUFx6f_ASAP7_75t_SL) at 270.80 148.58 um
+    1 nets with pins over the slew limit, 1 split
+    1 pins from earlier DRT-1231 stops, their nets routed again
+    2 cells added or resized, 5 nets to route again
+    detailed route violations 0
+
+The last line of that report (setup +85.7 ps, hold -23.2 ps) times
+every net on the global route's estimate, not on an extraction, and is
+not a figure of the layout.
+
+``make view-files`` on the new final database (views-6, each corner in a
+session of its own) gives, on the views' own extraction at SS, setup
++10.2 ps and fabric outputs +87.4 ps against the block's constraints
+(views-5: +36.0 ps).
 
 Open
 ----

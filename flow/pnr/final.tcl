@@ -2,7 +2,7 @@
 set start_time [clock seconds]
 set_thread_count $::env(PNR_THREADS)
 
-read_db $::env(PNR_DIR)/eco_route.odb
+read_db $::env(PNR_DIR)/eco_hold.odb
 set block [ord::get_db_block]
 set final_dir $::env(PNR_FINAL_DIR)
 file mkdir $final_dir
