@@ -10,9 +10,9 @@ specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
 The clock insertion delays, reference arrivals and port slacks below come
-from run views-6: ``make view-files`` and ``make views-check`` on the final
-database of the sixth pass (final-8, commit ``75f1000``), whose sign-off
-run is signoff-9. Other figures come from the first pass, whose final
+from run views-7: ``make view-files`` and ``make views-check`` on the final
+database of the sixth pass (final-9, commit ``7a38c41``), which the
+whole sign-off run signoff-10 judged. Other figures come from the first pass, whose final
 database was judged by the whole sign-off run signoff-4, and its views
 (run views-1). Every figure names its run. The README lists what is
 still open.
@@ -61,7 +61,7 @@ What was done with each view, and what was not:
   the size of the frozen outline, with exactly the signal pins of the
   Liberty models. It has not been placed and routed to in a top.
 * Liberty: ``make views-check`` times every port of the block through
-  each model against the budgets below (runs views-1 to views-6). There is no model
+  each model against the budgets below (runs views-1 to views-7). There is no model
   of the shift mode, and the models carry no power data.
 * Netlist: it is written from the final database, which sign-off
   simulated and checked for equivalence in run signoff-4, and in run
@@ -420,7 +420,7 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-6, the views' reports, with
+register clock pins is given below (run views-7, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
@@ -470,8 +470,8 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
-Inside the block, hold at FF keeps +5.0 ps beyond that uncertainty
-(+12.2 ps at TT, +20.0 ps at SS; run signoff-8), and setup at SS +5.2 ps.
+Inside the block, hold at FF keeps +1.9 ps beyond that uncertainty
+(+7.3 ps at TT, +11.5 ps at SS; run signoff-10), and setup at SS +10.2 ps.
 A top that times the block flat, with its own parasitics and clock
 delivery, should expect hold inside the block to read a few ps worse than
 the block's own run (the sign-off command's notes on closing, section
@@ -482,7 +482,7 @@ sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
 arrival at SS lies between 361.4 and 416.9 ps for ``core_clk`` and between
-84.7 and 98.1 ps for ``reg_clk`` (run views-6).
+84.7 and 98.1 ps for ``reg_clk`` (run views-7).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -492,14 +492,14 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-6):
+interface, in ps (run views-7):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     66.2   44.0   188.2  29.2   253.4  17.5
+fabric    in     66.2   43.5   188.2  28.3   253.4  18.9
 fabric    out    48.3   111.3  166.3  73.4   232.4  50.5
 adapter   in     58.9   59.9   192.4  37.0   258.9  20.0
 adapter   out    241.8  85.4   348.5  57.0   411.7  39.8
@@ -563,12 +563,14 @@ The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the
 top straps to its bumps. The static IR-drop limit of 3% per rail covers the
 block and the top together, since their drops add. Sign-off measures the
 block's own grid with the sources on its M9 pin shapes, as ideal supplies,
-at the power of the bench workload. On the fifth pass's layout (run
-signoff-8, 216.9 mW) the block drops at most 1.76% on ``VDD`` (12.3 mV)
-and 2.02% on ``VSS`` (14.1 mV), at ``ram_clock_buffer_11`` and at
-``clkbuf_7_91__f_core_clk_regs``; the 18 RAMs' supply pins drop at most 0.98% on ``VDD`` and
+at the power of the bench workload. On the sixth pass's layout (run
+signoff-10, 216.6 mW) the block drops at most 1.96% on ``VDD`` (13.7 mV,
+at ``clkbuf_leaf_706_core_clk_regs``) and 2.02% on ``VSS`` (14.1 mV, at
+a filler cell), read from sign-off's ``ir`` reports. The RAMs' supply
+pins were not read out for this pass; on the fifth pass (run signoff-8,
+1.76% and 2.02% at the cells) they dropped at most 0.98% on ``VDD`` and
 0.89% on ``VSS``. The plan gave the block 1.5% and the top 1.5%: the
-block takes more than that share, and leaves the top 1.24% on ``VDD`` and
+block takes more than that share, and leaves the top 1.04% on ``VDD`` and
 0.98% on ``VSS`` between its bumps and the block's M9 pins. The fourth
 pass dropped 1.60% and 2.09% (run signoff-6b).
 Earlier layouts dropped more: 13.4% at the tracker RAM pins on the first
@@ -593,9 +595,9 @@ Chains                 Flops   Inverting
 1 to 4, 6, 9 to 15     1,285   yes
 ====================== ======= ==========
 
-These are the 20,558 flops of the sixth pass's final netlist (final-8),
+These are the 20,558 flops of the sixth pass's final netlist (final-9),
 shifted through every chain by the scan shift simulation (own check
-``scan``, ``scripts/sim_scan.sh``, run own-10). A chain with an odd number
+``scan``, ``scripts/sim_scan.sh``, run own-11). A chain with an odd number
 of flops inverts, so the pattern generator must expect 12 of the 16
 chains to invert. (The fifth pass's chains of 1,284 and 1,285 flops
 inverted in 14 chains, and the fourth pass's 20,528 flops made chains of

@@ -32,29 +32,31 @@ floorplan keeps a strip beside each RAM's pin edge for them.
 Results
 -------
 
-The figures below are the fifth pass's, on the current RTL: the final
-database after the ECO (final-7, commit ``0c1565d``), judged by the whole
-sign-off run signoff-8.
+The figures below are the sixth pass's, on the current RTL: the final
+database after the ECO stages (final-9, commit ``7a38c41``), judged by the
+whole sign-off run signoff-10. The RAMs' supply pin figure is the fifth
+pass's (final-7, signoff-8), since it was not read out for the sixth.
 
 ========================================= ======================= =====================
 Result                                    Figure                  Run
 ========================================= ======================= =====================
 Macros and their area                     18 (12 + 6),            synth-6; ``macros``
-                                          10,112 um2 by their LEF passes in signoff-8
+                                          10,112 um2 by their LEF passes in signoff-10
                                           sizes
-Replay read (RAM, bus select, wire to the +31.8 ps at SS,         views-4
+Replay read (RAM, bus select, wire to the +106.9 ps at SS,        views-7
 egress register), setup slack             estimate
-Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-8
-pins, limit 3%                            0.89% (VSS); every cell
-                                          at most 1.76% (VDD) and
+Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-8; cells
+pins, limit 3%                            0.89% (VSS) on the      signoff-10
+                                          fifth pass; every cell
+                                          at most 1.96% (VDD) and
                                           2.02% (VSS)
 Withdrawn shape in the netlist and GDS    none                    own check
                                                                   ``withdrawn`` on
-                                                                  final-7
-Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-8
+                                                                  final-9
+Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-10
                                           interface specification
                                           gives it
-Replay latency, registered fault to first 3 cycles for one        bench in signoff-8
+Replay latency, registered fault to first 3 cycles for one        bench in signoff-10
 replayed beat                             fault; F0+3 to F0+6 for (``test=failover``,
                                           five replays onto one   ``test=multi_fault``,
                                           module; at most 7 for   ``test=directed``)
@@ -65,11 +67,12 @@ replayed beat                             fault; F0+3 to F0+6 for (``test=failov
 
 The replay read's figure is the worst setup slack of any path from a
 replay RAM, at SS with extracted parasitics and the 10% derate on the
-RAMs, from the views' report of the slow corner. It fell from +121.1 ps
-on the fourth pass because the read now also ends in ``adp_tx`` when a
-second first beat goes straight from the bus (``doc/spec.rst``, "Six
-first beats on one egress"). Sign-off takes the IR drop at the power of
-the bench workload (216.9 mW in signoff-8), with ideal supplies on the
+RAMs, from the views' report of the slow corner. It was +121.1 ps on the
+fourth pass and +31.8 ps on the fifth, where the read had also come to end
+in ``adp_tx`` when a second first beat goes straight from the bus
+(``doc/spec.rst``, "Six first beats on one egress"); the sixth pass's
+placement gives it +106.9 ps. Sign-off takes the IR drop at the power of
+the bench workload (216.6 mW in signoff-10), with ideal supplies on the
 block's M9 pins; the RAM grid's M5 straps across the pins, a one-row halo
 and four rows of cuts in the M5 to M8 stacks took the tracker RAM pins
 from 13.4% on the first pass (signoff-4) to under 1%. The

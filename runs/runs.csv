@@ -93,3 +93,7 @@ own-10,2026-12-26,75f1000,own checks (sixth pass),,,,,,,,"all six pass: withdraw
 signoff-9,2026-12-26,75f1000,"signoff run signoff/lfu.toml -j 12 --record on final-8 (sixth pass), stopped after the timing checks",+10.2,0,-0.3,,,,,"stopped at 31 min once slack had failed: size structure bench design coverage equiv gatesim mutants rtl parasitics electrical corners pass; slack FAILS on hold at FF: -0.3 ps from fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46] (func and shift), after the ECO route; no verdict recorded; record utilization.rst"
 eco_hold-1,2026-12-26,75f1000 with eco_hold.tcl,hold ECO by flop Vt swaps after the ECO route (sixth pass),+10.2,0,+2.3,,,,,"on eco_route-8, flow extraction: hold at FF +0.1 ps before; 3 capturing flops of fab_in_data ports SDFHx1 LVT to RVT (arrive_beat_q[46] [34] [35] of g_channel[4]); no wire changed; 4.0 min; record utilization.rst"
 final-9,2026-12-26,75f1000 with eco_hold.tcl,final database and GDS (sixth pass),,,,,,,,"from eco_hold-1; record utilization.rst"
+views-7,2026-12-26,7a38c41,hand-off views (sixth pass),+10.2,0,,,,,,"on final-9; each corner in its own session; views' own SS report: fabric outputs +87.4 ps, hold -25.4 ps on fab_in_data[558] without input drivers; record utilization.rst"
+own-11,2026-12-26,7a38c41,own checks (sixth pass),,,,,,,,"all six pass on final-9: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out setup +48.3 ps at fab_out_data[717]; FF fabric in hold +18.9 ps); record utilization.rst"
+signoff-10,2026-12-26,7a38c41,"signoff run signoff/lfu.toml -j 12 --record on final-9 (sixth pass)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; hold +1.9 FF +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS; 216.6 mW; mutants 27/30 and 16/20; 146 min; runs/signoff.csv; record utilization.rst"
+repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"make build/lfu/pnr/grt.odb in a clean clone with an empty build folder, 117 min at nice 10 beside signoff-10; 1_synth.v place.odb cts.odb grt.odb byte-identical to the sixth pass's; record utilization.rst"

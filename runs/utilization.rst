@@ -244,11 +244,106 @@ session of its own) gives, on the views' own extraction at SS, setup
 +10.2 ps and fabric outputs +87.4 ps against the block's constraints
 (views-5: +36.0 ps).
 
+The first sign-off run of the pass (signoff-9, ``signoff run
+signoff/lfu.toml -j 12 --record`` on final-8 at commit ``75f1000``) was
+stopped after 31 minutes, once ``slack`` had failed, so that the fix
+could be judged by a whole run sooner; it recorded no verdict.
+``electrical`` passed, and so did every check before it (``size``,
+``structure``, ``bench``, ``design``, ``coverage``, ``equiv``,
+``gatesim``, ``mutants``, ``rtl``, ``parasitics``, ``corners``)::
+
+    fail hold/func/FF: -0.000306 ns (at least 0), fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46]$_DFF_P_/D; 1 of 42344 endpoints miss, by 0.000306 ns in all
+    fail hold/shift/FF: -0.000306 ns (at least 0), fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46]$_DFF_P_/D; 1 of 42352 endpoints miss, by 0.000306 ns in all
+
+check-7 had read +0.3 ps hold on the same database before the ECO route,
+so the route's changes nearby cost about 0.6 ps. The path runs from the
+port through one buffer, ``input1891`` (``BUFx2_ASAP7_75t_R``, already
+the slowest flavour), to an LVT flop whose leaf arrives 34 ps after the
+reference register's. The ECO's hold swaps cannot reach it: they move
+data path cells only, and this one has none left. A scratch timing of
+sign-off's own database and extraction at FF and SS with the capturing
+flop swapped to RVT read +1.9 ps at the endpoint, +0.9 ps worst hold at
+FF and setup at SS unchanged (+10.2 ps).
+
+The hold ECO (``flow/pnr/eco_hold.tcl``, a stage between the ECO route
+and the final database) extracts the routed database, and moves the
+capturing flop of each endpoint under ``PNR_ECO_FLOP_HOLD_MARGIN`` (2 ps)
+at FF one Vt step toward RVT, where each of the flop's outputs keeps the
+ECO's setup guard (30 ps) at SS. The flavours share one layout, so no
+wire changes, and ``eco_apply.tcl`` writes the swaps onto the routed
+database in a session of its own. eco_hold-1 (``build/lfu/pnr/reports/eco_hold.txt``)::
+
+    routed after the ECO route setup WNS    10.2 (slow)   hold WNS     0.1 TNS     0.0 (fast)
+    g_channel[4].u_tx_stage.arrive_beat_q[46]$_DFF_P_/D: hold 0.1 ps, SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    g_channel[4].u_tx_stage.arrive_beat_q[34]$_DFF_P_/D: hold 1.3 ps, SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    g_channel[4].u_tx_stage.arrive_beat_q[35]$_DFF_P_/D: hold 1.3 ps, SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    hold round 1           setup WNS    10.2 (slow)   hold WNS     2.3 TNS     0.0 (fast)
+    3 flops swapped toward RVT
+
+``make view-files`` and ``make own-checks`` on the final database after
+the hold ECO (final-9; views-7, own-11) pass: every own check passes,
+``outline`` at 56.64% and ``vt_share`` at 10.55% SLVT, and ``views``
+passes at SS, TT and FF. The fabric outputs keep +48.3 ps at SS in the
+views' top (``fab_out_data[717]``; views-5 read -4.9 ps at
+``fab_out_data[521]``), and the fabric inputs +18.9 ps hold at FF.
+
+Why the views' check reads the fabric outputs about 40 ps worse than the
+block's constraints: a scratch timing of sign-off's SS database with the
+block's constraints shows the output ``fab_out_data[717]`` captured at
+the reference register's clock pin at 453.1 ps after the edge, the same
+arrival that launches an input such as ``fab_in_data[95]``, which is the
+late one. The views' check captures an output at the reference
+register's early arrival (361.4 ps at SS without a clock driver, against
+416.9 ps late). Both count from that register, as the specification's
+port budgets do; the check is the stricter of the two, and the ECO
+route's 50 ps output margin keeps it met.
+
+Sign-off (signoff-10)
+---------------------
+
+``signoff run signoff/lfu.toml -j 12 --record`` on final-9 at commit
+``7a38c41`` (in a clone outside the project's folder, so ``lock`` is not
+applicable) ended **SIGNOFF PASS** in 2 h 26 min: 27 checks pass, and
+``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` are not applicable. ``runs/signoff.csv`` is as it wrote it.
+
+=========================== ================== ==================
+Figure                      signoff-8 (fifth)  signoff-10 (sixth)
+=========================== ================== ==================
+setup at SS                 +5.2 ps            +10.2 ps
+hold at FF                  +5.0 ps            +1.9 ps
+hold at TT                  +12.2 ps           +7.3 ps
+hold at SS                  +20.0 ps           +11.5 ps
+IR drop, VDD / VSS          1.76% / 2.02%      1.96% / 2.02%
+power on test=workload      216.9 mW           216.6 mW
+standard cell area          21,637 um2         21,164 um2
+wire length                 1.521e6 um         1.582e6 um
+cells in synthesis          139,721            139,644
+mutants, all / control      27 of 30, 16 of 20 27 of 30, 16 of 20
+starting utilization        57.36%             56.64%
+=========================== ================== ==================
+
+Hold at FF, TT and SS is read from the first path of sign-off's hold
+reports of each corner (the same in both modes); IR drop from its ``ir``
+reports (VDD worst at ``clkbuf_leaf_706_core_clk_regs``, 13.7 mV; VSS at
+a filler, 14.1 mV); mutant counts from its ``mutants.csv``, leaving out
+one equivalent mutant of all and two of control. The RAMs' supply pins
+were not read out for this pass.
+
+Reproduction (repro-6)
+----------------------
+
+A clean clone of ``7a38c41`` with an empty build folder ran ``make
+build/lfu/pnr/grt.odb`` (117 min at a lower priority beside signoff-10).
+Its synthesis netlist, ``place.odb``, ``cts.odb`` and ``grt.odb`` are
+byte for byte those of the sixth pass (equal MD5 sums), so the pass's
+stages through the global route follow from the committed files. The
+detailed route, the ECO stages and the sign-off run were not repeated
+from the clean clone.
+
 Open
 ----
 
-util-1 brings the starting utilization back inside the window, but it
-changes every cell of the layout. It goes into the flow on main once the
-sixth pass is signed off, and until then ``utilization`` stays in
-``signoff/pending`` with the fifth pass's figure. The pin access of the
-two freed cells is judged by the sixth pass's detailed route.
+No item of this record is open against the specification. A whole
+``make signoff`` from a clean checkout has not been run; the stages
+after the global route were judged from the stage-by-stage build.

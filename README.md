@@ -12,69 +12,99 @@ withdrawn.
 
 ![placement](doc/layout.png)
 
-The picture shows the placed design of the fifth pass (run place-6, on
+The picture shows the placed design of the sixth pass (run place-7, on
 main's RTL), with the RAMs outlined and each standard cell coloured by the
 unit of the registers it connects to (`make picture`). Routed pictures are
-in `runs/layout_routed_fifth_pass.png` (final-7),
+in `runs/layout_routed_sixth_pass.png` (final-9),
+`runs/layout_routed_fifth_pass.png` (final-7),
 `runs/layout_routed_fourth_pass.png` (final-6b) and
 `runs/layout_routed_first_pass.png`.
 
 ## Targets and results
 
 Each figure names its run and the commit it ran at; runs are listed in
-`runs/runs.csv`, and the fifth pass is recorded in `runs/fifth_pass.rst`.
-Layout figures come from the fifth pass's final database (final-7: its
-stages to the global route built from commits `5b15f31` and `edd6dc7`,
-whose build inputs equal those of `0c1565d`, and the ECO onward at
-`0c1565d`), judged by the whole sign-off run signoff-8 at `0c1565d`.
+`runs/runs.csv`, and the sixth pass is recorded in `runs/utilization.rst`
+(the fifth in `runs/fifth_pass.rst`). Layout figures come from the sixth
+pass's final database (final-9), judged by the whole sign-off run
+signoff-10 at commit `7a38c41`. Its stages through the timing ECO were
+built from the files of `0c1565d` with the two cell lists of `75f1000`,
+whose build inputs for those stages equal those of `7a38c41` (a clean
+clone of `7a38c41` rebuilt synthesis, placement, clock tree and global
+route byte for byte, run repro-6); the ECO route ran at `75f1000`, and the
+hold ECO and final stage at `7a38c41`.
 Figures through the SRAM macros rest on their typical-only views with a
 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-8 (`0c1565d`) |
-| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-8 |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 (`bench_six_replay_latency_cycles` 7) in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, `test=multi_fault`, signoff-8 |
-| Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-8 |
-| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-8 |
-| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | synth-6 (`5b15f31`); own check `withdrawn` on final-7 (own-8) |
-| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 126,688 logic cells, 20,558 flops and latches | synth-6 (`5b15f31`) |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-10 (`7a38c41`) |
+| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-10 |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 (`bench_six_replay_latency_cycles` 7) in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, `test=multi_fault`, signoff-10 |
+| Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-10 |
+| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-10 |
+| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | util-1 synthesis; own check `withdrawn` on final-9 (own-11, `7a38c41`) |
+| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 139,644 cells in synthesis (`synth_cells`, the fifth pass 139,721), 20,558 scan flops | signoff-10; own check `scan` (own-11) |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt` | signoff-8 (`die_area_um2`); own check `outline` (own-8) |
-| Starting utilization | 56% | **57.36%**, listed in `signoff/pending`; 56.64% with the trial synthesis util-1, whose layout is not yet signed off | fifth pass floorplan (`5b15f31`); util-1 (`runs/utilization.rst`) |
-| SLVT share | at most 35% | 8.48% | own check `vt_share` on final-7 (own-8, `0c1565d`) |
-| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +5.2 ps in func at SS (shift +4.3 ns); the flow's extraction read +5.2 ps (eco-7) | signoff-8 (`0c1565d`) |
-| Hold at FF, TT and SS | 0 ps | +5.0 ps at FF, +12.2 ps at TT, +20.0 ps at SS, in both modes | signoff-8 |
-| Port registers' clock arrival | within 5% of the period of the mean | at most 21.2 ps from the mean at SS, against 47.15 ps; `clocks` passes | signoff-8 |
-| Detailed route | no marker | 0 markers | route-6 and eco_route-6, fifth pass |
-| Scan | 16 chains | 16 chains, 20,558 scan flops, each chain inverting; shift simulation through every chain on the final netlist passes | own check `scan` on final-7 (own-8) |
-| Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-8) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff-8 |
-| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches | signoff-8 |
-| Power | measured | 216.9 mW on `test=workload` | signoff-8 |
-| Static IR drop | at most 3% per rail | 1.76% (VDD), 2.02% (VSS) at the cells; the RAM pins at most 0.98% | signoff-8 |
-| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-8 |
-| Antennas | clean | the kit has no antenna rules (N/A) | signoff-8 |
+| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt` | signoff-10 (`die_area_um2`); own check `outline` (own-11) |
+| Starting utilization | 56% (the own checks allow 1 point) | 56.64%, with `XOR2xp5` and `XNOR2xp5` freed (the fifth pass had 57.36%) | own check `outline` on the sixth pass's floorplan (own-11, `7a38c41`) |
+| SLVT share | at most 35% | 10.55% | own check `vt_share` on final-9 (own-11, `7a38c41`) |
+| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +10.2 ps at SS (`setup_slack_ns`, both modes); the flow's extraction read +10.2 ps (eco_hold-1) | signoff-10 (`7a38c41`) |
+| Hold at FF, TT and SS | 0 ps | +1.9 ps at FF, +7.3 ps at TT, +11.5 ps at SS, in both modes | signoff-10 |
+| Port registers' clock arrival | within 5% of the period of the mean | `clocks` passes (16 of 16 items); the ECO read at most 22.8 ps from the mean at SS (eco-8), against 47.15 ps | signoff-10 |
+| Detailed route | no marker | 0 markers; `routing` passes | route-7 and eco_route-8, sixth pass; signoff-10 |
+| Scan | 16 chains | 16 chains, 20,558 scan flops, 12 chains inverting; shift simulation through every chain on the final netlist passes | own check `scan` on final-9 (own-11) |
+| Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-11) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (one and two equivalent mutants left out) | signoff-10 |
+| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches (signoff-8; RTL and bench unchanged since); `coverage` passes | signoff-10 |
+| Power | measured | 216.6 mW on `test=workload` | signoff-10 |
+| Static IR drop | at most 3% per rail | 1.96% (VDD, 13.7 mV), 2.02% (VSS, 14.1 mV) at the cells; the RAM pins were not read out for this pass (0.98% on the fifth, signoff-8) | signoff-10 |
+| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-10 |
+| Antennas | clean | the kit has no antenna rules (N/A) | signoff-10 |
 
 ## Status
 
-**Main's design is signed off by the tool, with one listed miss of the
-own checks.** The whole sign-off run signoff-8 (`signoff run
-signoff/lfu.toml -j 12 --record` on the fifth pass's final database, at
-commit `0c1565d`, 2 h 22 min) ended **SIGNOFF PASS**: 27 checks pass,
-and `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and
-`record` are not applicable (`lock` because the run was made in a clone
-outside the project's folder; `signoff lock` passes in the working
-copy). All six own checks pass on the same database (own-8); `outline`
-prints the listed utilization miss as OPEN. The figures were made stage
-by stage in one build folder, not by one `make signoff` from a clean
-checkout (`runs/fifth_pass.rst` gives how each stage was run).
+**Main's design is signed off by the tool, and every own check passes;
+`signoff/pending` is empty.** The whole sign-off run signoff-10 (`signoff
+run signoff/lfu.toml -j 12 --record` on the sixth pass's final database
+final-9, at commit `7a38c41`, 2 h 26 min) ended **SIGNOFF PASS**: 27
+checks pass, and `lock`, `frozen`, `antenna`, `rebuilt`, `levels`,
+`faults` and `record` are not applicable (`lock` because the run was made
+in a clone outside the project's folder; `signoff lock` passes in the
+working copy). All six own checks pass on the same database (own-11),
+`outline` at 56.64% starting utilization. The figures were made stage by
+stage in one build folder, not by one `make signoff` from a clean
+checkout; a clean clone of `7a38c41` rebuilt the stages through the
+global route byte for byte (repro-6), and the stages after it were not
+rebuilt from clean (`runs/utilization.rst` gives how each stage was run).
 
-What still fails stands in `signoff/pending` with its figure:
+**How the sixth pass closed** (`runs/utilization.rst`). The fifth pass
+had closed at 57.36% starting utilization, over the specification's 56%
+with its one point. Freeing `XOR2xp5` and `XNOR2xp5` in synthesis and
+layout brought it to 56.64% (util-1), and the layout then placed at
+-157.3 ps (against -182.4 ps), routed with 0 markers (route-7) and reached
++10.1 ps setup and +0.3 ps hold by the ECO's Vt swaps (eco-8). Three
+stages were added or changed on the way:
 
-| Item | Miss | Cause, and what it needs |
-|---|---|---|
-| `utilization` (own checks `outline` and `check_floorplan`) | 57.36% starting utilization at the fifth pass's floorplan against 56% (the checks allow 1 point) | the second first beat added 466 um2 (synth-6 against synth-5), most of it a second CRC unit in each egress, inside the frozen outline. Freeing `XOR2xp5` and `XNOR2xp5` in synthesis gives 56.64% and better placement and global route timing (trial util-1, `runs/utilization.rst`); its layout, the sixth pass, is routed with 0 markers, and sign-off's timing checks pass on it (+10.1 ps setup, +0.3 ps hold, check-7), but `electrical` fails on 22 loads of one 97-load net (342.1 ps against 320 ps) that the ECO route could not repair, and `views` fails on one fabric output whose register was placed 114 um from its port. The change goes into the flow once that pass is signed off. The checks print the miss as OPEN while it is listed, and fail if the row stays once it passes |
+* The ECO route splits each net with a pin over the slew limit on the
+  extraction, moving the farther half of its loads onto a new buffer:
+  22 loads of one 96-load net were over 320 ps at FF, and no driver size
+  cured them (342 ps with `BUFx10`, 334 ps with `BUFx24`).
+* It also repairs outputs with 50 ps added to their outside delay, since
+  the hand-off views' check captures an output at the reference
+  register's early clock arrival, about 40 ps ahead of the block's
+  constraints; one Vt swap took `fab_out_data[521]` from -4.9 ps in the
+  views' check (views-5) to a pass (views-7: the worst fabric output
+  +48.3 ps).
+* When the ECO route's detailed router stops with DRT-1231 (a pin without
+  an access point, on a net that no change touched), the make rule routes
+  that pin's net again and reruns the stage; eco_route-8 needed one rerun
+  and ended with 0 markers.
+* A hold ECO after the ECO route (`flow/pnr/eco_hold.tcl`) moves the
+  capturing flop of any endpoint under 2 ps at FF one Vt step slower,
+  where its outputs keep 30 ps of setup; it changes no wire. signoff-9,
+  on the database before it, failed `slack` by -0.3 ps of hold at FF on
+  `fab_in_data[558]` and was stopped; eco_hold-1 swapped three flops and
+  signoff-10 reads +1.9 ps there.
 
 **The six-replay fix.** Six first replayed beats waiting on one egress
 sent the sixth at F0+8, one past the specification's bound of 7. Where
@@ -89,7 +119,7 @@ fixes weighed, the re-armed module taking its home channel back was tried
 in the message model, which loses an acknowledged request with it
 (`runs/home_channel_back.rst`).
 
-**How the fifth pass closed** (`runs/fifth_pass.rst`). Placement read
+**How the fifth pass closed** (`runs/fifth_pass.rst`, signed off in signoff-8 at `0c1565d`). Placement read
 -182.4 ps (place-6) and the clock tree -0.8 ps setup and +10.0 ps hold
 (cts-6). The global route's repairs first stopped inside the global
 router: GRT-0183 under `repair_design` when the session ran on from the
@@ -106,23 +136,33 @@ ECO repaired 10 pins with 2 cells and 4 rerouted nets (eco_route-6).
 Sign-off reads +5.2 ps setup and +5.0 ps hold at FF, against +0.4 ps on
 release 1.0.
 
-Weaknesses that the runs show, beside the pending list:
+Weaknesses that the runs show:
 
-* Setup closes by 5.2 ps at SS, and only through the ECO's swaps. The
-  worst path is the new grant path, from
-  `g_module[4].u_egress.go_valid_q` to `adp_tx_data[17]`, and the replay
-  read, which now ends in `adp_tx` through the second first beat, has
-  +31.8 ps at SS (views-4, estimate).
-* The fifth pass's figures were made stage by stage: the global route's
-  steps with `make -o` on earlier stages, and the ECO rerun after a
-  session ended. Main's scripts rebuild the global route's database
-  identically from the pass's clock tree (grt-10r, `runs/fifth_pass.rst`),
-  but a whole `make signoff` from a clean checkout has not been run.
+* Hold at FF closes by 1.9 ps and setup at SS by 10.2 ps (signoff-10),
+  through the ECO's Vt swaps and the hold ECO's three flop swaps. The
+  worst setup path runs from `u_sequencer.carrier_q[3][1]` to
+  `g_channel[3].u_replay_bank.sent_q[0]` (views-7). The flow's
+  extraction read the hold endpoint at +0.1 ps where sign-off read -0.3 ps
+  (signoff-9), so a margin under 1 ps is within the two extractions'
+  difference.
+* The sixth pass's figures were made stage by stage, with `make -o` on
+  unchanged earlier stages. A clean clone rebuilt synthesis through the
+  global route byte for byte (repro-6); detailed routing and the ECO
+  stages were not rebuilt from clean, and a whole `make signoff` from a
+  clean checkout has not been run.
+* The ECO route relies on rerunning after DRT-1231, a router fault on
+  nets that no change touched; at most four runs are made, and a fifth
+  stop fails the stage.
+* The views' check is stricter than the block's constraints on outputs
+  by about 40 ps (`runs/utilization.rst` gives why); the ECO route keeps
+  a 50 ps margin for it, so a larger gap on another layout would fail
+  `views`.
 * The six-replay bound holds only under the credit rule above; the bench
   checks three cases that miss it against F0+8.
 * The views' own session, which times inputs without drivers, reads
-  -6.7 ps hold at SS on one fabric input (sign-off, with drivers, passes).
-* The block takes 1.76% (VDD) and 2.02% (VSS) of the 3% IR budget, more
+  -25.4 ps hold at SS on one fabric input (views-7; the views' check and
+  sign-off, with drivers, pass).
+* The block takes 1.96% (VDD) and 2.02% (VSS) of the 3% IR budget, more
   than the 1.5% that the plan gave it (`doc/integration.rst`).
 * Seven mutants survive (three of 30 over all modules, four of 20 in
   control); `tb/README.rst` gives each one's reason.
@@ -132,7 +172,7 @@ three passes, from the second review's case 5 and a third review of that
 change (`doc/design_review.rst`), and again for the six-replay bound. The
 message and pipeline models pass (`model/README.rst`), all nine model
 counterexamples are bench cases, and the bench passes 16 of 16 runs
-(signoff-8). Both timing modes are constrained (`flow/sdc/`); in shift
+(signoff-10). Both timing modes are constrained (`flow/sdc/`); in shift
 both clocks are timed together, so that every lockup latch is timed for
 setup and hold.
 
@@ -156,8 +196,8 @@ an aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew check;
-the worst clock tree pin slew at SS is 82.8 ps on final-7 (views-4), and
-`clocks` passes sign-off's 60 ps limit at TT (29.7 ps).
+the worst clock tree pin slew at SS is 65.8 ps on final-9 (views-7), and
+`clocks` passes sign-off's limits (signoff-10).
 
 ## Release 1.0
 
@@ -187,7 +227,7 @@ signoff-7 to the last digit: setup +5.382 ps, hold +0.352 ps, power
 Release 1.0 is therefore **not signed off**. Its one open item is the
 six-replay latency: six replays onto one re-armed module send the sixth
 first beat at F0+8 against the specification's 7. Main's RTL closes it,
-and its layout is signed off in signoff-8 (status above). In both runs `lock` is not
+and its layout is signed off in signoff-8 (fifth pass) and signoff-10 (sixth pass, status above). In both runs `lock` is not
 applicable, because the clone stands outside the project's folder;
 `signoff lock` passes in the working copy. The recorded run was run a
 second time: its first run, started beside the release run by `make
@@ -221,7 +261,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `rumur`
 | `make bench` | `signoff run signoff/lfu.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages up to detailed placement |
 | `make picture` | the placement picture at the top of this page |
-| `make cts route eco final` | clock tree, routing, the timing ECO, the slew ECO with its incremental route, fill and GDS |
+| `make cts route eco final` | clock tree, routing, the timing ECO, the ECO route (slew nets, outputs to the views' budget) with its incremental route, the hold ECO by flop swaps, fill and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode |
 | `make views-check` | the LEF and each corner's Liberty model in a top of their own, every port timed against its budget |
 | `make pin-tables` | the pin order tables of the integration notes, from `flow/pins/lfu.pins` |
