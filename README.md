@@ -188,10 +188,10 @@ six-replay miss open; it is release 1.0 (below).
 
 **CI.** `bash .ci/run` runs the function checks beside the flow through
 placement, then the early sign-off run and the floorplan and scan
-targets. A local run on a clean clone of commit `d836ae2` (main's RTL)
-with an empty HOME passed 4 of 4 in 17.2 minutes (run ci-local-5:
-function checks 590 s beside the flow's 892 s, early run 136 s,
-floorplan 5 s, where the utilization miss reads OPEN as listed), against
+targets. A local run on a clean clone of commit `7a38c41` (the sixth
+pass's flow) with an empty HOME passed 4 of 4 in 18.9 minutes (run
+ci-local-7: function checks 642 s beside the flow's 984 s, early run
+142 s, floorplan 5 s, where utilization reads 56.64% and passes), against
 an aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
