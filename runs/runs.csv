@@ -97,4 +97,4 @@ views-7,2026-12-26,7a38c41,hand-off views (sixth pass),+10.2,0,,,,,,"on final-9;
 own-11,2026-12-26,7a38c41,own checks (sixth pass),,,,,,,,"all six pass on final-9: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out setup +48.3 ps at fab_out_data[717]; FF fabric in hold +18.9 ps); record utilization.rst"
 signoff-10,2026-12-26,7a38c41,"signoff run signoff/lfu.toml -j 12 --record on final-9 (sixth pass)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; hold +1.9 FF +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS; 216.6 mW; mutants 27/30 and 16/20; 146 min; runs/signoff.csv; record utilization.rst"
 repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"make build/lfu/pnr/grt.odb in a clean clone with an empty build folder, 117 min at nice 10 beside signoff-10; 1_synth.v place.odb cts.odb grt.odb byte-identical to the sixth pass's; record utilization.rst"
-ci-local-7,2026-12-26,7a38c41,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1131 s: function 642 s beside flow 984 s, early 142 s, floorplan 5 s (utilization 56.64% passes); run beside repro-6's end"
+ci-local-7,2026-12-26,7a38c41,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1131 s: function 642 s beside flow 984 s, early 142 s, floorplan 5 s (utilization 56.64% passes); run alone after signoff-10"
