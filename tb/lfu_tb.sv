@@ -327,6 +327,7 @@ module lfu_tb;
       fab_out_held[c] = 0;
       poison_due[c] = 0;
       fab_out_recent[c] = 0;
+      poison_first_seen[c] = -1;
       credits_after_reset[c] = 0;
       rx_credits_after_reset[c] = 0;
       rx_credits_after_rearm[c] = 0;
@@ -636,6 +637,7 @@ module lfu_tb;
   // that the next cycle must carry another
   bit poison_due[CHANNELS];
   logic [2:0] fab_out_recent[CHANNELS];
+  longint poison_first_seen[CHANNELS];
 
   function automatic void observe_fab_out();
     beat_t b;
@@ -649,6 +651,8 @@ module lfu_tb;
       b = fab_out_data[c*128 +: 128];
       if (verbose)
         $display("%0d fab_out[%0d] %h", cycle, c, b);
+      if (is_poison(b) && poison_first_seen[c] < 0)
+        poison_first_seen[c] = cycle;
       if (fab_out_held[c] == 0)
         fail($sformatf("fab_out[%0d]: beat sent without a fabric credit", c));
       else
@@ -3850,6 +3854,126 @@ module lfu_tb;
     cycles(50);
   endtask
 
+  // Walk restart on a lap that a response has just emptied. Each channel in
+  // turn runs lap 0 with its responses flowing, takes R, the first request
+  // of lap 1, with its response held, completes lap 1 and takes eight
+  // requests of lap 2, whose responses are held too. Lap 1 is then the
+  // oldest live lap, one behind the newest, and R is its only entry. Module
+  // 5 faults with every R's response offered at F0+offset. Where that
+  // response retires R in F2, lap 1 still counts as live for two cycles
+  // with no orphan in it, and every channel's first poisoned response must
+  // leave in F8 all the same.
+  function automatic bit emptied_lap_held(logic [13:0] field);
+    return field[6:4] == 3'd2 || field[6:4] == 3'd1 && field[13:7] == 7'd0;
+  endfunction
+
+  task automatic hold_emptied_lap_responses();
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (remote_responses[c][i])
+        if (emptied_lap_held(remote_responses[c][i].beat[29:16]))
+          remote_responses[c][i].due = NEVER;
+  endtask
+
+  task automatic send_requests_holding(int c, int count);
+    fab_req_pct = 100;
+    fab_requests_left[c] = count;
+    fab_send_pct[c] = 100;
+    while (fab_requests_left[c] != 0) begin
+      hold_emptied_lap_responses();
+      cycles(1);
+    end
+    fab_req_pct = 0;
+    fab_beats_left[c] = (FLIT_BEATS - int'(model.tx_taken[c] % FLIT_BEATS)) % FLIT_BEATS;
+    while (fab_beats_left[c] != 0) begin
+      hold_emptied_lap_responses();
+      cycles(1);
+    end
+    fab_send_pct[c] = 0;
+    fab_requests_left[c] = -1;
+    fab_beats_left[c] = -1;
+  endtask
+
+  task automatic case_emptied_lap(int offset, ref string answers);
+    int waited;
+    int busy;
+    int poisoned[CHANNELS];
+    int answered;
+    longint f0;
+    string firsts;
+    string channels;
+    quiet_traffic();
+    response_delay_min = 16;
+    response_delay_max = 30;
+
+    // Laps 0 and 1 with R held, then eight held requests in lap 2
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_requests_holding(c, 2 * track_depth + 8);
+      waited = 0;
+      while ((fab_outstanding[c] != 9 || model.tx_next[c] != model.tx_taken[c]) && waited < 300) begin
+        hold_emptied_lap_responses();
+        cycles(1);
+        waited++;
+      end
+      if (fab_outstanding[c] != 9 || model.alloc_lap[c] != 2 || model.entry_state[c][0] == ENTRY_FREE)
+        fail($sformatf("bench: channel %0d has %0d requests outstanding in lap %0d, expected R and eight in lap 2",
+                       c, fab_outstanding[c], model.alloc_lap[c]));
+    end
+    cycles(20);
+    hold_emptied_lap_responses();
+
+    // Fault of module 5, with every R's response offered at F0+offset
+    for (int c = 0; c < CHANNELS; c++) begin
+      poisoned[c] = model.poison[c];
+      poison_first_seen[c] = -1;
+      foreach (remote_responses[c][i])
+        if (remote_responses[c][i].beat[29:20] == 10'b0000000_001)
+          remote_responses[c][i].due = cycle + 9 + offset;
+    end
+    fault(6'b100000);
+    f0 = model.fault_f0[5];
+    cycles(40);
+    firsts = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      firsts = {firsts, $sformatf(" %0d", poison_first_seen[c] - f0)};
+      if (poison_first_seen[c] != f0 + 8)
+        fail($sformatf("channel %0d: first poisoned response at F0+%0d, R's response offered at %s",
+                       c, poison_first_seen[c] - f0, at_f0(offset)));
+    end
+
+    // Release the held responses, which are stale
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (remote_responses[c][i])
+        remote_responses[c][i].due = cycle;
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 600) begin
+      busy = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (fab_outstanding[c] != 0)
+          busy = 1;
+      cycles(1);
+      waited++;
+    end
+    if (busy)
+      fail($sformatf("bench: requests unanswered 600 cycles after F0, R's response offered at %s", at_f0(offset)));
+    answered = 0;
+    channels = "";
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.poison[c] - poisoned[c] == 8) begin
+        answered++;
+        channels = {channels, $sformatf(" %0d", c)};
+      end
+    if (answered == 0)
+      channels = " none";
+    answers = {answers, $sformatf(" %0d", answered)};
+    $display("emptied lap: R's response offered at %s, R answered on channels%s, first poisoned responses at F0+N for channels 0 to 5:%s",
+             at_f0(offset), channels, firsts);
+    response_delay_min = 100;
+    response_delay_max = 200;
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
   // Channels 4 and 5 share a pair of the transmit spare buses. Both move in
   // one fault, to modules 0 and 1, with new beats on every channel, so
   // channel 4 must not be passed over on module 0 for more than 16 beats.
@@ -3912,6 +4036,12 @@ module lfu_tb;
       case_walk_restart(offset, walk_answers);
     end
     $display("walk restart: poisoned responses for R0 offered at F0-4 to F0+2:%s", walk_answers);
+    walk_answers = "";
+    for (int offset = -2; offset <= 2; offset++) begin
+      restart_unit(5);
+      case_emptied_lap(offset, walk_answers);
+    end
+    $display("emptied lap: channels whose R was answered by its response, R offered at F0-2 to F0+2:%s", walk_answers);
     restart_unit(5);
     for (int c = 0; c < CHANNELS; c++) begin
       fab_send_pct[c] = 100;
