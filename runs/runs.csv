@@ -98,3 +98,5 @@ own-11,2026-12-26,7a38c41,own checks (sixth pass),,,,,,,,"all six pass on final-
 signoff-10,2026-12-26,7a38c41,"signoff run signoff/lfu.toml -j 12 --record on final-9 (sixth pass)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; hold +1.9 FF +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS; 216.6 mW; mutants 27/30 and 16/20; 146 min; runs/signoff.csv; record utilization.rst"
 repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"make build/lfu/pnr/grt.odb in a clean clone with an empty build folder, 117 min at nice 10 beside signoff-10; 1_synth.v place.odb cts.odb grt.odb byte-identical to the sixth pass's; record utilization.rst"
 ci-local-7,2026-12-26,7a38c41,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1131 s: function 642 s beside flow 984 s, early 142 s, floorplan 5 s (utilization 56.64% passes); run alone after signoff-10"
+fn-4,2026-12-26,5c239ff,function checks (lock design bench coverage mutants) with the emptied-lap case,,,,,,,,"signoff run signoff/lfu.toml --only lock,design,bench,coverage,mutants -j 2 in a clone: bench 12 of 12 runs (rtl_simulation_s 26.8 s); coverage 99.26% lines 98.53% branches; mutants 27/30 and 18/20 (16/20 before); survivors 17 19 26 and 96 109; SIGNOFF PARTIAL; record tb/README.rst"
+gatesim-4,2026-12-26,5c239ff,gatesim with the emptied-lap case on the sixth pass's netlists,,,,,,,,"signoff run signoff/lfu.toml --only gatesim -j 2 on 1_synth.v and final-9 of signoff-10: 24 of 24 items pass in 679 s; SIGNOFF PARTIAL"
