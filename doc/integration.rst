@@ -12,7 +12,9 @@ time, power and test the block.
 The clock insertion delays, reference arrivals and port slacks below come
 from run views-7: ``make view-files`` and ``make views-check`` on the final
 database of the sixth pass (final-9, commit ``7a38c41``), which the
-whole sign-off run signoff-10 judged. Other figures come from the first pass, whose final
+whole sign-off run signoff-10 judged. A clean build of main (commit
+``652e38d``) made the same final database byte for byte, with the same
+views (views-8), and its sign-off run signoff-11 gives the same figures. Other figures come from the first pass, whose final
 database was judged by the whole sign-off run signoff-4, and its views
 (run views-1). Every figure names its run. The README lists what is
 still open.
@@ -566,10 +568,10 @@ block's own grid with the sources on its M9 pin shapes, as ideal supplies,
 at the power of the bench workload. On the sixth pass's layout (run
 signoff-10, 216.6 mW) the block drops at most 1.96% on ``VDD`` (13.7 mV,
 at ``clkbuf_leaf_706_core_clk_regs``) and 2.02% on ``VSS`` (14.1 mV, at
-a filler cell), read from sign-off's ``ir`` reports. The RAMs' supply
-pins were not read out for this pass; on the fifth pass (run signoff-8,
-1.76% and 2.02% at the cells) they dropped at most 0.98% on ``VDD`` and
-0.89% on ``VSS``. The plan gave the block 1.5% and the top 1.5%: the
+a filler cell), read from sign-off's ``ir`` reports. At the RAMs' supply
+pins it drops at most 0.98% on ``VDD`` (a tracker register file) and
+0.89% on ``VSS`` (runs signoff-10 and signoff-11); the replay RAMs drop
+under 0.4%. The plan gave the block 1.5% and the top 1.5%: the
 block takes more than that share, and leaves the top 1.04% on ``VDD`` and
 0.98% on ``VSS`` between its bumps and the block's M9 pins. The fourth
 pass dropped 1.60% and 2.09% (run signoff-6b).

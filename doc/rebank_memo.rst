@@ -34,8 +34,9 @@ Results
 
 The figures below are the sixth pass's, on the current RTL: the final
 database after the ECO stages (final-9, commit ``7a38c41``), judged by the
-whole sign-off run signoff-10. The RAMs' supply pin figure is the fifth
-pass's (final-7, signoff-8), since it was not read out for the sixth.
+whole sign-off run signoff-10. The clean build of main at ``652e38d``
+made the same database byte for byte, and its sign-off run signoff-11
+gives the same figures.
 
 ========================================= ======================= =====================
 Result                                    Figure                  Run
@@ -45,9 +46,8 @@ Macros and their area                     18 (12 + 6),            synth-6; ``mac
                                           sizes
 Replay read (RAM, bus select, wire to the +106.9 ps at SS,        views-7
 egress register), setup slack             estimate
-Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-8; cells
-pins, limit 3%                            0.89% (VSS) on the      signoff-10
-                                          fifth pass; every cell
+Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-10 and
+pins, limit 3%                            0.89% (VSS); every cell signoff-11
                                           at most 1.96% (VDD) and
                                           2.02% (VSS)
 Withdrawn shape in the netlist and GDS    none                    own check

@@ -100,3 +100,12 @@ repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"
 ci-local-7,2026-12-26,7a38c41,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1131 s: function 642 s beside flow 984 s, early 142 s, floorplan 5 s (utilization 56.64% passes); run alone after signoff-10"
 fn-4,2026-12-26,5c239ff,function checks (lock design bench coverage mutants) with the emptied-lap case,,,,,,,,"signoff run signoff/lfu.toml --only lock,design,bench,coverage,mutants -j 2 in a clone: bench 12 of 12 runs (rtl_simulation_s 26.8 s); coverage 99.26% lines 98.53% branches; mutants 27/30 and 18/20 (16/20 before); survivors 17 19 26 and 96 109; SIGNOFF PARTIAL; record tb/README.rst"
 gatesim-4,2026-12-26,5c239ff,gatesim with the emptied-lap case on the sixth pass's netlists,,,,,,,,"signoff run signoff/lfu.toml --only gatesim -j 2 on 1_synth.v and final-9 of signoff-10: 24 of 24 items pass in 679 s; SIGNOFF PARTIAL"
+route-8,2026-12-26,ffca52b,detailed route (clean build),,,,,0,,,"make signoff in the clean clone of repro-6, moved to ffca52b; 88 min at 12 threads; route.odb byte for byte route-7's; record utilization.rst"
+eco-9,2026-12-26,ffca52b,timing ECO by Vt swap (clean build),,,,,,,,"swap list and eco.odb equal to eco-8's (2555 cells swapped); 6 min; record utilization.rst"
+eco_route-9,2026-12-26,ffca52b,ECO route (clean build),,,,,0,,,"first run stopped with DRT-1231 on the SE pin of eco_route-8, the rerun ended with 0 markers; 33 min; eco_route.odb byte for byte eco_route-8's; record utilization.rst"
+eco_hold-2,2026-12-26,ffca52b,hold ECO (clean build),,,,,,,,"the same 3 flop swaps as eco_hold-1; 5 min; record utilization.rst"
+final-10,2026-12-26,ffca52b,final database and GDS (clean build),,,,,,,,"6_final.odb byte for byte final-9's; the GDS differs only in its BGNLIB and BGNSTR dates; record utilization.rst"
+views-8,2026-12-26,ffca52b,hand-off views (clean build),,,,,,,,"7 min; LEF, netlist, Liberty and SDC files byte for byte views-7's, SPEF files apart from their date line; record utilization.rst"
+own-12,2026-12-26,652e38d,own checks (clean build),,,,,,,,"all six pass with own-11's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps); 5 min; record utilization.rst"
+ci-local-8,2026-12-26,652e38d,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1018 s: function 460 s beside flow 870 s, early 141 s, floorplan 7 s (utilization 56.64% passes); beside the last hour of signoff-11, whose remaining checks ran on one core"
+signoff-11,2026-12-26,652e38d,"make signoff in a clean clone (signoff run signoff/lfu.toml -j 12 --record on final-10)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; make signoff exit 0; figures equal to signoff-10 (hold +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS, RAM pins 0.98%/0.89%; 216.55 mW); mutants 27/30 and 18/20; coverage 99.26%/98.53%; 139 min; runs/signoff.csv; record utilization.rst"

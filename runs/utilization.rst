@@ -341,9 +341,57 @@ stages through the global route follow from the committed files. The
 detailed route, the ECO stages and the sign-off run were not repeated
 from the clean clone.
 
+Clean make signoff (signoff-11)
+-------------------------------
+
+The clone of repro-6 went on with ``make signoff``. The first run was
+stopped in the detailed route. The clone was then moved forward to main's
+head (``ffca52b``), and a second ``make signoff`` started the detailed
+route again and built the rest in one run. Before ``signoff run``
+started, the clone was moved forward again, to ``652e38d``. The commits
+after ``7a38c41`` change only documents, records and the testbench (the
+emptied-lap case of ``tb/README.rst``), none of which a layout stage
+reads, and ``make`` rebuilt nothing before the detailed route.
+
+============ ================ ==========================================
+Stage        Time             Result against the sixth pass
+============ ================ ==========================================
+route        88 min           ``route.odb`` byte for byte route-7's
+eco          6 min            same swap list, ``eco.odb`` equal
+eco_route    33 min, 2 runs   stopped once with DRT-1231 on the same
+                              ``SE`` pin as eco_route-8, then 0
+                              markers; ``eco_route.odb`` equal
+eco_hold     5 min            the same three flop swaps
+final        1 min            ``6_final.odb`` byte for byte final-9's;
+                              the GDS differs only in its library and
+                              structure dates
+views        7 min            every view equal to views-7's, the SPEF
+                              files apart from their date line
+own checks   5 min            all six pass with own-11's figures
+sign-off     139 min          **SIGNOFF PASS** (signoff-11)
+============ ================ ==========================================
+
+``make signoff`` ended with exit 0 after 283 min. The own checks (own-12)
+read as own-11, and ``signoff run signoff/lfu.toml -j 12 --record``
+(signoff-11) ended **SIGNOFF PASS**: 27 checks pass, and ``lock``,
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` are not applicable. The 20 figures that it wrote to
+``runs/signoff.csv`` equal signoff-10's to the last digit (setup
++10.237 ps, hold +1.897 ps at FF, 216.55 mW, 21,164 um2), as do hold at
+TT and SS (+7.3 and +11.5 ps) and the ``ir`` reports, line for line.
+What differs is the bench's emptied-lap case: ``mutants`` catches 27 of
+30 and 18 of 20 (16 of 20 in signoff-10), and ``coverage`` reads 99.26%
+of lines and 98.53% of branches.
+
+The RAMs' supply pins, read from sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` (the row of each of the 18 macro instances), drop
+at most 0.98% on ``VDD`` (6.85 mV, ``g_channel[4].u_tracker.u_ram.u_regfile``)
+and 0.89% on ``VSS`` (6.22 mV, ``g_channel[5].u_tracker.u_ram.u_regfile``).
+The six tracker register files drop 0.78% to 0.98%, the twelve replay
+RAMs 0.35% to 0.39%. signoff-10's reports, on the same database, give the
+same figures.
+
 Open
 ----
 
-No item of this record is open against the specification. A whole
-``make signoff`` from a clean checkout has not been run; the stages
-after the global route were judged from the stage-by-stage build.
+No item of this record is open against the specification.

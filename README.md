@@ -24,58 +24,61 @@ in `runs/layout_routed_sixth_pass.png` (final-9),
 
 Each figure names its run and the commit it ran at; runs are listed in
 `runs/runs.csv`, and the sixth pass is recorded in `runs/utilization.rst`
-(the fifth in `runs/fifth_pass.rst`). Layout figures come from the sixth
-pass's final database (final-9), judged by the whole sign-off run
-signoff-10 at commit `7a38c41`. Its stages through the timing ECO were
-built from the files of `0c1565d` with the two cell lists of `75f1000`,
-whose build inputs for those stages equal those of `7a38c41` (a clean
-clone of `7a38c41` rebuilt synthesis, placement, clock tree and global
-route byte for byte, run repro-6); the ECO route ran at `75f1000`, and the
-hold ECO and final stage at `7a38c41`.
+(the fifth in `runs/fifth_pass.rst`). Figures come from signoff-11, the
+sign-off run of `make signoff` in a clean clone of main at commit
+`652e38d`, whose build folder was filled from the committed files alone
+(Status gives how). Its final database is byte for byte final-9, the
+stage-by-stage build that signoff-10 signed off at `7a38c41`.
 Figures through the SRAM macros rest on their typical-only views with a
 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-10 (`7a38c41`) |
-| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-10 |
-| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 (`bench_six_replay_latency_cycles` 7) in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, `test=multi_fault`, signoff-10 |
-| Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-10 |
-| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-10 |
-| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | util-1 synthesis; own check `withdrawn` on final-9 (own-11, `7a38c41`) |
-| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 139,644 cells in synthesis (`synth_cells`, the fifth pass 139,721), 20,558 scan flops | signoff-10; own check `scan` (own-11) |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | bench `test=workload`, signoff-11 (`652e38d`) |
+| Forward latency, fabric ingress to adapter egress | at most 5 cycles | 4 | bench, every run, signoff-11 |
+| Replay latency, registered fault to first replayed beat | at most 7 cycles | 3 for one fault (2 where one fault moves all six channels onto one module); F0+3 to F0+6 for five replays onto one module from spread faults; six replays onto one module at most 7 after their own F0 (`bench_six_replay_latency_cycles` 7) in the seven bench cases whose adapter credits meet the precondition of the interface specification, F0+8 in the three that miss it | bench `test=failover`, `test=directed`, `test=multi_fault`, signoff-11 |
+| Credit stop, all six channels | one cycle | 1 | bench, every fault run, signoff-11 |
+| Poisoned responses per faulted module | one per cycle | 1.0 | bench `test=multi_fault`, `test=tracker`, signoff-11 |
+| Memories | 14 to 24 macros, no 256x128 | 12 `fakeram_256x64` + 6 `fakeregfile_128x64`; none of the withdrawn shape in the netlist or GDS | util-1 synthesis; own check `withdrawn` (own-12, `652e38d`) |
+| Size | about 50,000 cells (sign-off bar 150,000 logic cells) | 139,644 cells in synthesis (`synth_cells`, the fifth pass 139,721), 20,558 scan flops | signoff-11; own check `scan` (own-12) |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt` | signoff-10 (`die_area_um2`); own check `outline` (own-11) |
-| Starting utilization | 56% (the own checks allow 1 point) | 56.64%, with `XOR2xp5` and `XNOR2xp5` freed (the fifth pass had 57.36%) | own check `outline` on the sixth pass's floorplan (own-11, `7a38c41`) |
-| SLVT share | at most 35% | 10.55% | own check `vt_share` on final-9 (own-11, `7a38c41`) |
-| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +10.2 ps at SS (`setup_slack_ns`, both modes); the flow's extraction read +10.2 ps (eco_hold-1) | signoff-10 (`7a38c41`) |
-| Hold at FF, TT and SS | 0 ps | +1.9 ps at FF, +7.3 ps at TT, +11.5 ps at SS, in both modes | signoff-10 |
-| Port registers' clock arrival | within 5% of the period of the mean | `clocks` passes (16 of 16 items); the ECO read at most 22.8 ps from the mean at SS (eco-8), against 47.15 ps | signoff-10 |
-| Detailed route | no marker | 0 markers; `routing` passes | route-7 and eco_route-8, sixth pass; signoff-10 |
-| Scan | 16 chains | 16 chains, 20,558 scan flops, 12 chains inverting; shift simulation through every chain on the final netlist passes | own check `scan` on final-9 (own-11) |
-| Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-11) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (one and two equivalent mutants left out) | signoff-10 |
-| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches (signoff-8; RTL and bench unchanged since); `coverage` passes | signoff-10 |
-| Power | measured | 216.6 mW on `test=workload` | signoff-10 |
-| Static IR drop | at most 3% per rail | 1.96% (VDD, 13.7 mV), 2.02% (VSS, 14.1 mV) at the cells; the RAM pins were not read out for this pass (0.98% on the fifth, signoff-8) | signoff-10 |
-| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-10 |
-| Antennas | clean | the kit has no antenna rules (N/A) | signoff-10 |
+| Outline 2:1, frozen at RTL freeze | die area at most 53,983 um2 | die 326.16 x 165.51 um (53,983 um2) from `flow/outline.txt` | signoff-11 (`die_area_um2`); own check `outline` (own-12) |
+| Starting utilization | 56% (the own checks allow 1 point) | 56.64%, with `XOR2xp5` and `XNOR2xp5` freed (the fifth pass had 57.36%) | own check `outline` (own-12, `652e38d`) |
+| SLVT share | at most 35% | 10.55% | own check `vt_share` (own-12, `652e38d`) |
+| Setup at SS, 943 ps, 5% OCV, 3% uncertainty | 0 ps | +10.2 ps at SS (`setup_slack_ns`, both modes); the flow's extraction read +10.2 ps (eco_hold-1) | signoff-11 (`652e38d`) |
+| Hold at FF, TT and SS | 0 ps | +1.9 ps at FF, +7.3 ps at TT, +11.5 ps at SS, in both modes | signoff-11 |
+| Port registers' clock arrival | within 5% of the period of the mean | `clocks` passes (16 of 16 items); the ECO read at most 22.8 ps from the mean at SS (eco-8), against 47.15 ps | signoff-11 |
+| Detailed route | no marker | 0 markers; `routing` passes | detailed route and ECO route of the clean build (route-8, eco_route-9); signoff-11 |
+| Scan | 16 chains | 16 chains, 20,558 scan flops, 12 chains inverting; shift simulation through every chain on the final netlist passes | own check `scan` (own-12) |
+| Four-state check after reset | no unknown control output | passes | own check `xcheck` (own-12) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (one and two equivalent mutants left out) | signoff-11 |
+| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches; `coverage` passes | signoff-11 |
+| Power | measured | 216.6 mW on `test=workload` | signoff-11 |
+| Static IR drop | at most 3% per rail | 1.96% (VDD, 13.7 mV), 2.02% (VSS, 14.1 mV) at the cells; 0.98% (VDD) and 0.89% (VSS) at the RAMs' supply pins, read from the `ir` reports | signoff-11 |
+| DRC, LVS | clean | `drc` and `lvs` pass (the deck on 113 of 561 windows, as sign-off draws them) | signoff-11 |
+| Antennas | clean | the kit has no antenna rules (N/A) | signoff-11 |
 
 ## Status
 
 **Main's design is signed off by the tool, and every own check passes;
-`signoff/pending` is empty.** The whole sign-off run signoff-10 (`signoff
-run signoff/lfu.toml -j 12 --record` on the sixth pass's final database
-final-9, at commit `7a38c41`, 2 h 26 min) ended **SIGNOFF PASS**: 27
-checks pass, and `lock`, `frozen`, `antenna`, `rebuilt`, `levels`,
+`signoff/pending` is empty.** A clean clone of main with an empty build
+folder built every stage from the committed files. It was made at
+`7a38c41` and built synthesis through the global route (repro-6). `make
+signoff` then built the detailed route, the ECO stages, GDS and the
+hand-off views, ran the own checks (own-12: all six pass, `outline` at
+56.64% starting utilization) and ran `signoff run signoff/lfu.toml -j 12
+--record` (signoff-11), which ended **SIGNOFF PASS** in 2 h 19 min.
+27 checks pass, and `lock`, `frozen`, `antenna`, `rebuilt`, `levels`,
 `faults` and `record` are not applicable (`lock` because the run was made
 in a clone outside the project's folder; `signoff lock` passes in the
-working copy). All six own checks pass on the same database (own-11),
-`outline` at 56.64% starting utilization. The figures were made stage by
-stage in one build folder, not by one `make signoff` from a clean
-checkout; a clean clone of `7a38c41` rebuilt the stages through the
-global route byte for byte (repro-6), and the stages after it were not
-rebuilt from clean (`runs/utilization.rst` gives how each stage was run).
+working copy). The first `make signoff` was stopped in the detailed route
+and a second one started that stage again. The clone was moved forward
+to main's head before the detailed route (`ffca52b`) and again before
+`signoff run` (`652e38d`); the commits after `7a38c41` change only documents, records
+and the testbench, which no layout stage reads (`runs/utilization.rst`,
+"Clean make signoff"). The final database is byte for byte that of the
+stage-by-stage build (final-9), which signoff-10 had signed off at
+`7a38c41`.
 
 **How the sixth pass closed** (`runs/utilization.rst`). The fifth pass
 had closed at 57.36% starting utilization, over the specification's 56%
@@ -138,18 +141,13 @@ release 1.0.
 
 Weaknesses that the runs show:
 
-* Hold at FF closes by 1.9 ps and setup at SS by 10.2 ps (signoff-10),
+* Hold at FF closes by 1.9 ps and setup at SS by 10.2 ps (signoff-11),
   through the ECO's Vt swaps and the hold ECO's three flop swaps. The
   worst setup path runs from `u_sequencer.carrier_q[3][1]` to
   `g_channel[3].u_replay_bank.sent_q[0]` (views-7). The flow's
   extraction read the hold endpoint at +0.1 ps where sign-off read -0.3 ps
   (signoff-9), so a margin under 1 ps is within the two extractions'
   difference.
-* The sixth pass's figures were made stage by stage, with `make -o` on
-  unchanged earlier stages. A clean clone rebuilt synthesis through the
-  global route byte for byte (repro-6); detailed routing and the ECO
-  stages were not rebuilt from clean, and a whole `make signoff` from a
-  clean checkout has not been run.
 * The ECO route relies on rerunning after DRT-1231, a router fault on
   nets that no change touched; at most four runs are made, and a fifth
   stop fails the stage.
@@ -164,15 +162,18 @@ Weaknesses that the runs show:
   sign-off, with drivers, pass).
 * The block takes 1.96% (VDD) and 2.02% (VSS) of the 3% IR budget, more
   than the 1.5% that the plan gave it (`doc/integration.rst`).
-* Seven mutants survive (three of 30 over all modules, four of 20 in
-  control); `tb/README.rst` gives each one's reason.
+* Five mutants survive (three of 30 over all modules, two of 20 in
+  control); `tb/README.rst` gives each one's reason. One of them, an
+  inverted term of the tracker's retirement, was judged invisible at the
+  ports by reasoning and by a monitor over the twelve bench runs, not by
+  a proof.
 
 **RTL and verification.** The failover protocol changed after the first
 three passes, from the second review's case 5 and a third review of that
 change (`doc/design_review.rst`), and again for the six-replay bound. The
 message and pipeline models pass (`model/README.rst`), all nine model
 counterexamples are bench cases, and the bench passes 16 of 16 runs
-(signoff-10). Both timing modes are constrained (`flow/sdc/`); in shift
+(signoff-11). Both timing modes are constrained (`flow/sdc/`); in shift
 both clocks are timed together, so that every lockup latch is timed for
 setup and hold.
 
@@ -188,11 +189,10 @@ six-replay miss open; it is release 1.0 (below).
 
 **CI.** `bash .ci/run` runs the function checks beside the flow through
 placement, then the early sign-off run and the floorplan and scan
-targets. A local run on a clean clone of commit `7a38c41` (the sixth
-pass's flow) with an empty HOME passed 4 of 4 in 18.9 minutes (run
-ci-local-7: function checks 642 s beside the flow's 984 s, early run
-142 s, floorplan 5 s, where utilization reads 56.64% and passes), against
-an aim of 20.
+targets. A local run on a clean clone of commit `652e38d` with an empty
+HOME passed 4 of 4 in 17.0 minutes (run ci-local-8: function checks
+460 s beside the flow's 870 s, early run 141 s, floorplan 7 s, where
+utilization reads 56.64% and passes), against an aim of 20.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so there is no own clock-slew check;
