@@ -328,7 +328,7 @@ reports of each corner (the same in both modes); IR drop from its ``ir``
 reports (VDD worst at ``clkbuf_leaf_706_core_clk_regs``, 13.7 mV; VSS at
 a filler, 14.1 mV); mutant counts from its ``mutants.csv``, leaving out
 one equivalent mutant of all and two of control. The RAMs' supply pins
-were not read out for this pass.
+are read out under "Clean make signoff" below.
 
 Reproduction (repro-6)
 ----------------------
