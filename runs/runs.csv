@@ -73,39 +73,39 @@ final-7,2026-12-26,0c1565d (stages from edd6dc7),final database and GDS,,,,,,,81
 views-4,2026-12-26,0c1565d,hand-off views and views-check on final-7,+5.2,0,,,,,,"views at SS TT FF and the shift SDC; views-check passes at every corner; replay read +31.8 ps at SS (estimate; now the bus-to-adp_tx path); views' own hold at SS -6.7 ps on fab_in_data[524] without input drivers; record fifth_pass.rst"
 own-8,2026-12-26,0c1565d,own checks on final-7,,,,,,,,"withdrawn vt_share (SLVT 8.48%) xcheck scan (16 chains 20558 flops) views pass; outline prints the listed utilization miss (57.36%) as OPEN; record fifth_pass.rst"
 signoff-8,2026-12-26,0c1565d,whole sign-off run with --record on final-7: SIGNOFF PASS,+5.2,0,+5.0,,drc passes (113 of 561 windows),21637,,"27 checks pass; lock N/A (clone outside the project folder); hold +12.2 ps at TT and +20.0 ps at SS; IR 1.76% VDD 2.02% VSS; power 216.9 mW; six-replay latency 7; 2 h 22 min at -j 12; runs/signoff.csv written; record fifth_pass.rst"
-util-1,2026-12-26,0c1565d with XOR2xp5 and XNOR2xp5 freed,synthesis and floorplan (trial),+41.3,0,-16.6,,,17741,139662,"starting utilization 56.64% against 57.36% for synth-6; the same netlist at 4 and 8 threads; record utilization.rst"
-util-2,2026-12-26,0c1565d with every xp cell but the hold buffers freed,synthesis and floorplan (trial),+56.4,0,-14.7,,,15075,132193,"starting utilization 51.5%, under the 55% floor of the window; not carried on; record utilization.rst"
-place-7,2026-12-26,0c1565d with util-1,detailed placement (sixth pass),-157.3,-51.61,,0,,20395,151200,"global placement -211.5 ps; utilization 58.8%; congestion route no overflow; record utilization.rst"
-cts-7,2026-12-26,0c1565d with util-1,clock tree with repair (sixth pass),-0.3,-0.0005,+9.6,,,,155857,"21.9 min; record utilization.rst"
-grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.6,0,+6.4,0,,,,"first route -48.3 ps; electrical repair -26.7 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record utilization.rst"
+util-1,2026-12-26,0c1565d with XOR2xp5 and XNOR2xp5 freed,synthesis and floorplan (trial),+41.3,0,-16.6,,,17741,139662,"starting utilization 56.64% against 57.36% for synth-6; the same netlist at 4 and 8 threads; record sixth_pass.rst"
+util-2,2026-12-26,0c1565d with every xp cell but the hold buffers freed,synthesis and floorplan (trial),+56.4,0,-14.7,,,15075,132193,"starting utilization 51.5%, under the 55% floor of the window; not carried on; record sixth_pass.rst"
+place-7,2026-12-26,0c1565d with util-1,detailed placement (sixth pass),-157.3,-51.61,,0,,20395,151200,"global placement -211.5 ps; utilization 58.8%; congestion route no overflow; record sixth_pass.rst"
+cts-7,2026-12-26,0c1565d with util-1,clock tree with repair (sixth pass),-0.3,-0.0005,+9.6,,,,155857,"21.9 min; record sixth_pass.rst"
+grt-11,2026-12-26,0c1565d with util-1,global route with repairs (sixth pass),+6.6,0,+6.4,0,,,,"first route -48.3 ps; electrical repair -26.7 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record sixth_pass.rst"
 grt-10r,2026-12-26,4532abd,global route rebuilt from main's scripts on a copy of cts-6,+3.6,0,+7.9,0,,,,"every step's figures equal grt-10; congestion map and the DEF of grt.odb identical; only run times differ; record fifth_pass.rst"
-route-7,2026-12-26,0c1565d with util-1,detailed route (sixth pass),-59.6,-2.71,-4.1,,0,,,"90.7 min at 12 threads, peak 30.5 GB; ECO extraction at SS; record utilization.rst"
-eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,+0.3,,,,,"2275 toward SLVT 302 toward RVT; no clock skew swap; 22 slew pins left; -0.1 ps hold after the swaps are applied; 6.3 min; flow extraction; record utilization.rst"
-eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record utilization.rst"
-views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pass),+10.1,0,,,,,,"views-check FAILS at SS: fabric output setup -4.9 ps at fab_out_data[521] (views-4 +74.8 ps); views' own hold at SS -25.0 ps on fab_in_data[558] without input drivers; replay read +108.0 ps; record utilization.rst"
-own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record utilization.rst"
-check-7,2026-12-26,97593a8 with util-1,"sign-off --only slack,electrical,parasitics,corners on the sixth pass's final database",+10.1,0,+0.3,,,,,"slack passes; electrical FAILS: 22 pins over the 320 ps slew limit at FF (worst 342.1 ps), the ECO route's unrepaired pins; 29 min; record utilization.rst"
-eco_route-7b,2026-12-26,a9d6253 with util-1 and a driver sizing step (trial only),slew ECO with the slew drivers sized on the extraction (sixth pass),,,,,,,,"1 driver (place29249 BUFx10 SL, 97 loads) sized to BUFx12, 2 nets to route again; detailed router stopped with DRT-1231 on the untouched SE pin of u_rx_path.g_queue[1].u_queue.slot_beat[0][13]; record utilization.rst"
-eco_route-8,2026-12-26,75f1000,"ECO route: outputs to the views' budget, slew nets split (sixth pass)",+10.1,0,-0.1,,0,,,"on eco-8; outputs with 50 ps more outside delay: one Vt swap (_136873_ INVx1 RVT to SLVT; fab_out_data[521] 35.4 to 51.7 ps); net29248 split (48 of 96 loads onto eco_slew_0 BUFx6f SL); first run stopped with DRT-1231 on the untouched SE pin, the rerun with that net rerouted ended with 0 markers; 24.4 min, 33.9 GB; setup/hold are the ECO extraction before the change; record utilization.rst"
-final-8,2026-12-26,75f1000,final database and GDS (sixth pass),,,,,,,,"from eco_route-8; record utilization.rst"
-views-6,2026-12-26,75f1000,hand-off views (sixth pass),+10.2,0,,,,,,"each corner in its own session; views' own SS report: fabric outputs +87.4 ps (views-5 +36.0), hold -24.9 ps on fab_in_data[558] without input drivers; replay read +106.9 ps; record utilization.rst"
-own-10,2026-12-26,75f1000,own checks (sixth pass),,,,,,,,"all six pass: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps setup at fab_out_data[717], FF fabric in hold +17.5 ps); record utilization.rst"
-signoff-9,2026-12-26,75f1000,"signoff run signoff/lfu.toml -j 12 --record on final-8 (sixth pass), stopped after the timing checks",+10.2,0,-0.3,,,,,"stopped at 31 min once slack had failed: size structure bench design coverage equiv gatesim mutants rtl parasitics electrical corners pass; slack FAILS on hold at FF: -0.3 ps from fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46] (func and shift), after the ECO route; no verdict recorded; record utilization.rst"
-eco_hold-1,2026-12-26,75f1000 with eco_hold.tcl,hold ECO by flop Vt swaps after the ECO route (sixth pass),+10.2,0,+2.3,,,,,"on eco_route-8, flow extraction: hold at FF +0.1 ps before; 3 capturing flops of fab_in_data ports SDFHx1 LVT to RVT (arrive_beat_q[46] [34] [35] of g_channel[4]); no wire changed; 4.0 min; record utilization.rst"
-final-9,2026-12-26,75f1000 with eco_hold.tcl,final database and GDS (sixth pass),,,,,,,,"from eco_hold-1; record utilization.rst"
-views-7,2026-12-26,7a38c41,hand-off views (sixth pass),+10.2,0,,,,,,"on final-9; each corner in its own session; views' own SS report: fabric outputs +87.4 ps, hold -25.4 ps on fab_in_data[558] without input drivers; record utilization.rst"
-own-11,2026-12-26,7a38c41,own checks (sixth pass),,,,,,,,"all six pass on final-9: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out setup +48.3 ps at fab_out_data[717]; FF fabric in hold +18.9 ps); record utilization.rst"
-signoff-10,2026-12-26,7a38c41,"signoff run signoff/lfu.toml -j 12 --record on final-9 (sixth pass)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; hold +1.9 FF +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS; 216.6 mW; mutants 27/30 and 16/20; 146 min; runs/signoff.csv; record utilization.rst"
-repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"make build/lfu/pnr/grt.odb in a clean clone with an empty build folder, 117 min at nice 10 beside signoff-10; 1_synth.v place.odb cts.odb grt.odb byte-identical to the sixth pass's; record utilization.rst"
+route-7,2026-12-26,0c1565d with util-1,detailed route (sixth pass),-59.6,-2.71,-4.1,,0,,,"90.7 min at 12 threads, peak 30.5 GB; ECO extraction at SS; record sixth_pass.rst"
+eco-8,2026-12-26,0c1565d with util-1,timing ECO by Vt swap (sixth pass),+10.1,0,+0.3,,,,,"2275 toward SLVT 302 toward RVT; no clock skew swap; 22 slew pins left; -0.1 ps hold after the swaps are applied; 6.3 min; flow extraction; record sixth_pass.rst"
+eco_route-7,2026-12-26,97593a8 with util-1,slew ECO (sixth pass),+10.1,0,-0.1,,0,,,"22 slew pins on the ECO extraction; the repair changed no cell; the first run stopped in the detailed router with DRT-1231 on an untouched scan pin, the second wrote the database unchanged; record sixth_pass.rst"
+views-5,2026-12-26,97593a8 with util-1,hand-off views and views-check (sixth pass),+10.1,0,,,,,,"views-check FAILS at SS: fabric output setup -4.9 ps at fab_out_data[521] (views-4 +74.8 ps); views' own hold at SS -25.0 ps on fab_in_data[558] without input drivers; replay read +108.0 ps; record sixth_pass.rst"
+own-9,2026-12-26,97593a8 with util-1,own checks (sixth pass),,,,,,,,"outline passes at 56.64%; withdrawn vt_share (SLVT 10.55%) xcheck scan pass; views fails (views-5); record sixth_pass.rst"
+check-7,2026-12-26,97593a8 with util-1,"sign-off --only slack,electrical,parasitics,corners on the sixth pass's final database",+10.1,0,+0.3,,,,,"slack passes; electrical FAILS: 22 pins over the 320 ps slew limit at FF (worst 342.1 ps), the ECO route's unrepaired pins; 29 min; record sixth_pass.rst"
+eco_route-7b,2026-12-26,a9d6253 with util-1 and a driver sizing step (trial only),slew ECO with the slew drivers sized on the extraction (sixth pass),,,,,,,,"1 driver (place29249 BUFx10 SL, 97 loads) sized to BUFx12, 2 nets to route again; detailed router stopped with DRT-1231 on the untouched SE pin of u_rx_path.g_queue[1].u_queue.slot_beat[0][13]; record sixth_pass.rst"
+eco_route-8,2026-12-26,75f1000,"ECO route: outputs to the views' budget, slew nets split (sixth pass)",+10.1,0,-0.1,,0,,,"on eco-8; outputs with 50 ps more outside delay: one Vt swap (_136873_ INVx1 RVT to SLVT; fab_out_data[521] 35.4 to 51.7 ps); net29248 split (48 of 96 loads onto eco_slew_0 BUFx6f SL); first run stopped with DRT-1231 on the untouched SE pin, the rerun with that net rerouted ended with 0 markers; 24.4 min, 33.9 GB; setup/hold are the ECO extraction before the change; record sixth_pass.rst"
+final-8,2026-12-26,75f1000,final database and GDS (sixth pass),,,,,,,,"from eco_route-8; record sixth_pass.rst"
+views-6,2026-12-26,75f1000,hand-off views (sixth pass),+10.2,0,,,,,,"each corner in its own session; views' own SS report: fabric outputs +87.4 ps (views-5 +36.0), hold -24.9 ps on fab_in_data[558] without input drivers; replay read +106.9 ps; record sixth_pass.rst"
+own-10,2026-12-26,75f1000,own checks (sixth pass),,,,,,,,"all six pass: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps setup at fab_out_data[717], FF fabric in hold +17.5 ps); record sixth_pass.rst"
+signoff-9,2026-12-26,75f1000,"signoff run signoff/lfu.toml -j 12 --record on final-8 (sixth pass), stopped after the timing checks",+10.2,0,-0.3,,,,,"stopped at 31 min once slack had failed: size structure bench design coverage equiv gatesim mutants rtl parasitics electrical corners pass; slack FAILS on hold at FF: -0.3 ps from fab_in_data[558] to g_channel[4].u_tx_stage.arrive_beat_q[46] (func and shift), after the ECO route; no verdict recorded; record sixth_pass.rst"
+eco_hold-1,2026-12-26,75f1000 with eco_hold.tcl,hold ECO by flop Vt swaps after the ECO route (sixth pass),+10.2,0,+2.3,,,,,"on eco_route-8, flow extraction: hold at FF +0.1 ps before; 3 capturing flops of fab_in_data ports SDFHx1 LVT to RVT (arrive_beat_q[46] [34] [35] of g_channel[4]); no wire changed; 4.0 min; record sixth_pass.rst"
+final-9,2026-12-26,75f1000 with eco_hold.tcl,final database and GDS (sixth pass),,,,,,,,"from eco_hold-1; record sixth_pass.rst"
+views-7,2026-12-26,7a38c41,hand-off views (sixth pass),+10.2,0,,,,,,"on final-9; each corner in its own session; views' own SS report: fabric outputs +87.4 ps, hold -25.4 ps on fab_in_data[558] without input drivers; record sixth_pass.rst"
+own-11,2026-12-26,7a38c41,own checks (sixth pass),,,,,,,,"all six pass on final-9: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out setup +48.3 ps at fab_out_data[717]; FF fabric in hold +18.9 ps); record sixth_pass.rst"
+signoff-10,2026-12-26,7a38c41,"signoff run signoff/lfu.toml -j 12 --record on final-9 (sixth pass)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; hold +1.9 FF +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS; 216.6 mW; mutants 27/30 and 16/20; 146 min; runs/signoff.csv; record sixth_pass.rst"
+repro-6,2026-12-26,7a38c41,clean clone rebuilt through the global route,,,,,,,,"make build/lfu/pnr/grt.odb in a clean clone with an empty build folder, 117 min at nice 10 beside signoff-10; 1_synth.v place.odb cts.odb grt.odb byte-identical to the sixth pass's; record sixth_pass.rst"
 ci-local-7,2026-12-26,7a38c41,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1131 s: function 642 s beside flow 984 s, early 142 s, floorplan 5 s (utilization 56.64% passes); run alone after signoff-10"
 fn-4,2026-12-26,5c239ff,function checks (lock design bench coverage mutants) with the emptied-lap case,,,,,,,,"signoff run signoff/lfu.toml --only lock,design,bench,coverage,mutants -j 2 in a clone: bench 12 of 12 runs (rtl_simulation_s 26.8 s); coverage 99.26% lines 98.53% branches; mutants 27/30 and 18/20 (16/20 before); survivors 17 19 26 and 96 109; SIGNOFF PARTIAL; record tb/README.rst"
 gatesim-4,2026-12-26,5c239ff,gatesim with the emptied-lap case on the sixth pass's netlists,,,,,,,,"signoff run signoff/lfu.toml --only gatesim -j 2 on 1_synth.v and final-9 of signoff-10: 24 of 24 items pass in 679 s; SIGNOFF PARTIAL"
-route-8,2026-12-26,ffca52b,detailed route (clean build),,,,,0,,,"make signoff in the clean clone of repro-6, moved to ffca52b; 88 min at 12 threads; route.odb byte for byte route-7's; record utilization.rst"
-eco-9,2026-12-26,ffca52b,timing ECO by Vt swap (clean build),,,,,,,,"swap list and eco.odb equal to eco-8's (2555 cells swapped); 6 min; record utilization.rst"
-eco_route-9,2026-12-26,ffca52b,ECO route (clean build),,,,,0,,,"first run stopped with DRT-1231 on the SE pin of eco_route-8, the rerun ended with 0 markers; 33 min; eco_route.odb byte for byte eco_route-8's; record utilization.rst"
-eco_hold-2,2026-12-26,ffca52b,hold ECO (clean build),,,,,,,,"the same 3 flop swaps as eco_hold-1; 5 min; record utilization.rst"
-final-10,2026-12-26,ffca52b,final database and GDS (clean build),,,,,,,,"6_final.odb byte for byte final-9's; the GDS differs only in its BGNLIB and BGNSTR dates; record utilization.rst"
-views-8,2026-12-26,ffca52b,hand-off views (clean build),,,,,,,,"7 min; LEF, netlist, Liberty and SDC files byte for byte views-7's, SPEF files apart from their date line; record utilization.rst"
-own-12,2026-12-26,652e38d,own checks (clean build),,,,,,,,"all six pass with own-11's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps); 5 min; record utilization.rst"
+route-8,2026-12-26,ffca52b,detailed route (clean build),,,,,0,,,"make signoff in the clean clone of repro-6, moved to ffca52b; 88 min at 12 threads; route.odb byte for byte route-7's; record sixth_pass.rst"
+eco-9,2026-12-26,ffca52b,timing ECO by Vt swap (clean build),,,,,,,,"swap list and eco.odb equal to eco-8's (2555 cells swapped); 6 min; record sixth_pass.rst"
+eco_route-9,2026-12-26,ffca52b,ECO route (clean build),,,,,0,,,"first run stopped with DRT-1231 on the SE pin of eco_route-8, the rerun ended with 0 markers; 33 min; eco_route.odb byte for byte eco_route-8's; record sixth_pass.rst"
+eco_hold-2,2026-12-26,ffca52b,hold ECO (clean build),,,,,,,,"the same 3 flop swaps as eco_hold-1; 5 min; record sixth_pass.rst"
+final-10,2026-12-26,ffca52b,final database and GDS (clean build),,,,,,,,"6_final.odb byte for byte final-9's; the GDS differs only in its BGNLIB and BGNSTR dates; record sixth_pass.rst"
+views-8,2026-12-26,ffca52b,hand-off views (clean build),,,,,,,,"7 min; LEF, netlist, Liberty and SDC files byte for byte views-7's, SPEF files apart from their date line; record sixth_pass.rst"
+own-12,2026-12-26,652e38d,own checks (clean build),,,,,,,,"all six pass with own-11's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps); 5 min; record sixth_pass.rst"
 ci-local-8,2026-12-26,652e38d,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1018 s: function 460 s beside flow 870 s, early 141 s, floorplan 7 s (utilization 56.64% passes); beside the last hour of signoff-11, whose remaining checks ran on one core"
-signoff-11,2026-12-26,652e38d,"make signoff in a clean clone (signoff run signoff/lfu.toml -j 12 --record on final-10)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; make signoff exit 0; figures equal to signoff-10 (hold +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS, RAM pins 0.98%/0.89%; 216.55 mW); mutants 27/30 and 18/20; coverage 99.26%/98.53%; 139 min; runs/signoff.csv; record utilization.rst"
+signoff-11,2026-12-26,652e38d,"make signoff in a clean clone (signoff run signoff/lfu.toml -j 12 --record on final-10)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; make signoff exit 0; figures equal to signoff-10 (hold +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS, RAM pins 0.98%/0.89%; 216.55 mW); mutants 27/30 and 18/20; coverage 99.26%/98.53%; 139 min; runs/signoff.csv; record sixth_pass.rst"

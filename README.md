@@ -23,7 +23,7 @@ in `runs/layout_routed_sixth_pass.png` (final-9),
 ## Targets and results
 
 Each figure names its run and the commit it ran at; runs are listed in
-`runs/runs.csv`, and the sixth pass is recorded in `runs/utilization.rst`
+`runs/runs.csv`, and the sixth pass is recorded in `runs/sixth_pass.rst`
 (the fifth in `runs/fifth_pass.rst`). Figures come from signoff-11, the
 sign-off run of `make signoff` in a clean clone of main at commit
 `652e38d`, whose build folder was filled from the committed files alone
@@ -75,12 +75,12 @@ working copy). The first `make signoff` was stopped in the detailed route
 and a second one started that stage again. The clone was moved forward
 to main's head before the detailed route (`ffca52b`) and again before
 `signoff run` (`652e38d`); the commits after `7a38c41` change only documents, records
-and the testbench, which no layout stage reads (`runs/utilization.rst`,
+and the testbench, which no layout stage reads (`runs/sixth_pass.rst`,
 "Clean make signoff"). The final database is byte for byte that of the
 stage-by-stage build (final-9), which signoff-10 had signed off at
 `7a38c41`.
 
-**How the sixth pass closed** (`runs/utilization.rst`). The fifth pass
+**How the sixth pass closed** (`runs/sixth_pass.rst`). The fifth pass
 had closed at 57.36% starting utilization, over the specification's 56%
 with its one point. Freeing `XOR2xp5` and `XNOR2xp5` in synthesis and
 layout brought it to 56.64% (util-1), and the layout then placed at
@@ -152,7 +152,7 @@ Weaknesses that the runs show:
   nets that no change touched; at most four runs are made, and a fifth
   stop fails the stage.
 * The views' check is stricter than the block's constraints on outputs
-  by about 40 ps (`runs/utilization.rst` gives why); the ECO route keeps
+  by about 40 ps (`runs/sixth_pass.rst` gives why); the ECO route keeps
   a 50 ps margin for it, so a larger gap on another layout would fail
   `views`.
 * The six-replay bound holds only under the credit rule above; the bench
