@@ -9,15 +9,15 @@ on the east side. What is seen at the ports is in the interface
 specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
-The clock insertion delays, reference arrivals and port slacks below come
-from run views-7: ``make view-files`` and ``make views-check`` on the final
-database of the sixth pass (final-9, commit ``7a38c41``), which the
-whole sign-off run signoff-10 judged. A clean build of main (commit
-``652e38d``) made the same final database byte for byte, with the same
-views (views-8), and its sign-off run signoff-11 gives the same figures. Other figures come from the first pass, whose final
-database was judged by the whole sign-off run signoff-4, and its views
-(run views-1). Every figure names its run. The README lists what is
-still open.
+The clock insertion delays, reference arrivals and port slacks below are
+those of the sixth pass's layout, which release 1.1 carries. The same
+stages built at ``7a38c41`` (final-9, views-7, judged by signoff-10), at
+``652e38d`` (views-8, signoff-11) and by ``make release`` at ``044ea7f``
+(release-2, views-9) gave the same figures, and the tables keep the run
+in which each was first read. Other
+figures come from the first pass, whose final database was judged by the
+whole sign-off run signoff-4, and its views (run views-1). Every figure
+names its run. The README lists what is still open.
 
 Views
 -----

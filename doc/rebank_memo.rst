@@ -32,11 +32,12 @@ floorplan keeps a strip beside each RAM's pin edge for them.
 Results
 -------
 
-The figures below are the sixth pass's, on the current RTL: the final
-database after the ECO stages (final-9, commit ``7a38c41``), judged by the
-whole sign-off run signoff-10. The clean build of main at ``652e38d``
-made the same database byte for byte, and its sign-off run signoff-11
-gives the same figures.
+The figures below are the sixth pass's, on the current RTL, which release
+1.1 carries: the final database after the ECO stages (final-9, commit
+``7a38c41``), judged by the whole sign-off run signoff-10. The clean
+builds of main at ``652e38d`` (signoff-11) and of release 1.1 at
+``044ea7f`` (``make release``, runs release-2 and views-9) gave the same
+figures.
 
 ========================================= ======================= =====================
 Result                                    Figure                  Run

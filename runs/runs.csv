@@ -109,3 +109,7 @@ views-8,2026-12-26,ffca52b,hand-off views (clean build),,,,,,,,"7 min; LEF, netl
 own-12,2026-12-26,652e38d,own checks (clean build),,,,,,,,"all six pass with own-11's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views (SS fabric out +48.3 ps); 5 min; record sixth_pass.rst"
 ci-local-8,2026-12-26,652e38d,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1018 s: function 460 s beside flow 870 s, early 141 s, floorplan 7 s (utilization 56.64% passes); beside the last hour of signoff-11, whose remaining checks ran on one core"
 signoff-11,2026-12-26,652e38d,"make signoff in a clean clone (signoff run signoff/lfu.toml -j 12 --record on final-10)",+10.2,0,+1.9,,0,21164,,"SIGNOFF PASS: 27 pass; lock frozen antenna rebuilt levels faults record N/A; make signoff exit 0; figures equal to signoff-10 (hold +7.3 TT +11.5 SS; IR 1.96% VDD 2.02% VSS, RAM pins 0.98%/0.89%; 216.55 mW); mutants 27/30 and 18/20; coverage 99.26%/98.53%; 139 min; runs/signoff.csv; record sixth_pass.rst"
+release-2,2026-12-27,044ea7f,make release in a fresh clone with an empty build folder and the lock folder beside it,+10.2,0,+2.3,0,0,,,"stages as in signoff-11's build: synthesis 9 min, placement 59, cts 22, global route 34, detailed route 91.1 min (29.9 GB, 0 markers), ECO 7 (2555 swaps), ECO route 37 (DRT-1231 on the same SE pin, rerun, 0 markers, 33.6 GB), hold ECO 4 (the same 3 flop swaps), views 7 (views-9, the figures of views-7); setup and hold are the hold ECO's extraction; record sixth_pass.rst"
+own-13,2026-12-27,044ea7f,own checks in make release,,,,,,,,all six pass with own-12's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views; record sixth_pass.rst
+rel-record-3,2026-12-27,044ea7f,signoff run -j 6 --record beside the release run,,,,,,,,"stopped by the kernel 20 minutes in (out of memory, main process 18.9 GB), with two sta sessions of a flat timing trial beside the two sign-off runs; not used; record sixth_pass.rst"
+rel-record-4,2026-12-27,044ea7f,"signoff run -j 6 --record again, beside the release run alone",,,,,,,,"stopped by the kernel 5 minutes in (out of memory, main process 10.0 GB), with nothing else beside the two runs; two sign-off runs side by side do not fit in 47 GB; record sixth_pass.rst"
