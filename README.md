@@ -63,8 +63,8 @@ off by signoff-11, the clean `make signoff` of the same stages at
 `652e38d` (SIGNOFF PASS), and `signoff/pending` is empty.
 
 Open: the hold margin that a flat top needs. Hold at FF closes by 1.9 ps
-in the block's own sign-off, and how much worse a top that times the
-block flat reads it has not been measured on this block yet.
+in the block's own sign-off, and no flat-timing check of the block stands
+in this repository yet.
 
 Weaknesses that the runs show:
 
