@@ -113,3 +113,4 @@ release-2,2026-12-27,044ea7f,make release in a fresh clone with an empty build f
 own-13,2026-12-27,044ea7f,own checks in make release,,,,,,,,all six pass with own-12's figures: withdrawn; vt_share SLVT 10.55%; outline 56.64%; xcheck; scan 16 chains 20558 flops; views; record sixth_pass.rst
 rel-record-3,2026-12-27,044ea7f,signoff run -j 6 --record beside the release run,,,,,,,,"stopped by the kernel 20 minutes in (out of memory, main process 18.9 GB), with two sta sessions of a flat timing trial beside the two sign-off runs; not used; record sixth_pass.rst"
 rel-record-4,2026-12-27,044ea7f,"signoff run -j 6 --record again, beside the release run alone",,,,,,,,"stopped by the kernel 5 minutes in (out of memory, main process 10.0 GB), with nothing else beside the two runs; two sign-off runs side by side do not fit in 47 GB; record sixth_pass.rst"
+rel-release-2,2026-12-27,044ea7f,signoff run signoff/lfu.toml -j 6 --release on release-2: SIGNOFF PASS,+10.2,0,+1.9,,0,21164,,"29 pass with lock judged; frozen antenna rebuilt levels faults N/A; figures equal to signoff-11 (hold +11.5 SS +7.3 TT; IR 2.02%; 216.55 mW; wire 1.58167e6 um); mutants 27/30 and 18/20, survivors 17 19 26 96 109; 163 min; record sixth_pass.rst"

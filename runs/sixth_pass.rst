@@ -254,11 +254,18 @@ process at 10.0 GB. Two sign-off runs side by side do not fit in the
 machine's 47 GB at this size, so the recorded run has to be made on its
 own, after the other.
 
+The run under the release bars ended SIGNOFF PASS in 163 minutes, with 29
+checks passing and ``lock`` judged. Its figures equal signoff-11's to the
+last digit (setup +10.237 ps, hold +1.897 ps, 216.55 mW, 21,164 um2 of
+cells, 2.02% drop on ``VSS``)::
+
+    SIGNOFF PASS lfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =============== ========================= =================================
 Run             Command                   Verdict
 =============== ========================= =================================
 rel-record-3    ``--record -j 6``         stopped by the kernel, 20 min
-rel-release-2   ``--release -j 6``        running when this was written
+rel-release-2   ``--release -j 6``        SIGNOFF PASS, ``lock`` judged
 rel-record-4    ``--record -j 6``         stopped by the kernel, 5 min
 =============== ========================= =================================
 

@@ -17,50 +17,51 @@ it serves and the RAMs outlined (`make picture`). The routed layout is in
 
 ## Targets and results
 
-Figures come from signoff-11, the sign-off run of a clean `make signoff`
-at commit `652e38d`, whose stages release-2 built again at `044ea7f`,
-unless the row names another run. Runs are listed in `runs/runs.csv`. Figures through the SRAM macros rest on
-their typical-only views with a 10% derate and are estimates.
+Figures come from rel-release-2, the sign-off run under the release bars
+on the build of `make release` at commit `044ea7f` (run release-2), unless
+the row names another run. They equal those of signoff-11, the clean
+`make signoff` of the same stages at `652e38d`. Runs are listed in
+`runs/runs.csv`. Figures through the SRAM macros rest on their
+typical-only views with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | signoff-11 |
-| Forward latency | at most 5 cycles | 4 | signoff-11 |
-| Replay latency, one fault | at most 7 cycles | 3 | signoff-11 |
-| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | signoff-11 |
-| Credit stop, all six channels | one cycle | 1 | signoff-11 |
-| Poisoned responses per faulted module | one per cycle | 1 | signoff-11 |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | rel-release-2 |
+| Forward latency | at most 5 cycles | 4 | rel-release-2 |
+| Replay latency, one fault | at most 7 cycles | 3 | rel-release-2 |
+| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | rel-release-2 |
+| Credit stop, all six channels | one cycle | 1 | rel-release-2 |
+| Poisoned responses per faulted module | one per cycle | 1 | rel-release-2 |
 | Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | own check `withdrawn`, own-13 |
-| Size | about 50,000 cells, sign-off bar 150,000 | 139,644 cells after synthesis | signoff-11 |
+| Size | about 50,000 cells, sign-off bar 150,000 | 139,644 cells after synthesis | rel-release-2 |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
 | Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | own check `outline`, own-13 |
 | Starting utilization | 56% | 56.64% | own check `outline`, own-13 |
 | SLVT share | at most 35% | 10.55% | own check `vt_share`, own-13 |
-| Setup at SS, 5% OCV | 0 ps | +10.2 ps | signoff-11 |
-| Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | signoff-11 |
-| Port registers' clock arrival | within 47.15 ps of the mean | passes | signoff-11 |
+| Setup at SS, 5% OCV | 0 ps | +10.2 ps | rel-release-2 |
+| Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | rel-release-2 |
+| Port registers' clock arrival | within 47.15 ps of the mean | passes | rel-release-2 |
 | Scan | 16 chains | 16 chains, 20,558 flops, shift simulation passes | own check `scan`, own-13 |
 | Four-state check after reset | no unknown control output | passes | own check `xcheck`, own-13 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff-11 |
-| Coverage | 90% of lines and branches | 99.3%, 98.5% | signoff-11 |
-| Power | measured | 216.6 mW | signoff-11 |
-| Static IR drop | at most 3% a rail | 1.96% VDD, 2.02% VSS | signoff-11 |
-| DRC, LVS, routing | clean | pass, 0 markers | signoff-11 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | rel-release-2 |
+| Coverage | 90% of lines and branches | 99.3%, 98.5% | rel-release-2 |
+| Power | measured | 216.6 mW | rel-release-2 |
+| Static IR drop | at most 3% a rail | 1.96% VDD, 2.02% VSS | rel-release-2 |
+| DRC, LVS, routing | clean | pass, 0 markers | rel-release-2 |
 
 ## Status
 
-**Main's layout is signed off, and release 1.1 awaits its recorded run.**
+**Main's layout is signed off under the release bars, and release 1.1
+awaits its recorded run.**
 `make release` in a clean clone of commit `044ea7f` with an empty build
 folder, and the lock folder beside the clone, built every stage from the
 committed files (run release-2, 4 h 37 min to the own checks) and passed
 every own check (own-13). Its run under the release bars
-(rel-release-2) had not ended when this was written. The recorded run
+ended SIGNOFF PASS (rel-release-2), with `lock` judged and passing. The recorded run
 beside it was stopped by the kernel for lack of memory, twice
 (rel-record-3 and rel-record-4): two sign-off runs side by side do not
 fit in the machine's 47 GB. The recorded run is to be made alone on the
-same build, and tag `release-1.1` follows it. Main's layout was signed
-off by signoff-11, the clean `make signoff` of the same stages at
-`652e38d` (SIGNOFF PASS), and `signoff/pending` is empty.
+same build, and tag `release-1.1` follows it. `signoff/pending` is empty.
 
 Open: the hold margin that a flat top needs. Hold at FF closes by 1.9 ps
 in the block's own sign-off, and no flat-timing check of the block stands
@@ -68,7 +69,7 @@ in this repository yet.
 
 Weaknesses that the runs show:
 
-* Hold at FF closes by 1.9 ps (signoff-11), through the ECO's Vt swaps and
+* Hold at FF closes by 1.9 ps (rel-release-2), through the ECO's Vt swaps and
   three flop swaps of the hold ECO. The flow's extraction and sign-off's
   differ by about 0.4 ps there (signoff-9).
 * The ECO route relies on rerunning after DRT-1231, a router fault on a net
@@ -96,7 +97,7 @@ The history of the six passes is in `runs/README.rst`.
 | Release | Commit, tag | Recorded run | Release bars | Signed off |
 |---|---|---|---|---|
 | 1.0 | `d7653c7`, `release-1.0` | SIGNOFF OPEN (rel-record-2) | SIGNOFF FAIL (rel-release): six replays at F0+8 against 7 | no |
-| 1.1 | `044ea7f`, not yet tagged | stopped twice by the kernel (rel-record-3, rel-record-4), to be made again | not ended (rel-release-2) | not until the recorded run passes |
+| 1.1 | `044ea7f`, not yet tagged | stopped twice by the kernel (rel-record-3, rel-record-4), to be made again | SIGNOFF PASS (rel-release-2), `lock` judged | not until the recorded run passes |
 
 A release is built by `make release` in a clean clone of its tag with an
 empty build folder. The hand-off views are in `build/lfu/views/` (LEF,
