@@ -42,7 +42,9 @@ Ports
 Channel or module *m* owns bits ``[128*m +: 128]`` of each data bus, bits
 ``[8*m +: 8]`` of ``adp_ack_seq`` and bit *m* of each control vector. Every
 output is driven from a register. Every input except the clocks and resets is
-sampled on the rising edge of its clock.
+sampled on the rising edge of its clock: a value valid on an input in cycle
+*n* is sampled at the rising edge that ends cycle *n*. A credit may be used
+from the cycle in which it is valid on the port.
 
 =================== ==== ===== ========= ===========================================
 Port                Dir  Width Clock     Meaning
@@ -191,16 +193,17 @@ stops with it).
 Tracker allocation
 ~~~~~~~~~~~~~~~~~~
 
-Each channel has ``TRACK_DEPTH`` entries. A request takes the next free
-entry after the one taken last, in index order, wrapping at the end; the lap
-count of the entry is the number of times allocation has wrapped, modulo 8.
+Each channel has ``TRACK_DEPTH`` entries. After reset the first request
+takes entry 0 with lap 0 and generation 0. Each later request takes the next
+free entry after the one taken last, in index order, wrapping at the end; the
+lap count of the entry is the number of times allocation has wrapped, modulo 8.
 Request order within a channel is allocation order. The fabric's request
 sources must keep at most ``TRACK_DEPTH`` requests outstanding per channel
 (end-to-end rule); a request is outstanding from its ``fab_in`` beat to the
 ``fab_out`` beat of its response or poisoned response. Allocation waits,
-holding the channel's beats in the send queue, only when the next free entry
-would get a lap equal to that of a live entry at the same position in
-request order, which needs a request outstanding for seven laps.
+holding the channel's beats in the send queue, only when it would wrap into
+a lap whose number a live entry still holds, which needs a request
+outstanding for seven wraps.
 
 Acknowledgement and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +214,7 @@ only when that number advances (interface rule), so a step of zero means all
 256 beats. An acknowledgement that names a beat not yet sent on *m* (outside
 the window of sent, unacknowledged beats) is dropped, counted in
 ``ACK_DROP[m]`` and sets interrupt bit 2. Acknowledgements of a faulted module
-are ignored, from the one sampled two cycles before F0 on: the flits they
+are ignored, from the one valid on the port in F0-3 on: the flits they
 would have retired are replayed, and their requests stay *sent* until the
 orphan marking of the fault takes them (see Orphans and poison).
 
@@ -228,8 +231,8 @@ Receive direction
 
 Each module grants ``RX_CREDITS`` credits on ``adp_rx_credit`` after reset, one
 per cycle, and one more each time a beat leaves its receive queue. The
-adapter may send one beat for each credit it holds. Credits of a faulted
-module are no longer returned.
+adapter may send one beat for each credit it holds. A faulted module
+grants no ``adp_rx_credit`` from F3 on.
 
 A beat received on any module is delivered on ``fab_out`` of its ``origin``
 channel with the link area cleared. With a ``fab_out`` credit held and
@@ -332,29 +335,33 @@ Replay
 
 A channel that moves is rewound to beat 0 of its oldest flit that has not
 retired and sends again, on its new carrier, every beat from there to the
-newest beat it has taken from the fabric. Replayed beats keep origin, flit,
-index and message, and get the new carrier's ``seq`` and a regenerated
-``crc``. After its replay a channel sends its new beats on the same carrier.
+newest beat it has taken from the fabric. A channel none of whose beats
+since its rewind point has been on ``adp_tx`` has no replay: its beats are
+new beats. Replayed beats keep origin, flit, index and message, and get the
+new carrier's ``seq`` and a regenerated ``crc``. After its replay a channel
+sends its new beats on the same carrier.
 
 On a module that carries several channels, the order between channels is
 free, with these exceptions:
 
 * Beats of one channel keep their order.
-* The first beat of a replay goes ahead of every other beat. First beats go
-  in the order of their F0, oldest first, and in channel order within one
-  F0. A first beat may wait one cycle in an F0 in which the channel that
-  shares its spare bus (channel *c* xor 1) moves. Where six first beats
-  wait on one module, the one that leaves in F2 goes ahead of this order,
+* The first beat of a replay goes ahead of every other beat whenever its
+  spare bus is free for it. First beats go in the order of their F0, oldest
+  first, and in channel order within one F0. A first beat is not granted in
+  an F0 in which its bus partner (channel *c* xor 1) moves. Where six first
+  beats wait on one module, the one that leaves in F2 goes ahead of this order,
   and the other five keep it (below).
 * A module with a first beat waiting sends a beat in every cycle in which it
-  holds an adapter credit and window room.
+  holds an adapter credit and window room and a channel whose spare bus is
+  free.
 * A channel with a beat ready is never passed over for more than 16 beats of
   other channels.
 
 Each module that becomes a target in F0 can send one first beat in F3, and
-the others follow one per cycle from F4. Each replay that starts sends its
-first beat within seven cycles of its F0 (replay latency), however the
-faults are spread over cycles. For a single fault the replay latency is
+the others follow one per cycle from F4. Where both channels of a bus move
+in one F0 to two modules, their first beats leave in F4 and F5. Each replay
+that starts sends its first beat within seven cycles of its F0 (replay
+latency), however the faults are spread over cycles. For a single fault the replay latency is
 three, except where the fault moves all six channels onto one module, when
 one first beat leaves in F2 (below).
 
@@ -382,7 +389,7 @@ module's adapter credits allow it. Let *G*\ (*t*) count the cycles up to
 *t* in which ``adp_tx_credit[m]`` was high since the last reset or re-arm,
 and *S* the beats sent on ``adp_tx[m]`` before F0. The module sends all six
 by F0+7 if fewer than 254 of the beats sent on *m* are left uncovered by
-the acknowledgements sampled up to F0-3, and:
+the acknowledgements valid on the port up to F0-4, and:
 
 ====== =====================
 Cycle  *G*\ (cycle) - *S*
@@ -397,7 +404,8 @@ A credit of F0-1 or F0 counts only toward the later rows. An adapter that
 has returned three credits beyond the beats sent by F0-2 and asserts
 ``adp_tx_credit[m]`` in every cycle from F0-1 meets the condition. With
 fewer than three by F0-2 no beat leaves in F2: the beat of F3 is the same
-as above and the other five follow in F4 to F8. With three and the fourth
+as above and the other five follow in F4 to F8 in the order of their F0
+and then by channel. With three and the fourth
 only at F0+2 the beats of F2 and F3 leave as above and the other four in F4
 and F6 to F8. Both outcomes assume a credit in every cycle from the first
 one after F0-2. An adapter that restarts its credits one per cycle after
@@ -547,6 +555,8 @@ The reset takes effect at the third rising edge of its clock after the port
 falls, when the synchronizer passes it on, and ends two edges after the port
 rises. From then until the end, all core outputs are low: no credit is
 granted, so no transfer can be accepted, and ``adp_ack_valid`` is ignored.
+Inputs valid in the cycle that begins at the second edge after the port
+rises are the first that the unit takes.
 All beats, tracker entries, counters, module states and the credit stop are
 cleared. A core reset alone leaves the register port side running. An
 access that reaches the core during a core reset waits until it ends; a

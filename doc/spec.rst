@@ -100,8 +100,9 @@ slot into *acknowledged* ones, because a request of the flit sixteen later
 can already hold an entry with the same slot while it waits in the queue. A request takes the next free entry after the
 last one taken, and the lap counts the wraps of that search, so request order
 is (lap, index) and one slow request never stops allocation. Allocation
-waits only when the next free entry's lap would alias a live entry, which
-needs a request outstanding for seven laps.
+waits only when it would wrap into a lap whose number a live entry still
+holds, which needs a request outstanding for seven wraps (interface,
+"Tracker allocation").
 
 A response names its entry by the tracker field {index, lap, generation},
 which the unit writes into the request and the responder copies. The entry
