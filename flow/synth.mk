@@ -10,7 +10,7 @@ THREADS ?= 8
 # make's command line. DFFHQx4 and DFFLQx4 have no scan twin, so Yosys is
 # kept to the DFFHQN and DFFLQN flops that the scan flow can swap. Of the
 # platform's xp cells only XOR2xp5 and XNOR2xp5 are used: they brought the
-# starting utilization from 57.36% to 56.64% (runs/utilization.rst), and
+# starting utilization from 57.36% to 56.64% (runs/sixth_pass.rst), and
 # the layout flow (PNR_DONT_USE) frees the same two.
 SYNTH_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
