@@ -1,10 +1,11 @@
 // Receive stage of one channel
 //
 // Beats of this origin arrive from the receive buses into a check register.
-// There a beat that is not ahead of the last one passed on is dropped as a
-// duplicate, and a response must match its tracker entry, which it retires,
-// or is dropped as stale. A beat that passes goes straight to the fab_out
-// register, because the bus grant already reserved a fab_out credit for it.
+// There a beat that is not ahead of the filter is dropped as a duplicate,
+// and a response must match its tracker entry, which it retires, or is
+// dropped as stale. Every beat that is ahead moves the filter, stale ones
+// included. A beat that passes goes straight to the fab_out register,
+// because the bus grant already reserved a fab_out credit for it.
 module lfu_rx_stage
   import lfu_pkg::*;
 (
@@ -73,7 +74,10 @@ module lfu_rx_stage
 
   // The tracker takes the field of the beat entering the check register and
   // answers in the next cycle, when the beat is checked. A duplicate never
-  // reaches the tracker, and a stale response leaves the filter alone.
+  // reaches the tracker. A stale response moves the filter like a delivered
+  // beat. It belongs to the far stream, and a long run of them would
+  // otherwise leave the filter so far behind that the next beat reads as a
+  // duplicate.
   assign response_field = in_beat[TRACKER_MSB:TRACKER_LSB];
   assign response_valid = check_valid & ahead & is_response;
   assign response_take = response_valid & response_match;
@@ -85,7 +89,7 @@ module lfu_rx_stage
       dup_event <= 1'b0;
       stale_event <= 1'b0;
     end else begin
-      if (pass) begin
+      if (check_valid & ahead) begin
         last_key <= check_key;
       end
       dup_event <= check_valid & ~ahead;
