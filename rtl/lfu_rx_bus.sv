@@ -5,8 +5,9 @@
 // one stage at a time. Ownership is settled a cycle ahead and kept until
 // another stage needs the bus, so the grant of each cycle only picks a module
 // per stage. The popped beats move in the next cycle, through selects
-// registered with the grants. Where a faulted module holds beats of an
-// origin, only faulted modules may deliver that origin.
+// registered with the grants. Beats that a module holds from its fault on
+// go ahead of the same origin's beats on every module that faulted later or
+// not at all, until they have left.
 module lfu_rx_bus
   import lfu_pkg::*;
 (
@@ -16,6 +17,7 @@ module lfu_rx_bus
   input  logic [35:0]  head_origin,
   input  logic [35:0]  faulted_holds,
   input  logic [5:0]   faulted,
+  input  logic [5:0]   faulted_next,
   input  logic [5:0]   stage_ready,
   output logic [5:0]   stage_grant,
   output logic [5:0]   head_pop,
@@ -28,17 +30,50 @@ module lfu_rx_bus
   localparam int BEAT_BITS = 105;
   localparam int BUSES = 3;
 
+  // Fault order. A module is holding from its fault until no held beat is
+  // left. yield_to[m][k] is set when m's held beats of an origin wait for
+  // those on k: a module that is not holding yields to all, and one that
+  // starts to hold yields to those already holding and, in the same cycle,
+  // to lower modules. The order is kept in registers to leave the grants a
+  // single AND-OR level on registers.
+  logic [5:0] holding;
+  logic [5:0] hold_start;
+  logic [5:0] yield_to [CHANNELS];
+
+  always_comb begin
+    for (int m = 0; m < CHANNELS; m++) begin
+      holding[m] = faulted[m] | (faulted_holds[6*m +: 6] != '0);
+    end
+    hold_start = faulted_next & ~holding;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < CHANNELS; m++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (k == m) begin
+          yield_to[m][k] <= 1'b0;
+        end else if (rst) begin
+          yield_to[m][k] <= 1'b1;
+        end else if (hold_start[m]) begin
+          yield_to[m][k] <= holding[k] | (hold_start[k] & (k < m));
+        end else if (hold_start[k] | ~holding[m]) begin
+          yield_to[m][k] <= ~holding[m];
+        end
+      end
+    end
+  end
+
   // Heads each stage may take, by module
-  logic [5:0] faulted_any;
   logic [5:0] permitted [CHANNELS];
 
   always_comb begin
-    faulted_any = '0;
     for (int m = 0; m < CHANNELS; m++) begin
-      faulted_any |= faulted_holds[6*m +: 6];
-    end
-    for (int m = 0; m < CHANNELS; m++) begin
-      permitted[m] = head_origin[6*m +: 6] & (faulted[m] ? 6'h3F : ~faulted_any);
+      logic [5:0] blocked;
+      blocked = '0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        blocked |= faulted_holds[6*k +: 6] & {6{yield_to[m][k]}};
+      end
+      permitted[m] = head_origin[6*m +: 6] & ~blocked;
     end
   end
 

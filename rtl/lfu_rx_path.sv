@@ -89,6 +89,7 @@ module lfu_rx_path
     .head_origin  (head_origin),
     .faulted_holds (faulted_holds),
     .faulted      (faulted_q),
+    .faulted_next (faulted),
     .stage_ready  (stage_ready),
     .stage_grant  (stage_grant),
     .head_pop     (head_pop),

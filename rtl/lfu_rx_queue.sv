@@ -173,12 +173,16 @@ module lfu_rx_queue
     end
   end
 
-  // Origins held in the queue after this cycle while the module is faulted,
+  // Origins held in the queue after this cycle from the module's fault on,
   // kept in a register like the head. The fault is taken a cycle early, from
   // ahead of the port register in the receive path, so that the register
-  // lines up with the module's registered fault.
+  // lines up with the module's registered fault. The holds outlast a re-arm
+  // until the queue is empty, because those beats must still go ahead of the
+  // replay on another module. A re-armed module grants no credit before it
+  // has drained, so no new beat joins them.
   logic [5:0] holds_stay;
   logic [5:0] holds_pop;
+  logic keep_holds;
 
   always_comb begin
     holds_stay = '0;
@@ -198,8 +202,10 @@ module lfu_rx_queue
     end
   end
 
+  assign keep_holds = faulted_next | (faulted_holds != '0);
+
   always_ff @(posedge clk) begin
-    if (rst | ~faulted_next) begin
+    if (rst | ~keep_holds) begin
       faulted_holds <= '0;
     end else if (pop) begin
       faulted_holds <= holds_pop;
