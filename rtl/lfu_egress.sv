@@ -106,11 +106,22 @@ module lfu_egress
   // The first replayed beat is granted in F0 even without a credit in hand,
   // and dropped in F1 if none has arrived by then. A credit that reaches the
   // port in F0 can therefore carry it, which keeps the replay latency at
-  // three.
+  // three. In F0 only a running replay takes its grant and nothing is
+  // refused, so that take is known from flops. The F0 grant counts as backed
+  // only by a credit left over from it, and needs window room beside it,
+  // because the take may be the first beat of an F0 in the cycle before.
   logic credit_now;
   logic live;
+  logic replay_grant;
+  logic first_take;
+  logic first_backed;
+  logic first_window;
   assign credit_now = credits_q != 5'd0 || credit_in_q;
   assign live = go_valid_q && !(first_spec_q && !credit_in_q);
+  assign replay_grant = (go_channel_q & replaying) != 6'd0;
+  assign first_take = live && replay_grant;
+  assign first_backed = first_take ? (credits_q[4:1] != 4'd0 || (credits_q[0] && credit_in_q)) : credit_now;
+  assign first_window = !inflight_q[8] && !(first_take && inflight_q[7:0] == 8'hFF);
 
   // Channels ready in the next cycle. The turn pointer steps through the
   // six channels, one step per cycle unless the channel it names has a beat
@@ -169,7 +180,7 @@ module lfu_egress
 
   assign room = credit_room && window_room && !blocked;
   assign go_normal = (ready != 6'd0) && room;
-  assign go_first = first_target && !inflight_q[8] && !blocked;
+  assign go_first = first_target && first_window && !blocked;
   assign grant_none = any_fault && fault_now;
   assign grant_first = any_fault && go_first && first == 6'd0;
   assign refused = live && (go_channel_q & refuse) != 6'd0;
@@ -207,7 +218,7 @@ module lfu_egress
       bypass_select_q <= '0;
     end else if (grant_first) begin
       go_valid_q <= 1'b1;
-      first_spec_q <= !credit_now;
+      first_spec_q <= !first_backed;
       go_channel_q <= first_channel | (second_channel & {6{grant_second}});
       select_q <= select_first;
       bypass_q <= grant_second;
@@ -239,8 +250,6 @@ module lfu_egress
   // A grant is taken unless refused, and in F0 only from a running replay on
   // a module that is not faulting.
   logic taken;
-  logic replay_grant;
-  assign replay_grant = (go_channel_q & replaying) != 6'd0;
   assign taken = live && !refused && (!any_fault || (replay_grant && !fault_now));
 
   // second first beat, taken with the first
