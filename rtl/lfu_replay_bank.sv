@@ -60,7 +60,6 @@ module lfu_replay_bank
 );
 
   logic [7:0]  write_pointer_q;
-  logic [7:0]  write_previous_q;
   logic [7:0]  read_pointer_q;
   logic        read_last_q;
   logic [3:0]  oldest_q;
@@ -76,6 +75,7 @@ module lfu_replay_bank
   logic        room_after_q;
   logic        has_replay_q;
   logic        aged_replay_q;
+  logic        unsent_q;
 
   // take of this cycle
   logic go;
@@ -155,7 +155,6 @@ module lfu_replay_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
-      write_previous_q <= '0;
       read_pointer_q <= '0;
       read_last_q <= 1'b0;
       replaying_q <= 1'b0;
@@ -164,7 +163,6 @@ module lfu_replay_bank
       if (queue_take) begin
         write_pointer_q <= write_after;
       end
-      write_previous_q <= write_pointer_q;
       if (ram_enable && !ram_write) begin
         read_pointer_q <= ram_address;
       end
@@ -281,13 +279,16 @@ module lfu_replay_bank
     end
   end
 
-  // A replay counts as started by the fault only when some beat of it had
-  // left on adp_tx by the cycle before F0, which is a beat taken three
-  // cycles earlier. Younger beats are still sent again, but they get no
-  // first-beat priority, which is kept for the replays that the latency
-  // bound covers.
+  // A move replays only where some beat since the rewind point has been on
+  // adp_tx by F0, which is a beat taken two cycles earlier. A beat taken in
+  // F0-1 is stopped in T4 by the fault. A channel whose beats all left then
+  // sends them from the bank as new beats, without first-beat priority, and
+  // unsent_q keeps a further move from counting them as a replay until the
+  // bank's first take of them is two cycles old.
   logic       has_replay_next;
+  logic       fresh_move;
   assign has_replay_next = occupied_next[start_next] && !acked_next[start_next];
+  assign fresh_move = moving && has_replay_q && !aged_replay_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,13 +298,20 @@ module lfu_replay_bank
       start_q <= '0;
       has_replay_q <= 1'b0;
       aged_replay_q <= 1'b0;
+      unsent_q <= 1'b0;
     end else begin
       occupied_q <= occupied_next;
       acked_q <= acked_next;
       oldest_q <= oldest_q + 4'(retire_now);
       start_q <= start_next;
       has_replay_q <= has_replay_next;
-      aged_replay_q <= has_replay_next && (write_previous_q != {start_next, 4'd0} || write_next == {start_next, 4'd0});
+      aged_replay_q <= has_replay_next && !unsent_q && !fresh_move
+                       && (write_pointer_q != {start_next, 4'd0} || write_next == {start_next, 4'd0});
+      if (moving) begin
+        unsent_q <= fresh_move;
+      end else if (bank_take) begin
+        unsent_q <= 1'b0;
+      end
     end
   end
 
