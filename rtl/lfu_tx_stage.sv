@@ -143,6 +143,14 @@ module lfu_tx_stage
   // Send queue, a ring with one-hot read and write pointers. A pop only
   // steps the read pointer, which keeps the late take of the egress away
   // from the 96-bit entries.
+  //
+  // With no module left nothing is taken again, so the head that holds its
+  // entry is dropped instead. Each request behind it then becomes the head
+  // and takes its entry, which the marking of that state poisons.
+  logic drop;
+  logic leave;
+  assign drop = all_down && |(read_q & entry_valid_q & entry_ready_q);
+  assign leave = pop || drop;
   assign head_next_entry = {read_q[DEPTH-2:0], read_q[DEPTH-1]};
 
   always_ff @(posedge clk) begin
@@ -157,7 +165,7 @@ module lfu_tx_stage
         if (arrive_valid_q && write_q[i]) begin
           entry_valid_q[i] <= 1'b1;
           entry_ready_q[i] <= arrive_ready;
-        end else if (pop && read_q[i]) begin
+        end else if (leave && read_q[i]) begin
           entry_valid_q[i] <= 1'b0;
         end else if (allocate_head && read_q[i]) begin
           entry_ready_q[i] <= 1'b1;
@@ -166,10 +174,10 @@ module lfu_tx_stage
       if (arrive_valid_q) begin
         write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
       end
-      if (pop) begin
+      if (leave) begin
         read_q <= head_next_entry;
       end
-      count_q <= count_q + {2'b00, arrive_valid_q} - {2'b00, pop};
+      count_q <= count_q + {2'b00, arrive_valid_q} - {2'b00, leave};
     end
   end
 
