@@ -254,6 +254,7 @@ module lfu
       .retire_slots        (retire_slots),
       .depart_valid        (depart_valid),
       .depart_index        (depart_index),
+      .fault_now           (any_fault),
       .orphan_mark         (orphan_mark[c]),
       .orphan_live         (orphan_live),
       .response_valid      (response_valid[c]),

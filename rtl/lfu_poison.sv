@@ -16,11 +16,13 @@ module lfu_poison
   input  logic                     test_enable,
 
   input  logic [TRACK_DEPTH-1:0]   orphan,
+  input  logic [TRACK_DEPTH-1:0]   markable,
   input  logic [3*TRACK_DEPTH-1:0] entry_lap,
   input  logic [4*TRACK_DEPTH-1:0] entry_generation,
   input  logic [7:0]               lap_live,
   input  logic [2:0]               newest_lap,
   input  logic                     mark,
+  input  logic                     fault_now,
   input  logic                     fault_mark,
   input  logic                     alloc_wrap,
   input  logic [2:0]               alloc_lap,
@@ -143,6 +145,18 @@ module lfu_poison
   logic [2:0] ahead_lap;
   logic ahead_valid;
 
+  // Entries that a marking takes are candidates already in its F0 and F1,
+  // as long as the walk keeps its place, because a burst that is still
+  // running would otherwise run dry before F2 shows them as orphans. In F0
+  // only a walk that was active in the cycle before looks at them. A pick of
+  // an entry whose response wins in F0 or F1 is caught by its kill.
+  logic active_q;
+  logic early_mark;
+  logic [TRACK_DEPTH-1:0] walk_orphan;
+
+  assign early_mark = fault_mark | (fault_now & active_q);
+  assign walk_orphan = orphan | (markable & {TRACK_DEPTH{early_mark}});
+
   // Candidates in the current lap above the last pick, and in the next lap
   logic [SPAN-1:0] current_candidates;
   logic [SPAN-1:0] ahead_candidates;
@@ -160,8 +174,8 @@ module lfu_poison
     current_candidates = '0;
     ahead_candidates = '0;
     for (int i = 0; i < TRACK_DEPTH; i++) begin
-      current_candidates[i] = orphan[i] & (entry_lap[3*i +: 3] == walk_lap) & current_floor[i];
-      ahead_candidates[i] = orphan[i] & (entry_lap[3*i +: 3] == ahead_lap) & ahead_valid;
+      current_candidates[i] = walk_orphan[i] & (entry_lap[3*i +: 3] == walk_lap) & current_floor[i];
+      ahead_candidates[i] = walk_orphan[i] & (entry_lap[3*i +: 3] == ahead_lap) & ahead_valid;
     end
   end
 
@@ -181,7 +195,9 @@ module lfu_poison
 
   // A marking pulse with no orphan left restarts the walk at the oldest live
   // lap. Marking only ever adds entries newer than every orphan, so an active
-  // walk keeps its place.
+  // walk keeps its place, and so does a walk whose last pick came from the
+  // early candidates of F0 and is not an orphan yet. A restart drops the pick
+  // of its own cycle, which was made from the old place.
   //
   // The lap flags lag a response by two cycles, so a restart can land on a lap
   // that has just emptied, and allocation may then wrap into it. The walk
@@ -189,7 +205,9 @@ module lfu_poison
   // on to the next lap instead. The lap it leaves is empty, or the wrap would
   // have waited.
   logic lap_taken;
+  logic restart;
   assign lap_taken = alloc_wrap & (alloc_lap == walk_lap);
+  assign restart = mark & ~any_orphan & ~first_valid;
 
   always_ff @(posedge walk_clk) begin
     if (rst) begin
@@ -197,7 +215,7 @@ module lfu_poison
       {floor_high_above, floor_high_equal, floor_low_above} <= {16'hFFFF, 24'd0};
       ahead_lap <= '0;
       ahead_valid <= 1'b0;
-    end else if (mark & ~any_orphan) begin
+    end else if (restart) begin
       walk_lap <= oldest_lap(newest_lap, lap_live);
       {floor_high_above, floor_high_equal, floor_low_above} <= {16'hFFFF, 24'd0};
       ahead_valid <= 1'b0;
@@ -265,7 +283,7 @@ module lfu_poison
       kill_last_valid <= 1'b0;
     end else begin
       if (first_ready) begin
-        first_valid <= pick_accept;
+        first_valid <= pick_accept & ~restart;
       end else if (first_killed) begin
         first_valid <= 1'b0;
       end
@@ -306,20 +324,40 @@ module lfu_poison
   // to F4 a pick can be lost to a response checked in F2 or to a lap that a
   // response emptied and that still counts as live, and the empty slot would
   // reach the output as a gap. Stalled until F7, the later picks close it up.
+  //
+  // A fault that meets a burst whose first response has not left yet holds
+  // it from F0 until at least F3, when the picks of its own F0 can follow
+  // without a gap. A burst that has started is never held.
   logic [2:0] settle_count;
+  logic started_q;
+  logic hold;
+
+  assign hold = (settle_count != '0) | (fault_now & ~started_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count <= '0;
     end else if (fault_mark & ~active) begin
       settle_count <= 3'd5;
+    end else if (fault_now & ~started_q & (settle_count < 3'd3)) begin
+      settle_count <= 3'd2;
     end else if (settle_count != '0) begin
       settle_count <= settle_count - 3'd1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+      started_q <= 1'b0;
+    end else begin
+      active_q <= active;
+      started_q <= (started_q | poison_take) & active;
+    end
+  end
+
   // Poisoned response: RAM word is {tag, source, opcode, address}
-  assign poison_valid = beat_valid & (settle_count == '0);
+  assign poison_valid = beat_valid & ~hold;
   assign poison_index = beat_index;
   assign poison_lap = beat_lap;
   assign poison_generation = beat_generation;

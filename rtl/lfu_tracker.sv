@@ -27,6 +27,7 @@ module lfu_tracker
   input  logic         depart_valid,
   input  logic [6:0]   depart_index,
 
+  input  logic         fault_now,
   input  logic         orphan_mark,
   input  logic         orphan_live,
 
@@ -384,12 +385,14 @@ module lfu_tracker
 
   // Poison responder
   logic [TRACK_DEPTH-1:0] orphan_vector;
+  logic [TRACK_DEPTH-1:0] markable_vector;
   logic [3*TRACK_DEPTH-1:0] lap_vector;
   logic [4*TRACK_DEPTH-1:0] generation_vector;
 
   always_comb begin
     for (int i = 0; i < TRACK_DEPTH; i++) begin
       orphan_vector[i] = entry_state[i] == ORPHAN;
+      markable_vector[i] = (entry_state[i] == ACKNOWLEDGED) | ((entry_state[i] == SENT) & entry_departed[i]);
       lap_vector[3*i +: 3] = entry_lap[i];
       generation_vector[4*i +: 4] = entry_generation[i];
     end
@@ -404,11 +407,13 @@ module lfu_tracker
     .rst               (rst),
     .test_enable       (test_enable),
     .orphan            (orphan_vector),
+    .markable          (markable_vector),
     .entry_lap         (lap_vector),
     .entry_generation  (generation_vector),
     .lap_live          (lap_live),
     .newest_lap        (last_lap),
     .mark              (mark),
+    .fault_now         (fault_now),
     .fault_mark        (orphan_mark),
     .alloc_wrap        (alloc_fire & next_wraps),
     .alloc_lap         (alloc_lap),
