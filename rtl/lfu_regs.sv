@@ -1,11 +1,11 @@
 // Register block of the link failover unit.
 // A register access is taken on reg_clk and crosses to core_clk as a
 // four-phase handshake (request_q out, acknowledge_q back, each through a
-// two-flop synchronizer). The core side performs it exactly once, outside
-// core reset, and holds the read word until the next access. Counters and
-// interrupt registers sit behind one clock gate that opens for an event or an
-// access, and the interrupt and degraded levels cross back for sts_irq and
-// sts_degraded.
+// two-flop synchronizer). The core side performs it outside core reset, once
+// more after a core reset that withdrew its acknowledge, and holds the read
+// word until the next access. Counters and interrupt registers sit behind one
+// clock gate that opens for an event or an access, and the interrupt and
+// degraded levels cross back for sts_irq and sts_degraded.
 module lfu_regs
   import lfu_pkg::CHANNELS;
 #(
@@ -68,6 +68,10 @@ module lfu_regs
 
   localparam int IRQ_BITS = 5;
   localparam int WRITE_BITS = CHANNELS;
+
+  // covers the register reset's path into core_clk, two reg_clk cycles
+  // and three core_clk cycles
+  localparam int RESUME_CYCLES = 32;
 
   logic        request_q;
   logic        acknowledge_q;
@@ -151,6 +155,9 @@ module lfu_regs
   logic       port_rst;
   logic       request_sync;
   logic       pending_q;
+  logic       answer_q;
+  logic [5:0] resume_count_q;
+  logic       paused;
   logic       start;
   logic       perform;
   logic [9:0] address_q;
@@ -158,8 +165,8 @@ module lfu_regs
   logic [WRITE_BITS-1:0] write_data_q;
 
   // The handshake flops on core_clk take the register reset, brought over by
-  // its own synchronizer, and not the core reset. A core reset therefore
-  // cannot drop an acknowledge that reg_clk may already have seen.
+  // its own synchronizer, and not the core reset, because they must carry an
+  // access across a core reset.
   lfu_sync u_port_reset_sync (
     .clk (core_clk),
     .rst (1'b0),
@@ -174,20 +181,38 @@ module lfu_regs
     .q   (request_sync)
   );
 
-  assign start = request_sync & ~acknowledge_q & ~pending_q;
-  assign perform = pending_q & ~core_rst;
+  // The handshake stays paused for RESUME_CYCLES after a core reset. When
+  // both resets are asserted together at power-up, the register reset thus
+  // reaches core_clk and clears whatever the handshake held at power-up
+  // before it can perform anything. The pause also keeps read_data_q still
+  // until reg_clk has let go of an acknowledge that the reset withdrew.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      resume_count_q <= 6'(RESUME_CYCLES);
+    end else if (resume_count_q != '0) begin
+      resume_count_q <= resume_count_q - 6'd1;
+    end
+  end
 
-  // A write that was performed before a core reset and is still unacknowledged
-  // at reg_clk is pending again, so it is repeated once the reset ends and takes
-  // effect on the reset state. Reads are not repeated, because reg_clk may be
-  // taking read_data_q at any time while acknowledge_q is high.
+  assign paused = core_rst | (resume_count_q != '0);
+  assign start = request_sync & ~acknowledge_q & ~pending_q & ~paused;
+  assign perform = pending_q & ~paused;
+
+  // A core reset withdraws the acknowledge, and an access that it meets
+  // after the core performed it but before reg_clk dropped the request is
+  // pending again. It is performed once more after the pause, with the
+  // acknowledge only if the same request still stands (answer_q). reg_clk
+  // may have taken the withdrawn acknowledge, and then the access is
+  // repeated without one.
   always_ff @(posedge core_clk) begin
     if (port_rst) begin
       acknowledge_q <= 1'b0;
       pending_q <= 1'b0;
+      answer_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_sync & (acknowledge_q | perform);
-      pending_q <= request_sync & (start | (pending_q & ~perform) | (core_rst & acknowledge_q & write_q));
+      acknowledge_q <= request_sync & ~core_rst & (acknowledge_q | (perform & answer_q));
+      pending_q <= start | (pending_q & ~perform) | (core_rst & acknowledge_q & request_sync);
+      answer_q <= request_sync & (start | answer_q);
     end
   end
 
