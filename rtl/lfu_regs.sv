@@ -69,8 +69,8 @@ module lfu_regs
   localparam int IRQ_BITS = 5;
   localparam int WRITE_BITS = CHANNELS;
 
-  // covers the register reset's path into core_clk, two reg_clk cycles
-  // and three core_clk cycles
+  // longer than the register reset's path into core_clk (two reg_clk and
+  // three core_clk cycles)
   localparam int RESUME_CYCLES = 32;
 
   logic        request_q;
@@ -181,11 +181,11 @@ module lfu_regs
     .q   (request_sync)
   );
 
-  // The handshake stays paused for RESUME_CYCLES after a core reset. When
-  // both resets are asserted together at power-up, the register reset thus
-  // reaches core_clk and clears whatever the handshake held at power-up
-  // before it can perform anything. The pause also keeps read_data_q still
-  // until reg_clk has let go of an acknowledge that the reset withdrew.
+  // The handshake pauses for RESUME_CYCLES after a core reset. A register
+  // reset asserted at power-up before the core reset is released thus
+  // reaches core_clk and clears what the handshake held at power-up before
+  // anything is performed. The pause also holds read_data_q until reg_clk has
+  // let go of an acknowledge that the reset withdrew.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       resume_count_q <= 6'(RESUME_CYCLES);
