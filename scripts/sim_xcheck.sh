@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state Icarus run of the whole RTL; fails when an output of lfu is X or Z after reset
+# Four-state Icarus run of the whole RTL; fails when an output of lfu is X or Z after reset or IRQ_ENABLE is not 0
 set -euo pipefail
 
 # The design comes from this checkout unless another root is given
@@ -54,7 +54,7 @@ status=0
 timeout 300 vvp -n "$out/lfu_xcheck.vvp" > "$out/sim.log" 2>&1 || status=$?
 grep "XCHECK\|^checked" "$out/sim.log" || true
 [ $status -eq 0 ] || fail "vvp exited with $status, see $out/sim.log"
-grep -q "XCHECK FAIL" "$out/sim.log" && fail "unknown outputs after reset, see $out/sim.log"
+grep -q "XCHECK FAIL" "$out/sim.log" && fail "unknown output or wrong register state after reset, see $out/sim.log"
 [ "$(grep -v 'finish called' "$out/sim.log" | tail -n 1)" = "XCHECK PASS" ] || fail "no verdict in $out/sim.log"
 
 echo "sim_xcheck: pass"

@@ -1,11 +1,10 @@
 `timescale 1ns/1ps
-// Four-state check that every output of lfu is known once its reset has ended
+// Four-state check of lfu after both resets: every output known, IRQ_ENABLE 0 and sts_irq low after a fault
 module lfu_xcheck_tb;
 
   localparam real CORE_PERIOD = 0.943;
   localparam real REG_PERIOD = 10.0;
   localparam int RESET_CYCLES = 4;
-  localparam int RUN_CYCLES = 50;
   localparam int PORTS = 11;
 
   logic         core_clk = 1'b0;
@@ -128,12 +127,13 @@ module lfu_xcheck_tb;
   endtask
 
   // Outputs are sampled at the falling edge, from the first one after the
-  // port reset has risen, for RUN_CYCLES cycles of their own clock.
+  // port reset has risen until the end of the run.
   int core_cycles = 0;
   int reg_cycles = 0;
+  bit done = 1'b0;
 
   always @(negedge core_clk) begin
-    if (core_rst_n && core_cycles < RUN_CYCLES) begin
+    if (core_rst_n && !done) begin
       note(0, ^fab_in_credit);
       note(1, ^fab_out_valid);
       note(2, ^fab_out_data);
@@ -146,7 +146,7 @@ module lfu_xcheck_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (reg_rst_n && reg_cycles < RUN_CYCLES) begin
+    if (reg_rst_n && !done) begin
       note(7, ^reg_ack);
       note(8, ^reg_rdata);
       note(9, ^sts_irq);
@@ -155,24 +155,75 @@ module lfu_xcheck_tb;
     end
   end
 
-  // verdict
+  // Module 5 trains and faults while the register reset has not yet reached
+  // core_clk, and module 0 faults after both resets with every interrupt
+  // disabled. IRQ_ENABLE is then read through the register port.
+  logic [31:0] irq_enable;
+  logic        irq_enable_acknowledged;
+  real         fault_time;
+  int          sts_irq_high = 0;
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n && !done && sts_irq === 1'b1) begin
+      sts_irq_high++;
+    end
+  end
+
   initial begin
     int failed;
-    wait (core_cycles == RUN_CYCLES && reg_cycles == RUN_CYCLES);
+    wait (core_rst_n);
+    repeat (2) @(negedge core_clk);
+    adp_link_up[5] = 1'b1;
+    repeat (2) @(negedge core_clk);
+    adp_link_up[5] = 1'b0;
+
+    wait (core_rst_n && reg_rst_n);
+    repeat (10) @(negedge reg_clk);
+    @(negedge core_clk);
+    adp_link_up[4:0] = 5'h1F;
+    repeat (40) @(negedge core_clk);
+    adp_link_up[0] = 1'b0;
+    fault_time = $realtime;
+    repeat (5) @(negedge reg_clk);
+
+    // read IRQ_ENABLE
+    reg_addr = 12'h014;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && $realtime < fault_time + 40 * REG_PERIOD) begin
+      @(negedge reg_clk);
+    end
+    irq_enable_acknowledged = reg_ack;
+    irq_enable = reg_rdata;
+    reg_req = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    done = 1'b1;
+
     failed = 0;
     for (int port = 0; port < PORTS; port++) begin
       if (bad_cycles[port] != 0) begin
         $display("XCHECK FAIL %s is X or Z in %0d of %0d cycles after reset, first at %0.3f ns",
-                 port_name[port], bad_cycles[port], RUN_CYCLES, first_bad[port]);
+                 port_name[port], bad_cycles[port], port < 7 ? core_cycles : reg_cycles, first_bad[port]);
         failed++;
       end
     end
-    $display("checked %0d outputs for %0d cycles of their clock after both resets of %0d cycles",
-             PORTS, RUN_CYCLES, RESET_CYCLES);
+    if (irq_enable_acknowledged !== 1'b1) begin
+      $display("XCHECK FAIL read of IRQ_ENABLE not acknowledged");
+      failed++;
+    end else if (irq_enable !== 32'h0) begin
+      $display("XCHECK FAIL IRQ_ENABLE reads %h after both resets, expected 0", irq_enable);
+      failed++;
+    end
+    if (sts_irq_high != 0) begin
+      $display("XCHECK FAIL sts_irq high in %0d reg_clk cycles with every interrupt disabled", sts_irq_high);
+      failed++;
+    end
+    $display("checked %0d outputs for %0d core_clk and %0d reg_clk cycles after both resets of %0d cycles, IRQ_ENABLE and sts_irq after a fault at %0.3f ns",
+             PORTS, core_cycles, reg_cycles, RESET_CYCLES, fault_time);
     if (failed == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL %0d of %0d outputs unknown", failed, PORTS);
+      $display("XCHECK FAIL %0d checks", failed);
     end
     $finish;
   end
