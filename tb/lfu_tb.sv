@@ -118,6 +118,9 @@ module lfu_tb;
   int core_reset_request;
   int core_reset_hold;
   realtime reg_released;
+  realtime core_reset_fell;
+  realtime core_reset_took;
+  realtime reg_ack_rose;
 
   // A reset reaches the logic at the third rising edge after the port falls
   // and leaves it two edges after the port rises; register outputs stay low
@@ -133,6 +136,8 @@ module lfu_tb;
     if (core_rst_n === 1'b0) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
+      if (core_low_edges == RESET_TAKES_EDGES)
+        core_reset_took = $realtime;
     end
     else begin
       core_low_edges = 0;
@@ -143,6 +148,9 @@ module lfu_tb;
 
   always @(posedge reg_rst_n)
     reg_released = $realtime;
+
+  always @(negedge core_rst_n)
+    core_reset_fell = $realtime;
 
   logic reg_req_sampled;
 
@@ -166,6 +174,11 @@ module lfu_tb;
 
   function automatic bit reg_running();
     return reg_rst_n === 1'b1 && reg_high_edges >= RESET_END_EDGES;
+  endfunction
+
+  function automatic bit core_in_reset();
+    return (core_rst_n === 1'b0 && core_low_edges >= RESET_TAKES_EDGES)
+           || (core_rst_n === 1'b1 && core_high_edges < RESET_END_EDGES);
   endfunction
 
   function automatic bit core_outputs_reset();
@@ -1116,6 +1129,18 @@ module lfu_tb;
     end
   end
 
+  // reg_ack may rise in a core reset only for an access that the core did
+  // before it, within three reg_clk cycles of the reset taking effect, which
+  // is the span the specification gives for the acknowledge of a read
+  // ("Resets"). A later rise acknowledges an access made while the core is in
+  // reset.
+  always @(posedge reg_ack) begin
+    reg_ack_rose = $realtime;
+    if (clocks_ready && model != null && core_in_reset() && reg_rst_n === 1'b1
+        && $realtime - core_reset_took > 3.0 * reg_period_ns + 0.01)
+      fail($sformatf("reg_ack rose %0.1f ns into a core reset", $realtime - core_reset_took));
+  end
+
   // Register agent: one process performs every access, so that the
   // handshake code exists once
   typedef struct {
@@ -1263,6 +1288,22 @@ module lfu_tb;
     bit done;
     reg_access(1, address, data, ignored, done);
   endtask
+
+  // IRQ_ENABLE after a write that met a core reset ("Resets"). The reset
+  // clears a write acknowledged before it, and a write acknowledged after the
+  // reset took effect is done after the reset. Between one core cycle before
+  // the port fell and the reset taking effect, reg_ack and the reset race, so
+  // either value is accepted there.
+  function automatic bit reset_write_kept(logic [31:0] value, logic [31:0] written, realtime acknowledged,
+                                         output logic [31:0] expected);
+    if (acknowledged < core_reset_fell - period_ns)
+      expected = 0;
+    else if (acknowledged > core_reset_took)
+      expected = written;
+    else
+      expected = value == 0 ? 0 : written;
+    return value == expected;
+  endfunction
 
   // A re-armed module trains again; its adapter starts afresh
   function automatic void rearmed(bit [5:0] mask);
@@ -2469,10 +2510,17 @@ module lfu_tb;
   // Both resets at their minimum length, alone and together, and a reset in every cycle of a transfer
   task automatic test_reset_min();
     logic [31:0] value;
+    logic [31:0] expected;
+    realtime acknowledged;
     bit done;
     noise_in_reset = 1;
 
-    // From the random state at power-up, both resets together for four cycles of each clock
+    // From the random state at power-up, both resets together for four cycles
+    // of each clock. The register inputs hold a write of 1f to IRQ_ENABLE with
+    // reg_req low, so that a request left over from power-up would write it.
+    reg_write = 1;
+    reg_addr = 12'h014;
+    reg_wdata = 32'h0000_001F;
     core_reset_request = 4;
     reg_rst_n = 0;
     repeat (4) @(posedge reg_clk);
@@ -2488,6 +2536,10 @@ module lfu_tb;
     reg_check(12'h000);
     reg_check(12'h008);
     reg_check(12'h010);
+    reg_read(12'h014, value);
+    if (value != 0)
+      fail($sformatf("IRQ_ENABLE %h after both resets of minimum length from a random start, expected 0", value));
+    model.irq_enable = value;
     train_links(4, 40);
     wait_links_up(6'h3F);
     cycles(300);
@@ -2562,9 +2614,11 @@ module lfu_tb;
         end
       join
       wait_core_running();
+      acknowledged = reg_ack_rose;
       reg_read(12'h014, value);
-      if (offset < 0 ? value != 32'h1A : (value != 32'h0 && value != 32'h1A))
-        fail($sformatf("IRQ_ENABLE %h after a core reset %0d cycles into a write", value, offset));
+      if (!reset_write_kept(value, 32'h1A, acknowledged, expected))
+        fail($sformatf("IRQ_ENABLE %h after a core reset %0d cycles into a write of 1a, expected %h (reg_ack %0.1f ns after the reset took effect)",
+                       value, offset, expected, acknowledged - core_reset_took));
       model.irq_enable = value;
       irq_enable_changed = $realtime;
       reg_check(12'h000);
@@ -2604,8 +2658,9 @@ module lfu_tb;
     reg_check(12'h000);
     reg_check(12'h008);
 
-    // IRQ_ENABLE may hold a write that the unknown handshake passed on
     reg_read(12'h014, value);
+    if (value != 0)
+      fail($sformatf("IRQ_ENABLE %h after a core reset of minimum length from a random start, expected 0", value));
     model.irq_enable = value;
     irq_enable_changed = $realtime;
     reg_write_task(12'h014, 32'h0000_001F);
@@ -2616,6 +2671,51 @@ module lfu_tb;
     fault(6'b000100);
     cycles(200);
     rearm(6'b000100);
+    quiesce(3000);
+  endtask
+
+  // A core reset of 16 to 40 cycles, longer than the acknowledge's round trip
+  // through both synchronizers, in each reg_clk cycle of a write. The reset is
+  // requested at a falling reg_clk edge, so that it takes effect before the
+  // next rising edge and reg_ack rises clearly before or after it.
+  task automatic test_register_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime acknowledged;
+    bit done;
+    start_unit(4, 40);
+    cycles(200);
+    for (int length = 16; length <= 40; length += 4) begin
+      for (int offset = 0; offset < 9; offset++) begin
+        reg_write_task(12'h014, 32'h0000_001B);
+        fork
+          begin
+            reg_access(1, 12'h014, 32'h0000_0004, value, done);
+          end
+          begin
+            @(posedge reg_req);
+            repeat (offset) @(negedge reg_clk);
+            core_reset_request = length;
+            while (core_reset_request != 0 || core_rst_n !== 1'b1)
+              @(posedge core_clk);
+          end
+        join
+        wait_core_running();
+        acknowledged = reg_ack_rose;
+        reg_read(12'h014, value);
+        $display("register_reset: %0d-cycle core reset %0d reg_clk cycles into the write, reg_ack %0.1f ns after it took effect, IRQ_ENABLE %h",
+                 length, offset, acknowledged - core_reset_took, value);
+        if (!reset_write_kept(value, 32'h04, acknowledged, expected))
+          fail($sformatf("IRQ_ENABLE %h after a %0d-cycle core reset %0d reg_clk cycles into a write of 04, expected %h (reg_ack %0.1f ns after the reset took effect)",
+                         value, length, offset, expected, acknowledged - core_reset_took));
+        model.irq_enable = value;
+        irq_enable_changed = $realtime;
+        reg_check(12'h000);
+      end
+    end
+    train_links(4, 40);
+    wait_links_up(6'h3F);
+    cycles(300);
     quiesce(3000);
   endtask
 
@@ -4124,6 +4224,9 @@ module lfu_tb;
     core_reset_request = 0;
     core_reset_hold = 0;
     reg_released = 0;
+    core_reset_fell = 0;
+    core_reset_took = 0;
+    reg_ack_rose = 0;
     reg_watch = 0;
     reg_abort = 0;
     reg_ack_last = 0;
@@ -4174,6 +4277,7 @@ module lfu_tb;
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
       "reset_alone": test_reset_alone();
+      "register_reset": test_register_reset();
       "random": test_random();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
