@@ -67,7 +67,6 @@
       "+test=reset_traffic +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_alone +seed=12 +verilator+rand+reset+2",
-      "+test=register_reset +seed=13",
       "+test=random +seed=45",
       "+test=directed +seed=11"
     ]

@@ -2505,6 +2505,8 @@ module lfu_tb;
       cycles(300);
     end
     quiesce(4000);
+
+    case_long_core_reset();
   endtask
 
   // Both resets at their minimum length, alone and together, and a reset in every cycle of a transfer
@@ -2678,13 +2680,11 @@ module lfu_tb;
   // through both synchronizers, in each reg_clk cycle of a write. The reset is
   // requested at a falling reg_clk edge, so that it takes effect before the
   // next rising edge and reg_ack rises clearly before or after it.
-  task automatic test_register_reset();
+  task automatic case_long_core_reset();
     logic [31:0] value;
     logic [31:0] expected;
     realtime acknowledged;
     bit done;
-    start_unit(4, 40);
-    cycles(200);
     for (int length = 16; length <= 40; length += 4) begin
       for (int offset = 0; offset < 9; offset++) begin
         reg_write_task(12'h014, 32'h0000_001B);
@@ -2703,7 +2703,7 @@ module lfu_tb;
         wait_core_running();
         acknowledged = reg_ack_rose;
         reg_read(12'h014, value);
-        $display("register_reset: %0d-cycle core reset %0d reg_clk cycles into the write, reg_ack %0.1f ns after it took effect, IRQ_ENABLE %h",
+        $display("long core reset: %0d-cycle core reset %0d reg_clk cycles into the write, reg_ack %0.1f ns after it took effect, IRQ_ENABLE %h",
                  length, offset, acknowledged - core_reset_took, value);
         if (!reset_write_kept(value, 32'h04, acknowledged, expected))
           fail($sformatf("IRQ_ENABLE %h after a %0d-cycle core reset %0d reg_clk cycles into a write of 04, expected %h (reg_ack %0.1f ns after the reset took effect)",
@@ -4277,7 +4277,6 @@ module lfu_tb;
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
       "reset_alone": test_reset_alone();
-      "register_reset": test_register_reset();
       "random": test_random();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
