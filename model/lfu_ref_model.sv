@@ -1151,30 +1151,31 @@ package lfu_ref_pkg;
       return distance <= 16;
     endfunction
 
+    // Copies at the head of the origin's queue that are not ahead of the
+    // filter. Only the head is taken, because the filter moves as each copy
+    // is checked in turn, and a copy more than 16 flits ahead can come
+    // inside the window again once stale responses have moved it.
     function void drop_duplicates(int c);
-      int i;
-      i = 0;
-      while (i < rx_pending[c].size()) begin
-        if (!beat_ahead(rx_pending[c][i].k, rx_last[c])) begin
-          if (dup[c] < 65535)
-            dup[c]++;
-          rx_pending[c].delete(i);
-        end
-        else
-          i++;
+      while (rx_pending[c].size() > 0 && !beat_ahead(rx_pending[c][0].k, rx_last[c])) begin
+        if (dup[c] < 65535)
+          dup[c]++;
+        rx_pending[c].delete(0);
       end
     endfunction
 
-    // Copies of one origin are taken in arrival order. Those on a faulted
-    // module all arrived before the far side's replay, so arrival order is
-    // also the faulted-module-first order of the unit.
+    // Copies of one origin are taken in arrival order. Beats that reached a
+    // module before its fault arrived before any replay that the fault
+    // started, and a module that faulted earlier received its beats before
+    // the replay that took them elsewhere, so arrival order is also the order
+    // of the unit: faulted modules first, the earliest fault first.
     function int next_pending(int c);
       return rx_pending[c].size() > 0 ? 0 : -1;
     endfunction
 
-    // A stale response leaves the filter where it was, so a later copy of
-    // it is stale again unless a newer beat has been delivered in between
+    // A stale response moves the filter as a delivered beat does, so a later
+    // copy of it is a duplicate
     function void drop_stale(int c, int i);
+      rx_last[c] = rx_pending[c][i].k;
       rx_pending[c].delete(i);
       if (stale[c] < 65535)
         stale[c]++;
@@ -1202,8 +1203,8 @@ package lfu_ref_pkg;
       end
       if (orphan_count(c) == 0)
         close_burst(c);
-      drop_duplicates(c);
       forever begin
+        drop_duplicates(c);
         i = next_pending(c);
         if (i < 0) begin
           fail($sformatf("fab_out[%0d]: beat %h delivered, none received", c, b[95:0]));
@@ -1251,8 +1252,10 @@ package lfu_ref_pkg;
       drop_duplicates(c);
       while (rx_pending[c].size() > 0) begin
         i = next_pending(c);
-        if (stale_droppable(c, rx_pending[c][i].beat))
+        if (stale_droppable(c, rx_pending[c][i].beat)) begin
           drop_stale(c, i);
+          drop_duplicates(c);
+        end
         else begin
           fail($sformatf("channel %0d: received beat %0d %h never delivered on fab_out",
                          c, rx_pending[c][i].k, rx_pending[c][i].beat[95:0]));

@@ -2274,7 +2274,8 @@ module lfu_tb;
     fault(6'b000001);
 
     // A stale response that is the newest beat of channel 0 when its new
-    // carrier faults comes again in the replay, and is stale again
+    // carrier faults comes again in the replay. The first copy moved the
+    // filter, so the second counts in DUP.
     rs_stop_after_stale[0] = 1;
     count = 0;
     while (!rs_stop[0] && count < 600) begin
@@ -2841,8 +2842,7 @@ module lfu_tb;
   // must be delivered. Six more faults then lose sixteen flits, more than
   // the adapters' loss rule allows, so the next flit is 17 ahead and it and
   // the fifteen after it are dropped as duplicates; the one after those is
-  // one flit ahead again. These flits carry no response: a stale one would
-  // not move the filter.
+  // one flit ahead again.
   task automatic case_filter_window();
     int dup_before;
     lose_flits_in_a_row('{3, 3, 3, 3, 3, 0});
@@ -2864,8 +2864,7 @@ module lfu_tb;
 
   // One fault of origin 0's far carrier for each nonzero count, each losing
   // that many whole flits in an adapter, with a re-arm after each. The far
-  // side sends filler from here on, since a flit of stale responses would
-  // leave the filter behind.
+  // side sends filler from here on.
   task automatic lose_flits_in_a_row(int lose[6]);
     rs_filler_only[0] = 1;
     rs_stop_after[0] = rs_generated[0] + (FLIT_BEATS - 1 - rs_generated[0] % FLIT_BEATS);
