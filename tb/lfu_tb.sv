@@ -341,6 +341,8 @@ module lfu_tb;
       poison_due[c] = 0;
       fab_out_recent[c] = 0;
       poison_first_seen[c] = -1;
+      fab_out_logging[c] = 0;
+      fab_out_log[c].delete();
       credits_after_reset[c] = 0;
       rx_credits_after_reset[c] = 0;
       rx_credits_after_rearm[c] = 0;
@@ -652,6 +654,10 @@ module lfu_tb;
   logic [2:0] fab_out_recent[CHANNELS];
   longint poison_first_seen[CHANNELS];
 
+  // Received beats delivered on fab_out, for the order checks of the receive cases
+  bit fab_out_logging[CHANNELS];
+  beat_t fab_out_log[QUEUE_SLOTS][$];
+
   function automatic void observe_fab_out();
     beat_t b;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -671,6 +677,8 @@ module lfu_tb;
       else
         fab_out_held[c]--;
       model.fab_out_beat(c, b);
+      if (fab_out_logging[c] && !is_poison(b))
+        fab_out_log[c].push_back(b);
       if (b[95:94] == KIND_RESPONSE) begin
         if (fab_outstanding[c] == 0)
           fail($sformatf("fab_out[%0d]: response with no request outstanding", c));
@@ -3316,12 +3324,48 @@ module lfu_tb;
   // origin quiet around the fault, so that its next beat finds its channel
   // empty and must be delivered with the receive latency.
   task automatic case_faulted_first(int o, int m, int t, int quiet, bit quiet_at_flit_end);
+    int depth;
+    longint checked;
+    hold_flit_in_unit(o, m, depth);
+
+    // A module sends whole flits, so an origin stopped in mid-flit would
+    // also stop the others on its module
+    if (quiet >= 0 && quiet_at_flit_end)
+      far_stop_after(quiet, rs_next[quiet] + (FLIT_BEATS - 1 - rs_next[quiet] % FLIT_BEATS), "a flit end");
+    else if (quiet >= 0)
+      rs_stop[quiet] = 1;
+    fault(6'(1 << m));
+    rs_carrier[o] = t;
+    rs_stop[o] = 0;
+    cycles(20);
+    if (quiet >= 0)
+      rs_stop[quiet] = 0;
+    checked = quiet >= 0 ? model.rx_latency_origin[quiet] : 0;
+    cycles(60);
+
+    // A sparse quiet origin without orphans must keep the receive latency
+    if (quiet >= 0 && !quiet_at_flit_end) begin
+      $display("faulted first: %0d beats of origin %0d held to the receive latency while module %0d held origin %0d",
+               model.rx_latency_origin[quiet] - checked, quiet, m, o);
+      if (model.rx_latency_origin[quiet] == checked)
+        fail($sformatf("bench: no beat of origin %0d checked for the receive latency", quiet));
+    end
+    fab_out_grants_left[o] = -1;
+    cycles(200);
+    rs_filler_only[o] = 0;
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // The far side sends origin o on module m until the unit holds as many
+  // beats of o as it can without fab_out credits, the last of them at
+  // index 15 of a flit that the far side has retired. The fab_out credits
+  // of o stay withheld.
+  task automatic hold_flit_in_unit(int o, int m, output int depth);
     int waited;
     int held;
-    int depth;
     int filler;
     int pending;
-    longint checked;
     longint k;
     rs_filler_only[o] = 1;
     k = rs_next[o] + (FLIT_BEATS - 1 - rs_next[o] % FLIT_BEATS);
@@ -3361,34 +3405,6 @@ module lfu_tb;
     $display("faulted first: origin %0d, %0d beats up to index 15 waiting on module %0d at its fault", o, depth, m);
     if (model.rx_pending[o].size() != depth || depth < 2)
       fail($sformatf("bench: %0d beats of origin %0d waiting, expected %0d", model.rx_pending[o].size(), o, depth));
-
-    // A module sends whole flits, so an origin stopped in mid-flit would
-    // also stop the others on its module
-    if (quiet >= 0 && quiet_at_flit_end)
-      far_stop_after(quiet, rs_next[quiet] + (FLIT_BEATS - 1 - rs_next[quiet] % FLIT_BEATS), "a flit end");
-    else if (quiet >= 0)
-      rs_stop[quiet] = 1;
-    fault(6'(1 << m));
-    rs_carrier[o] = t;
-    rs_stop[o] = 0;
-    cycles(20);
-    if (quiet >= 0)
-      rs_stop[quiet] = 0;
-    checked = quiet >= 0 ? model.rx_latency_origin[quiet] : 0;
-    cycles(60);
-
-    // A sparse quiet origin without orphans must keep the receive latency
-    if (quiet >= 0 && !quiet_at_flit_end) begin
-      $display("faulted first: %0d beats of origin %0d held to the receive latency while module %0d held origin %0d",
-               model.rx_latency_origin[quiet] - checked, quiet, m, o);
-      if (model.rx_latency_origin[quiet] == checked)
-        fail($sformatf("bench: no beat of origin %0d checked for the receive latency", quiet));
-    end
-    fab_out_grants_left[o] = -1;
-    cycles(200);
-    rs_filler_only[o] = 0;
-    rearm(model.faulted_mask());
-    cycles(200);
   endtask
 
   // Beats of origin o wait on module m behind a beat of origin x that has
@@ -4192,6 +4208,217 @@ module lfu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Receive cases at the ports: stale runs and held beats across faults
+  // ------------------------------------------------------------------
+
+  // Beats of one origin in the groups they must leave in: each listed beat
+  // once, a group only after every earlier one, and the beats not listed
+  // after all of them
+  logic [95:0] order_message[$];
+  longint order_k[$];
+  int order_group[$];
+  string order_name[QUEUE_SLOTS];
+
+  // Lists the beats of origin c that wait on module m, as group g
+  function automatic int order_expect(int c, int g, int m, string name);
+    int listed;
+    listed = 0;
+    order_name[g] = name;
+    foreach (model.rx_pending[c][i])
+      if (model.rx_pending[c][i].module_id == m) begin
+        order_message.push_back(model.rx_pending[c][i].beat[95:0]);
+        order_k.push_back(model.rx_pending[c][i].k);
+        order_group.push_back(g);
+        listed++;
+      end
+    return listed;
+  endfunction
+
+  function automatic void order_check(int c, int groups, string later);
+    int seen[$];
+    int reached;
+    int group;
+    int position;
+    order_name[groups] = later;
+    foreach (order_message[j])
+      seen.push_back(0);
+    reached = 0;
+    foreach (fab_out_log[c][i]) begin
+      position = -1;
+      foreach (order_message[j])
+        if (order_message[j] == fab_out_log[c][i][95:0])
+          position = j;
+      group = position >= 0 ? order_group[position] : groups;
+      if (position >= 0)
+        seen[position]++;
+      if (group < reached)
+        fail($sformatf("fab_out[%0d]: beat %0d of %s delivered after a beat of %s", c, order_k[position],
+                       order_name[group], order_name[reached]));
+      else
+        reached = group;
+    end
+    foreach (order_message[j])
+      if (seen[j] != 1)
+        fail($sformatf("fab_out[%0d]: beat %0d of %s delivered %0d times, expected once", c, order_k[j],
+                       order_name[order_group[j]], seen[j]));
+    order_message.delete();
+    order_k.delete();
+    order_group.delete();
+  endfunction
+
+  // Waits until a full queue of origin c waits on module m, and returns how many do
+  task automatic wait_arrived(int c, int m, int limit, output int count);
+    int waited;
+    waited = 0;
+    count = 0;
+    while (waited < limit) begin
+      cycles(1);
+      waited++;
+      count = 0;
+      foreach (model.rx_pending[c][i])
+        if (model.rx_pending[c][i].module_id == m)
+          count++;
+      if (count >= RX_CREDITS)
+        break;
+    end
+  endtask
+
+  // Channel 0 keeps every tracker entry busy while modules 5, 4, 3, 2 and 1
+  // fault in turn (fewer at a larger TRACK_DEPTH), without re-arms, and the
+  // remote fabric holds the responses, so each fault poisons TRACK_DEPTH
+  // requests. The held
+  // responses then come back in a row, all of them stale, and run more
+  // than 16 flits past the last beat delivered. The response to one more
+  // request follows at once. It must be delivered and retire its entry,
+  // so that the next fault of channel 0's carrier does not poison it.
+  task automatic case_stale_run();
+    int rounds;
+    int poisoned;
+    int stale_run;
+    int waited;
+    logic [31:0] stale_value;
+    logic [31:0] dup_value;
+    rounds = (17 * FLIT_BEATS + track_depth - 1) / track_depth;
+    rs_fill_pct[0] = 0;
+    remote_hold[0] = 1;
+    for (int r = 0; r < rounds; r++) begin
+      send_requests(0, track_depth);
+      wait_acknowledged(0);
+      poisoned = model.poison[0];
+      fault(6'(1 << (5 - r)));
+      wait_poisoned(0, poisoned, track_depth);
+    end
+    stale_run = remote_responses[0].size();
+    if (stale_run != rounds * track_depth || fab_outstanding[0] != 0)
+      fail($sformatf("bench: %0d responses held for channel 0 and %0d requests outstanding, expected %0d and 0",
+                     stale_run, fab_outstanding[0], rounds * track_depth));
+
+    // The stale run, then the response that must be delivered
+    remote_hold[0] = 0;
+    foreach (remote_responses[0][i])
+      remote_responses[0][i].due = cycle;
+    response_delay_min = 1;
+    response_delay_max = 2;
+    send_requests(0, 1);
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < stale_run + 600) begin
+      cycles(1);
+      waited++;
+    end
+    reg_read(12'h040, stale_value);
+    reg_read(12'h060, dup_value);
+    $display("stale run: %0d stale responses of origin 0 in a row (%0d flits), then one live one; STALE[0] %0d DUP[0] %0d",
+             stale_run, stale_run / FLIT_BEATS, stale_value, dup_value);
+    if (fab_outstanding[0] != 0)
+      fail($sformatf("fab_out[0]: the response after %0d stale responses in a row was not delivered (STALE[0] %0d, DUP[0] %0d)",
+                     stale_run, stale_value, dup_value));
+
+    // A retired entry is free, so the next fault has nothing to poison
+    cycles(100);
+    rearm(6'b000010);
+    poisoned = model.poison[0];
+    fault(6'b000001);
+    cycles(100);
+    if (model.poison[0] != poisoned)
+      fail($sformatf("fab_out[0]: %0d poisoned responses at the fault after the answered request, whose entry must have retired",
+                     model.poison[0] - poisoned));
+    response_delay_min = 16;
+    response_delay_max = 60;
+  endtask
+
+  // Module 5 holds beats of origin 5 for want of fab_out credits when it
+  // faults, and the far side sends the next beats of origin 5 on module 0.
+  // Module 5 is re-armed and trains again while those beats still wait, and
+  // then the credits return. The flit that module 5 holds has retired at
+  // the far side, so a replay delivered first would leave module 5's beats
+  // behind the filter.
+  task automatic case_rearm_before_drain();
+    int depth;
+    int count;
+    rs_fill_pct[5] = 100;
+    hold_flit_in_unit(5, 5, depth);
+    fab_out_logging[5] = 1;
+    fault(6'b100000);
+    void'(order_expect(5, 0, 5, "module 5's queue at its fault, re-armed since"));
+    rs_stop[5] = 0;
+    wait_arrived(5, 0, 100, count);
+    if (count == 0)
+      fail("bench: no beat of origin 5 reached module 0 after the fault of module 5");
+    rearm(6'b100000);
+    cycles(20);
+    $display("re-arm before drain: %0d beats of origin 5 on module 5 at its re-arm, %0d on module 0", depth, count);
+    fab_out_grants_left[5] = -1;
+    cycles(200);
+    order_check(5, 1, "the replay on module 0");
+    fab_out_logging[5] = 0;
+    rs_filler_only[5] = 0;
+  endtask
+
+  // Module 4 holds beats of origin 4 for want of fab_out credits when it
+  // faults. The far side sends the next beats of origin 4 on module 0,
+  // where they wait too, and module 0 faults in turn, so the far side
+  // sends them again on module 1. Once the credits return, module 4's beats
+  // go first, then module 0's, then the rest from module 1.
+  task automatic case_two_faulted();
+    int depth;
+    int count[2];
+    rs_fill_pct[4] = 100;
+    hold_flit_in_unit(4, 4, depth);
+    fab_out_logging[4] = 1;
+    fault(6'b010000);
+    void'(order_expect(4, 0, 4, "module 4's queue at its fault, the first"));
+    rs_stop[4] = 0;
+    wait_arrived(4, 0, 100, count[0]);
+    cycles(60);
+    fault(6'b000001);
+    count[0] = order_expect(4, 1, 0, "module 0's queue at its fault, the second");
+    wait_arrived(4, 1, 100, count[1]);
+    $display("two faulted: %0d beats of origin 4 on module 4, %0d on module 0 and %0d on module 1", depth, count[0],
+             count[1]);
+    if (count[0] == 0 || count[1] == 0)
+      fail("bench: origin 4 does not wait on both modules 0 and 1 after their faults");
+    cycles(20);
+    fab_out_grants_left[4] = -1;
+    cycles(200);
+    order_check(4, 2, "the replay on module 1");
+    fab_out_logging[4] = 0;
+    rs_filler_only[4] = 0;
+  endtask
+
+  task automatic test_port_receive();
+    quiet_traffic();
+    start_unit(4, 40);
+    case_stale_run();
+    quiesce(3000);
+    restart_unit(5);
+    case_rearm_before_drain();
+    quiesce(3000);
+    restart_unit(5);
+    case_two_faulted();
+    quiesce(3000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -4278,6 +4505,7 @@ module lfu_tb;
       "reset_alone": test_reset_alone();
       "random": test_random();
       "directed": test_directed();
+      "port_receive": test_port_receive();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
