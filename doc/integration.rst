@@ -636,4 +636,6 @@ with its reason, in the interface specification.
 * A register initiator keeps ``reg_write``, ``reg_addr`` and ``reg_wdata``
   stable from the cycle in which it raises ``reg_req`` until ``reg_ack``
   rises, and drops ``reg_req`` during a register reset.
-* Each reset is held for at least four cycles of its own clock.
+* Each reset is held for at least four cycles of its own clock, and at
+  power-up the register reset is asserted before the core reset is
+  released (interface, "Resets").

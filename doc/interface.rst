@@ -242,16 +242,21 @@ except where a fault holds the channel's received beats (see Orphans and
 poison). A beat whose origin arrived on another module crosses a receive bus
 and takes four or five cycles, depending on the bus grant. Beats of one
 origin that arrive on one module are delivered in arrival order. The unit keeps, for each origin, the
-(flit, index) of the last beat it delivered, flit 31 index 15 after reset. A
+(flit, index) of the last beat that was ahead of it, flit 31 index 15 after
+reset. A
 beat is ahead of it when its flit number is 1 to 16 ahead modulo 32, or equal
 with a higher index. A replay reaches back at most 15 flits, since a bank
 holds sixteen, so a beat 16 flits ahead is never a duplicate. A beat that is
 not ahead is a duplicate
 from a replay: it is dropped and counted in ``DUP[origin]``. A beat ahead of
 it is delivered even if beats in between are missing (they were lost in a
-faulted adapter). Only delivered beats move the filter. Where beats of one origin wait on two modules, those on a
-faulted module go first, so that nothing that reached the unit before a
-fault is lost to the replay that follows it; between two healthy modules
+faulted adapter). Every beat that is ahead moves the filter, a stale response included.
+
+Where beats of one origin wait on two modules, those that a module holds
+from its fault on go first until they have left, after a re-arm too, so
+that nothing that reached the unit before a fault is lost to the replay that
+follows it. Between two such modules the one that faulted first goes first.
+For two modules that faulted in one cycle, and between two healthy modules,
 the order is free.
 
 The CRC of each flit is checked per module and origin; a mismatch counts in
@@ -262,7 +267,8 @@ A response beat retires the tracker entry of channel ``origin`` that its
 tracker field names, if that entry is *sent*, *acknowledged* or *orphan* and
 its lap and generation match; the response is then delivered. Otherwise the
 response is stale: it is dropped, counted in ``STALE[origin]`` and sets
-interrupt bit 4, and it does not move the duplicate filter. The filter is
+interrupt bit 4. It moves the filter all the same, so a later copy of it
+counts in ``DUP``. The filter is
 applied first, so a duplicate response counts in ``DUP`` only. Requests,
 data and null beats are delivered without a check; a null beat uses a
 ``fab_out`` credit like any other.
@@ -459,7 +465,10 @@ order against responses that arrive on ``adp_rx`` is free, as is the order of
 those responses among themselves, since the remote fabric answers requests
 in any order. The marking is done in F1, the first poisoned response leaves
 within 24 cycles of F0, and once it has started the burst runs without a gap
-while credits last, however responses arrive. The rate is a minimum, so it
+while credits last, however responses arrive. Where a later fault comes while
+a burst runs, its orphans follow without a gap if the burst still has
+poisoned responses to send in F1 to F3 of that fault; otherwise they start a
+burst of their own, from F4 to F8. The rate is a minimum, so it
 holds for any number of orphans.
 
 To keep the burst whole, a channel takes no beat from the receive queues in
@@ -477,9 +486,9 @@ reaches an orphan before its poisoned response leaves retires it instead:
 exactly one of the two reaches the fabric. A response that is still in a
 receive queue when the poisoned response leaves is then stale.
 
-With no healthy module left, every entry of every channel that is *sent* or
-*acknowledged* becomes an orphan, and so does every request that the unit
-takes later (with a credit that the fabric still held); nothing more is sent
+With no healthy module left, every request that the unit has taken and not
+answered becomes an orphan, those waiting in a send queue and those taken
+later on a credit that the fabric still held included; nothing more is sent
 on ``adp_tx``.
 
 Generation limit
@@ -497,10 +506,11 @@ System rule: at most three re-arms may fall within the longest response
 time, which is the longest time from a request's beat on ``fab_in`` to its
 response's beat on ``adp_rx`` of the same unit. Each poisoning of an entry
 needs a fault registered after the entry was taken, or, with no healthy
-module left, a request taken on a held credit. With six modules healthy at
+module left, a request that takes the entry then (from a send queue or on
+a held credit). With six modules healthy at
 the most and each re-arm adding one, a span of the longest response time
 holds at most 6 + *r* faults for *r* re-arms, and at most ``FAB_CREDITS``
-requests per channel are taken after the last module faults, so an entry is
+requests per channel take an entry after the last module faults, so an entry is
 poisoned at most 12 + *r* times. Three re-arms keep this at 15.
 
 Register port
@@ -559,12 +569,16 @@ Inputs valid in the cycle that begins at the second edge after the port
 rises are the first that the unit takes.
 All beats, tracker entries, counters, module states and the credit stop are
 cleared. A core reset alone leaves the register port side running. An
-access that reaches the core during a core reset waits until it ends; a
-write then takes effect and a read returns the reset state. A write that
+access that reaches the core during a core reset, or in the 32 ``core_clk``
+cycles after it, waits until those cycles are over; a write then takes
+effect and a read returns the reset state. A write that
 was done just before a core reset, but not yet acknowledged, is done again
 after it, and a read whose core reset starts within three ``reg_clk`` cycles
 before ``reg_ack`` may return either the value before the reset or the reset
-state (the order is free).
+state (the order is free). ``reg_ack`` can still rise in the first two
+``reg_clk`` cycles of a core reset, for an access that the core did before
+it, because the acknowledge was already in the synchronizer; such a write is
+done again after the reset all the same.
 
 A register reset takes effect and ends in the same way in ``reg_clk``
 cycles. From then until two cycles after it ends, ``reg_ack``, ``reg_rdata``,
@@ -574,4 +588,8 @@ during a register reset; a request still high when the reset ends is taken
 as a new access. A write whose request had reached the core domain before
 the reset is done exactly once; otherwise it is not done.
 
-The first request after either reset ends is accepted normally.
+At power-up the register reset must be asserted before the core reset is
+released. Until the register reset has reached ``core_clk``, the core side
+of the handshake holds its power-up state and could perform an access that
+nobody made; the 32 cycles after the core reset cover that path. The first
+request after either reset ends is accepted normally.

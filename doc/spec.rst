@@ -78,7 +78,8 @@ adapter gets an ``adp_rx`` credit for each free slot. The beat at the head of
 a queue goes to the receive stage of its origin channel: directly when the
 origin is the module's own channel, and over one of three shared receive
 buses otherwise. The receive stage drops duplicates by the (flit, index) of
-the last beat delivered for that origin, retires the tracker entry of a
+the last beat of that origin that was ahead of the filter, stale responses
+included, retires the tracker entry of a
 response, merges poisoned responses with priority, and drives ``fab_out``
 from a register while it holds fabric credit.
 
@@ -420,9 +421,13 @@ the synchronized request (a qualified crossing). Status crosses to
 
 Each reset port passes a two-flop synchronizer in its own domain and resets
 every other flop synchronously. A pulse of four cycles of its own clock is
-enough: two cycles to pass the synchronizer and two to clear the pipeline
-and the handshake half in that domain. The reset rules seen at the ports are
-in the interface specification.
+enough: two cycles to pass the synchronizer and two to clear the pipeline.
+The core half of the register handshake takes the register reset, brought
+to ``core_clk`` by its own synchronizer, because it must carry an access
+across a core reset. After a core reset it waits 32 cycles, longer than the
+register reset's way to ``core_clk``, so that at power-up the register reset
+clears it before it performs anything. The reset rules seen at the ports
+are in the interface specification.
 
 Clock gates (``ICGx1`` behind ``lfu_clock_gate``, test enable from
 ``scan_en`` or ``scan_mode``) cover the poison responders, the orphan logic
