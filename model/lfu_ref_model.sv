@@ -106,6 +106,8 @@ package lfu_ref_pkg;
     longint six_f0[CHANNELS];
     longint six_given[CHANNELS];
     longint six_held[CHANNELS];
+    longint f0_given[CHANNELS];
+    longint f0_held[CHANNELS];
     longint moved_f0[CHANNELS];
     int passed_over[CHANNELS];
     int passed_over_worst;
@@ -358,7 +360,7 @@ package lfu_ref_pkg;
     endfunction
 
     function bit credit_stop_active();
-      return no_healthy || (now >= stop_first && now <= stop_last);
+      return now >= stop_first && now <= stop_last;
     endfunction
 
     // link_up[m] driven high in the current cycle
@@ -497,25 +499,30 @@ package lfu_ref_pkg;
       // Later credits are checked in tick. Without them the sixth first beat
       // may leave at F0+8, and such replays stay out of the latency figures.
       for (int t = 0; t < CHANNELS; t++) begin
-        int waiting;
-        waiting = 0;
-        for (int c = 0; c < CHANNELS; c++)
-          if (carrier[c] == t && replay_f0[c] >= 0)
-            waiting++;
-        if (waiting >= 6) begin
-          six_f0[t] = credit_count(t) >= 3 ? f0 : -1;
-          six_given[t] = credits_given[t];
-          six_held[t] = credit_count(t);
-          $display("replay: six first beats waiting on module %0d, %0d adapter credits counted at F0 %0d", t,
-                   credit_count(t), f0);
-          for (int c = 0; c < CHANNELS; c++)
-            if (carrier[c] == t && replay_f0[c] >= 0) begin
-              replay_six[c] = 1;
-              if (credit_count(t) < 3)
-                six_short(c);
-            end
-        end
+        f0_given[t] = credits_given[t];
+        f0_held[t] = credit_count(t);
+        six_waiting(t, f0);
       end
+    endfunction
+
+    function void six_waiting(int t, longint f0);
+      int waiting;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (carrier[c] == t && replay_f0[c] >= 0)
+          waiting++;
+      if (waiting < 6)
+        return;
+      six_f0[t] = f0_held[t] >= 3 ? f0 : -1;
+      six_given[t] = f0_given[t];
+      six_held[t] = f0_held[t];
+      $display("replay: six first beats waiting on module %0d, %0d adapter credits counted at F0 %0d", t, f0_held[t], f0);
+      for (int c = 0; c < CHANNELS; c++)
+        if (carrier[c] == t && replay_f0[c] >= 0) begin
+          replay_six[c] = 1;
+          if (f0_held[t] < 3)
+            six_short(c);
+        end
     endfunction
 
     function void rearm(bit [5:0] mask);
@@ -759,7 +766,7 @@ package lfu_ref_pkg;
         if (module_state[m] == MODULE_FAULTED && now >= fault_f0[m] + 2)
           fail($sformatf("adp_tx[%0d]: beat sent on a faulted module, F0 %0d", m, fault_f0[m]));
         if (module_state[m] == MODULE_FAULTED && now <= fault_f0[m] + 1)
-          departed_on_faulted(b);
+          departed_on_faulted(m, b);
         return -1;
       end
       if (module_state[m] != MODULE_HEALTHY) begin
@@ -928,7 +935,7 @@ package lfu_ref_pkg;
     // A beat on adp_tx of a module faulted in this F0 or F1 has left, though
     // the model does not take it as sent; its place follows from flit and
     // index within the bank's 256 beats
-    function void departed_on_faulted(beat_t b);
+    function void departed_on_faulted(int m, beat_t b);
       int o;
       longint base;
       longint k;
@@ -939,6 +946,26 @@ package lfu_ref_pkg;
       k = base + ((longint'(b[116:108]) - base) % 512 + 512) % 512;
       if (k >= departed_limit[o] && k < tx_taken[o])
         departed_limit[o] = k + 1;
+      if (k >= replay_end[o] && k < tx_taken[o] && moved_f0[o] == fault_f0[m] && !no_healthy)
+        replay_from_faulted(o, k);
+    endfunction
+
+    // The beat is sent again on the new carrier, so a channel that moved in
+    // this fault replays up to it, and one whose only beats since its rewind
+    // point left here starts a replay now, with the priority and the bound of
+    // any other.
+    function void replay_from_faulted(int o, longint k);
+      int t;
+      t = carrier[o];
+      replay_end[o] = k + 1;
+      if (replay_f0[o] >= 0 || tx_next[o] != tx_retired[o] * FLIT_BEATS || replay_first_beat[o] >= moved_f0[o])
+        return;
+      replay_f0[o] = moved_f0[o];
+      replay_bounded[o] = log_origin[t].size() < WINDOW - 16;
+      $display("replay: channel %0d replays onto module %0d from its beat of F0 %0d", o, t, moved_f0[o]);
+      if (strict_channel[t] > o)
+        strict_channel[t] = -1;
+      six_waiting(t, moved_f0[o]);
     endfunction
 
     // Allocation may wait on a lap alias once a live entry is several laps old

@@ -240,6 +240,7 @@ module lfu_tb;
   int tx_credit_budget[CHANNELS];
   int tx_credit_limit;
   longint tx_credit_out[CHANNELS];
+  longint tx_credit_cycle[CHANNELS];
   int tx_gap_left[CHANNELS];
   int tx_gap_start_pct;
   int tx_gap_max;
@@ -339,6 +340,7 @@ module lfu_tb;
       fab_tag[c] = 0;
       fab_out_held[c] = 0;
       poison_due[c] = 0;
+      poison_gaps[c] = 0;
       fab_out_recent[c] = 0;
       poison_first_seen[c] = -1;
       fab_out_logging[c] = 0;
@@ -355,6 +357,7 @@ module lfu_tb;
       tx_credit_out[c] = 0;
       tx_gap_left[c] = 0;
       tx_last_gap[c] = 0;
+      tx_last_cycle[c] = -1;
       deliveries[c].delete();
       acks_due[c].delete();
       acks_ready[c] = 0;
@@ -584,6 +587,10 @@ module lfu_tb;
     model.fab_credit_seen(fab_in_credit);
   endfunction
 
+  // Last beat seen on each module, a faulted one included
+  longint tx_last_cycle[CHANNELS];
+  beat_t tx_last_beat[CHANNELS];
+
   function automatic void observe_adp_tx();
     beat_t b;
     longint k;
@@ -604,6 +611,8 @@ module lfu_tb;
       b = adp_tx_data[m*128 +: 128];
       if (verbose)
         $display("%0d adp_tx[%0d] %h", cycle, m, b);
+      tx_last_cycle[m] = cycle;
+      tx_last_beat[m] = b;
       tx_credit_out[m]--;
       k = model.tx_beat(m, b, !link_state[m]);
       if (cycle >= measure_start && cycle < measure_end)
@@ -651,6 +660,7 @@ module lfu_tb;
   // Set where a poisoned response left and orphans and credits remain, so
   // that the next cycle must carry another
   bit poison_due[CHANNELS];
+  int poison_gaps[CHANNELS];
   logic [2:0] fab_out_recent[CHANNELS];
   longint poison_first_seen[CHANNELS];
 
@@ -661,9 +671,11 @@ module lfu_tb;
   function automatic void observe_fab_out();
     beat_t b;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (poison_due[c] && !(fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128])))
+      if (poison_due[c] && !(fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]))) begin
+        poison_gaps[c]++;
         fail($sformatf("fab_out[%0d]: poisoned responses paused with orphans%s left and %0d credits held",
                        c, orphan_list(c), fab_out_held[c]));
+      end
       poison_due[c] = 0;
       if (!fab_out_valid[c])
         continue;
@@ -843,6 +855,7 @@ module lfu_tb;
       end
       if (tx_credit_out[m] < tx_credit_limit && tx_credit_budget[m] != 0 && chance(tx_credit_pct[m])) begin
         adp_tx_credit[m] = 1;
+        tx_credit_cycle[m] = cycle;
         tx_credit_out[m]++;
         if (tx_credit_budget[m] > 0)
           tx_credit_budget[m]--;
@@ -4421,6 +4434,378 @@ module lfu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Transmit and poison rules at the ports
+  // ------------------------------------------------------------------
+
+  // Modules 1, 3 and 5 fault with their F0 in three cycles in a row, and
+  // module 0, the lowest healthy module, is the target of each. Module 0
+  // holds held adapter credits at the first F0 and gets one more in cycle
+  // F0+given only (none where given is below -1), and no other until F0+9,
+  // after which its adapter returns credits in a quarter of the cycles. No
+  // beat may leave module 0 without a credit, so the first beats wait for
+  // theirs.
+  task automatic case_consecutive_targets(int held, int given);
+    longint f0;
+    longint count;
+    longint lowest;
+    int waited;
+    string figures;
+    fab_send_pct[0] = 0;
+    tx_credit_pct[0] = 100;
+    cycles(20);
+    tx_credit_budget[0] = 0;
+    cycles(10);
+    count = model.credit_count(0);
+    if (count > held)
+      send_filler(0, int'(count - held));
+    else if (count < held)
+      tx_credit_budget[0] = held - int'(count);
+    cycles(20);
+    tx_credit_budget[0] = 0;
+    if (model.credit_count(0) != held || model.tx_next[0] != model.tx_taken[0])
+      fail($sformatf("bench: module 0 holds %0d adapter credits before the faults, expected %0d", model.credit_count(0), held));
+
+    // Faults in three consecutive cycles, and the single credit
+    ack_hold[1] = 1;
+    ack_hold[3] = 1;
+    ack_hold[5] = 1;
+    cycles(8);
+    for (int i = 0; i <= 9; i++) begin
+      if (i < 3)
+        link_drop_request = 6'(1 << (2 * i + 1));
+      if (given >= -1 && i == given + 1)
+        tx_credit_budget[0] = 1;
+      cycles(1);
+    end
+    tx_credit_budget[0] = -1;
+    tx_credit_pct[0] = 25;
+    f0 = model.fault_f0[1];
+    if (given >= -1 && tx_credit_cycle[0] != f0 + given)
+      fail($sformatf("bench: module 0's credit given at %s, expected %s", at_f0(int'(tx_credit_cycle[0] - f0)), at_f0(given)));
+    if (model.fault_f0[1] != f0 || model.fault_f0[3] != f0 + 1 || model.fault_f0[5] != f0 + 2)
+      fail($sformatf("bench: F0 of modules 1, 3 and 5 at %0d, %0d and %0d, expected %0d to %0d",
+                     model.fault_f0[1], model.fault_f0[3], model.fault_f0[5], f0, f0 + 2));
+
+    // Credit balance of module 0 while the replays run
+    lowest = model.credit_count(0);
+    for (int i = 0; i < 150; i++) begin
+      cycles(1);
+      if (model.credit_count(0) < lowest)
+        lowest = model.credit_count(0);
+    end
+    figures = "";
+    for (int c = 1; c < CHANNELS; c += 2) begin
+      if (model.carrier[c] != 0)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected 0", c, model.carrier[c]));
+      if (model.replay_first_beat[c] >= model.moved_f0[c])
+        figures = {figures, $sformatf(" %0d:%0d", c, model.replay_first_beat[c] - model.moved_f0[c])};
+      else
+        fail($sformatf("consecutive targets: channel %0d has sent no first beat on module 0 150 cycles after its F0", c));
+    end
+    $display("consecutive targets: %0d adapter credits held%s, first beats (channel:cycles after its F0)%s, balance down to %0d",
+             held, given >= -1 ? {" and one given at ", at_f0(given)} : "", figures, lowest);
+    if (lowest < 0)
+      fail($sformatf("consecutive targets: module 0 sent %0d beats beyond its adapter credits", -lowest));
+    tx_credit_pct[0] = 100;
+    fab_send_pct[0] = 100;
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // The other five modules fault onto module 1 and are re-armed, so module 1
+  // carries all six channels, and every flit then retires. Module 1 stops
+  // acknowledging, channels 0 to 4 each send beat 0 of a new flit on it, and
+  // channel 5's beat 0 follows so that it is on adp_tx[1] in the F0 of
+  // module 1's fault. All six replay onto module 0, which holds 31 adapter
+  // credits, so six first beats must leave in F2 to F7, channel 5's among
+  // them.
+  task automatic case_six_last_in_f0();
+    longint f0;
+    int started;
+    int worst;
+    string figures;
+    tx_credit_limit = 31;
+    fault(6'b111101);
+    cycles(200);
+    rearm(6'b111101);
+    cycles(300);
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.carrier[c] != 1)
+        fail($sformatf("bench: channel %0d on module %0d before the fault of module 1, expected 1", c, model.carrier[c]));
+    quiet_traffic();
+    for (int c = 0; c < CHANNELS; c++)
+      drain_channel(c);
+    ack_hold[1] = 1;
+    for (int c = 0; c < 5; c++)
+      send_filler(c, 1);
+    while (model.tx_next[4] != model.tx_taken[4])
+      cycles(1);
+    cycles(20);
+
+    // Channel 5's beat enters in t and leaves in t+4, which is F0
+    fab_req_pct = 0;
+    fab_beats_left[5] = 1;
+    fab_send_pct[5] = 100;
+    cycles(3);
+    link_drop_request = 6'b000010;
+    cycles(2);
+    fab_send_pct[5] = 0;
+    fab_beats_left[5] = -1;
+    f0 = model.fault_f0[1];
+    if (tx_last_cycle[1] != f0 || tx_last_beat[1][127:125] != 3'd5 || model.credit_count(0) != 31)
+      fail($sformatf("bench: last beat on adp_tx[1] of channel %0d in cycle %0d, expected channel 5 in F0 %0d, and %0d adapter credits on module 0, expected 31",
+                     tx_last_beat[1][127:125], tx_last_cycle[1], f0, model.credit_count(0)));
+    cycles(30);
+    six_latencies(f0, 0, started, worst, figures);
+    $display("six with the last beat in F0: %0d replays started on module 0, first beats (channel:cycles after F0)%s",
+             started, figures);
+    if (model.replay_first_beat[5] < f0 || model.replay_first_beat[5] > f0 + 7)
+      fail("six with the last beat in F0: channel 5's beat of F0 not sent again on module 0 by F0+7");
+    if (figures != " 0:3 1:4 2:2 3:5 4:6 5:7")
+      fail($sformatf("six with the last beat in F0: first beats%s, expected 0:3 1:4 2:2 3:5 4:6 5:7", figures));
+    if (!model.credit_held_since(0, f0))
+      fail("bench: module 0 ran short of adapter credit after the fault, so the replay bound was not checked");
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Modules 1 and 3 fault together and are re-armed, which leaves channels 0
+  // and 1 on module 0 and channels 2 and 3 on module 2. With their flits
+  // retired, module 2 stops acknowledging, channel 3 sends four beats on it
+  // and channel 2 one, which is on adp_tx[2] in the F0 of modules 2 and 3.
+  // Channels 2 and 3 then replay onto module 0 beside the full traffic of
+  // channels 0 and 1, and channel 2's beat must be out again by F0+7. With
+  // both channels ready, module 0 sends a beat of channel 1 once in six
+  // cycles, and channel 2's beat enters offset cycles after one, so that
+  // six offsets meet every step of the round robin.
+  task automatic case_replay_left_in_f0(int offset, ref string answers);
+    longint f0;
+    longint seen;
+    int latency;
+    int waited;
+    fault(6'b001010);
+    cycles(200);
+    rearm(6'b001010);
+    cycles(300);
+    if (model.carrier[1] != 0 || model.carrier[3] != 2)
+      fail($sformatf("bench: channels 1 and 3 on modules %0d and %0d, expected 0 and 2", model.carrier[1], model.carrier[3]));
+    quiet_traffic();
+    drain_channel(2);
+    drain_channel(3);
+    fab_send_pct[0] = 100;
+    fab_send_pct[1] = 100;
+    ack_hold[2] = 1;
+    ack_hold[3] = 1;
+    send_filler(3, 4);
+    while (model.tx_next[3] != model.tx_taken[3])
+      cycles(1);
+    cycles(40);
+    seen = tx_last_cycle[0];
+    waited = 0;
+    while ((tx_last_cycle[0] == seen || tx_last_beat[0][127:125] != 3'd1) && waited < 100) begin
+      seen = tx_last_cycle[0];
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 100)
+      fail("bench: no beat of channel 1 on adp_tx[0] in 100 cycles");
+    cycles(offset);
+
+    fab_beats_left[2] = 1;
+    fab_send_pct[2] = 100;
+    cycles(3);
+    link_drop_request = 6'b001100;
+    cycles(2);
+    fab_send_pct[2] = 0;
+    fab_beats_left[2] = -1;
+    f0 = model.fault_f0[2];
+    if (tx_last_cycle[2] != f0 || tx_last_beat[2][127:125] != 3'd2)
+      fail($sformatf("bench: last beat on adp_tx[2] of channel %0d in cycle %0d, expected channel 2 in F0 %0d",
+                     tx_last_beat[2][127:125], tx_last_cycle[2], f0));
+    cycles(30);
+    fab_send_pct[0] = 0;
+    fab_send_pct[1] = 0;
+    latency = model.replay_first_beat[2] >= f0 ? int'(model.replay_first_beat[2] - f0) : -1;
+    answers = {answers, latency < 0 ? " late" : $sformatf(" %0d", latency)};
+    $display("replay left in F0: offset %0d, channel 2 %s, channel 3 at F0+%0d", offset,
+             latency < 0 ? "not sent again by F0+7" : $sformatf("at F0+%0d", latency), model.replay_first_beat[3] - f0);
+    if (latency < 0 || latency > 7)
+      fail($sformatf("replay left in F0: offset %0d, channel 2's beat of F0 not sent again on module 0 by F0+7", offset));
+    if (!model.credit_held_since(0, f0))
+      fail("bench: module 0 ran short of adapter credit after the fault, so the replay bound was not checked");
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
+  // Channel c has 12 + c requests acknowledged and unanswered when module 0
+  // faults, and three more leave before module 1 faults gap cycles later.
+  // The fabric keeps 31 fab_out credits out. Each channel is then a few
+  // orphans short of the end of its first burst, and must run on into the
+  // orphans of the second fault without a gap.
+  task automatic case_burst_meets_fault(int gap);
+    int gaps_before[CHANNELS];
+    int left[CHANNELS];
+    int waited;
+    string figures;
+    quiet_traffic();
+    for (int c = 0; c < CHANNELS; c++)
+      drain_channel(c);
+    for (int c = 0; c < CHANNELS; c++) begin
+      remote_hold[c] = 1;
+      send_requests(c, 12 + c);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      wait_acknowledged(c);
+    cycles(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      gaps_before[c] = poison_gaps[c];
+      if (fab_out_held[c] != 31 || fab_outstanding[c] != 12 + c)
+        fail($sformatf("bench: channel %0d holds %0d fab_out credits and %0d requests before the faults, expected 31 and %0d",
+                       c, fab_out_held[c], fab_outstanding[c], 12 + c));
+    end
+
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    cycles(8);
+    link_drop_request = 6'b000001;
+    cycles(10);
+    fab_req_pct = 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_requests_left[c] = 3;
+      fab_send_pct[c] = 100;
+    end
+    cycles(gap - 10);
+    for (int c = 0; c < CHANNELS; c++)
+      left[c] = model.orphan_count(c);
+    link_drop_request = 6'b000010;
+    cycles(2);
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fab_requests_left[c] != 0)
+        fail($sformatf("bench: channel %0d took %0d of 3 requests between the faults", c, 3 - fab_requests_left[c]));
+      figures = {figures, $sformatf(" %0d:%0d", c, left[c])};
+      fab_send_pct[c] = 0;
+      fab_requests_left[c] = -1;
+    end
+    fab_req_pct = 0;
+    waited = 0;
+    while (model.outstanding_orphans() != 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    $display("burst meets fault: second F0 %0d cycles after the first, orphans left at it (channel:count)%s", gap, figures);
+    for (int c = 0; c < CHANNELS; c++)
+      if (poison_gaps[c] != gaps_before[c])
+        fail($sformatf("burst meets fault: fab_out[%0d] paused its poisoned responses %0d times with orphans and credits left",
+                       c, poison_gaps[c] - gaps_before[c]));
+
+    // The held responses answer the requests that were still queued at a fault, and the others are stale
+    for (int c = 0; c < CHANNELS; c++) begin
+      remote_hold[c] = 0;
+      foreach (remote_responses[c][i])
+        remote_responses[c][i].due = cycle;
+    end
+    cycles(200);
+    for (int c = 0; c < CHANNELS; c++)
+      if (fab_outstanding[c] != 0)
+        fail($sformatf("burst meets fault: channel %0d has %0d requests unanswered", c, fab_outstanding[c]));
+    cycles(100);
+    rearm(model.faulted_mask());
+    cycles(100);
+  endtask
+
+  // Acknowledgements take 250 to 350 cycles, so the banks fill and the head
+  // of a send queue waits for its flit slot with requests queued behind it.
+  // All six links then drop in one cycle, and the fabric spends the credits
+  // it holds. Every request that the unit took, before the fault or after
+  // it, must get exactly one response or poisoned response.
+  task automatic case_last_fault_queued();
+    int waited;
+    int blocked;
+    int queued;
+    string figures;
+    for (int c = 0; c < CHANNELS; c++)
+      fab_send_pct[c] = 100;
+    fab_req_pct = 40;
+    ack_delay_min = 250;
+    ack_delay_max = 350;
+    cycles(800);
+
+    // Wait for channels whose head holds requests back behind a full bank slot
+    waited = 0;
+    blocked = 0;
+    while (blocked < 3 && waited < 2000) begin
+      cycles(1);
+      waited++;
+      blocked = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.tx_next[c] / FLIT_BEATS >= model.tx_retired[c] + BANK_BEATS / FLIT_BEATS
+            && queued_requests(c) > 0)
+          blocked++;
+    end
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++)
+      figures = {figures, $sformatf(" %0d:%0d", c, queued_requests(c))};
+    fault(6'h3F);
+    if (!model.no_healthy)
+      fail("bench: a healthy module left after all six links dropped");
+    cycles(400);
+    queued = 0;
+    $display("last fault with requests queued: %0d channels with a head waiting for its bank slot, requests queued (channel:count)%s",
+             blocked, figures);
+    if (blocked < 3)
+      fail($sformatf("bench: %0d channels with requests waiting behind a full bank slot, expected 3 or more", blocked));
+    for (int c = 0; c < CHANNELS; c++)
+      if (fab_outstanding[c] != 0)
+        fail($sformatf("last fault with requests queued: channel %0d has %0d requests unanswered 400 cycles after F0",
+                       c, fab_outstanding[c]));
+    traffic_defaults();
+  endtask
+
+  // Requests in the send queue of channel c behind its head
+  function automatic int queued_requests(int c);
+    int count;
+    count = 0;
+    for (longint k = model.tx_next[c] + 1; k < model.tx_taken[c]; k++)
+      if (model.tx_beats[c][k - model.tx_base[c]][95:94] == KIND_REQUEST)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_port_transmit();
+    string answers;
+    start_unit(4, 40);
+    model.fab_out_credit_full = 0;
+    cycles(300);
+    restart_unit(5);
+    case_consecutive_targets(1, -2);
+    for (int given = -1; given <= 1; given++) begin
+      restart_unit(5);
+      case_consecutive_targets(0, given);
+    end
+    restart_unit(5);
+    case_six_last_in_f0();
+    traffic_defaults();
+    answers = "";
+    for (int offset = 0; offset < 6; offset++) begin
+      restart_unit(5);
+      case_replay_left_in_f0(offset, answers);
+      traffic_defaults();
+    end
+    $display("replay left in F0: channel 2's beat of F0 sent again at F0 + (offsets 0 to 5)%s", answers);
+    restart_unit(5);
+    model.fab_out_credit_full = 1;
+    case_burst_meets_fault(20);
+    model.fab_out_credit_full = 0;
+    traffic_defaults();
+    restart_unit(5);
+    case_last_fault_queued();
+    restart_unit(5);
+    cycles(300);
+    quiesce(4000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -4508,6 +4893,7 @@ module lfu_tb;
       "reset_alone": test_reset_alone();
       "random": test_random();
       "directed": test_directed();
+      "port_transmit": test_port_transmit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
