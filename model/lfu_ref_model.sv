@@ -138,6 +138,7 @@ package lfu_ref_pkg;
     int entry_responses[CHANNELS][MAX_DEPTH];
     beat_t entry_request[CHANNELS][MAX_DEPTH];
     longint entry_either_until[CHANNELS][MAX_DEPTH];
+    longint entry_marked[CHANNELS][MAX_DEPTH];
     longint mark_f0[CHANNELS];
     bit mark_carrier[CHANNELS];
     longint departed_limit[CHANNELS];
@@ -296,6 +297,7 @@ package lfu_ref_pkg;
           entry_responses[m][i] = 0;
           entry_request[m][i] = '0;
           entry_either_until[m][i] = -1;
+          entry_marked[m][i] = -100;
         end
         alloc_ptr[m] = 0;
         alloc_lap[m] = 0;
@@ -431,8 +433,10 @@ package lfu_ref_pkg;
         if (departed_limit[c] < tx_fresh[c])
           departed_limit[c] = tx_fresh[c];
         for (int i = 0; i < track_depth; i++)
-          if (entry_state[c][i] == ENTRY_ACKED || entry_state[c][i] == ENTRY_SENT)
+          if (entry_state[c][i] == ENTRY_ACKED || entry_state[c][i] == ENTRY_SENT) begin
             entry_state[c][i] = ENTRY_ORPHAN;
+            entry_marked[c][i] = f0 + 2;
+          end
         if (poison_first_due[c] < 0) begin
           poison_first_due[c] = f0 + 24;
           poison_credit_gap[c] = 0;
@@ -717,6 +721,7 @@ package lfu_ref_pkg;
       alloc_count[c]++;
       alloc_k[c] = k;
       entry_state[c][index] = orphan_unsent[c] || departed_at_fault(c, k) == 2 ? ENTRY_ORPHAN : ENTRY_SENT;
+      entry_marked[c][index] = mark_f0[c] + 2 > now ? mark_f0[c] + 2 : now;
       entry_lap[c][index] = lap;
       entry_gen[c][index] = gen;
       entry_reqno[c][index] = reqno;
@@ -1327,8 +1332,10 @@ package lfu_ref_pkg;
       end
 
       if ((entry_state[c][index] == ENTRY_SENT || entry_state[c][index] == ENTRY_ACKED) && now <= entry_either_until[c][index]
-          && entry_lap[c][index] == tf[6:4] && entry_gen[c][index] == tf[3:0])
+          && entry_lap[c][index] == tf[6:4] && entry_gen[c][index] == tf[3:0]) begin
         entry_state[c][index] = ENTRY_ORPHAN;
+        entry_marked[c][index] = now;
+      end
       if (entry_state[c][index] != ENTRY_ORPHAN || entry_lap[c][index] != tf[6:4] || entry_gen[c][index] != tf[3:0]) begin
         fail($sformatf("fab_out[%0d]: poisoned response for entry %0d lap %0d gen %0d, which is not an orphan",
                        c, index, tf[6:4], tf[3:0]));
@@ -1378,6 +1385,17 @@ package lfu_ref_pkg;
       count = 0;
       for (int i = 0; i < track_depth; i++)
         if (entry_state[c][i] == ENTRY_ORPHAN && entry_responses[c][i] == 0)
+          count++;
+      return count;
+    endfunction
+
+    // Orphans that the unit has marked by cycle t. The model takes a fault's
+    // orphans at F0-1, and the unit marks them in F1, so they count from F2.
+    function int marked_orphans(int c, longint t);
+      int count;
+      count = 0;
+      for (int i = 0; i < track_depth; i++)
+        if (entry_state[c][i] == ENTRY_ORPHAN && entry_responses[c][i] == 0 && entry_marked[c][i] <= t)
           count++;
       return count;
     endfunction

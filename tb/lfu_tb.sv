@@ -657,10 +657,11 @@ module lfu_tb;
     return text;
   endfunction
 
-  // Set where a poisoned response left and orphans and credits remain, so
-  // that the next cycle must carry another
+  // Set where a poisoned response left and orphans that the unit has marked
+  // and credits remain, so that the next cycle must carry another
   bit poison_due[CHANNELS];
   int poison_gaps[CHANNELS];
+  longint poison_gap_cycle[CHANNELS];
   logic [2:0] fab_out_recent[CHANNELS];
   longint poison_first_seen[CHANNELS];
 
@@ -673,6 +674,7 @@ module lfu_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (poison_due[c] && !(fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]))) begin
         poison_gaps[c]++;
+        poison_gap_cycle[c] = cycle;
         fail($sformatf("fab_out[%0d]: poisoned responses paused with orphans%s left and %0d credits held",
                        c, orphan_list(c), fab_out_held[c]));
       end
@@ -1096,7 +1098,7 @@ module lfu_tb;
       model.fab_out_usable[c] = fab_out_held[c] - $countones(fab_out_recent[c]) >= 1;
     model.tick();
     for (int c = 0; c < CHANNELS; c++)
-      poison_due[c] = fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]) && model.orphan_count(c) > 0
+      poison_due[c] = fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]) && model.marked_orphans(c, cycle + 1) > 0
                       && fab_out_held[c] - $countones(fab_out_recent[c]) >= 1;
     if (verbose && core_high_edges <= RESET_END_EDGES + 2)
       $display("%0d core reset released %0d edges ago: fab_out_credit %b adp_tx_credit %b adp_rx_valid %b fab_in_valid %b link %b",
@@ -4696,8 +4698,8 @@ module lfu_tb;
     $display("burst meets fault: second F0 %0d cycles after the first, orphans left at it (channel:count)%s", gap, figures);
     for (int c = 0; c < CHANNELS; c++)
       if (poison_gaps[c] != gaps_before[c])
-        fail($sformatf("burst meets fault: fab_out[%0d] paused its poisoned responses %0d times with orphans and credits left",
-                       c, poison_gaps[c] - gaps_before[c]));
+        fail($sformatf("burst meets fault: fab_out[%0d] paused its poisoned responses %0d times with orphans and credits left, the last at %s of the second fault",
+                       c, poison_gaps[c] - gaps_before[c], at_f0(int'(poison_gap_cycle[c] - model.fault_f0[1]))));
 
     // The held responses answer the requests that were still queued at a fault, and the others are stale
     for (int c = 0; c < CHANNELS; c++) begin
