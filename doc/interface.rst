@@ -466,9 +466,9 @@ those responses among themselves, since the remote fabric answers requests
 in any order. The marking is done in F1, the first poisoned response leaves
 within 24 cycles of F0, and once it has started the burst runs without a gap
 while credits last, however responses arrive. Where a later fault comes while
-a burst runs, its orphans follow without a gap if the burst still has
-poisoned responses to send in F1 to F3 of that fault; otherwise they start a
-burst of their own, from F4 to F8. The rate is a minimum, so it
+a burst runs, its orphans follow without a gap if the burst still sends
+poisoned responses up to F3 of that fault; otherwise they start a burst of
+their own. The rate is a minimum, so it
 holds for any number of orphans.
 
 To keep the burst whole, a channel takes no beat from the receive queues in

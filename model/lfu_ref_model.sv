@@ -435,7 +435,7 @@ package lfu_ref_pkg;
         for (int i = 0; i < track_depth; i++)
           if (entry_state[c][i] == ENTRY_ACKED || entry_state[c][i] == ENTRY_SENT) begin
             entry_state[c][i] = ENTRY_ORPHAN;
-            entry_marked[c][i] = f0 + 2;
+            entry_marked[c][i] = f0 + 4;
           end
         if (poison_first_due[c] < 0) begin
           poison_first_due[c] = f0 + 24;
@@ -1389,8 +1389,10 @@ package lfu_ref_pkg;
       return count;
     endfunction
 
-    // Orphans that the unit has marked by cycle t. The model takes a fault's
-    // orphans at F0-1, and the unit marks them in F1, so they count from F2.
+    // Orphans that the gap rule counts by cycle t. The model takes a fault's
+    // orphans at F0-1. They join a running burst without a gap only where it
+    // still sends up to F3 of that fault, so they count from F4 (interface,
+    // "Orphans and poison").
     function int marked_orphans(int c, longint t);
       int count;
       count = 0;

@@ -4222,6 +4222,7 @@ module lfu_tb;
     traffic_defaults();
     quiesce(6000);
     port_receive_cases();
+    port_transmit_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -4774,10 +4775,11 @@ module lfu_tb;
     return count;
   endfunction
 
-  task automatic test_port_transmit();
+  task automatic port_transmit_cases();
     string answers;
-    start_unit(4, 40);
+    traffic_defaults();
     model.fab_out_credit_full = 0;
+    restart_unit(5);
     cycles(300);
     restart_unit(5);
     case_consecutive_targets(1, -2);
@@ -4895,7 +4897,6 @@ module lfu_tb;
       "reset_alone": test_reset_alone();
       "random": test_random();
       "directed": test_directed();
-      "port_transmit": test_port_transmit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
