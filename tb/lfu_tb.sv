@@ -4423,6 +4423,45 @@ module lfu_tb;
     rs_filler_only[4] = 0;
   endtask
 
+  // Module m (2 to 5) holds beats of origin m for want of fab_out credits
+  // when it faults, and the far side sends the next beats of origin m on
+  // module 0, where they wait too. Module m is re-armed and trains again
+  // while it still holds its beats, and only then module 0 faults, so the
+  // far side sends them again on module 1. Module m faulted first, so its
+  // held beats still go first, then module 0's, then the rest from module 1.
+  task automatic case_rearm_before_second_fault(int m);
+    int depth;
+    int still_held;
+    int count[2];
+    rs_fill_pct[m] = 100;
+    hold_flit_in_unit(m, m, depth);
+    fab_out_logging[m] = 1;
+    fault(6'(1 << m));
+    void'(order_expect(m, 0, m, $sformatf("module %0d's queue at the first fault, re-armed before the second", m)));
+    rs_stop[m] = 0;
+    wait_arrived(m, 0, 100, count[0]);
+    rearm(6'(1 << m));
+    cycles(20);
+    still_held = 0;
+    foreach (model.rx_pending[m][i])
+      if (model.rx_pending[m][i].module_id == m)
+        still_held++;
+    fault(6'b000001);
+    count[0] = order_expect(m, 1, 0, "module 0's queue at the second fault");
+    wait_arrived(m, 1, 100, count[1]);
+    $display("re-arm before second fault: %0d beats of origin %0d on module %0d at its fault, %0d still there at module 0's, %0d on module 0 and %0d on module 1",
+             depth, m, m, still_held, count[0], count[1]);
+    if (still_held != depth || count[0] == 0 || count[1] == 0)
+      fail($sformatf("bench: origin %0d waits on modules %0d, 0 and 1 with %0d, %0d and %0d beats after their faults", m, m,
+                     still_held, count[0], count[1]));
+    cycles(20);
+    fab_out_grants_left[m] = -1;
+    cycles(200);
+    order_check(m, 2, "the replay on module 1 after the second fault");
+    fab_out_logging[m] = 0;
+    rs_filler_only[m] = 0;
+  endtask
+
   task automatic port_receive_cases();
     quiet_traffic();
     restart_unit(5);
@@ -4433,6 +4472,9 @@ module lfu_tb;
     quiesce(3000);
     restart_unit(5);
     case_two_faulted();
+    quiesce(3000);
+    restart_unit(5);
+    case_rearm_before_second_fault(3);
     quiesce(3000);
   endtask
 
