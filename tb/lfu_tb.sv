@@ -4817,6 +4817,117 @@ module lfu_tb;
     return count;
   endfunction
 
+  // Channel 4 gets no fab_out credit after a core reset, and its requests
+  // wait in module 4's send queue with their responses held. Two leave
+  // before module 0 faults and two more before module 1 faults, `second`
+  // cycles later, so the burst waits for credits with two orphans and gets
+  // more during the wait. The credits come back one per cycle from F0+20 of
+  // the second fault, so from the first poisoned response on there must be
+  // one in every cycle. The general gap rule does not see this, because it
+  // counts a credit only three cycles after its grant.
+  task automatic case_burst_credit_gap(int second, ref string answers);
+    int waited;
+    int poisoned;
+    int orphans_first;
+    int orphans_second;
+    int count;
+    longint sent_before;
+    longint f0;
+    longint first;
+    longint last;
+    quiet_traffic();
+    fab_out_grants_left[4] = 0;
+    restart_unit(5);
+    remote_hold[4] = 1;
+
+    // Module 4 spends the adapter credits it holds, then six requests wait
+    tx_credit_budget[4] = 0;
+    send_filler(4, int'(model.credit_count(4)));
+    waited = 0;
+    while (model.tx_next[4] != model.tx_taken[4] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    fab_req_pct = 100;
+    fab_beats_left[4] = FAB_CREDITS;
+    fab_send_pct[4] = 100;
+    while (fab_beats_left[4] != 0)
+      cycles(1);
+    fab_send_pct[4] = 0;
+    fab_beats_left[4] = -1;
+    fab_req_pct = 20;
+    cycles(10);
+    sent_before = model.tx_next[4];
+    if (model.tx_taken[4] - sent_before != FAB_CREDITS || fab_out_held[4] != 0)
+      fail($sformatf("bench: %0d requests of channel 4 waiting and %0d fab_out credits held, expected %0d and 0",
+                     model.tx_taken[4] - sent_before, fab_out_held[4], FAB_CREDITS));
+
+    // Two leave before each fault
+    tx_credit_budget[4] = 2;
+    waited = 0;
+    while (model.tx_next[4] != sent_before + 2 && waited < 50) begin
+      cycles(1);
+      waited++;
+    end
+    poisoned = model.poison[4];
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    cycles(8);
+    link_drop_request = 6'b000001;
+    cycles(1);
+    tx_credit_budget[4] = 2;
+    cycles(second - 1);
+    orphans_first = model.orphan_count(4);
+    link_drop_request = 6'b000010;
+    cycles(2);
+    f0 = model.fault_f0[1];
+    orphans_second = model.orphan_count(4);
+    if (orphans_first != 2 || orphans_second <= orphans_first)
+      fail($sformatf("bench: channel 4 has %0d orphans at the first fault and %0d at the second, expected 2 and more",
+                     orphans_first, orphans_second));
+    while (cycle < f0 + 20)
+      cycles(1);
+    fab_out_grants_left[4] = -1;
+
+    first = -1;
+    last = -1;
+    waited = 0;
+    while (model.orphan_count(4) != 0 && waited < 200) begin
+      count = model.poison[4];
+      cycles(1);
+      waited++;
+      if (model.poison[4] != count) begin
+        if (first < 0)
+          first = cycle;
+        last = cycle;
+      end
+    end
+    count = model.poison[4] - poisoned;
+    answers = {answers, $sformatf(" %0d:%0d", first - f0, last - f0)};
+    $display("burst after a credit gap: second F0 %0d cycles after the first, orphans %0d then %0d, %0d poisoned responses in F0+%0d to F0+%0d of the second",
+             int'(f0 - model.fault_f0[0]), orphans_first, orphans_second, count, first - f0, last - f0);
+    if (count < orphans_second || count != last - first + 1)
+      fail($sformatf("burst after a credit gap: %0d poisoned responses for %0d orphans in the %0d cycles from F0+%0d",
+                     count, orphans_second, last - first + 1, first - f0));
+
+    // The held responses are stale but those of the requests still waiting
+    tx_credit_budget[4] = -1;
+    ack_hold[0] = 0;
+    ack_hold[1] = 0;
+    remote_hold[4] = 0;
+    foreach (remote_responses[4][i])
+      remote_responses[4][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[4] != 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    if (fab_outstanding[4] != 0)
+      fail($sformatf("burst after a credit gap: channel 4 has %0d requests unanswered", fab_outstanding[4]));
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
   task automatic port_transmit_cases();
     string answers;
     traffic_defaults();
@@ -4844,6 +4955,12 @@ module lfu_tb;
     case_burst_meets_fault(20);
     model.fab_out_credit_full = 0;
     traffic_defaults();
+    answers = "";
+    for (int second = 4; second <= 8; second += 2) begin
+      case_burst_credit_gap(second, answers);
+      traffic_defaults();
+    end
+    $display("burst after a credit gap: first and last poisoned response (F0+N:M) with the second fault 4, 6 and 8 cycles after the first:%s", answers);
     restart_unit(5);
     case_last_fault_queued();
     restart_unit(5);
