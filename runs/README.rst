@@ -1,7 +1,7 @@
 Runs
 ====
 
-The block went through layout in six passes. Each record beside this
+The block went through layout in seven passes. Each record beside this
 table covers the runs that decided something, failed ones included, in
 the order they were made:
 
@@ -31,6 +31,8 @@ Record                    What it holds
 ``sixth_pass.rst``        sixth pass at 56.64% starting utilization, with the ECO route and
                           hold ECO fixes, signoff-10 and the clean ``make signoff``
                           (signoff-11), both SIGNOFF PASS
+``seventh_pass.rst``      nine repairs at the ports after the sixth pass, their bench cases
+                          and the seventh pass's layout of the repaired RTL
 ========================= ===================================================================
 
 Run table

@@ -114,3 +114,9 @@ own-13,2026-12-27,044ea7f,own checks in make release,,,,,,,,all six pass with ow
 rel-record-3,2026-12-27,044ea7f,signoff run -j 6 --record beside the release run,,,,,,,,"stopped by the kernel 20 minutes in (out of memory, main process 18.9 GB), with two sta sessions of a flat timing trial beside the two sign-off runs; not used; record sixth_pass.rst"
 rel-record-4,2026-12-27,044ea7f,"signoff run -j 6 --record again, beside the release run alone",,,,,,,,"stopped by the kernel 5 minutes in (out of memory, main process 10.0 GB), with nothing else beside the two runs; two sign-off runs side by side do not fit in 47 GB; record sixth_pass.rst"
 rel-release-2,2026-12-27,044ea7f,signoff run signoff/lfu.toml -j 6 --release on release-2: SIGNOFF PASS,+10.2,0,+1.9,,0,21164,,"29 pass with lock judged; frozen antenna rebuilt levels faults N/A; figures equal to signoff-11 (hold +11.5 SS +7.3 TT; IR 2.02%; 216.55 mW; wire 1.58167e6 um); mutants 27/30 and 18/20, survivors 17 19 26 96 109; 163 min; record sixth_pass.rst"
+bench-2,2026-12-27,11a4404,make bench on the repaired RTL with the port cases,,,,,,,,"lock design bench pass (16 of 16); directed 73275 core cycles 0 errors; every port case passes; four-state check passes; run beside a layout run; record seventh_pass.rst"
+bench-old-2,2026-12-27,11a4404 with rtl/ of 044ea7f,make bench on the RTL of 044ea7f with the same bench,,,,,,,,"bench FAILS 11 of 16: directed 1496 errors (every port case), reset_traffic and reset_min (lost and unrequested writes), ack_loss and multi_fault (a replayed copy of a stale response counted in STALE again); four-state check FAILS (sts_degraded unknown); record seventh_pass.rst"
+fn-5,2026-12-27,11a4404,function checks (lock design bench coverage mutants) on the repaired RTL,,,,,,,,"mutants FAIL: 25 of 30 (83.3%, bar 85%) and 18 of 20; new survivors 3 (lfu_poison first_ready) and 4 (lfu_rx_bus holding); coverage passes; record seventh_pass.rst"
+fn-6,2026-12-27,120c6e1,function checks (lock design bench coverage mutants) with two cases for survivors 3 and 4,,,,,,,,"all pass: mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); lines 99.5% branches 99.2%; rtl_simulation_s 31.5; figures tx 814.3 rx 814.4 forward 4 replay 3 six-replay 7 credit stop 1 poison 1; record seventh_pass.rst"
+synth-7,2026-12-27,e6a041f,synthesis (seventh pass),+32.7,0,-15.7,,,17890,141151,"127831 logic cells (+1187 on the sixth pass); worst path into the receive queue's faulted_holds (+41.3 ps in util-1); record seventh_pass.rst"
+place-8,2026-12-27,e6a041f,detailed placement (seventh pass),-145.0,-52.16,,0,,20586,152911,"floorplan 56.9% starting utilization; global placement -188.1 ps; utilization 59.2%; congestion route no overflow; record seventh_pass.rst"

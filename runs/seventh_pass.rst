@@ -1,0 +1,117 @@
+Port repairs and the seventh pass
+=================================
+
+After the sixth pass was signed off (``044ea7f``), nine cases were found in
+which the unit breaks a rule of the interface specification or of the
+requirements with legal input. Five of them lose data, hang a request or
+overrun an adapter. The RTL was repaired after freeze, and the repaired
+design goes through layout once more from synthesis, inside the frozen
+outline, with the flow of the sixth pass unchanged.
+
+Repairs
+-------
+
+================================== ========================= ==================================================
+Case                               Module                    Repair
+================================== ========================= ==================================================
+1. stale responses freeze the      ``lfu_rx_stage``          every beat that is ahead moves the filter, a stale
+   duplicate filter                                          response included
+2. queued requests unanswered      ``lfu_tx_stage``          with no healthy module left the send queue drops
+   after the last fault                                      each head that holds its entry, so every queued
+                                                             request takes an entry and is poisoned
+3. a re-arm lets the replay        ``lfu_rx_queue``,         the held beats of a fault outlast a re-arm until
+   overtake held beats             ``lfu_rx_bus``            the queue is empty
+4. held beats of two faulted       ``lfu_rx_bus``            a 6 x 6 register matrix keeps the fault order, and
+   modules lowest module first                               a module's head waits for modules that faulted
+                                                             earlier
+5. F0 grants in consecutive        ``lfu_egress``            the F0 grant counts as backed only by a credit left
+   cycles overrun the credits                                after the grant taken in F0, and needs window room
+                                                             beside it
+6. a replay whose beats left in    ``lfu_replay_bank``       a move replays when a beat since the rewind point
+   F0 gets no first-beat priority                            was on ``adp_tx`` by F0; a flag keeps a second move
+                                                             from counting beats never sent
+7. a gap where a marking meets     ``lfu_poison``,           the entries that a marking takes are candidates in
+   the end of a burst              ``lfu_tracker``           F0 and F1 of a running walk, and a burst not yet
+                                                             started is held from F0 to F3
+8. a write before a long core      ``lfu_regs``              a core reset withdraws the acknowledge, and the
+   reset lost                                                access is done again after it
+9. a write that nobody made after  ``lfu_regs``              the handshake waits 32 core cycles after a core
+   power-up                                                  reset, so that the register reset clears it first
+================================== ========================= ==================================================
+
+Case 7 is mended only where the running burst still has poisoned
+responses for F1 to F3 of the later fault. A fault is known to the unit in
+its F0, and a pick made then reaches ``fab_out`` in F4, so a burst with
+fewer responses left pauses before the later fault's orphans start a burst
+of their own. The interface specification states that rule ("Orphans and
+poison"). Case 9 needs the register reset to be asserted before the core
+reset is released at power-up, which the interface specification
+("Resets") and the integration notes now state. ``reg_ack`` can still rise
+in the first two ``reg_clk`` cycles of a core reset, for an access that
+the core did before it; such a write is done again after the reset.
+
+Bench
+-----
+
+Each case has a directed case in the ``directed`` run, and the long core
+resets of case 8 are in ``reset_traffic`` (``tb/README.rst``). The same
+bench was run on the RTL of ``044ea7f`` (bench-old-2) and on the repaired
+RTL (bench-2)::
+
+    bench-old-2  FAIL  bench        11 of 16 items passed
+                 run directed: 73847 core cycles, 1496 errors
+    bench-2      PASS  bench        16 of 16 items passed
+                 run directed: 73275 core cycles, 0 errors
+
+On ``044ea7f`` the four-state check fails (``XCHECK FAIL 1 checks``,
+``sts_degraded`` unknown after an unknown re-arm write), and on the
+repaired RTL it passes.
+
+The mutant check on the repaired RTL (fn-5) caught 25 of 30 mutants over
+all modules, one short of the bar, with two new survivors: 3, in the
+poison responder's first pipeline stage, and 4, in the receive bus's
+``holding`` term, which the re-arm cases did not reach::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Two directed cases answer them (``tb/README.rst``): "re-arm before second
+fault", in which module 3 is re-armed while it still holds its beats and
+module 0 faults after it, and "burst after a credit gap", in which channel
+4's burst waits for credits while a second fault adds orphans. Each fails
+with its mutant on and passes without it. fn-6 then passes::
+
+    PASS  mutants      2 of 2 items passed, 619 s
+
+with 27 of 30 and 18 of 20 caught, the survivors those of the sixth pass
+(17, 19, 26, 96 and 109), and coverage at 99.5% of lines and 99.2% of
+branches.
+
+Synthesis and placement (synth-7, place-8)
+------------------------------------------
+
+The repairs add 1,187 logic cells and 149 um2 of standard cells. The
+worst path at synthesis still ends at the receive queue's
+``faulted_holds``, now 8.6 ps shorter of margin, because the hold bits
+also feed the new fault-order terms of the bus:
+
+========================= ====================== ======================
+Figure                    sixth pass             seventh pass
+========================= ====================== ======================
+cells after synthesis     139,662 (util-1)       141,151 (synth-7)
+standard cell area        17,741 um2             17,890 um2
+synthesis WNS             +41.3 ps               +32.7 ps
+starting utilization      56.64%                 56.9%
+global placement          -211.5 ps              -188.1 ps
+detailed placement        -157.3 ps (place-7)    -145.0 ps (place-8)
+placement TNS             -51.61 ns              -52.16 ns
+utilization, placed       58.8%                  59.2%
+instances after placement 151,200                152,911
+congestion route overflow 0                      0
+========================= ====================== ======================
+
+The starting utilization lies 0.1 point inside the window of 56% plus or
+minus one point that the own check ``outline`` applies.
+
+The clock tree, routing, ECO stages and views follow with the sixth
+pass's settings. They had not ended when these figures were recorded, and
+sign-off of the repaired design has not been run.

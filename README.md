@@ -11,67 +11,82 @@ memories are 12 `fakeram_256x64` (replay banks) and 6 `fakeregfile_128x64`
 
 ![placement](doc/layout.png)
 
-Placed design of the sixth pass (place-7), each cell coloured by the unit
-it serves and the RAMs outlined (`make picture`). The routed layout is in
-`runs/layout_routed_sixth_pass.png` (final-9).
+Placed design of the seventh pass (place-8), each cell coloured by the unit
+it serves and the RAMs outlined (`make picture`). The routed layout of the
+sixth pass is in `runs/layout_routed_sixth_pass.png` (final-9).
 
 ## Targets and results
 
-Figures come from rel-release-2, the sign-off run under the release bars
-on the build of `make release` at commit `044ea7f` (run release-2), unless
-the row names another run. They equal those of signoff-11, the clean
-`make signoff` of the same stages at `652e38d`. Runs are listed in
-`runs/runs.csv`. Figures through the SRAM macros rest on their
-typical-only views with a 10% derate and are estimates.
+Main's RTL carries nine repairs made at the ports after the sixth pass was
+signed off (`runs/seventh_pass.rst`). Function figures come from the
+repaired RTL: fn-6, the function checks of sign-off at commit `120c6e1`.
+Layout, timing and power figures are still those of the sixth pass, whose
+RTL is that of `044ea7f` without the repairs: rel-release-2, the sign-off
+run under the release bars on the build of `make release` at `044ea7f`
+(run release-2). The repaired design's layout, the seventh pass, has not
+reached sign-off. Runs are listed in `runs/runs.csv`. Figures through the
+SRAM macros rest on their typical-only views with a 10% derate and are
+estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | rel-release-2 |
-| Forward latency | at most 5 cycles | 4 | rel-release-2 |
-| Replay latency, one fault | at most 7 cycles | 3 | rel-release-2 |
-| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | rel-release-2 |
-| Credit stop, all six channels | one cycle | 1 | rel-release-2 |
-| Poisoned responses per faulted module | one per cycle | 1 | rel-release-2 |
-| Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | own check `withdrawn`, own-13 |
-| Size | about 50,000 cells, sign-off bar 150,000 | 139,644 cells after synthesis | rel-release-2 |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | fn-6 |
+| Forward latency | at most 5 cycles | 4 | fn-6 |
+| Replay latency, one fault | at most 7 cycles | 3 | fn-6 |
+| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | fn-6 |
+| Credit stop, all six channels | one cycle | 1 | fn-6 |
+| Poisoned responses per faulted module | one per cycle | 1 | fn-6 |
+| Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | synth-7 |
+| Size | about 50,000 cells, sign-off bar 150,000 | 141,151 cells after synthesis | synth-7 |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | own check `outline`, own-13 |
-| Starting utilization | 56% | 56.64% | own check `outline`, own-13 |
-| SLVT share | at most 35% | 10.55% | own check `vt_share`, own-13 |
-| Setup at SS, 5% OCV | 0 ps | +10.2 ps | rel-release-2 |
-| Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | rel-release-2 |
-| Port registers' clock arrival | within 47.15 ps of the mean | passes | rel-release-2 |
-| Scan | 16 chains | 16 chains, 20,558 flops, shift simulation passes | own check `scan`, own-13 |
-| Four-state check after reset | no unknown control output | passes | own check `xcheck`, own-13 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | rel-release-2 |
-| Coverage | 90% of lines and branches | 99.3%, 98.5% | rel-release-2 |
-| Power | measured | 216.6 mW | rel-release-2 |
-| Static IR drop | at most 3% a rail | 1.96% VDD, 2.02% VSS | rel-release-2 |
-| DRC, LVS, routing | clean | pass, 0 markers | rel-release-2 |
+| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | place-8 |
+| Starting utilization | 56% | 56.9% | place-8 |
+| SLVT share | at most 35% | 10.55% | own check `vt_share`, own-13 (sixth pass) |
+| Setup at SS, 5% OCV | 0 ps | +10.2 ps | rel-release-2 (sixth pass) |
+| Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | rel-release-2 (sixth pass) |
+| Port registers' clock arrival | within 47.15 ps of the mean | passes | rel-release-2 (sixth pass) |
+| Scan | 16 chains | 16 chains, 20,558 flops, shift simulation passes | own check `scan`, own-13 (sixth pass) |
+| Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | `scripts/sim_xcheck.sh` on `120c6e1` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | fn-6 |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | fn-6 |
+| Power | measured | 216.6 mW | rel-release-2 (sixth pass) |
+| Static IR drop | at most 3% a rail | 1.96% VDD, 2.02% VSS | rel-release-2 (sixth pass) |
+| DRC, LVS, routing | clean | pass, 0 markers | rel-release-2 (sixth pass) |
 
 ## Status
 
-**Main's layout is signed off under the release bars, and release 1.1
-awaits its recorded run.**
-`make release` in a clean clone of commit `044ea7f` with an empty build
-folder, and the lock folder beside the clone, built every stage from the
-committed files (run release-2, 4 h 37 min to the own checks) and passed
-every own check (own-13). Its run under the release bars
-ended SIGNOFF PASS (rel-release-2), with `lock` judged and passing. The recorded run
-beside it was stopped by the kernel for lack of memory, twice
-(rel-record-3 and rel-record-4): two sign-off runs side by side do not
-fit in the machine's 47 GB. The recorded run is to be made alone on the
-same build, and tag `release-1.1` follows it. `signoff/pending` is empty.
-
-Open: the hold margin that a flat top needs. Hold at FF closes by 1.9 ps
-in the block's own sign-off, and no flat-timing check of the block stands
-in this repository yet.
+**Main's design is not signed off.** The port repairs changed the RTL after
+freeze, so the layout signed off at `044ea7f` (rel-release-2, SIGNOFF PASS
+under the release bars) no longer matches main. The repairs, each with a
+directed case that fails on the RTL of `044ea7f` and passes on main
+(bench-old-2, bench-2), are in `runs/seventh_pass.rst`, and the changed
+rules are in the interface specification. The seventh pass lays out the
+repaired RTL from synthesis with the sixth pass's flow, inside the frozen
+outline: synthesis adds 149 um2 of cells (synth-7) and the floorplan reads
+56.9% starting utilization, inside the one-point window. Its placement
+(place-8, -145.0 ps before the clock tree, no overflow) is on course with
+the sixth pass's. `make signoff` on main has not been run; it is the next
+work. Release 1.1 was not tagged: its recorded run was not made, and the
+port repairs came first.
 
 Weaknesses that the runs show:
 
-* Hold at FF closes by 1.9 ps (rel-release-2), through the ECO's Vt swaps and
-  three flop swaps of the hold ECO. The flow's extraction and sign-off's
-  differ by about 0.4 ps there (signoff-9).
+* Case 7 of the repairs is met only where a running burst still has
+  poisoned responses for F1 to F3 of a later fault; otherwise the burst
+  pauses before that fault's orphans start a burst of their own
+  (interface, "Orphans and poison"; bench-2).
+* `reg_ack` can still rise in the first two `reg_clk` cycles of a core
+  reset, for an access done before it, and the power-up order of the two
+  resets is now a rule for the top (interface, "Resets").
+* A gap rule that learns how soon the unit counts a `fab_out` credit
+  flagged a pause in the `random` run on the repaired RTL, so either the
+  unit's credit count lags the bench's by a cycle there or the bench's
+  count is off by one. The committed gap rule counts a credit three cycles
+  after its grant and passes; the cause is not settled.
+* Hold at FF closed by 1.9 ps in the sixth pass (rel-release-2), through
+  the ECO's Vt swaps and three flop swaps of the hold ECO, and a flat top
+  can read hold inside a block a few ps worse. No flat-timing check of the
+  block stands in this repository yet.
 * The ECO route relies on rerunning after DRT-1231, a router fault on a net
   that no change touched (eco_route-9 needed one rerun).
 * The hand-off views' check reads outputs about 40 ps stricter than the
@@ -79,25 +94,22 @@ Weaknesses that the runs show:
   (views-8: worst fabric output +48.3 ps at SS).
 * Six replays onto one module meet 7 cycles only under the credit
   condition; the bench checks three cases that miss it against F0+8.
-* The views' own session, which times inputs without drivers, reads
-  -25.4 ps hold at SS on one fabric input (views-7).
-* The block takes 1.96% and 2.02% of the 3% IR budget, more than the 1.5%
-  that the plan gave it.
+* The block took 1.96% and 2.02% of the 3% IR budget in the sixth pass,
+  more than the 1.5% that the plan gave it.
 * `make release` starts its recorded run and the run under the release
   bars side by side, and this machine's memory does not hold both at this
-  size (rel-record-3, rel-record-4). The recorded run has to be made on
-  its own.
+  size (rel-record-3, rel-record-4).
 * Five mutants survive (17, 19, 26, 96, 109; `tb/README.rst`). The reason
   for mutant 96 rests on reasoning and a monitor, not on a proof.
 
-The history of the six passes is in `runs/README.rst`.
+The history of the passes is in `runs/README.rst`.
 
 ## Releases
 
 | Release | Commit, tag | Recorded run | Release bars | Signed off |
 |---|---|---|---|---|
 | 1.0 | `d7653c7`, `release-1.0` | SIGNOFF OPEN (rel-record-2) | SIGNOFF FAIL (rel-release): six replays at F0+8 against 7 | no |
-| 1.1 | `044ea7f`, not yet tagged | stopped twice by the kernel (rel-record-3, rel-record-4), to be made again | SIGNOFF PASS (rel-release-2), `lock` judged | not until the recorded run passes |
+| 1.1 | `044ea7f`, not tagged | stopped twice by the kernel (rel-record-3, rel-record-4), not made again | SIGNOFF PASS (rel-release-2), `lock` judged | no: set aside for the port repairs |
 
 A release is built by `make release` in a clean clone of its tag with an
 empty build folder. The hand-off views are in `build/lfu/views/` (LEF,
