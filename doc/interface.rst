@@ -241,16 +241,17 @@ in which it was valid on ``adp_rx`` (counted as the forward latency is),
 except where a fault holds the channel's received beats (see Orphans and
 poison). A beat whose origin arrived on another module crosses a receive bus
 and takes four or five cycles, depending on the bus grant. Beats of one
-origin that arrive on one module are delivered in arrival order. The unit keeps, for each origin, the
-(flit, index) of the last beat that was ahead of it, flit 31 index 15 after
-reset. A
-beat is ahead of it when its flit number is 1 to 16 ahead modulo 32, or equal
-with a higher index. A replay reaches back at most 15 flits, since a bank
-holds sixteen, so a beat 16 flits ahead is never a duplicate. A beat that is
-not ahead is a duplicate
-from a replay: it is dropped and counted in ``DUP[origin]``. A beat ahead of
-it is delivered even if beats in between are missing (they were lost in a
-faulted adapter). Every beat that is ahead moves the filter, a stale response included.
+origin that arrive on one module are delivered in arrival order.
+
+The unit keeps, for each origin, a duplicate filter: the (flit, index) of
+the last beat that was ahead of it, flit 31 index 15 after reset. A beat is
+ahead of it when its flit number is 1 to 16 ahead modulo 32, or equal with
+a higher index. A replay reaches back at most 15 flits, since a bank holds
+sixteen, so a beat 16 flits ahead is never a duplicate. A beat that is not
+ahead is a duplicate from a replay: it is dropped and counted in
+``DUP[origin]``. A beat ahead of it is delivered even if beats in between
+are missing (they were lost in a faulted adapter). Every beat that is ahead
+moves the filter, a stale response included.
 
 Where beats of one origin wait on two modules, those that a module holds
 from its fault on go first until they have left, after a re-arm too, so
@@ -465,11 +466,11 @@ order against responses that arrive on ``adp_rx`` is free, as is the order of
 those responses among themselves, since the remote fabric answers requests
 in any order. The marking is done in F1, the first poisoned response leaves
 within 24 cycles of F0, and once it has started the burst runs without a gap
-while credits last, however responses arrive. Where a later fault comes while
-a burst runs, its orphans follow without a gap if the burst still sends
-poisoned responses up to F3 of that fault; otherwise they start a burst of
-their own. The rate is a minimum, so it
-holds for any number of orphans.
+while credits last, however responses arrive. Where a later fault comes
+while a burst runs, its orphans follow without a gap if the burst still
+sends poisoned responses up to F3 of that fault; otherwise they start a
+burst of their own. The rate is a minimum, so it holds for any number of
+orphans.
 
 To keep the burst whole, a channel takes no beat from the receive queues in
 F1 and F2 of every fault, nor after that while it has orphans. Only beats
@@ -566,14 +567,13 @@ falls, when the synchronizer passes it on, and ends two edges after the port
 rises. From then until the end, all core outputs are low: no credit is
 granted, so no transfer can be accepted, and ``adp_ack_valid`` is ignored.
 Inputs valid in the cycle that begins at the second edge after the port
-rises are the first that the unit takes.
-All beats, tracker entries, counters, module states and the credit stop are
-cleared. A core reset alone leaves the register port side running. An
-access that reaches the core during a core reset, or in the 32 ``core_clk``
-cycles after it, waits until those cycles are over; a write then takes
-effect and a read returns the reset state. A write that
-was done just before a core reset, but not yet acknowledged, is done again
-after it, and a read whose core reset starts within three ``reg_clk`` cycles
+rises are the first that the unit takes. All beats, tracker entries,
+counters, module states and the credit stop are cleared. A core reset alone
+leaves the register port side running. An access that reaches the core
+during a core reset, or in the 32 ``core_clk`` cycles after it, waits until
+those cycles are over; a write then takes effect and a read returns the
+reset state. A write that was done just before a core reset, but not yet
+acknowledged, is done again after it, and a read whose core reset starts within three ``reg_clk`` cycles
 before ``reg_ack`` may return either the value before the reset or the reset
 state (the order is free). ``reg_ack`` can still rise in the first two
 ``reg_clk`` cycles of a core reset, for an access that the core did before
