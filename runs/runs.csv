@@ -120,3 +120,4 @@ fn-5,2026-12-27,11a4404,function checks (lock design bench coverage mutants) on 
 fn-6,2026-12-27,120c6e1,function checks (lock design bench coverage mutants) with two cases for survivors 3 and 4,,,,,,,,"all pass: mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); lines 99.5% branches 99.2%; rtl_simulation_s 31.5; figures tx 814.3 rx 814.4 forward 4 replay 3 six-replay 7 credit stop 1 poison 1; record seventh_pass.rst"
 synth-7,2026-12-27,e6a041f,synthesis (seventh pass),+32.7,0,-15.7,,,17890,141151,"127831 logic cells (+1187 on the sixth pass); worst path into the receive queue's faulted_holds (+41.3 ps in util-1); record seventh_pass.rst"
 place-8,2026-12-27,e6a041f,detailed placement (seventh pass),-145.0,-52.16,,0,,20586,152911,"floorplan 56.9% starting utilization; global placement -188.1 ps; utilization 59.2%; congestion route no overflow; record seventh_pass.rst"
+ci-local-9,2026-12-28,44517dc,".ci/run in a fresh clone with an empty HOME and no lock folder beside it",,,,,,,,"4 of 4 pass in about 23 min beside a layout run: function 549 s (mutants 2 of 2, xcheck), flow 1160 s, early 205 s, floorplan 6 s; lock not applicable without the lock folder"
