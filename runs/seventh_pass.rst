@@ -115,3 +115,24 @@ minus one point that the own check ``outline`` applies.
 The clock tree, routing, ECO stages and views follow with the sixth
 pass's settings. They had not ended when these figures were recorded, and
 sign-off of the repaired design has not been run.
+
+Global route (cts-8, grt-12)
+----------------------------
+
+=========================== =================== ===================
+Figure                      sixth pass          seventh pass
+=========================== =================== ===================
+clock tree repair           -0.3 / +9.6 ps      -18.9 / +8.9 ps
+instances after clock tree  155,857             157,510
+electrical repair           -26.7 ps            -43.8 ps
+setup repair, scaled        -1.5 ps             -1.2 ps
+global route repair         +6.6 / +6.4 ps      +1.3 / +10.0 ps
+global route overflow       0                   0
+=========================== =================== ===================
+
+After the tree, the worst setup paths were ``fab_in_data`` into the
+transmit stages' ``arrive_offer_q``, behind an ``HB4xp67`` hold cell that
+the tree's hold repair put on the input (171.9 ps at SS), and the receive
+queues' ``crc_state``, which no repair touched. The global route's
+repairs brought setup back to +1.3 ps without overflow or a pin over a
+limit, so the detailed route was started.
