@@ -121,3 +121,5 @@ fn-6,2026-12-27,120c6e1,function checks (lock design bench coverage mutants) wit
 synth-7,2026-12-27,e6a041f,synthesis (seventh pass),+32.7,0,-15.7,,,17890,141151,"127831 logic cells (+1187 on the sixth pass); worst path into the receive queue's faulted_holds (+41.3 ps in util-1); record seventh_pass.rst"
 place-8,2026-12-27,e6a041f,detailed placement (seventh pass),-145.0,-52.16,,0,,20586,152911,"floorplan 56.9% starting utilization; global placement -188.1 ps; utilization 59.2%; congestion route no overflow; record seventh_pass.rst"
 ci-local-9,2026-12-28,44517dc,".ci/run in a fresh clone with an empty HOME and no lock folder beside it",,,,,,,,"4 of 4 pass in about 23 min beside a layout run: function 549 s (mutants 2 of 2, xcheck), flow 1160 s, early 205 s, floorplan 6 s; lock not applicable without the lock folder"
+cts-8,2026-12-28,e6a041f,clock tree with repair (seventh pass),-18.9,-1.05,+8.9,,,,157510,"21.5 min beside local CI; worst paths fab_in_data into arrive_offer_q behind an HB4xp67 hold cell, and the receive queues' crc_state; record seventh_pass.rst"
+grt-12,2026-12-28,e6a041f,global route with repairs (seventh pass),+1.3,0,+10.0,0,,,,"first route; electrical repair -43.8 ps; setup repair -1.2 ps on the capacitance x1.085; no pin over a limit; record seventh_pass.rst"
