@@ -136,3 +136,27 @@ the tree's hold repair put on the input (171.9 ps at SS), and the receive
 queues' ``crc_state``, which no repair touched. The global route's
 repairs brought setup back to +1.3 ps without overflow or a pin over a
 limit, so the detailed route was started.
+
+Gap rule of a poison burst (bench-3)
+------------------------------------
+
+A stricter gap rule, which counts a ``fab_out`` credit once the shortest
+delay seen from a grant to the beat that used it has passed, first failed
+``random`` on the repaired RTL. The failures came from the bench, not the
+unit: Verilator 5.046 updates a queue in an array of six entries through
+one shared temporary, so every channel's queue of grant cycles held all
+channels' grants. Sized to eight, the queues follow the credits held, the
+rule learns a delay of 3 cycles, and all twelve runs pass (bench-3). The
+bench now fails when a queue disagrees with the credits held, which the
+array of six shows at once::
+
+    ERROR cycle 240: bench: fab_out[4] holds 30 credits and 0 grant cycles
+
+With the rule, the general gap check also catches mutant 3 by hand, where
+the old rule saw it only in the case built for it::
+
+    ERROR cycle 72346: fab_out[4]: poisoned responses paused with orphans 2 3 left and 3 credits held
+
+A monitor in the same trial found one empty cycle in a burst that no rule
+judges: a request taken after the last fault whose entry lies behind the
+walk leaves one cycle late. The model does not count such late orphans.

@@ -339,6 +339,8 @@ module lfu_tb;
       fab_outstanding[c] = 0;
       fab_tag[c] = 0;
       fab_out_held[c] = 0;
+      fab_out_grants[c].delete();
+      fab_out_delay[c] = 4;
       poison_due[c] = 0;
       poison_gaps[c] = 0;
       fab_out_recent[c] = 0;
@@ -665,6 +667,19 @@ module lfu_tb;
   logic [2:0] fab_out_recent[CHANNELS];
   longint poison_first_seen[CHANNELS];
 
+  // Grant cycles of the fab_out credits held, oldest first. A beat takes the
+  // oldest, so its delay from that grant bounds how soon the unit counts a
+  // credit. The gap rule counts a credit once the shortest such delay has
+  // passed, and four cycles after its grant until a beat has shown one. The
+  // queue array is sized to a power of two because Verilator 5.046 updates a
+  // queue in an array of six through one shared temporary.
+  longint fab_out_grants[8][$];
+  int fab_out_delay[CHANNELS];
+
+  function automatic bit fab_out_due_credit(int c);
+    return fab_out_grants[c].size() > 0 && fab_out_grants[c][0] <= cycle + 1 - fab_out_delay[c];
+  endfunction
+
   // Received beats delivered on fab_out, for the order checks of the receive cases
   bit fab_out_logging[CHANNELS];
   beat_t fab_out_log[QUEUE_SLOTS][$];
@@ -688,8 +703,15 @@ module lfu_tb;
         poison_first_seen[c] = cycle;
       if (fab_out_held[c] == 0)
         fail($sformatf("fab_out[%0d]: beat sent without a fabric credit", c));
-      else
+      else begin
         fab_out_held[c]--;
+        if (cycle - fab_out_grants[c][0] < fab_out_delay[c])
+          fab_out_delay[c] = int'(cycle - fab_out_grants[c][0]);
+        void'(fab_out_grants[c].pop_front());
+      end
+      if (fab_out_grants[c].size() != fab_out_held[c])
+        fail($sformatf("bench: fab_out[%0d] holds %0d credits and %0d grant cycles", c, fab_out_held[c],
+                       fab_out_grants[c].size()));
       model.fab_out_beat(c, b);
       if (fab_out_logging[c] && !is_poison(b))
         fab_out_log[c].push_back(b);
@@ -833,6 +855,7 @@ module lfu_tb;
       if (fab_out_held[c] < 31 && fab_out_grants_left[c] != 0 && chance(fab_out_credit_pct)) begin
         fab_out_credit[c] = 1;
         fab_out_held[c]++;
+        fab_out_grants[c].push_back(cycle);
         if (fab_out_grants_left[c] > 0)
           fab_out_grants_left[c]--;
       end
@@ -1099,7 +1122,7 @@ module lfu_tb;
     model.tick();
     for (int c = 0; c < CHANNELS; c++)
       poison_due[c] = fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]) && model.marked_orphans(c, cycle + 1) > 0
-                      && fab_out_held[c] - $countones(fab_out_recent[c]) >= 1;
+                      && fab_out_due_credit(c);
     if (verbose && core_high_edges <= RESET_END_EDGES + 2)
       $display("%0d core reset released %0d edges ago: fab_out_credit %b adp_tx_credit %b adp_rx_valid %b fab_in_valid %b link %b",
                cycle, core_high_edges, fab_out_credit, adp_tx_credit, adp_rx_valid, fab_in_valid, adp_link_up);
@@ -4823,8 +4846,7 @@ module lfu_tb;
   // cycles later, so the burst waits for credits with two orphans and gets
   // more during the wait. The credits come back one per cycle from F0+20 of
   // the second fault, so from the first poisoned response on there must be
-  // one in every cycle. The general gap rule does not see this, because it
-  // counts a credit only three cycles after its grant.
+  // one in every cycle.
   task automatic case_burst_credit_gap(int second, ref string answers);
     int waited;
     int poisoned;

@@ -78,16 +78,10 @@ Weaknesses that the runs show:
 * `reg_ack` can still rise in the first two `reg_clk` cycles of a core
   reset, for an access done before it, and the power-up order of the two
   resets is now a rule for the top (interface, "Resets").
-* The bench's gap rule counts a `fab_out` credit three cycles after its
-  grant, one cycle later than the unit can use it, so a single empty cycle
-  in a burst right after a credit arrives is seen only in the case "burst
-  after a credit gap". A stricter rule that learns the unit's delay passed
-  all twelve runs in a trial outside the repository, once a Verilator
-  fault in a queue array of six entries was avoided by sizing it to eight.
 * A request taken after the last fault whose entry lies behind the poison
   walk leaves one cycle late, which leaves one empty cycle in the burst
-  (directed run, a monitor in that trial). The model does not count such
-  late orphans, so the bench does not judge it.
+  (directed run, seen by a monitor in a trial outside the repository). The
+  model does not count such late orphans, so the bench does not judge it.
 * Hold at FF closed by 1.9 ps in the sixth pass (rel-release-2), through
   the ECO's Vt swaps and three flop swaps of the hold ECO, and a flat top
   can read hold inside a block a few ps worse. No flat-timing check of the
