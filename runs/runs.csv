@@ -123,4 +123,5 @@ place-8,2026-12-27,e6a041f,detailed placement (seventh pass),-145.0,-52.16,,0,,2
 ci-local-9,2026-12-28,44517dc,".ci/run in a fresh clone with an empty HOME and no lock folder beside it",,,,,,,,"4 of 4 pass in about 23 min beside a layout run: function 549 s (mutants 2 of 2, xcheck), flow 1160 s, early 205 s, floorplan 6 s; lock not applicable without the lock folder"
 cts-8,2026-12-28,e6a041f,clock tree with repair (seventh pass),-18.9,-1.05,+8.9,,,,157510,"21.5 min beside local CI; worst paths fab_in_data into arrive_offer_q behind an HB4xp67 hold cell, and the receive queues' crc_state; record seventh_pass.rst"
 grt-12,2026-12-28,e6a041f,global route with repairs (seventh pass),+1.3,0,+10.0,0,,,,"first route; electrical repair -43.8 ps; setup repair -1.2 ps on the capacitance x1.085; no pin over a limit; record seventh_pass.rst"
-bench-3,2026-12-28,8a8a7f9 with the stricter gap rule,make bench with the gap rule that learns how soon the unit counts a fab_out credit,,,,,,,,"lock design bench pass (16 of 16); the rule with a queue array of six fails random seed 45 (bench bookkeeping, Verilator temporary), sized to eight it passes; its self-check fails on the array of six; the general rule catches mutant 3 by hand; record seventh_pass.rst"
+bench-3,2026-12-28,762c167,make bench with the gap rule that learns how soon the unit counts a fab_out credit,,,,,,,,"lock design bench pass (16 of 16); the rule with a queue array of six fails random seed 45 (bench bookkeeping, Verilator temporary), sized to eight it passes; its self-check fails on the array of six; the general rule catches mutant 3 by hand; record seventh_pass.rst"
+fn-7,2026-12-28,762c167,function checks (lock design bench coverage mutants) with the stricter gap rule,,,,,,,,"all pass: mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); lines 99.5% branches 99.2%; rtl_simulation_s 41.2 beside the detailed route; record seventh_pass.rst"

@@ -160,3 +160,6 @@ the old rule saw it only in the case built for it::
 A monitor in the same trial found one empty cycle in a burst that no rule
 judges: a request taken after the last fault whose entry lies behind the
 walk leaves one cycle late. The model does not count such late orphans.
+
+fn-7, with this rule, passes the function checks with the figures of fn-6
+(mutants 27 of 30 and 18 of 20, coverage 99.5% and 99.2%).

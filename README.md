@@ -19,7 +19,7 @@ sixth pass is in `runs/layout_routed_sixth_pass.png` (final-9).
 
 Main's RTL carries nine repairs made at the ports after the sixth pass was
 signed off (`runs/seventh_pass.rst`). Function figures come from the
-repaired RTL: fn-6, the function checks of sign-off at commit `120c6e1`.
+repaired RTL: fn-7, the function checks of sign-off at commit `762c167`.
 Layout, timing and power figures are still those of the sixth pass, whose
 RTL is that of `044ea7f` without the repairs: rel-release-2, the sign-off
 run under the release bars on the build of `make release` at `044ea7f`
@@ -30,12 +30,12 @@ estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | fn-6 |
-| Forward latency | at most 5 cycles | 4 | fn-6 |
-| Replay latency, one fault | at most 7 cycles | 3 | fn-6 |
-| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | fn-6 |
-| Credit stop, all six channels | one cycle | 1 | fn-6 |
-| Poisoned responses per faulted module | one per cycle | 1 | fn-6 |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | fn-7 |
+| Forward latency | at most 5 cycles | 4 | fn-7 |
+| Replay latency, one fault | at most 7 cycles | 3 | fn-7 |
+| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | fn-7 |
+| Credit stop, all six channels | one cycle | 1 | fn-7 |
+| Poisoned responses per faulted module | one per cycle | 1 | fn-7 |
 | Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | synth-7 |
 | Size | about 50,000 cells, sign-off bar 150,000 | 141,151 cells after synthesis | synth-7 |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
@@ -46,9 +46,9 @@ estimates.
 | Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | rel-release-2 (sixth pass) |
 | Port registers' clock arrival | within 47.15 ps of the mean | passes | rel-release-2 (sixth pass) |
 | Scan | 16 chains | 16 chains, 20,558 flops, shift simulation passes | own check `scan`, own-13 (sixth pass) |
-| Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | `scripts/sim_xcheck.sh` on `120c6e1` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | fn-6 |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | fn-6 |
+| Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | `scripts/sim_xcheck.sh` on `11a4404` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | fn-7 |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | fn-7 |
 | Power | measured | 216.6 mW | rel-release-2 (sixth pass) |
 | Static IR drop | at most 3% a rail | 1.96% VDD, 2.02% VSS | rel-release-2 (sixth pass) |
 | DRC, LVS, routing | clean | pass, 0 markers | rel-release-2 (sixth pass) |
