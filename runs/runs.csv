@@ -125,3 +125,5 @@ cts-8,2026-12-28,e6a041f,clock tree with repair (seventh pass),-18.9,-1.05,+8.9,
 grt-12,2026-12-28,e6a041f,global route with repairs (seventh pass),+1.3,0,+10.0,0,,,,"first route; electrical repair -43.8 ps; setup repair -1.2 ps on the capacitance x1.085; no pin over a limit; record seventh_pass.rst"
 bench-3,2026-12-28,762c167,make bench with the gap rule that learns how soon the unit counts a fab_out credit,,,,,,,,"lock design bench pass (16 of 16); the rule with a queue array of six fails random seed 45 (bench bookkeeping, Verilator temporary), sized to eight it passes; its self-check fails on the array of six; the general rule catches mutant 3 by hand; record seventh_pass.rst"
 fn-7,2026-12-28,762c167,function checks (lock design bench coverage mutants) with the stricter gap rule,,,,,,,,"all pass: mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); lines 99.5% branches 99.2%; rtl_simulation_s 41.2 beside the detailed route; record seventh_pass.rst"
+route-9,2026-12-28,e6a041f,detailed route (seventh pass),-39.2,-0.54,-1.0,,0,,,"110.0 min at 12 threads, peak 29.9 GB, partly beside function checks; 66605 markers after the first pass, 0 at the end; 0 antenna violations; ECO extraction at SS; record seventh_pass.rst"
+eco-10,2026-12-28,e6a041f,timing ECO by Vt swap (seventh pass),+8.6,0,+3.4,,,,,"1010 toward SLVT 240 toward RVT (1228 cells swapped); no clock skew swap; 0 slew pins; port registers within 20.5 ps of their mean; 7.2 min; flow extraction; record seventh_pass.rst"

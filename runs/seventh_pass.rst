@@ -163,3 +163,24 @@ walk leaves one cycle late. The model does not count such late orphans.
 
 fn-7, with this rule, passes the function checks with the figures of fn-6
 (mutants 27 of 30 and 18 of 20, coverage 99.5% and 99.2%).
+
+Detailed route and ECO (route-9, eco-10)
+----------------------------------------
+
+=========================== =================== ===================
+Figure                      sixth pass          seventh pass
+=========================== =================== ===================
+routed                      -59.6 / -4.1 ps     -39.2 / -1.0 ps
+routed TNS                  -2.71 ns            -0.54 ns
+detailed route              90.7 min, 0 markers 110.0 min, 0 markers
+ECO                         +10.1 / +0.3 ps     +8.6 / +3.4 ps
+swaps to SLVT / RVT         2,275 / 302         1,010 / 240
+pins over the slew limit    22                  0
+=========================== =================== ===================
+
+The detailed router started from 66,605 markers after its first pass
+(67,521 in the sixth pass) and ended with none, peaking at 29.9 GB; part
+of it ran beside the function checks of fn-7, which slowed it. The ECO
+needed fewer than half the sixth pass's swaps and left no pin over the
+slew limit. The ECO route, hold ECO, fill, GDS and views followed; sign-off
+of the repaired design has not been run.

@@ -64,8 +64,10 @@ rules are in the interface specification. The seventh pass lays out the
 repaired RTL from synthesis with the sixth pass's flow, inside the frozen
 outline: synthesis adds 149 um2 of cells (synth-7) and the floorplan reads
 56.9% starting utilization, inside the one-point window. Its placement
-(place-8, -145.0 ps before the clock tree, no overflow) is on course with
-the sixth pass's. `make signoff` on main has not been run; it is the next
+(place-8, -145.0 ps before the clock tree, no overflow), global route
+(grt-12, +1.3 ps) and detailed route (route-9, 0 markers) are on course
+with the sixth pass's, and the timing ECO on the flow's extraction reads
++8.6 ps setup at SS and +3.4 ps hold at FF (eco-10). `make signoff` on main has not been run; it is the next
 work. Release 1.1 was not tagged: its recorded run was not made, and the
 port repairs came first.
 
