@@ -127,3 +127,8 @@ bench-3,2026-12-28,762c167,make bench with the gap rule that learns how soon the
 fn-7,2026-12-28,762c167,function checks (lock design bench coverage mutants) with the stricter gap rule,,,,,,,,"all pass: mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); lines 99.5% branches 99.2%; rtl_simulation_s 41.2 beside the detailed route; record seventh_pass.rst"
 route-9,2026-12-28,e6a041f,detailed route (seventh pass),-39.2,-0.54,-1.0,,0,,,"110.0 min at 12 threads, peak 29.9 GB, partly beside function checks; 66605 markers after the first pass, 0 at the end; 0 antenna violations; ECO extraction at SS; record seventh_pass.rst"
 eco-10,2026-12-28,e6a041f,timing ECO by Vt swap (seventh pass),+8.6,0,+3.4,,,,,"1010 toward SLVT 240 toward RVT (1228 cells swapped); no clock skew swap; 0 slew pins; port registers within 20.5 ps of their mean; 7.2 min; flow extraction; record seventh_pass.rst"
+eco_route-10,2026-12-28,e6a041f,slew and output ECO route (seventh pass),+8.6,0,+3.4,,0,,,"no pin over a limit and no output short of the views' budget, database unchanged (its own reading on the routed extraction +4.5 / +6.3 ps); no DRT-1231 stop; 3 min; record seventh_pass.rst"
+eco_hold-3,2026-12-28,e6a041f,hold ECO (seventh pass),+8.6,0,+3.4,,,,,"0 flops swapped (hold +3.4 ps at FF over the 2 ps margin); 5.5 min; record seventh_pass.rst"
+final-11,2026-12-28,e6a041f,fill and GDS (seventh pass),,,,,,,,"final database, DEF, netlist and GDS at 03:03; record seventh_pass.rst"
+views-10,2026-12-28,e6a041f,hand-off views and views-check (seventh pass),+10.3,0,,,,,,"views-check passes at every corner: worst fabric input setup +56.6 ps and output +68.9 ps at SS, hold +19.8 ps on fab_in_data[6] at FF; the views' own session without input drivers reads hold -14.3 ps at FF and -20.7 ps at SS on fab_in_data[185]; record seventh_pass.rst"
+own-14,2026-12-28,e6a041f,own checks in make signoff (seventh pass),,,,,,,,"all six pass: withdrawn; vt_share SLVT 9.64%; outline 56.93%; xcheck; scan 16 chains 20565 flops; views; record seventh_pass.rst"

@@ -182,5 +182,26 @@ The detailed router started from 66,605 markers after its first pass
 (67,521 in the sixth pass) and ended with none, peaking at 29.9 GB; part
 of it ran beside the function checks of fn-7, which slowed it. The ECO
 needed fewer than half the sixth pass's swaps and left no pin over the
-slew limit. The ECO route, hold ECO, fill, GDS and views followed; sign-off
-of the repaired design has not been run.
+slew limit. The ECO route found no pin over a limit and no output short of the
+views' budget and wrote the database unchanged (eco_route-10), without a
+DRT-1231 stop, and the hold ECO swapped no flop, since hold at FF read +3.4
+ps against its 2 ps margin (eco_hold-3). Fill and GDS followed (final-11).
+
+Views and own checks (views-10, own-14)
+---------------------------------------
+
+``make signoff`` built nothing more and ran the own checks, which all
+pass::
+
+    own-checks: pass vt_share: check_vt_share: pass build/lfu/final/6_final.odb: SLVT share 9.64% is within 35%
+    own-checks: pass outline: check_outline: pass starting utilization 56.93% against 56 +/- 1%, from build/lfu/pnr/floorplan.odb
+    own-checks: pass scan: sim_scan: pass /work/main/build/lfu/final/6_final.v: 16 chains deliver, 20565 scan flops
+    own-checks: pass views: views_check: pass fast: every timed port meets its budget
+
+In the views' check the worst fabric input reads +56.6 ps setup at SS and
++19.8 ps hold at FF. The views' own session, which times inputs without
+drivers, reads -14.3 ps hold at FF and -20.7 ps at SS on
+``fab_in_data[185]``, as it read -25.4 ps at SS in the sixth pass.
+
+The sign-off run of ``make signoff`` (signoff-12) was started on this
+build; its verdict is not in this record.

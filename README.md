@@ -20,11 +20,12 @@ sixth pass is in `runs/layout_routed_sixth_pass.png` (final-9).
 Main's RTL carries nine repairs made at the ports after the sixth pass was
 signed off (`runs/seventh_pass.rst`). Function figures come from the
 repaired RTL: fn-7, the function checks of sign-off at commit `762c167`.
-Layout, timing and power figures are still those of the sixth pass, whose
-RTL is that of `044ea7f` without the repairs: rel-release-2, the sign-off
-run under the release bars on the build of `make release` at `044ea7f`
-(run release-2). The repaired design's layout, the seventh pass, has not
-reached sign-off. Runs are listed in `runs/runs.csv`. Figures through the
+Outline, SLVT share and scan come from the own checks of the seventh
+pass, the repaired design's layout (own-14). Timing, power, IR drop, DRC
+and LVS figures are still those of the sixth pass, whose RTL is that of
+`044ea7f` without the repairs: rel-release-2, the sign-off run under the
+release bars on the build of `make release` at `044ea7f` (run release-2).
+The seventh pass has not yet passed sign-off. Runs are listed in `runs/runs.csv`. Figures through the
 SRAM macros rest on their typical-only views with a 10% derate and are
 estimates.
 
@@ -39,13 +40,13 @@ estimates.
 | Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | synth-7 |
 | Size | about 50,000 cells, sign-off bar 150,000 | 141,151 cells after synthesis | synth-7 |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | place-8 |
-| Starting utilization | 56% | 56.9% | place-8 |
-| SLVT share | at most 35% | 10.55% | own check `vt_share`, own-13 (sixth pass) |
+| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | own check `outline`, own-14 |
+| Starting utilization | 56% | 56.93% | own check `outline`, own-14 |
+| SLVT share | at most 35% | 9.64% | own check `vt_share`, own-14 |
 | Setup at SS, 5% OCV | 0 ps | +10.2 ps | rel-release-2 (sixth pass) |
 | Hold at FF, TT, SS | 0 ps | +1.9, +7.3, +11.5 ps | rel-release-2 (sixth pass) |
 | Port registers' clock arrival | within 47.15 ps of the mean | passes | rel-release-2 (sixth pass) |
-| Scan | 16 chains | 16 chains, 20,558 flops, shift simulation passes | own check `scan`, own-13 (sixth pass) |
+| Scan | 16 chains | 16 chains, 20,565 flops, shift simulation passes | own check `scan`, own-14 |
 | Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | `scripts/sim_xcheck.sh` on `11a4404` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | fn-7 |
 | Coverage | 90% of lines and branches | 99.5%, 99.2% | fn-7 |
@@ -63,12 +64,17 @@ directed case that fails on the RTL of `044ea7f` and passes on main
 rules are in the interface specification. The seventh pass lays out the
 repaired RTL from synthesis with the sixth pass's flow, inside the frozen
 outline: synthesis adds 149 um2 of cells (synth-7) and the floorplan reads
-56.9% starting utilization, inside the one-point window. Its placement
+56.93% starting utilization, inside the one-point window. Its placement
 (place-8, -145.0 ps before the clock tree, no overflow), global route
 (grt-12, +1.3 ps) and detailed route (route-9, 0 markers) are on course
 with the sixth pass's, and the timing ECO on the flow's extraction reads
-+8.6 ps setup at SS and +3.4 ps hold at FF (eco-10). `make signoff` on main has not been run; it is the next
-work. Release 1.1 was not tagged: its recorded run was not made, and the
++8.6 ps setup at SS and +3.4 ps hold at FF (eco-10). The ECO route and
+hold ECO changed nothing, and `make signoff` at `319c6b5` built the GDS and
+views and passed every own check (own-14: SLVT 9.64%, starting utilization
+56.93%, 16 chains of 20,565 flops, views at every corner). Its sign-off run
+(signoff-12) had not ended when this was written, so the design is not
+signed off. `doc/integration.rst` and `doc/rebank_memo.rst` still give the
+sixth pass's figures. Release 1.1 was not tagged: its recorded run was not made, and the
 port repairs came first.
 
 Weaknesses that the runs show:
