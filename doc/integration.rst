@@ -9,14 +9,13 @@ on the east side. What is seen at the ports is in the interface
 specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
-The clock insertion delays, reference arrivals and port slacks below are
-those of the sixth pass's layout, which release 1.1 carries. The same
-stages built at ``7a38c41`` (final-9, views-7, judged by signoff-10), at
-``652e38d`` (views-8, signoff-11) and by ``make release`` at ``044ea7f``
-(release-2, views-9) gave the same figures, and the tables keep the run
-in which each was first read. Other
+The clock insertion delays, reference arrivals, port slacks and scan
+chains below are those of the seventh pass's layout, which carries the
+repairs at the ports: views-10 and the own checks of run own-15 on the
+final database of final-11. Other
 figures come from the first pass, whose final database was judged by the
-whole sign-off run signoff-4, and its views (run views-1). Every figure
+whole sign-off run signoff-4, and its views (run views-1), or from the
+sixth pass, judged by signoff-10, where a figure says so. Every figure
 names its run. The README lists what is still open.
 
 Views
@@ -63,7 +62,7 @@ What was done with each view, and what was not:
   the size of the frozen outline, with exactly the signal pins of the
   Liberty models. It has not been placed and routed to in a top.
 * Liberty: ``make views-check`` times every port of the block through
-  each model against the budgets below (runs views-1 to views-7). There is no model
+  each model against the budgets below (runs views-1 to views-10). There is no model
   of the shift mode, and the models carry no power data.
 * Netlist: it is written from the final database, which sign-off
   simulated and checked for equivalence in run signoff-4, and in run
@@ -422,19 +421,19 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-7, the views' reports, with
+register clock pins is given below (run views-10, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
 ========== ======== ======= ======= =======
 Clock      Corner   Min     Mean    Max
 ========== ======== ======= ======= =======
-core_clk   slow     341.8   389.2   442.3
-core_clk   typical  260.4   297.9   343.2
-core_clk   fast     214.1   247.0   288.3
-reg_clk    slow     82.9    91.4    98.4
-reg_clk    typical  62.6    69.1    75.1
-reg_clk    fast     51.0    56.4    61.8
+core_clk   slow     321.8   384.2   434.5
+core_clk   typical  245.3   294.3   335.6
+core_clk   fast     202.6   244.0   280.7
+reg_clk    slow     83.7    93.3    100.2
+reg_clk    typical  63.2    70.3    76.4
+reg_clk    fast     51.4    57.3    62.9
 ========== ======== ======= ======= =======
 
 Figures in ps. Sign-off drives the clock pins through
@@ -472,7 +471,7 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
-Inside the block, hold at FF keeps +1.9 ps beyond that uncertainty
+On the sixth pass's layout, hold at FF inside the block kept +1.9 ps beyond that uncertainty
 (+7.3 ps at TT, +11.5 ps at SS; run signoff-10), and setup at SS +10.2 ps.
 A top that times the block flat, with its own parasitics and clock
 delivery, should expect hold inside the block to read a few ps worse than
@@ -483,8 +482,8 @@ sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
-arrival at SS lies between 361.4 and 416.9 ps for ``core_clk`` and between
-84.7 and 98.1 ps for ``reg_clk`` (run views-7).
+arrival at SS lies between 357.1 and 411.4 ps for ``core_clk`` and between
+86.5 and 100.1 ps for ``reg_clk`` (run views-10).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -494,22 +493,22 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-7):
+interface, in ps (run views-10):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     66.2   43.5   188.2  28.3   253.4  18.9
-fabric    out    48.3   111.3  166.3  73.4   232.4  50.5
-adapter   in     58.9   59.9   192.4  37.0   258.9  20.0
-adapter   out    241.8  85.4   348.5  57.0   411.7  39.8
-register  in     5458.1 145.9  5534.5 100.6  5575.9 70.9
-register  out    5501.4 132.8  5565.9 91.1   5602.0 65.9
-scan      in     229.3  109.1  329.6  65.4   379.8  41.1
-scan      out    251.7  116.0  337.1  77.6   380.4  55.4
-reset     in     810.6         841.4         857.7
+fabric    in     56.6   54.0   182.4  33.8   246.1  19.8
+fabric    out    68.9   111.5  186.0  74.3   253.9  51.5
+adapter   in     54.6   63.9   179.5  39.9   236.9  23.7
+adapter   out    286.2  90.6   376.4  58.4   428.5  39.0
+register  in     5460.5 141.4  5536.6 96.7   5577.6 69.6
+register  out    5507.4 133.5  5569.6 91.8   5604.9 66.5
+scan      in     236.1  115.8  332.3  71.2   381.7  45.5
+scan      out    273.8  105.3  343.5  70.4   381.6  49.8
+reset     in     805.3         837.4         853.8
 ========= ====== ====== ====== ====== ====== ====== ======
 
 Some ports have no arc in the models, because the block never reads them
@@ -589,21 +588,21 @@ from one clock tree to the other, a lockup latch on the launching clock
 follows. Every scan flop (``SDFH``) passes its inverted output to the next
 one, so a chain inverts when it holds an odd number of flops:
 
-====================== ======= ==========
-Chains                 Flops   Inverting
-====================== ======= ==========
-0, 5 and 8             1,284   no
-7                      1,286   no
-1 to 4, 6, 9 to 15     1,285   yes
-====================== ======= ==========
+================================= ======= ==========
+Chains                            Flops   Inverting
+================================= ======= ==========
+7                                 1,284   no
+3, 9, 12 and 15                   1,286   no
+0 to 2, 4, 5, 8, 10, 11, 13, 14   1,285   yes
+6                                 1,287   yes
+================================= ======= ==========
 
-These are the 20,558 flops of the sixth pass's final netlist (final-9),
+These are the 20,565 flops of the seventh pass's final netlist (final-11),
 shifted through every chain by the scan shift simulation (own check
-``scan``, ``scripts/sim_scan.sh``, run own-11). A chain with an odd number
-of flops inverts, so the pattern generator must expect 12 of the 16
-chains to invert. (The fifth pass's chains of 1,284 and 1,285 flops
-inverted in 14 chains, and the fourth pass's 20,528 flops made chains of
-1,283, which all inverted.)
+``scan``, ``scripts/sim_scan.sh``, run own-15). A chain with an odd number
+of flops inverts, so the pattern generator must expect 11 of the 16
+chains to invert. The chains' lengths follow the flops of each strip, and
+change with each layout.
 
 System rules
 ------------

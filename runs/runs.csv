@@ -132,3 +132,6 @@ eco_hold-3,2026-12-28,e6a041f,hold ECO (seventh pass),+8.6,0,+3.4,,,,,"0 flops s
 final-11,2026-12-28,e6a041f,fill and GDS (seventh pass),,,,,,,,"final database, DEF, netlist and GDS at 03:03; record seventh_pass.rst"
 views-10,2026-12-28,e6a041f,hand-off views and views-check (seventh pass),+10.3,0,,,,,,"views-check passes at every corner: worst fabric input setup +56.6 ps and output +68.9 ps at SS, hold +19.8 ps on fab_in_data[6] at FF; the views' own session without input drivers reads hold -14.3 ps at FF and -20.7 ps at SS on fab_in_data[185]; record seventh_pass.rst"
 own-14,2026-12-28,e6a041f,own checks in make signoff (seventh pass),,,,,,,,"all six pass: withdrawn; vt_share SLVT 9.64%; outline 56.93%; xcheck; scan 16 chains 20565 flops; views; record seventh_pass.rst"
+signoff-12,2026-12-28,319c6b5,"make signoff on final-11 (signoff run signoff/lfu.toml -j 12 --record)",,,,,,,,"not finished: stopped after 05:41 UTC (144 min in), when every run on the machine was ended; every check that had ended passed (lock size design structure bench coverage grid placement equiv lvs gatesim macros drc mutants rtl power crossings parasitics electrical slack 36/36 corners ir); no verdict, no figures recorded"
+own-15,2026-12-28,9ea83c7,own checks by make own-checks on final-11 (seventh pass),,,,,,,,"all six pass in 285 s: withdrawn; vt_share SLVT 9.64%; outline 56.93%; xcheck; scan 16 chains 20565 flops (1284 to 1287 a chain, 11 inverting); views at every corner"
+signoff-13,2026-12-28,9ea83c7,"signoff run signoff/lfu.toml -j 12 --record on final-11, started by a dry run of make signoff whose output went through a pipe that closed after 20 lines",,,,,,,,"ran 180 min and ended without a report, a verdict or runs/signoff.csv; no result; timing audits ran one at a time on one core (shift SS 62 min, func SS 60 min)"

@@ -203,5 +203,24 @@ In the views' check the worst fabric input reads +56.6 ps setup at SS and
 drivers, reads -14.3 ps hold at FF and -20.7 ps at SS on
 ``fab_in_data[185]``, as it read -25.4 ps at SS in the sixth pass.
 
-The sign-off run of ``make signoff`` (signoff-12) was started on this
-build; its verdict is not in this record.
+``make own-checks`` on the same build, alone, passed all six again
+(own-15, 285 s), with chains of 1,284 to 1,287 flops, 11 of them
+inverting.
+
+Sign-off runs
+-------------
+
+The sign-off run of ``make signoff`` (signoff-12) was stopped 144 minutes
+in, when every run on the machine was ended. Every check that had ended by
+then had passed, the 36 slack items among them, but a run that does not
+end has no verdict, and it recorded nothing. A second run (signoff-13) was
+started by a dry run of ``make signoff``: make runs a recipe line that
+calls ``$(MAKE)`` even then, and that line also starts the sign-off run.
+Its output went through a pipe that closed after 20 lines, and the run
+ended after 180 minutes without its report or ``runs/signoff.csv``. It
+gives no result. In both, the timing audits of the slow corner ran one at
+a time on one core, about an hour each in signoff-13, and set the run's
+length.
+
+``make signoff SIGNOFF_ARGS=--record`` then ran again on the same build
+(signoff-14).

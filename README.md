@@ -71,10 +71,14 @@ with the sixth pass's, and the timing ECO on the flow's extraction reads
 +8.6 ps setup at SS and +3.4 ps hold at FF (eco-10). The ECO route and
 hold ECO changed nothing, and `make signoff` at `319c6b5` built the GDS and
 views and passed every own check (own-14: SLVT 9.64%, starting utilization
-56.93%, 16 chains of 20,565 flops, views at every corner). Its sign-off run
-(signoff-12) had not ended when this was written, so the design is not
-signed off. `doc/integration.rst` and `doc/rebank_memo.rst` still give the
-sixth pass's figures. Release 1.1 was not tagged: its recorded run was not made, and the
+56.93%, 16 chains of 20,565 flops, views at every corner). Two sign-off runs on
+this build ended without a verdict (signoff-12 was stopped, signoff-13 lost
+its output; `runs/seventh_pass.rst`), and a third (signoff-14) had not ended
+when this was written, so the design is not signed off.
+`doc/integration.rst` gives the seventh pass's clock insertion delays,
+views-check slacks (views-10) and scan chains (own-15), and still the
+sixth pass's block timing and IR drop; `doc/rebank_memo.rst` still gives
+the sixth pass's figures. Release 1.1 was not tagged: its recorded run was not made, and the
 port repairs came first.
 
 Weaknesses that the runs show:
