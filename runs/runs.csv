@@ -136,3 +136,4 @@ signoff-12,2026-12-28,319c6b5,"make signoff on final-11 (signoff run signoff/lfu
 own-15,2026-12-28,9ea83c7,own checks by make own-checks on final-11 (seventh pass),,,,,,,,"all six pass in 285 s: withdrawn; vt_share SLVT 9.64%; outline 56.93%; xcheck; scan 16 chains 20565 flops (1284 to 1287 a chain, 11 inverting); views at every corner"
 signoff-13,2026-12-28,9ea83c7,"signoff run signoff/lfu.toml -j 12 --record on final-11, started by a dry run of make signoff whose output went through a pipe that closed after 20 lines",,,,,,,,"ran 180 min and ended without a report, a verdict or runs/signoff.csv; no result; timing audits ran one at a time on one core (shift SS 62 min, func SS 60 min)"
 ci-local-10,2026-12-28,b6a3c65,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1213 s: function 601 s beside flow 1042 s, early 164 s, floorplan 7 s; beside signoff-14, at nice 10"
+signoff-14,2026-12-28,b6a3c65,"make signoff SIGNOFF_ARGS=--record on final-11 (own checks, then signoff run signoff/lfu.toml -j 12 --record)",+8.3,0,+3.2,,0,21327,141130,"SIGNOFF FAIL: 27 pass; goals fails on bench_min_poison_per_cycle 0.667 against at least 1 (directed run, the case-7 burst that pauses before a later fault's orphans); frozen antenna rebuilt levels faults record N/A; own checks all pass; 215.5 mW; wire 1.52e6 um; mutant survivors 17 19 26 96 109; wrote runs/signoff.csv"

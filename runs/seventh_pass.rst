@@ -223,4 +223,19 @@ a time on one core, about an hour each in signoff-13, and set the run's
 length.
 
 ``make signoff SIGNOFF_ARGS=--record`` then ran again on the same build
-(signoff-14).
+(signoff-14). The own checks pass, and the sign-off run ends **SIGNOFF
+FAIL**: 27 checks pass, and ``goals`` fails on one item::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail bench_min_poison_per_cycle: 0.667 (at least 1)
+    SIGNOFF FAIL lfu (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slowest poison burst of the bench, 0.667 poisoned responses a cycle,
+is in the directed run, which now holds the port cases. It is the burst
+that the interface's qualification of case 7 allows to pause before a
+later fault's orphans start a burst of their own. The requirement is one
+poisoned response per cycle per faulted module, so the qualification does
+not meet it: the mend of case 7 is incomplete, and the design is not
+signed off. Its figures: setup +8.3 ps and hold +3.2 ps (worst corner),
+215.5 mW, 21,327 um2 of cells, 141,130 cells after synthesis, wire
+1.52 m (``runs/signoff.csv``, written by the run).

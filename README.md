@@ -71,11 +71,17 @@ with the sixth pass's, and the timing ECO on the flow's extraction reads
 +8.6 ps setup at SS and +3.4 ps hold at FF (eco-10). The ECO route and
 hold ECO changed nothing, and `make signoff` at `319c6b5` built the GDS and
 views and passed every own check (own-14: SLVT 9.64%, starting utilization
-56.93%, 16 chains of 20,565 flops, views at every corner). Two sign-off runs on
-this build ended without a verdict (signoff-12 was stopped, signoff-13 lost
-its output; `runs/seventh_pass.rst`), and a third (signoff-14) had not ended
-when this was written, so the design is not signed off.
-`doc/integration.rst` gives the seventh pass's clock insertion delays,
+56.93%, 16 chains of 20,565 flops, views at every corner). Its recorded sign-off
+run (signoff-14, `make signoff SIGNOFF_ARGS=--record` at `b6a3c65`) ends
+**SIGNOFF FAIL**: 27 checks pass and `goals` fails, since the slowest
+poison burst of the bench reads 0.667 poisoned responses a cycle against
+at least 1 (`bench_min_poison_per_cycle`, directed run). That burst is
+the one that the qualification of case 7 lets pause, so the mend of case 7
+is incomplete and the qualification does not meet the requirement of one
+poisoned response per cycle per faulted module. Its other figures are in
+`runs/signoff.csv` and `runs/seventh_pass.rst` (setup +8.3 ps, hold
++3.2 ps, 215.5 mW). Two earlier sign-off runs on this build ended without
+a verdict (signoff-12, signoff-13). `doc/integration.rst` gives the seventh pass's clock insertion delays,
 views-check slacks (views-10) and scan chains (own-15), and still the
 sixth pass's block timing and IR drop; `doc/rebank_memo.rst` still gives
 the sixth pass's figures. Release 1.1 was not tagged: its recorded run was not made, and the
@@ -83,7 +89,7 @@ port repairs came first.
 
 Weaknesses that the runs show:
 
-* Case 7 of the repairs is met only where a running burst still has
+* **Open, fails sign-off (signoff-14, `goals`):** case 7 of the repairs is met only where a running burst still has
   poisoned responses for F1 to F3 of a later fault; otherwise the burst
   pauses before that fault's orphans start a burst of their own
   (interface, "Orphans and poison"; bench-2).
