@@ -138,7 +138,9 @@ module lfu_egress
   logic       turn_free;
   logic [5:0] choice;
 
-  assign granted_bit = go_channel_q & {6{go_valid_q}};
+  // Only a live grant counts: a first beat whose F0 grant is dropped for
+  // want of a credit keeps its offer and its place among the first beats.
+  assign granted_bit = go_channel_q & {6{live}};
   assign offer = (granted_bit & offer_next) | (~granted_bit & offer_hold);
   assign wanting = carried & offer;
   assign ready = wanting & allowed;
