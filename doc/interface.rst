@@ -577,8 +577,10 @@ acknowledged, is done again after it, and a read whose core reset starts within 
 before ``reg_ack`` may return either the value before the reset or the reset
 state (the order is free). ``reg_ack`` can still rise in the first two
 ``reg_clk`` cycles of a core reset, for an access that the core did before
-it, because the acknowledge was already in the synchronizer; such a write is
-done again after the reset all the same.
+it, because the acknowledge was already in the synchronizer. A write
+acknowledged before ``core_rst_n`` falls is undone by the reset, and one
+acknowledged one ``core_clk`` cycle or more after the fall is done again
+after it. In between, either may happen.
 
 A register reset takes effect and ends in the same way in ``reg_clk``
 cycles. From then until two cycles after it ends, ``reg_ack``, ``reg_rdata``,

@@ -361,9 +361,10 @@ empty slot behind an earlier pick up to F4. A burst that starts at a fault
 therefore keeps its first poisoned beat in the beat register until F7,
 and the picks of F5 and F6 close every hole behind it. With a credit held
 the first poisoned response leaves in F8, well inside F0+24, and the burst
-has no gap. A fault during a running burst adds no wait. Received traffic
-waits some six cycles longer per fault than before, which the interface
-states.
+has no gap. A fault during a running burst adds no wait where the burst
+still sends up to F3 of the fault (interface, "Orphans and poison").
+Received traffic waits some six cycles longer per fault than before, which
+the interface states.
 
 The walk keeps its place as a lap number and the index of its last pick.
 Each cycle it searches that lap above the last pick and, in parallel, the
