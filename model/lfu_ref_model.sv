@@ -1366,7 +1366,7 @@ package lfu_ref_pkg;
         burst_first[c] = now;
       burst_last[c] = now;
       burst_count[c]++;
-      if (orphan_count(c) == 0)
+      if (marked_orphans(c, now + 1) == 0)
         close_burst(c);
     endfunction
 
@@ -1389,10 +1389,11 @@ package lfu_ref_pkg;
       return count;
     endfunction
 
-    // Orphans that the gap rule counts by cycle t. The model takes a fault's
-    // orphans at F0-1. They join a running burst without a gap only where it
-    // still sends up to F3 of that fault, so they count from F4 (interface,
-    // "Orphans and poison").
+    // Orphans that the gap rule and the burst count by cycle t. The model
+    // takes a fault's orphans at F0-1. They join a running burst without a
+    // gap only where it still sends up to F3 of that fault, so they count
+    // from F4, and a burst whose last poisoned response leaves earlier ends
+    // there (interface, "Orphans and poison").
     function int marked_orphans(int c, longint t);
       int count;
       count = 0;
