@@ -137,3 +137,7 @@ own-15,2026-12-28,9ea83c7,own checks by make own-checks on final-11 (seventh pas
 signoff-13,2026-12-28,9ea83c7,"signoff run signoff/lfu.toml -j 12 --record on final-11, started by a dry run of make signoff whose output went through a pipe that closed after 20 lines",,,,,,,,"ran 180 min and ended without a report, a verdict or runs/signoff.csv; no result; timing audits ran one at a time on one core (shift SS 62 min, func SS 60 min)"
 ci-local-10,2026-12-28,b6a3c65,"bash .ci/run in a clean clone with an empty HOME",,,,,,,,"4 of 4 pass in 1213 s: function 601 s beside flow 1042 s, early 164 s, floorplan 7 s; beside signoff-14, at nice 10"
 signoff-14,2026-12-28,b6a3c65,"make signoff SIGNOFF_ARGS=--record on final-11 (own checks, then signoff run signoff/lfu.toml -j 12 --record)",+8.3,0,+3.2,,0,21327,141130,"SIGNOFF FAIL: 27 pass; goals fails on bench_min_poison_per_cycle 0.667 against at least 1 (directed run, the case-7 burst that pauses before a later fault's orphans); frozen antenna rebuilt levels faults record N/A; own checks all pass; 215.5 mW; wire 1.52e6 um; mutant survivors 17 19 26 96 109; wrote runs/signoff.csv"
+bench-4,2026-12-28,14bef59,"make bench's checks (signoff run --only lock,design,bench) in a clean clone, with the poison burst closed where no orphan counts at the next cycle",,,,,,,,"design and bench pass (16 of 16), lock not applicable in the clone; poison_per_cycle 1.000 in all seven runs that report it; the directed run's burst meets fault has channels 0 to 5 with 1 to 6 orphans left at the second F0"
+bench-gap-1,2026-12-28,14bef59 with lfu_poison skipping every other cycle of a burst (outside the repository),"the same checks on a bad input for the burst measure",,,,,,,,"bench FAILS 9 of 12 runs on the gap rule (directed: poisoned responses paused with orphans 6 left and 31 credits held at cycle 846); poison_per_cycle 0.504 to 0.524 in the six runs that report it"
+bench-5,2026-12-28,14bef59 with the first beat order case,"make bench's checks (signoff run --only lock,design,bench) with the first beat order case in directed",,,,,,,,"lock design bench pass (16 of 16), every one of the twelve runs BENCH PASS; directed 83127 core cycles, 0 errors (76962 before the case)"
+bench-old-3,2026-12-28,aa56f6f with rtl/ of d72005d,"the same checks on the RTL of d72005d",,,,,,,,"bench FAILS on directed only, 7 errors: in the 7 of 11 first beat order cases whose first adapter credit comes at F0+1, channel 3 or 4 sends its first replayed beat at F0+4 ahead of channel 1 (F0+6 to F0+16); the other eleven runs pass"

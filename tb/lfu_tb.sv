@@ -4580,6 +4580,99 @@ module lfu_tb;
     cycles(200);
   endtask
 
+  // Module 1 faults with its F0 in cycle n, module second in n+1 and, where
+  // third is not negative, module third in n+2. Each moves its channel to
+  // module 0, which holds no adapter credit from n-1 on. Its adapter gives
+  // one in cycles n+early and n+late only (none where below -1) until n+9,
+  // and in a quarter of the cycles after that. Channel 1 has the oldest F0
+  // and its bus partner stays, so its first beat must leave ahead of the
+  // others. The model leaves first beat order unchecked on a module short
+  // of adapter credit, so the case checks it here.
+  task automatic case_first_beat_order(int second, int third, int early, int late);
+    longint f0;
+    longint count;
+    longint last_credit;
+    longint given[$];
+    int moved[$];
+    string seen;
+    string wanted;
+    string figures;
+    fab_send_pct[0] = 0;
+    tx_credit_pct[0] = 100;
+    cycles(20);
+    tx_credit_budget[0] = 0;
+    cycles(10);
+    count = model.credit_count(0);
+    if (count > 0)
+      send_filler(0, int'(count));
+    cycles(20);
+    if (model.credit_count(0) != 0 || model.tx_next[0] != model.tx_taken[0])
+      fail($sformatf("bench: module 0 holds %0d adapter credits before the faults, expected none", model.credit_count(0)));
+
+    // Faults in consecutive cycles, and the credits
+    moved = '{1, second};
+    if (third >= 0)
+      moved.push_back(third);
+    foreach (moved[i])
+      ack_hold[moved[i]] = 1;
+    cycles(8);
+    last_credit = tx_credit_cycle[0];
+    for (int i = 0; i <= 9; i++) begin
+      if (i < moved.size())
+        link_drop_request = 6'(1 << moved[i]);
+      tx_credit_budget[0] = (early >= -1 && i == early + 1) || (late >= -1 && i == late + 1) ? 1 : 0;
+      cycles(1);
+      if (tx_credit_cycle[0] != last_credit) begin
+        last_credit = tx_credit_cycle[0];
+        given.push_back(last_credit);
+      end
+    end
+    tx_credit_budget[0] = -1;
+    tx_credit_pct[0] = 25;
+
+    // Bench preconditions
+    f0 = model.fault_f0[1];
+    foreach (moved[i])
+      if (model.fault_f0[moved[i]] != f0 + i)
+        fail($sformatf("bench: F0 of module %0d at %s, expected %s", moved[i], at_f0(int'(model.fault_f0[moved[i]] - f0)),
+                       at_f0(i)));
+    seen = "";
+    foreach (given[i])
+      seen = {seen, " ", at_f0(int'(given[i] - f0))};
+    wanted = "";
+    if (early >= -1)
+      wanted = {wanted, " ", at_f0(early)};
+    if (late >= -1)
+      wanted = {wanted, " ", at_f0(late)};
+    if (seen != wanted)
+      fail($sformatf("bench: module 0's adapter credits given at%s, expected at%s", seen, wanted));
+
+    // First beats on module 0
+    cycles(150);
+    figures = "";
+    foreach (moved[i]) begin
+      if (model.carrier[moved[i]] != 0)
+        fail($sformatf("bench: channel %0d on module %0d after the faults, expected 0", moved[i], model.carrier[moved[i]]));
+      if (model.replay_first_beat[moved[i]] >= model.moved_f0[moved[i]])
+        figures = {figures, $sformatf(" %0d:%0d", moved[i], model.replay_first_beat[moved[i]] - f0)};
+      else
+        fail($sformatf("first beat order: channel %0d has sent no first beat on module 0 150 cycles after its F0", moved[i]));
+    end
+    $display("first beat order: modules %s fault in F0 to %s, adapter credits at%s, first beats (channel:cycles after F0)%s",
+             third >= 0 ? $sformatf("1, %0d and %0d", second, third) : $sformatf("1 and %0d", second),
+             at_f0(moved.size() - 1), seen, figures);
+    for (int i = 1; i < moved.size(); i++)
+      if (model.replay_first_beat[1] >= model.moved_f0[1] && model.replay_first_beat[moved[i]] >= model.moved_f0[moved[i]]
+          && model.replay_first_beat[moved[i]] < model.replay_first_beat[1])
+        fail($sformatf("first beat order: first replayed beat of channel %0d (moved at %s) on module 0 at %s, ahead of channel 1 (moved at F0) at %s",
+                       moved[i], at_f0(i), at_f0(int'(model.replay_first_beat[moved[i]] - f0)),
+                       at_f0(int'(model.replay_first_beat[1] - f0))));
+    tx_credit_pct[0] = 100;
+    fab_send_pct[0] = 100;
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
   // The other five modules fault onto module 1 and are re-armed, so module 1
   // carries all six channels, and every flit then retires. Module 1 stops
   // acknowledging, channels 0 to 4 each send beat 0 of a new flit on it, and
@@ -4952,6 +5045,8 @@ module lfu_tb;
 
   task automatic port_transmit_cases();
     string answers;
+    int credit_early[5] = '{1, 1, 1, 0, 2};
+    int credit_late[5] = '{-2, 2, 3, 3, 3};
     traffic_defaults();
     model.fab_out_credit_full = 0;
     restart_unit(5);
@@ -4962,6 +5057,16 @@ module lfu_tb;
       restart_unit(5);
       case_consecutive_targets(0, given);
     end
+
+    // Credit placements around F0+1 and F0+3
+    for (int second = 3; second <= 4; second++)
+      foreach (credit_early[i]) begin
+        restart_unit(5);
+        case_first_beat_order(second, 5, credit_early[i], credit_late[i]);
+      end
+    restart_unit(5);
+    case_first_beat_order(3, -1, 1, 3);
+
     restart_unit(5);
     case_six_last_in_f0();
     traffic_defaults();
