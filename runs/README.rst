@@ -1,7 +1,7 @@
 Runs
 ====
 
-The block went through layout in seven passes. Each record beside this
+The block has been laid out in seven passes, and an eighth is under way. Each record beside this
 table covers the runs that decided something, failed ones included, in
 the order they were made:
 
@@ -33,6 +33,8 @@ Record                    What it holds
                           (signoff-11), both SIGNOFF PASS
 ``seventh_pass.rst``      nine repairs at the ports after the sixth pass, their bench cases
                           and the seventh pass's layout of the repaired RTL
+``eighth_pass.rst``       the order of first beats after a dropped F0 grant, the poison rate
+                          measured per burst, and the eighth pass's layout
 ========================= ===================================================================
 
 Run table

@@ -141,3 +141,7 @@ bench-4,2026-12-28,14bef59,"make bench's checks (signoff run --only lock,design,
 bench-gap-1,2026-12-28,14bef59 with lfu_poison skipping every other cycle of a burst (outside the repository),"the same checks on a bad input for the burst measure",,,,,,,,"bench FAILS 9 of 12 runs on the gap rule (directed: poisoned responses paused with orphans 6 left and 31 credits held at cycle 846); poison_per_cycle 0.504 to 0.524 in the six runs that report it"
 bench-5,2026-12-28,14bef59 with the first beat order case,"make bench's checks (signoff run --only lock,design,bench) with the first beat order case in directed",,,,,,,,"lock design bench pass (16 of 16), every one of the twelve runs BENCH PASS; directed 83127 core cycles, 0 errors (76962 before the case)"
 bench-old-3,2026-12-28,aa56f6f with rtl/ of d72005d,"the same checks on the RTL of d72005d",,,,,,,,"bench FAILS on directed only, 7 errors: in the 7 of 11 first beat order cases whose first adapter credit comes at F0+1, channel 3 or 4 sends its first replayed beat at F0+4 ahead of channel 1 (F0+6 to F0+16); the other eleven runs pass"
+fn-8,2026-12-28,84b5afe,"function checks (signoff run --only lock,design,bench,coverage,mutants -j 6) in a clean clone with the lock folder beside it",,,,,,,,"all five pass: lock judged; bench 16 of 16; coverage 99.5% lines 99.2% branches; mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); poison_per_cycle 1"
+synth-8,2026-12-28,84b5afe,synthesis (eighth pass),+50.0,0,-15.7,,,17916,141501,"127871 logic cells (+40 on the seventh pass); worst path into the receive queues' crc_state; RTL as in aa56f6f; record eighth_pass.rst"
+place-9,2026-12-28,84b5afe,detailed placement (eighth pass),-208.1,-112.47,,0,,20698,154173,"floorplan 56.98% starting utilization (own check outline passes, window 55 to 57%); global placement -204.7 ps; utilization 59.4%; congestion route no overflow; worst paths from an egress's credit_in_q through its live grant and the spare buses into other modules' stage_beat_q and adp_tx_data (probe outside the repository); 66.8 min; record eighth_pass.rst"
+cts-9,2026-12-28,84b5afe,clock tree with repair (eighth pass),-23.8,-1.22,+9.6,,,,158859,"31.0 min; tree -255.1 ps before repair; worst endpoints the egress stages and the receive queues' crc_state; record eighth_pass.rst"

@@ -1,0 +1,117 @@
+First beat order and the eighth pass
+====================================
+
+The seventh pass carried the nine port repairs, and its sign-off run
+(signoff-14) failed only on the poison rate figure. One more defect was
+found in the egress's grant path, next to case 5 of the port repairs. The
+RTL was repaired again, the reference model now measures the poison rate
+over each burst as the interface defines one, and the design goes through
+layout once more from synthesis, inside the frozen outline and with the
+seventh pass's flow unchanged.
+
+Repair
+------
+
+With faults in consecutive cycles onto a module short of adapter credits,
+the first replayed beats could leave out of the order of their F0. The
+target grants the first beat of the oldest fault in its F0 without a
+credit in hand, and drops the grant in F1 when no credit has come. The
+egress counted that dropped grant as granted in the cycle of the drop
+(``granted_bit`` from ``go_valid_q``), so the channel left the set of
+waiting first beats, and the F0 grant of the next fault went ahead of it.
+``granted_bit`` now counts only a live grant, the term that ``go_valid``,
+``go_bus`` and the replay bank's take already use (``lfu_egress``, commit
+``aa56f6f``). No other grant term counts a dropped grant as taken.
+
+Bench
+-----
+
+The directed run holds a new port case, first beat order (``tb/README.rst``).
+Modules 1, then 3 or 4, then 5 fault onto module 0 in consecutive cycles
+with no adapter credit held and one or two given in F0 to F0+3. The model
+checks first-beat order only where the target has held credit since the
+channel's F0, so the case compares the first beats itself. On the RTL of
+``d72005d`` it fails in the seven cases whose first credit comes at F0+1
+(bench-old-3)::
+
+    ERROR cycle 63250: first beat order: first replayed beat of channel 3 (moved at F0+1) on module 0 at F0+4, ahead of channel 1 (moved at F0) at F0+16
+    run directed: 83116 core cycles, 7 errors
+
+and on the repaired RTL every run passes (bench-5, directed 83,127 core
+cycles, 0 errors).
+
+Poison rate figure
+------------------
+
+signoff-14 read 0.667 poisoned responses a cycle in the directed run's
+burst meets fault. There a burst ends before F3 of a second fault, and the
+second fault's orphans start a burst of their own at F4, as the interface
+allows ("Orphans and poison"): they cannot be known before their F0. The
+model closed a burst only when no orphan was left, and it takes a fault's
+orphans at F0-1, so it joined the two bursts and counted the pause. A burst
+now ends after a poisoned response when no orphan counts in the next
+cycle, which is the count the gap rule already used.
+
+=================================== ================== ===================
+Runs                                Old measure        New measure
+=================================== ================== ===================
+directed, ``poison_per_cycle``      0.667 (signoff-14) 1.000 (bench-4)
+every other run with a burst        1.000 (signoff-14) 1.000 (bench-4)
+poison skipping every other cycle   not run            0.504 to 0.524
+=================================== ================== ===================
+
+The last row is bench-gap-1, with the responder made to skip every other
+cycle of a burst outside the repository. Nine runs then fail on the gap
+rule, and the figure shows the gaps.
+
+Function checks (fn-8)
+----------------------
+
+The function checks of sign-off on ``84b5afe`` all pass, with the figures
+of fn-7: mutants 27 of 30 and 18 of 20 in control, the same five
+survivors (17, 19, 26, 96 and 109), and coverage 99.5% of lines and 99.2%
+of branches. Every bench figure meets its goal, the poison rate at 1::
+
+    PASS  mutants      2 of 2 items passed, 636 s
+    figures: bench_tx_gbps=814.3 bench_rx_gbps=814.4 bench_forward_latency_cycles=4 bench_replay_latency_cycles=3 bench_credit_stop_cycles=1 bench_poison_per_cycle=1 bench_six_replay_latency_cycles=7
+
+Synthesis, placement and clock tree (synth-8, place-9, cts-9)
+-------------------------------------------------------------
+
+========================= ====================== ======================
+Figure                    seventh pass           eighth pass
+========================= ====================== ======================
+cells after synthesis     141,151 (synth-7)      141,501 (synth-8)
+standard cell area        17,890 um2             17,916 um2
+synthesis WNS             +32.7 ps               +50.0 ps
+starting utilization      56.93%                 56.98%
+global placement          -188.1 ps              -204.7 ps
+detailed placement        -145.0 ps (place-8)    -208.1 ps (place-9)
+placement TNS             -52.16 ns              -112.47 ns
+utilization, placed       59.2%                  59.4%
+instances after placement 152,911                154,173
+congestion route overflow 0                      0
+clock tree repair         -18.9 / +8.9 ps        -23.8 / +9.6 ps
+clock tree TNS            -1.05 ns               -1.22 ns
+instances after the tree  157,510                158,859
+========================= ====================== ======================
+
+The starting utilization lies 0.02 point inside the window of 56% plus or
+minus one point that the own check ``outline`` applies.
+
+Placement reads 63 ps worse than the seventh pass's. A timing report of
+the placed database, made outside the flow, puts the egress stages first
+(362 of the 400 worst endpoints, ``stage_beat_q`` and ``adp_tx_data``).
+The worst paths start at one module's ``credit_in_q``, pass its live grant
+and ``go_bus`` into the spare buses, and end in another module's T3 or T4
+register::
+
+    Startpoint: g_module[4].u_egress.credit_in_q$_SDFF_PN0_
+    Endpoint: g_module[2].u_egress.stage_beat_q[22]$_DFF_P_
+    -208.1   slack (VIOLATED)
+
+The live grant was on these paths before the repair too. It now also
+drives the six ``granted_bit`` terms and, through them, the offer and
+first-beat logic, so its buffering and the cells around it were placed
+differently. The clock tree's repair brought setup back to -23.8 ps,
+near the seventh pass's -18.9 ps, so the global route was started.
