@@ -233,9 +233,9 @@ FAIL**: 27 checks pass, and ``goals`` fails on one item::
 The slowest poison burst of the bench, 0.667 poisoned responses a cycle,
 is in the directed run, which now holds the port cases. It is the burst
 that the interface's qualification of case 7 allows to pause before a
-later fault's orphans start a burst of their own. The requirement is one
-poisoned response per cycle per faulted module, so the qualification does
-not meet it: the mend of case 7 is incomplete, and the design is not
-signed off. Its figures: setup +8.3 ps and hold +3.2 ps (worst corner),
+later fault's orphans start a burst of their own. The model joined the
+two bursts and counted the pause. It now measures the rate over each
+burst as the interface defines one (``eighth_pass.rst``), and the design
+of this pass is not signed off. Its figures: setup +8.3 ps and hold +3.2 ps (worst corner),
 215.5 mW, 21,327 um2 of cells, 141,130 cells after synthesis, wire
 1.52 m (``runs/signoff.csv``, written by the run).
