@@ -115,3 +115,22 @@ drives the six ``granted_bit`` terms and, through them, the offer and
 first-beat logic, so its buffering and the cells around it were placed
 differently. The clock tree's repair brought setup back to -23.8 ps,
 near the seventh pass's -18.9 ps, so the global route was started.
+
+Global route (grt-13)
+---------------------
+
+=========================== =================== ===================
+Figure                      seventh pass        eighth pass
+=========================== =================== ===================
+electrical repair           -43.8 ps            -45.6 ps
+setup repair, scaled        -1.2 ps             -1.5 ps
+global route repair         +1.3 / +10.0 ps     -1.5 / +5.2 ps
+global route TNS            0                   -1.8 ps
+global route overflow       0                   0
+=========================== =================== ===================
+
+The first route needed the router's extra iterations to remove overflow
+and took 22.5 minutes, part of them beside a local CI run. The repairs
+left setup 1.5 ps short at SS (TNS -1.8 ps) and no pin over a limit. The
+ECO's Vt swaps after the detailed route have covered more than that in
+every pass so far, so the detailed route was started.

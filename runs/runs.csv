@@ -145,3 +145,5 @@ fn-8,2026-12-28,84b5afe,"function checks (signoff run --only lock,design,bench,c
 synth-8,2026-12-28,84b5afe,synthesis (eighth pass),+50.0,0,-15.7,,,17916,141501,"127871 logic cells (+40 on the seventh pass); worst path into the receive queues' crc_state; RTL as in aa56f6f; record eighth_pass.rst"
 place-9,2026-12-28,84b5afe,detailed placement (eighth pass),-208.1,-112.47,,0,,20698,154173,"floorplan 56.98% starting utilization (own check outline passes, window 55 to 57%); global placement -204.7 ps; utilization 59.4%; congestion route no overflow; worst paths from an egress's credit_in_q through its live grant and the spare buses into other modules' stage_beat_q and adp_tx_data (probe outside the repository); 66.8 min; record eighth_pass.rst"
 cts-9,2026-12-28,84b5afe,clock tree with repair (eighth pass),-23.8,-1.22,+9.6,,,,158859,"31.0 min; tree -255.1 ps before repair; worst endpoints the egress stages and the receive queues' crc_state; record eighth_pass.rst"
+ci-local-11,2026-12-28,61abe52,".ci/run in a fresh clone with an empty HOME, at nice 19 beside the eighth pass's global route",,,,,,,,"4 of 4 pass in 1473 s: function 714 s beside flow 1278 s, early 189 s, floorplan 6 s"
+grt-13,2026-12-28,84b5afe,global route with repairs (eighth pass),-1.5,-0.002,+5.2,0,,,,"first route 22.5 min with extra iterations that removed the overflow, partly beside local CI; electrical repair -45.6 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record eighth_pass.rst"
