@@ -134,3 +134,52 @@ and took 22.5 minutes, part of them beside a local CI run. The repairs
 left setup 1.5 ps short at SS (TNS -1.8 ps) and no pin over a limit. The
 ECO's Vt swaps after the detailed route have covered more than that in
 every pass so far, so the detailed route was started.
+
+Detailed route and ECO (route-10, eco-11)
+-----------------------------------------
+
+=========================== =================== ===================
+Figure                      seventh pass        eighth pass
+=========================== =================== ===================
+routed                      -39.2 / -1.0 ps     -67.5 / +2.4 ps
+routed TNS                  -0.54 ns            -6.60 ns
+detailed route              110.0 min, 0 markers 109.3 min, 0 markers
+swaps to SLVT / RVT         1,010 / 240         2,897 / 137
+after the setup rounds      +8.6 ps             -46.4 ps
+clock skew swaps            0                   10
+ECO                         +8.6 / +3.4 ps      -5.4 / +5.7 ps
+ECO TNS                     0                   -15.8 ps
+pins over the slew limit    0                   0
+=========================== =================== ===================
+
+The detailed router started from 66,904 markers and ended with none. On
+the ECO's extraction the routed design reads 28 ps worse than the seventh
+pass's, on the same egress paths as at placement. The Vt swaps stalled at
+-46.4 ps after six rounds, and the clock skew swaps, which the seventh
+pass did not need, moved ten clock buffers and brought setup to -5.4 ps
+when their round limit of ten was reached. Six egress endpoints remain
+under 0 (-5.4 to -1.5 ps), all T3 and T4 registers fed through the spare
+buses::
+
+    g_module[5].u_egress.adp_tx_data[28]$_DFF_P_/D   -5.44 (VIOLATED)
+    g_module[4].u_egress.select_q[0]$_SDFFE_PP0P_/D  -2.83 (VIOLATED)
+    g_module[0].u_egress.stage_beat_q[14]$_DFF_P_/D  -2.29 (VIOLATED)
+    g_module[1].u_egress.stage_beat_q[14]$_DFF_P_/D  -2.17 (VIOLATED)
+    g_module[3].u_egress.adp_tx_data[14]$_DFF_P_/D   -1.58 (VIOLATED)
+    g_module[2].u_egress.stage_beat_q[22]$_DFF_P_/D  -1.50 (VIOLATED)
+
+ECO route with setup repair (eco_route-11, eco_route-12)
+---------------------------------------------------------
+
+The ECO route repaired only pins over a limit and outputs short of the
+views' budget, so it gains a setup step for misses that the swaps leave.
+The resizer's ``repair_timing`` stopped at once with RSZ-0074 on a
+replay bank's ``replaying`` net, whose global route did not reach all its
+pins (eco_route-11). The step now tries the data cells on the worst paths
+to the ten worst endpoints under the 10 ps margin one drive strength up,
+one at a time on the extraction, and keeps the best of each round while
+hold keeps its floor, as the clock skew rounds of the ECO do. The larger
+cells are then legalized with every other cell locked, and their nets are
+routed again incrementally. The outputs' check also now reads the paths
+to the outputs alone, since with an internal miss the worst slack of the
+design had read as an output short of its budget.

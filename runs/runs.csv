@@ -147,3 +147,6 @@ place-9,2026-12-28,84b5afe,detailed placement (eighth pass),-208.1,-112.47,,0,,2
 cts-9,2026-12-28,84b5afe,clock tree with repair (eighth pass),-23.8,-1.22,+9.6,,,,158859,"31.0 min; tree -255.1 ps before repair; worst endpoints the egress stages and the receive queues' crc_state; record eighth_pass.rst"
 ci-local-11,2026-12-28,61abe52,".ci/run in a fresh clone with an empty HOME, at nice 19 beside the eighth pass's global route",,,,,,,,"4 of 4 pass in 1473 s: function 714 s beside flow 1278 s, early 189 s, floorplan 6 s"
 grt-13,2026-12-28,84b5afe,global route with repairs (eighth pass),-1.5,-0.002,+5.2,0,,,,"first route 22.5 min with extra iterations that removed the overflow, partly beside local CI; electrical repair -45.6 ps; setup repair -1.5 ps on the capacitance x1.085; no pin over a limit; record eighth_pass.rst"
+route-10,2026-12-28,84b5afe,detailed route (eighth pass),-67.5,-6.60,+2.4,,0,,,"109.3 min at 12 threads, peak 30.0 GB; 66904 markers after the first pass, 0 at the end; timing on the ECO's extraction; record eighth_pass.rst"
+eco-11,2026-12-28,84b5afe,timing ECO by Vt swaps (eighth pass),-5.4,-0.016,+5.7,,,,,"2897 toward SLVT 137 toward RVT; setup rounds stalled at -46.4 ps; ten clock skew swaps took it to -5.4 ps (round limit 10); 0 slew pins; port registers within 20.1 ps of their mean; six egress endpoints under 0; 39.1 min; record eighth_pass.rst"
+eco_route-11,2026-12-28,84b5afe with the ECO route repairing setup by repair_timing,ECO route (eighth pass),,,,,,,,"stopped by RSZ-0074 in repair_timing (no global route to every pin of a replay bank's replaying net) after 4.2 min; nothing written"

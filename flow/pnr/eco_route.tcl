@@ -1,6 +1,6 @@
 # ECO on the routed database: buffers and sizes where routed wires left a
-# pin over a Liberty limit or an output short of the views' budget, routed
-# incrementally
+# pin over a Liberty limit, an output short of the views' budget or a setup
+# miss after the swaps, routed incrementally
 set start_time [clock seconds]
 set_thread_count $::env(PNR_THREADS)
 suppress_message STA 1111
@@ -61,14 +61,27 @@ proc port_budgets { extra } {
   set_output_delay {*}$::core_outside -max [expr {470 + $extra}] $::fabric_outputs
   set_output_delay {*}$::core_outside -max [expr {330 + $extra}] $::adapter_outputs
 }
+proc output_slack {} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scene slow -to [all_outputs] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
 port_budgets $port_margin
-set outputs_short [expr {[sta::worst_slack -scene slow -max] < 0}]
+set outputs_short [expr {[output_slack] < 0}]
 port_budgets 0
 record [format "outputs with %.0f ps more outside delay: setup WNS %s" $port_margin \
   [expr {$outputs_short ? "under 0, to repair" : "0 or over"}]]
 
-if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 && !$outputs_short } {
-  record "no pin over a limit and no output short of the views' budget, database unchanged"
+# Setup misses that the swaps left
+set setup_short [expr {[sta::worst_slack -scene slow -max] < 0}]
+record [format "setup WNS %.1f ps at SS after the swaps: %s" [sta::worst_slack -scene slow -max] \
+  [expr {$setup_short ? "under 0, to repair" : "0 or over"}]]
+
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 && !$outputs_short
+     && !$setup_short } {
+  record "no pin over a limit, no output short of the views' budget and no setup miss, database unchanged"
   write_db $::env(PNR_DIR)/eco_route.odb
   close $report
   exit
@@ -96,6 +109,121 @@ if { $outputs_short } {
   port_budgets 0
   record_checks "outputs repaired"
 }
+
+# Setup misses after the swaps
+# The resizer's setup repair stops here with RSZ-0074 on nets that the
+# global routes do not reach in full (eighth pass). So each round tries the
+# data cells on the worst paths to the ten worst endpoints under the margin
+# one drive strength up, one at a time on the extraction, and keeps the
+# best while hold keeps its floor. The larger cells are legalized and their
+# nets routed again below.
+proc cell_sizes {} {
+  set sizes [dict create]
+  foreach lib [$::db getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $name -> base size vt] } {
+        continue
+      }
+      set usable 1
+      foreach pattern $::env(PNR_DONT_USE) {
+        if { [string match $pattern $name] } {
+          set usable 0
+        }
+      }
+      if { $usable } {
+        dict lappend sizes "$base $vt" [list $size $master]
+      }
+    }
+  }
+  return $sizes
+}
+
+proc next_size { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $name -> base size vt]
+       || ![dict exists $::sizes "$base $vt"] } {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach entry [dict get $::sizes "$base $vt"] {
+    lassign $entry other master
+    if { $other > $size && ($best eq "NULL" || $other < $best_size) } {
+      set best $master
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc data_cell { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [regexp {^(ICG|DLL|DHL|DFF|SDF)} [$master getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set db [ord::get_db]
+set sizes [cell_sizes]
+set upsized 0
+for {set round 1} {$setup_short && $round <= 20
+     && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+                  -slack_max $::env(PNR_SETUP_MARGIN) -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst ne "NULL" && [lsearch -exact $candidates $inst] < 0 && [data_cell $inst] } {
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set base_setup [sta::worst_slack -scene slow -max]
+  set base_tns [sta::total_negative_slack -scene slow -max]
+  set hold_floor [expr {min([sta::worst_slack -scene fast -min], $::env(PNR_HOLD_MARGIN))}]
+  set best NULL
+  set best_key [list $base_setup $base_tns]
+  foreach inst $candidates {
+    set old [$inst getMaster]
+    set master [next_size $inst]
+    if { $master eq "NULL" } {
+      continue
+    }
+    $inst swapMaster $master
+    set setup [sta::worst_slack -scene slow -max]
+    set tns [sta::total_negative_slack -scene slow -max]
+    set hold [sta::worst_slack -scene fast -min]
+    if { $hold >= $hold_floor && ($setup > [lindex $best_key 0] + 0.05
+         || ($setup >= [lindex $best_key 0] - 0.05 && $tns > [lindex $best_key 1] + 0.05)) } {
+      set best [list $inst $master]
+      set best_key [list $setup $tns]
+    }
+    $inst swapMaster $old
+  }
+  if { $best eq "NULL" } {
+    record "setup round $round: [llength $candidates] cells tried, none improves setup within the hold floor"
+    break
+  }
+  lassign $best inst master
+  record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [llength $candidates] tried"
+  $inst swapMaster $master
+  incr upsized
+  record_checks "setup round $round"
+}
+record "$upsized cells one drive strength up for setup"
 
 # Nets with pins over the slew limit on the extraction
 # repair_design times the global route's estimate, on which these pins may

@@ -70,9 +70,13 @@ after the seventh pass, so its layout no longer matches main.
 The eighth pass lays out main's RTL from synthesis with the seventh
 pass's flow, inside the frozen outline (`runs/eighth_pass.rst`).
 Synthesis gives 141,501 cells (synth-8), the floorplan 56.98% starting
-utilization, placement -208.1 ps (place-9) and the clock tree -23.8 ps
-after its repair (cts-9). The global route, detailed route, ECO stages,
-views and sign-off follow. `doc/integration.rst` gives the seventh pass's
+utilization, placement -208.1 ps (place-9) with the egress's live grant
+on the worst paths, the clock tree -23.8 ps after its repair (cts-9) and
+the global route -1.5 ps (grt-13). The detailed route ends with no marker
+(route-10), and the ECO's swaps leave setup at -5.4 ps on six egress
+endpoints (eco-11). The ECO route now repairs such misses by sizing;
+its run (eco_route-12), the hold ECO, the views and sign-off follow.
+`doc/integration.rst` gives the seventh pass's
 clock insertion delays, views-check slacks (views-10) and scan chains
 (own-15), and still the sixth pass's block timing and IR drop;
 `doc/rebank_memo.rst` still gives the sixth pass's figures. Release 1.1
