@@ -138,19 +138,19 @@ every pass so far, so the detailed route was started.
 Detailed route and ECO (route-10, eco-11)
 -----------------------------------------
 
-=========================== =================== ===================
-Figure                      seventh pass        eighth pass
-=========================== =================== ===================
-routed                      -39.2 / -1.0 ps     -67.5 / +2.4 ps
-routed TNS                  -0.54 ns            -6.60 ns
-detailed route              110.0 min, 0 markers 109.3 min, 0 markers
-swaps to SLVT / RVT         1,010 / 240         2,897 / 137
-after the setup rounds      +8.6 ps             -46.4 ps
-clock skew swaps            0                   10
-ECO                         +8.6 / +3.4 ps      -5.4 / +5.7 ps
-ECO TNS                     0                   -15.8 ps
-pins over the slew limit    0                   0
-=========================== =================== ===================
+============================ ==================== ====================
+Figure                       seventh pass         eighth pass
+============================ ==================== ====================
+routed                       -39.2 / -1.0 ps      -67.5 / +2.4 ps
+routed TNS                   -0.54 ns             -6.60 ns
+detailed route               110.0 min, 0 markers 109.3 min, 0 markers
+swaps to SLVT / RVT          1,010 / 240          2,897 / 137
+after the setup rounds       +8.6 ps              -46.4 ps
+clock skew swaps             0                    10
+ECO                          +8.6 / +3.4 ps       -5.4 / +5.7 ps
+ECO TNS                      0                    -15.8 ps
+pins over the slew limit     0                    0
+============================ ==================== ====================
 
 The detailed router started from 66,904 markers and ended with none. On
 the ECO's extraction the routed design reads 28 ps worse than the seventh
