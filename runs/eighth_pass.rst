@@ -168,8 +168,8 @@ buses::
     g_module[3].u_egress.adp_tx_data[14]$_DFF_P_/D   -1.58 (VIOLATED)
     g_module[2].u_egress.stage_beat_q[22]$_DFF_P_/D  -1.50 (VIOLATED)
 
-ECO route with setup repair (eco_route-11, eco_route-12)
----------------------------------------------------------
+ECO route with setup repair (eco_route-11 to eco_route-13)
+----------------------------------------------------------
 
 The ECO route repaired only pins over a limit and outputs short of the
 views' budget, so it gains a setup step for misses that the swaps leave.
@@ -183,3 +183,23 @@ cells are then legalized with every other cell locked, and their nets are
 routed again incrementally. The outputs' check also now reads the paths
 to the outputs alone, since with an internal miss the worst slack of the
 design had read as an output short of its budget.
+
+With the data cells alone (eco_route-12) each round tried 104 to 135
+cells in about 3.5 minutes. The first, an ``INVx1`` made ``INVx2``, took
+setup from -5.4 to -3.9 ps, and the next two gained TNS alone, so the run
+was stopped. The worst path has 22 stages from module 4's ``credit_in_q``
+through its live grant, ``go_bus`` and the spare buses into module 5's
+``adp_tx_data``, and its cells are SLVT and mostly large buffers already
+(a ``BUFx24`` on the bus wire takes 104.9 ps). Its launching flop is an
+LVT ``SDFHx1`` with a clock-to-output delay of 69.7 ps. eco_route-13 adds
+the launching and capturing flops of each path as SLVT candidates, a swap
+that keeps the layout and the wires, and takes the five worst endpoints
+instead of ten.
+
+A lasting fix belongs in the RTL. The spare buses could select their beat
+from the registered grant (``go_valid_q``) instead of the live one, if no
+two modules can hold a grant for one bus in the same cycle, since a
+dropped grant then leaves a beat on the bus that no egress takes. The
+adapter credit port register (``credit_in_q``) would then leave every path
+that crosses between modules. That needs a proof or a bench assertion of
+the bus rule and a new layout from synthesis, and has not been tried.

@@ -150,3 +150,4 @@ grt-13,2026-12-28,84b5afe,global route with repairs (eighth pass),-1.5,-0.002,+5
 route-10,2026-12-28,84b5afe,detailed route (eighth pass),-67.5,-6.60,+2.4,,0,,,"109.3 min at 12 threads, peak 30.0 GB; 66904 markers after the first pass, 0 at the end; timing on the ECO's extraction; record eighth_pass.rst"
 eco-11,2026-12-28,84b5afe,timing ECO by Vt swaps (eighth pass),-5.4,-0.016,+5.7,,,,,"2897 toward SLVT 137 toward RVT; setup rounds stalled at -46.4 ps; ten clock skew swaps took it to -5.4 ps (round limit 10); 0 slew pins; port registers within 20.1 ps of their mean; six egress endpoints under 0; 39.1 min; record eighth_pass.rst"
 eco_route-11,2026-12-28,84b5afe with the ECO route repairing setup by repair_timing,ECO route (eighth pass),,,,,,,,"stopped by RSZ-0074 in repair_timing (no global route to every pin of a replay bank's replaying net) after 4.2 min; nothing written"
+eco_route-12,2026-12-28,c3152d8,ECO route with setup sizing (eighth pass),-3.9,,+5.7,,,,,"stopped by hand after three rounds of about 3.5 min (104 to 135 cells tried each): an INVx1 to INVx2 took setup from -5.4 to -3.9 ps, two buffers gained TNS alone; the worst path runs 22 stages from module 4's credit_in_q through the spare buses into module 5's adp_tx_data, already SLVT and large; nothing written"

@@ -112,11 +112,12 @@ if { $outputs_short } {
 
 # Setup misses after the swaps
 # The resizer's setup repair stops here with RSZ-0074 on nets that the
-# global routes do not reach in full (eighth pass). So each round tries the
-# data cells on the worst paths to the ten worst endpoints under the margin
-# one drive strength up, one at a time on the extraction, and keeps the
-# best while hold keeps its floor. The larger cells are legalized and their
-# nets routed again below.
+# global routes do not reach in full (eighth pass). So each round tries, one
+# at a time on the extraction, the data cells on the worst paths to the
+# five worst endpoints under the margin one drive strength up, and the
+# paths' launching and capturing flops as SLVT, and keeps the best while
+# hold keeps its floor. A flop's flavour keeps its layout and wires. The
+# larger cells are legalized and their nets routed again below.
 proc cell_sizes {} {
   set sizes [dict create]
   foreach lib [$::db getLibs] {
@@ -171,22 +172,35 @@ proc data_cell { inst } {
   return 1
 }
 
+proc fast_flop { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^((DFF|SDF)[A-Za-z0-9]+_ASAP7_75t_)(L|R)$} $name -> stem] } {
+    return NULL
+  }
+  return [$::db findMaster ${stem}SL]
+}
+
 set db [ord::get_db]
 set sizes [cell_sizes]
 set upsized 0
+set flops 0
 for {set round 1} {$setup_short && $round <= 20
      && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
                   -slack_max $::env(PNR_SETUP_MARGIN) -sort_by_slack] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] ne "output" } {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if { $inst eq "NULL" || [dict exists $candidates $inst] } {
         continue
       }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if { $inst ne "NULL" && [lsearch -exact $candidates $inst] < 0 && [data_cell $inst] } {
-        lappend candidates $inst
+      if { [data_cell $inst] } {
+        set master [next_size $inst]
+      } else {
+        set master [fast_flop $inst]
+      }
+      if { $master ne "NULL" } {
+        dict set candidates $inst $master
       }
     }
   }
@@ -196,12 +210,8 @@ for {set round 1} {$setup_short && $round <= 20
   set hold_floor [expr {min([sta::worst_slack -scene fast -min], $::env(PNR_HOLD_MARGIN))}]
   set best NULL
   set best_key [list $base_setup $base_tns]
-  foreach inst $candidates {
+  dict for {inst master} $candidates {
     set old [$inst getMaster]
-    set master [next_size $inst]
-    if { $master eq "NULL" } {
-      continue
-    }
     $inst swapMaster $master
     set setup [sta::worst_slack -scene slow -max]
     set tns [sta::total_negative_slack -scene slow -max]
@@ -214,16 +224,21 @@ for {set round 1} {$setup_short && $round <= 20
     $inst swapMaster $old
   }
   if { $best eq "NULL" } {
-    record "setup round $round: [llength $candidates] cells tried, none improves setup within the hold floor"
+    record "setup round $round: [dict size $candidates] cells tried, none improves setup within the hold floor"
     break
   }
   lassign $best inst master
-  record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [llength $candidates] tried"
+  record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [dict size $candidates] tried"
+  if { [data_cell $inst] } {
+    incr upsized
+  } else {
+    dict set masters $inst [$master getName]
+    incr flops
+  }
   $inst swapMaster $master
-  incr upsized
   record_checks "setup round $round"
 }
-record "$upsized cells one drive strength up for setup"
+record "$upsized cells one drive strength up and $flops flops to SLVT for setup"
 
 # Nets with pins over the slew limit on the extraction
 # repair_design times the global route's estimate, on which these pins may

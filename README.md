@@ -74,8 +74,14 @@ utilization, placement -208.1 ps (place-9) with the egress's live grant
 on the worst paths, the clock tree -23.8 ps after its repair (cts-9) and
 the global route -1.5 ps (grt-13). The detailed route ends with no marker
 (route-10), and the ECO's swaps leave setup at -5.4 ps on six egress
-endpoints (eco-11). The ECO route now repairs such misses by sizing;
-its run (eco_route-12), the hold ECO, the views and sign-off follow.
+endpoints (eco-11). The resizer's repair stops on the routed database
+(RSZ-0074, eco_route-11), so the ECO route now sizes data cells and makes
+launching and capturing flops SLVT on the worst paths itself. Sizing alone
+reached -3.9 ps in three rounds (eco_route-12, stopped). The run with the
+flops (eco_route-13), the hold ECO, the views and sign-off follow. The
+worst paths cross between modules through the spare buses from each
+egress's adapter credit register, and a lasting fix would take that
+register off them in the RTL (`runs/eighth_pass.rst`).
 `doc/integration.rst` gives the seventh pass's
 clock insertion delays, views-check slacks (views-10) and scan chains
 (own-15), and still the sixth pass's block timing and IR drop;
@@ -106,7 +112,12 @@ Weaknesses that the runs show:
   flat top can read hold inside a block a few ps worse. No flat-timing check of the
   block stands in this repository yet.
 * The ECO route relies on rerunning after DRT-1231, a router fault on a net
-  that no change touched (eco_route-9 needed one rerun).
+  that no change touched (eco_route-9 needed one rerun). Its setup step
+  times the cells it sizes on the old extraction, and sign-off's
+  extraction is the first to see their new wires.
+* The egress's live grant feeds the spare buses, so the adapter credit
+  register of one module starts the worst paths into the others (eighth
+  pass: -208.1 ps at placement, -5.4 ps after the ECO's swaps).
 * The hand-off views' check reads outputs about 40 ps stricter than the
   block's constraints, and the ECO route keeps a 50 ps margin for it
   (views-8: worst fabric output +48.3 ps at SS).
