@@ -203,3 +203,13 @@ dropped grant then leaves a beat on the bus that no egress takes. The
 adapter credit port register (``credit_in_q``) would then leave every path
 that crosses between modules. That needs a proof or a bench assertion of
 the bus rule and a new layout from synthesis, and has not been tried.
+
+In eco_route-13 the flops decided it. Seven flops became SLVT, the first
+module 4's ``credit_in_q`` (-5.4 to -2.8 ps), and three data cells went one
+drive strength up. Setup on the extraction rose to +9.9 ps in ten rounds,
+and the eleventh found no gain under the 10 ps margin, with hold unchanged
+at +5.7 ps. Three cells and eight nets were to be routed again. The first
+run stopped in the detailed router with DRT-1231 on a scan enable pin of a
+net that no change touched, as on the sixth pass, and the make rule started
+a second run with that net added. The second run repeats the sizing rounds,
+some 25 minutes, since the stage keeps no list of its swaps between runs.

@@ -77,8 +77,12 @@ the global route -1.5 ps (grt-13). The detailed route ends with no marker
 endpoints (eco-11). The resizer's repair stops on the routed database
 (RSZ-0074, eco_route-11), so the ECO route now sizes data cells and makes
 launching and capturing flops SLVT on the worst paths itself. Sizing alone
-reached -3.9 ps in three rounds (eco_route-12, stopped). The run with the
-flops (eco_route-13), the hold ECO, the views and sign-off follow. The
+reached -3.9 ps in three rounds (eco_route-12, stopped). With the flops,
+seven SLVT flops and three larger cells bring setup to +9.9 ps on the
+extraction before rerouting (eco_route-13). Its first run stopped in the
+detailed router with DRT-1231 on a net it did not touch, and the rerun had
+not ended when these figures were written. The hold ECO, the views and
+sign-off follow. The
 worst paths cross between modules through the spare buses from each
 egress's adapter credit register, and a lasting fix would take that
 register off them in the RTL (`runs/eighth_pass.rst`).
@@ -112,7 +116,8 @@ Weaknesses that the runs show:
   flat top can read hold inside a block a few ps worse. No flat-timing check of the
   block stands in this repository yet.
 * The ECO route relies on rerunning after DRT-1231, a router fault on a net
-  that no change touched (eco_route-9 needed one rerun). Its setup step
+  that no change touched (eco_route-9 and eco_route-13 needed one rerun),
+  and a rerun repeats the setup step's rounds. Its setup step
   times the cells it sizes on the old extraction, and sign-off's
   extraction is the first to see their new wires.
 * The egress's live grant feeds the spare buses, so the adapter credit
