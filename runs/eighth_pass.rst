@@ -213,3 +213,8 @@ run stopped in the detailed router with DRT-1231 on a scan enable pin of a
 net that no change touched, as on the sixth pass, and the make rule started
 a second run with that net added. The second run repeats the sizing rounds,
 some 25 minutes, since the stage keeps no list of its swaps between runs.
+The second run stopped the same way on the scan enable pin of another
+untouched net, and the third had not ended when these figures were
+written. The scan enable nets are long and have many loads, so a stop on
+one of them may come again. The stage should keep its swap list and route
+every scan enable net that the changed area crosses in the first run.

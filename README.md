@@ -80,8 +80,9 @@ launching and capturing flops SLVT on the worst paths itself. Sizing alone
 reached -3.9 ps in three rounds (eco_route-12, stopped). With the flops,
 seven SLVT flops and three larger cells bring setup to +9.9 ps on the
 extraction before rerouting (eco_route-13). Its first run stopped in the
-detailed router with DRT-1231 on a net it did not touch, and the rerun had
-not ended when these figures were written. The hold ECO, the views and
+detailed router with DRT-1231 on a net it did not touch, the second on
+another such net, and the third had not ended when these figures were
+written. The hold ECO, the views and
 sign-off follow. The
 worst paths cross between modules through the spare buses from each
 egress's adapter credit register, and a lasting fix would take that
