@@ -120,13 +120,15 @@ $(PNR_DIR)/eco.odb: flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)/route.odb
 	@test -f $@
 
 # Pins still over a Liberty limit after the swaps, and outputs short of
-# the views' budget, get buffers and sizes, routed incrementally. With
-# none, the database passes unchanged. When the detailed router stops with
-# DRT-1231 (a pin without an access point), the pin's net joins the nets
-# to route again, and the stage runs again, at most four times in all.
+# the views' budget, get buffers and sizes; setup misses get SLVT cells and
+# flops, and larger cells only while setup stays under 0. Buffers and
+# larger cells are routed incrementally; with none, the wires pass
+# unchanged. When the detailed router stops with DRT-1231 (a pin without an
+# access point), the pin's net joins the nets to route again, and the stage
+# runs again with the setup swaps of its first run, at most six times.
 $(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl $(PNR_DIR)/eco.odb
-	@rm -f $(PNR_DIR)/eco_route_rewire.txt $(PNR_DIR)/logs/eco_route_*.log
-	@for run in 1 2 3 4; do \
+	@rm -f $(PNR_DIR)/eco_route_rewire.txt $(PNR_DIR)/eco_route_setup.txt $(PNR_DIR)/logs/eco_route_*.log
+	@for run in 1 2 3 4 5 6; do \
 	  $(PNR_RUN) -log $(PNR_DIR)/logs/eco_route.log flow/pnr/eco_route.tcl && exit 0; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR_DIR)/logs/eco_route.log | head -n 1); \
 	  test -n "$$pin" || exit 1; \

@@ -113,11 +113,13 @@ if { $outputs_short } {
 # Setup misses after the swaps
 # The resizer's setup repair stops here with RSZ-0074 on nets that the
 # global routes do not reach in full (eighth pass). So each round tries, one
-# at a time on the extraction, the data cells on the worst paths to the
-# five worst endpoints under the margin one drive strength up, and the
-# paths' launching and capturing flops as SLVT, and keeps the best while
-# hold keeps its floor. A flop's flavour keeps its layout and wires. The
-# larger cells are legalized and their nets routed again below.
+# at a time on the extraction, candidates on the worst paths to the five
+# worst endpoints under the margin, and keeps the best while hold keeps its
+# floor. The first rounds try only SLVT flavours of the paths' cells and
+# flops: a flavour keeps its layout and wires, so nothing is routed again.
+# Only while setup stays under 0 do later rounds also try data cells one
+# drive strength up; those are legalized and their nets routed again below,
+# where the detailed router can stop with DRT-1231 (eighth pass).
 proc cell_sizes {} {
   set sizes [dict create]
   foreach lib [$::db getLibs] {
@@ -180,65 +182,126 @@ proc fast_flop { inst } {
   return [$::db findMaster ${stem}SL]
 }
 
+# The SLVT flavour of a data cell, if it is usable
+proc fast_cell { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.+_ASAP7_75t_)(L|R)$} $name -> stem] } {
+    return NULL
+  }
+  set other ${stem}SL
+  foreach pattern $::env(PNR_DONT_USE) {
+    if { [string match $pattern $other] } {
+      return NULL
+    }
+  }
+  return [$::db findMaster $other]
+}
+
+# A rerun after a DRT-1231 stop applies the swaps that the first run chose,
+# listed in eco_route_setup.txt, instead of repeating the rounds; the make
+# rule deletes the list before its first run.
 set db [ord::get_db]
 set sizes [cell_sizes]
 set upsized 0
-set flops 0
-for {set round 1} {$setup_short && $round <= 20
-     && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-                  -slack_max $::env(PNR_SETUP_MARGIN) -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-      if { $inst eq "NULL" || [dict exists $candidates $inst] } {
+set flavours 0
+set setup_file $::env(PNR_DIR)/eco_route_setup.txt
+if { [file exists $setup_file] } {
+  set source [open $setup_file]
+  set count 0
+  foreach line [split [string trim [read $source]] "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    lassign $line inst_name master_name
+    set inst [$block findInst $inst_name]
+    set master [$db findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 3 "eco_route_setup.txt names $line, which is not in the database"
+    }
+    if { [data_cell $inst] && ![string equal [fast_cell $inst] $master] } {
+      incr upsized
+    } else {
+      dict set masters $inst $master_name
+      incr flavours
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $source
+  record "$count setup swaps of the first run applied from eco_route_setup.txt"
+  record_checks "setup swaps applied"
+} else {
+  set chosen {}
+  set resize 0
+  for {set round 1} {$setup_short && $round <= 20
+       && [sta::worst_slack -scene slow -max] < $::env(PNR_SETUP_MARGIN)} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+                    -slack_max $::env(PNR_SETUP_MARGIN) -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if { $inst eq "NULL" || [dict exists $candidates $inst] } {
+          continue
+        }
+        if { ![data_cell $inst] } {
+          set master [fast_flop $inst]
+        } elseif { $resize } {
+          set master [next_size $inst]
+        } else {
+          set master [fast_cell $inst]
+        }
+        if { $master ne "NULL" } {
+          dict set candidates $inst $master
+        }
+      }
+    }
+
+    set base_setup [sta::worst_slack -scene slow -max]
+    set base_tns [sta::total_negative_slack -scene slow -max]
+    set hold_floor [expr {min([sta::worst_slack -scene fast -min], $::env(PNR_HOLD_MARGIN))}]
+    set best NULL
+    set best_key [list $base_setup $base_tns]
+    dict for {inst master} $candidates {
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set setup [sta::worst_slack -scene slow -max]
+      set tns [sta::total_negative_slack -scene slow -max]
+      set hold [sta::worst_slack -scene fast -min]
+      if { $hold >= $hold_floor && ($setup > [lindex $best_key 0] + 0.05
+           || ($setup >= [lindex $best_key 0] - 0.05 && $tns > [lindex $best_key 1] + 0.05)) } {
+        set best [list $inst $master]
+        set best_key [list $setup $tns]
+      }
+      $inst swapMaster $old
+    }
+    if { $best eq "NULL" } {
+      record "setup round $round: [dict size $candidates] cells tried, none improves setup within the hold floor"
+      if { !$resize && $base_setup < 0 } {
+        set resize 1
+        record "setup still under 0: later rounds also try data cells one drive strength up"
         continue
       }
-      if { [data_cell $inst] } {
-        set master [next_size $inst]
-      } else {
-        set master [fast_flop $inst]
-      }
-      if { $master ne "NULL" } {
-        dict set candidates $inst $master
-      }
+      break
     }
-  }
-
-  set base_setup [sta::worst_slack -scene slow -max]
-  set base_tns [sta::total_negative_slack -scene slow -max]
-  set hold_floor [expr {min([sta::worst_slack -scene fast -min], $::env(PNR_HOLD_MARGIN))}]
-  set best NULL
-  set best_key [list $base_setup $base_tns]
-  dict for {inst master} $candidates {
-    set old [$inst getMaster]
+    lassign $best inst master
+    record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [dict size $candidates] tried"
+    if { [data_cell $inst] && $resize && ![string equal [fast_cell $inst] $master] } {
+      incr upsized
+    } else {
+      dict set masters $inst [$master getName]
+      incr flavours
+    }
     $inst swapMaster $master
-    set setup [sta::worst_slack -scene slow -max]
-    set tns [sta::total_negative_slack -scene slow -max]
-    set hold [sta::worst_slack -scene fast -min]
-    if { $hold >= $hold_floor && ($setup > [lindex $best_key 0] + 0.05
-         || ($setup >= [lindex $best_key 0] - 0.05 && $tns > [lindex $best_key 1] + 0.05)) } {
-      set best [list $inst $master]
-      set best_key [list $setup $tns]
-    }
-    $inst swapMaster $old
+    lappend chosen [list [$inst getName] [$master getName]]
+    record_checks "setup round $round"
   }
-  if { $best eq "NULL" } {
-    record "setup round $round: [dict size $candidates] cells tried, none improves setup within the hold floor"
-    break
+  set sink [open $setup_file w]
+  foreach entry $chosen {
+    puts $sink $entry
   }
-  lassign $best inst master
-  record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [dict size $candidates] tried"
-  if { [data_cell $inst] } {
-    incr upsized
-  } else {
-    dict set masters $inst [$master getName]
-    incr flops
-  }
-  $inst swapMaster $master
-  record_checks "setup round $round"
+  close $sink
 }
-record "$upsized cells one drive strength up and $flops flops to SLVT for setup"
+record "$flavours cells and flops to SLVT and $upsized cells one drive strength up for setup"
 
 # Nets with pins over the slew limit on the extraction
 # repair_design times the global route's estimate, on which these pins may
