@@ -126,7 +126,7 @@ $(PNR_DIR)/eco.odb: flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)/route.odb
 # unchanged. When the detailed router stops with DRT-1231 (a pin without an
 # access point), the pin's net joins the nets to route again, and the stage
 # runs again with the setup swaps of its first run, at most six times.
-$(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl $(PNR_DIR)/eco.odb
+$(PNR_DIR)/eco_route.odb: flow/pnr/eco_route.tcl flow/pnr/wired.tcl $(PNR_DIR)/eco.odb
 	@rm -f $(PNR_DIR)/eco_route_rewire.txt $(PNR_DIR)/eco_route_setup.txt $(PNR_DIR)/logs/eco_route_*.log
 	@for run in 1 2 3 4 5 6; do \
 	  $(PNR_RUN) -log $(PNR_DIR)/logs/eco_route.log flow/pnr/eco_route.tcl && exit 0; \
@@ -146,7 +146,7 @@ $(PNR_DIR)/eco_hold.odb: flow/pnr/eco_hold.tcl flow/pnr/eco_apply.tcl $(PNR_DIR)
 	  $(PNR_RUN) -log $(PNR_DIR)/logs/eco_hold_apply.log flow/pnr/eco_apply.tcl
 	@test -f $@
 
-$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl $(PNR_DIR)/eco_hold.odb
+$(PNR_FINAL_DIR)/6_final.gds: flow/pnr/final.tcl flow/pnr/wired.tcl $(PNR_DIR)/eco_hold.odb
 	@mkdir -p $(PNR_FINAL_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/final.log flow/pnr/final.tcl
 	@test -f $(PNR_FINAL_DIR)/6_final.odb

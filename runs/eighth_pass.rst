@@ -216,5 +216,39 @@ some 25 minutes, since the stage keeps no list of its swaps between runs.
 The second run stopped the same way on the scan enable pin of another
 untouched net, and the third had not ended when these figures were
 written. The scan enable nets are long and have many loads, so a stop on
-one of them may come again. The stage should keep its swap list and route
-every scan enable net that the changed area crosses in the first run.
+one of them may come again.
+
+The DRT-1231 stops come only where wires are routed again, and the flops
+had done most of the gain. So the setup step now tries SLVT flavours of
+the paths' data cells and flops first, which change no wire, and tries
+cells one drive strength up only while setup stays under 0. It writes the
+swaps it chose to ``eco_route_setup.txt``, and a rerun after a DRT-1231
+stop applies that list instead of repeating the rounds (up to six runs).
+In eco_route-14 eleven flops became SLVT in eleven rounds of about 1 to 2
+minutes, again module 4's ``credit_in_q`` first, and took setup on the
+extraction from -5.4 to +9.2 ps with hold unchanged at +5.7 ps. The twelfth
+round found no gain under the 10 ps margin. No cell was added or resized,
+so the detailed router did not run (18.7 minutes in all).
+
+Its database was not whole. The hold ECO's own extraction read hold at FF
+as -2.9 ps on a scan input, ``g_module[1].u_egress.stage_beat_q[70]/SI``,
+where the ECO's extraction had read +7.3 ps, and the net that drives it
+had no wires: 317 signal nets of eco_route-14's database had none, against
+none in the ECO's (eco-11). The rounds ran inside the incremental global
+route, which marks the nets of every cell swapped inside it for routing,
+a trial swap that is undone too, and those nets lost their wires. Where the
+detailed router followed, it had to route them, scan enable nets among
+them, which explains the DRT-1231 stops of eco_route-13 on nets that no
+kept change touched. The rounds now run before the incremental global
+route starts, and larger cells chosen there are swapped again once it
+has started. Every stage that writes a routed database now also stops
+when a signal net with two or more connections has no wires
+(``flow/pnr/wired.tcl``). On eco_route-14's database that check fails::
+
+    [ERROR FLW-0020] probe: 317 signal nets have no wires, among them _000435_ _000645_ _000910_ _001206_ _001479_
+
+and on the ECO's database it passes. The hold ECO on the incomplete
+database (eco_hold-4) swapped two capturing flops to RVT, which took hold
+from -2.9 to -4.0 ps, and kept them. It now undoes a round that lowers
+the worst hold slack. eco_hold-4, final-12 and views-11 came from that
+database and are superseded.

@@ -152,4 +152,10 @@ eco-11,2026-12-28,84b5afe,timing ECO by Vt swaps (eighth pass),-5.4,-0.016,+5.7,
 eco_route-11,2026-12-28,84b5afe with the ECO route repairing setup by repair_timing,ECO route (eighth pass),,,,,,,,"stopped by RSZ-0074 in repair_timing (no global route to every pin of a replay bank's replaying net) after 4.2 min; nothing written"
 eco_route-12,2026-12-28,c3152d8,ECO route with setup sizing (eighth pass),-3.9,,+5.7,,,,,"stopped by hand after three rounds of about 3.5 min (104 to 135 cells tried each): an INVx1 to INVx2 took setup from -5.4 to -3.9 ps, two buffers gained TNS alone; the worst path runs 22 stages from module 4's credit_in_q through the spare buses into module 5's adp_tx_data, already SLVT and large; nothing written"
 eco_route-13,2026-12-28,c86a601,ECO route with setup sizing and flop flavours (eighth pass),+9.9,,+5.7,,,,,"on the ECO's extraction before rerouting: ten rounds of about 1.5 to 2.5 min, 7 flops to SLVT (among them module 4's and module 0's credit_in_q) and 3 cells one drive strength up, setup -5.4 to +9.9 ps, round 11 found no gain; 3 cells and 8 nets to route again; run 1 stopped in the detailed router with DRT-1231 on a scan enable pin of a net it did not touch, and the make rule started run 2 with that net added, which repeats the rounds; run 2 stopped the same way on another scan enable pin (g_module[2].u_egress.stage_beat_q[13]), and run 3 of the rule's four was repeating the rounds when the session's runs ended"
-eco_route-14,2026-12-29,5c24a1a with the ECO route trying SLVT flavours before sizes,ECO route with SLVT flavours first (eighth pass),+9.2,,+5.7,,,,,"on the ECO's extraction: eleven rounds of about 1 to 2 min (9 to 54 candidates each), 11 flops to SLVT (module 4's and module 0's credit_in_q among them) and no cell one size up, setup -5.4 to +9.2 ps, round 12 found no gain under the 10 ps margin; no cell added or resized, so no wire was routed again and the detailed router did not run; 18.7 min; record eighth_pass.rst"
+eco_route-14,2026-12-29,5c24a1a with the ECO route trying SLVT flavours before sizes,ECO route with SLVT flavours first (eighth pass),+9.2,,+5.7,,,,,"on the ECO's extraction: eleven rounds of about 1 to 2 min (9 to 54 candidates each), 11 flops to SLVT (module 4's and module 0's credit_in_q among them) and no cell one size up, setup -5.4 to +9.2 ps, round 12 found no gain under the 10 ps margin; no cell added or resized, so the detailed router did not run; 18.7 min; the database lacked the wires of 317 nets, whose cells had been tried inside the incremental global route (found by the hold ECO's extraction: hold -2.9 ps on a scan input whose driver net had no wire); superseded by eco_route-15; record eighth_pass.rst"
+eco_hold-4,2026-12-29,806b4f0,hold ECO (eighth pass) on eco_route-14,+10.9,,-2.9,,,,,"on its own extraction of a database lacking 317 nets' wires: hold -2.9 ps on g_module[1].u_egress.stage_beat_q[70] SI; swapped two capturing flops to RVT, which took hold to -4.0 ps and were kept; superseded"
+final-12,2026-12-29,806b4f0,fill and GDS (eighth pass) on eco_hold-4,,,,,,,,"written from the database lacking 317 nets' wires; superseded"
+views-11,2026-12-29,806b4f0,hand-off views (eighth pass) on final-12,,,,,,,,"written from final-12; superseded"
+eco_route-15,2026-12-29,806b4f0 with the setup rounds before the incremental global route and the wire check,ECO route (eighth pass),+9.2,,+5.7,,,,,"the same eleven flops to SLVT in eleven rounds as eco_route-14, setup -5.4 to +9.2 ps on the ECO's extraction; no cell added or resized, detailed router not run; every signal net with two or more connections has its wires; 13.3 min; record eighth_pass.rst"
+eco_hold-5,2026-12-29,806b4f0 as eco_route-15,hold ECO (eighth pass),+9.2,0,+5.7,,,,,"on its own extraction: setup +9.2 ps at SS, hold +5.7 ps at FF over the 2 ps margin, 0 flops swapped; 4.2 min"
+final-13,2026-12-29,806b4f0 as eco_route-15,fill and GDS (eighth pass),,,,,,,,"wire check passes; final database, DEF, netlist and GDS at 03:05"

@@ -103,14 +103,28 @@ for {set round 1} {$round <= 4 && [sta::worst_slack -scene fast -min] < $margin}
     dict set chosen $inst [$db findMaster $name]
     record [format "%s: hold %.1f ps, %s to %s" $pin_name $slack [$master getName] $name]
   }
+  # A slower capturing flop can also need more hold time, and its clock
+  # pin loads the clock differently: on the eighth pass a round of two such
+  # swaps took hold from -2.9 to -4.0 ps. A round that lowers the worst
+  # hold slack is undone, and the rounds stop.
+  set before [sta::worst_slack -scene fast -min]
+  set old_masters [dict create]
   dict for {inst master} $chosen {
+    dict set old_masters $inst [$inst getMaster]
     $inst swapMaster $master
   }
-  incr swapped [dict size $chosen]
   record_slack "hold round $round"
   if { [dict size $chosen] == 0 } {
     break
   }
+  if { [sta::worst_slack -scene fast -min] < $before } {
+    dict for {inst master} $old_masters {
+      $inst swapMaster $master
+    }
+    record_slack "round $round undone"
+    break
+  }
+  incr swapped [dict size $chosen]
 }
 record "$swapped flops swapped toward RVT"
 

@@ -3,6 +3,7 @@
 # miss after the swaps, routed incrementally
 set start_time [clock seconds]
 set_thread_count $::env(PNR_THREADS)
+source flow/pnr/wired.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 
@@ -82,32 +83,17 @@ record [format "setup WNS %.1f ps at SS after the swaps: %s" [sta::worst_slack -
 if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 && !$outputs_short
      && !$setup_short } {
   record "no pin over a limit, no output short of the views' budget and no setup miss, database unchanged"
+  require_wired "ECO route"
   write_db $::env(PNR_DIR)/eco_route.odb
   close $report
   exit
 }
 
-# Repair
-# Only pins over a limit and outputs short of the margin are repaired, so
-# that few nets change. Every cell that the repair neither adds nor resizes
-# is locked while the new ones are legalized. The incremental global route
-# starts first, so that it follows every change.
+# Masters before the repair: a cell that keeps its master, or changes only
+# its flavour, keeps its wires.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
-# The resizer's own repair comes first: once cells have changed, it builds
-# its trees from the global routes and stops (RSZ-0074) on nets that the
-# routes do not reach in full.
-repair_design
-
-if { $outputs_short } {
-  port_budgets $port_margin
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 100
-  port_budgets 0
-  record_checks "outputs repaired"
 }
 
 # Setup misses after the swaps
@@ -118,8 +104,11 @@ if { $outputs_short } {
 # floor. The first rounds try only SLVT flavours of the paths' cells and
 # flops: a flavour keeps its layout and wires, so nothing is routed again.
 # Only while setup stays under 0 do later rounds also try data cells one
-# drive strength up; those are legalized and their nets routed again below,
-# where the detailed router can stop with DRT-1231 (eighth pass).
+# drive strength up; those are legalized and their nets routed again below.
+# The rounds run before the incremental global route starts: inside it,
+# each trial swap marks the cell's nets for routing, and the wires of 317
+# nets that no swap kept were lost (eco_route-14). The larger cells chosen
+# are put back here and swapped again once that route has started.
 proc cell_sizes {} {
   set sizes [dict create]
   foreach lib [$::db getLibs] {
@@ -204,6 +193,7 @@ set db [ord::get_db]
 set sizes [cell_sizes]
 set upsized 0
 set flavours 0
+set larger {}
 set setup_file $::env(PNR_DIR)/eco_route_setup.txt
 if { [file exists $setup_file] } {
   set source [open $setup_file]
@@ -219,6 +209,7 @@ if { [file exists $setup_file] } {
       utl::error FLW 3 "eco_route_setup.txt names $line, which is not in the database"
     }
     if { [data_cell $inst] && ![string equal [fast_cell $inst] $master] } {
+      lappend larger [list $inst [$inst getMaster] $master]
       incr upsized
     } else {
       dict set masters $inst $master_name
@@ -286,6 +277,7 @@ if { [file exists $setup_file] } {
     lassign $best inst master
     record "setup round $round: [$inst getName] [[$inst getMaster] getName] -> [$master getName], [dict size $candidates] tried"
     if { [data_cell $inst] && $resize && ![string equal [fast_cell $inst] $master] } {
+      lappend larger [list $inst [$inst getMaster] $master]
       incr upsized
     } else {
       dict set masters $inst [$master getName]
@@ -302,6 +294,35 @@ if { [file exists $setup_file] } {
   close $sink
 }
 record "$flavours cells and flops to SLVT and $upsized cells one drive strength up for setup"
+# The larger cells wait for the incremental global route
+foreach entry [lreverse $larger] {
+  lassign $entry inst old master
+  $inst swapMaster $old
+}
+
+# Repair
+# Only pins over a limit, outputs short of the margin and setup misses are
+# repaired, so that few nets change. Every cell that the repair neither adds
+# nor resizes is locked while the new ones are legalized. The incremental
+# global route starts first, so that it follows every change.
+remove_fillers
+global_route -start_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
+foreach entry $larger {
+  lassign $entry inst old master
+  $inst swapMaster $master
+}
+# The resizer's own repair comes first: once cells have changed, it builds
+# its trees from the global routes and stops (RSZ-0074) on nets that the
+# routes do not reach in full.
+repair_design
+
+if { $outputs_short } {
+  port_budgets $port_margin
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 100
+  port_budgets 0
+  record_checks "outputs repaired"
+}
+
 
 # Nets with pins over the slew limit on the extraction
 # repair_design times the global route's estimate, on which these pins may
@@ -443,6 +464,7 @@ global_route -end_incremental {*}$::env(PNR_GLOBAL_ROUTE_ARGS)
 # with DRT-1231 on a scan pin of an untouched net when nothing had changed.
 if { [llength $changed] == 0 } {
   record "no cell changed, wires unchanged"
+  require_wired "ECO route"
   write_db $::env(PNR_DIR)/eco_route.odb
   close $report
   exit
@@ -469,4 +491,5 @@ set memory [lindex [regexp -inline -line {^VmHWM:\s+(\d+)} [exec cat /proc/[pid]
 record [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
   [expr {$memory / 1048576.0}]]
 close $report
+require_wired "ECO route"
 write_db $::env(PNR_DIR)/eco_route.odb

@@ -1,6 +1,7 @@
 # Fill, final database, DEF, netlist and GDS
 set start_time [clock seconds]
 set_thread_count $::env(PNR_THREADS)
+source flow/pnr/wired.tcl
 
 read_db $::env(PNR_DIR)/eco_hold.odb
 set block [ord::get_db_block]
@@ -23,6 +24,7 @@ global_connect
 
 # Database, DEF and netlist
 # Taps and fill have no function and stay out of the netlist.
+require_wired "Final"
 write_db $final_dir/6_final.odb
 write_def $final_dir/6_final.def
 
