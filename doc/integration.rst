@@ -10,12 +10,13 @@ specification. These notes give what the top needs to place, connect,
 time, power and test the block.
 
 The clock insertion delays, reference arrivals, port slacks and scan
-chains below are those of the seventh pass's layout, which carries the
-repairs at the ports: views-10 and the own checks of run own-15 on the
-final database of final-11. Other
-figures come from the first pass, whose final database was judged by the
-whole sign-off run signoff-4, and its views (run views-1), or from the
-sixth pass, judged by signoff-10, where a figure says so. Every figure
+chains below are those of the eighth pass's layout, which carries main's
+RTL: views-12 and the own checks of run own-16 on the final database of
+final-13. Other
+figures come from the eighth pass's sign-off run signoff-15, from the
+first pass, whose final database was judged by the whole sign-off run
+signoff-4, and its views (run views-1), or from the sixth pass, judged by
+signoff-10, where a figure says so. Every figure
 names its run. The README lists what is still open.
 
 Views
@@ -421,19 +422,19 @@ Clocks
 functional mode. In the shift mode both run at 100 MHz in phase. The block
 has its own clock trees, and the top delivers each clock to the block's
 pin. The insertion delay from a sharp edge at the pin to the block's
-register clock pins is given below (run views-10, the views' reports, with
+register clock pins is given below (run views-12, the views' reports, with
 5% on-chip variation). The mean leaves out the RAM macros' clock pins, and
 it is the reference of the port budgets.
 
 ========== ======== ======= ======= =======
 Clock      Corner   Min     Mean    Max
 ========== ======== ======= ======= =======
-core_clk   slow     321.8   384.2   434.5
-core_clk   typical  245.3   294.3   335.6
-core_clk   fast     202.6   244.0   280.7
-reg_clk    slow     83.7    93.3    100.2
-reg_clk    typical  63.2    70.3    76.4
-reg_clk    fast     51.4    57.3    62.9
+core_clk   slow     338.6   380.4   435.0
+core_clk   typical  259.4   292.3   335.9
+core_clk   fast     213.8   242.7   283.6
+reg_clk    slow     81.4    89.2    95.9
+reg_clk    typical  61.7    67.5    73.0
+reg_clk    fast     50.4    55.2    60.0
 ========== ======== ======= ======= =======
 
 Figures in ps. Sign-off drives the clock pins through
@@ -471,8 +472,8 @@ every port, shift         4 ns of 10 ns        6 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R``; fabric outputs see 10 fF and
 adapter outputs 4 fF. Hold uncertainty is 8 ps in both modes.
 
-On the sixth pass's layout, hold at FF inside the block kept +1.9 ps beyond that uncertainty
-(+7.3 ps at TT, +11.5 ps at SS; run signoff-10), and setup at SS +10.2 ps.
+On the eighth pass's layout, hold at FF inside the block keeps +5.7 ps beyond that uncertainty
+(+12.2 ps at TT, +22.3 ps at SS; run signoff-15), and setup at SS +9.2 ps.
 A top that times the block flat, with its own parasitics and clock
 delivery, should expect hold inside the block to read a few ps worse than
 the block's own run (the sign-off command's notes on closing, section
@@ -482,8 +483,8 @@ sharp as sign-off's ``BUFx4_ASAP7_75t_R`` driver gives it.
 
 The block's SDC refers every port delay to the register whose clock
 arrival lies nearest the mean. With 5% on-chip variation that register's
-arrival at SS lies between 357.1 and 411.4 ps for ``core_clk`` and between
-86.5 and 100.1 ps for ``reg_clk`` (run views-10).
+arrival at SS lies between 353.3 and 407.4 ps for ``core_clk`` and between
+82.7 and 95.6 ps for ``reg_clk`` (run views-12).
 
 ``make views-check`` puts the block into a top of its own
 (``tests/cases/views_top.v``), which ties every block port to a top port,
@@ -493,22 +494,22 @@ clocks with the reference registers' early and late arrivals from the
 corner's report, and with the drivers and loads above. An input is
 launched at the late arrival and an output captured at the early one for
 setup, and the other way round for hold. The worst slack at each
-interface, in ps (run views-10):
+interface, in ps (own check ``views`` in run own-16, on views-12):
 
 ========= ====== ====== ====== ====== ====== ====== ======
 Interface Ports  SS            TT            FF
 --------- ------ ------------- ------------- -------------
 \                setup  hold   setup  hold   setup  hold
 ========= ====== ====== ====== ====== ====== ====== ======
-fabric    in     56.6   54.0   182.4  33.8   246.1  19.8
-fabric    out    68.9   111.5  186.0  74.3   253.9  51.5
-adapter   in     54.6   63.9   179.5  39.9   236.9  23.7
-adapter   out    286.2  90.6   376.4  58.4   428.5  39.0
-register  in     5460.5 141.4  5536.6 96.7   5577.6 69.6
-register  out    5507.4 133.5  5569.6 91.8   5604.9 66.5
-scan      in     236.1  115.8  332.3  71.2   381.7  45.5
-scan      out    273.8  105.3  343.5  70.4   381.6  49.8
-reset     in     805.3         837.4         853.8
+fabric    in     54.6   64.9   181.2  44.7   248.8  30.8
+fabric    out    110.0  114.3  210.2  75.9   268.7  53.5
+adapter   in     56.2   63.6   184.6  39.8   245.0  23.7
+adapter   out    246.3  87.9   348.6  55.0   409.5  35.8
+register  in     5461.0 139.8  5537.1 94.3   5577.0 65.6
+register  out    5493.2 134.6  5560.8 91.8   5598.2 66.3
+scan      in     232.6  122.5  335.0  74.4   386.5  46.7
+scan      out    255.3  116.8  335.5  78.3   378.2  56.8
+reset     in     811.4         840.0         855.0
 ========= ====== ====== ====== ====== ====== ====== ======
 
 Some ports have no arc in the models, because the block never reads them
@@ -564,16 +565,17 @@ The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the
 top straps to its bumps. The static IR-drop limit of 3% per rail covers the
 block and the top together, since their drops add. Sign-off measures the
 block's own grid with the sources on its M9 pin shapes, as ideal supplies,
-at the power of the bench workload. On the sixth pass's layout (run
-signoff-10, 216.6 mW) the block drops at most 1.96% on ``VDD`` (13.7 mV,
-at ``clkbuf_leaf_706_core_clk_regs``) and 2.02% on ``VSS`` (14.1 mV, at
-a filler cell), read from sign-off's ``ir`` reports. At the RAMs' supply
-pins it drops at most 0.98% on ``VDD`` (a tracker register file) and
-0.89% on ``VSS`` (runs signoff-10 and signoff-11); the replay RAMs drop
-under 0.4%. The plan gave the block 1.5% and the top 1.5%: the
-block takes more than that share, and leaves the top 1.04% on ``VDD`` and
-0.98% on ``VSS`` between its bumps and the block's M9 pins. The fourth
-pass dropped 1.60% and 2.09% (run signoff-6b).
+at the power of the bench workload. On the eighth pass's layout (run
+signoff-15, 216.2 mW) the block drops at most 1.76% on ``VDD`` (12.3 mV,
+at ``ram_clock_buffer_11``) and 2.05% on ``VSS`` (14.4 mV, at
+``ram_clock_buffer_17``), read from sign-off's ``ir`` reports. At the
+RAMs' supply pins, read from the same run's voltage map, it drops at most
+0.98% on ``VDD`` and 0.89% on ``VSS`` at the tracker register files, and
+0.55% and 1.00% at the replay RAMs. The plan gave the block 1.5% and the
+top 1.5%: the block takes more than that share, and leaves the top 1.24%
+on ``VDD`` and 0.95% on ``VSS`` between its bumps and the block's M9 pins.
+The sixth pass dropped 1.96% and 2.02% (run signoff-10), the fourth 1.60%
+and 2.09% (run signoff-6b).
 Earlier layouts dropped more: 13.4% at the tracker RAM pins on the first
 pass (run signoff-4), before the RAM grid had its M5 straps, and 4.0% on
 ``VSS`` beside a replay RAM on the second pass (run signoff-5).
@@ -591,15 +593,15 @@ one, so a chain inverts when it holds an odd number of flops:
 ================================= ======= ==========
 Chains                            Flops   Inverting
 ================================= ======= ==========
-7                                 1,284   no
+5                                 1,284   no
 3, 9, 12 and 15                   1,286   no
-0 to 2, 4, 5, 8, 10, 11, 13, 14   1,285   yes
+0 to 2, 4, 7, 8, 10, 11, 13, 14   1,285   yes
 6                                 1,287   yes
 ================================= ======= ==========
 
-These are the 20,565 flops of the seventh pass's final netlist (final-11),
+These are the 20,565 flops of the eighth pass's final netlist (final-13),
 shifted through every chain by the scan shift simulation (own check
-``scan``, ``scripts/sim_scan.sh``, run own-15). A chain with an odd number
+``scan``, ``scripts/sim_scan.sh``, run own-16). A chain with an odd number
 of flops inverts, so the pattern generator must expect 11 of the 16
 chains to invert. The chains' lengths follow the flops of each strip, and
 change with each layout.

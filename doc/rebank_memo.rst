@@ -32,29 +32,28 @@ floorplan keeps a strip beside each RAM's pin edge for them.
 Results
 -------
 
-The figures below are the sixth pass's, on the current RTL, which release
-1.1 carries: the final database after the ECO stages (final-9, commit
-``7a38c41``), judged by the whole sign-off run signoff-10. The clean
-builds of main at ``652e38d`` (signoff-11) and of release 1.1 at
-``044ea7f`` (``make release``, runs release-2 and views-9) gave the same
-figures.
+The figures below are the eighth pass's, on main's RTL: the final
+database after the ECO stages (final-13), judged by the whole sign-off run
+signoff-15 (``make signoff`` at ``698453b``, SIGNOFF PASS). The memories
+and their placement are those of the sixth pass, whose figures release 1.1
+carries (signoff-10).
 
 ========================================= ======================= =====================
 Result                                    Figure                  Run
 ========================================= ======================= =====================
-Macros and their area                     18 (12 + 6),            synth-6; ``macros``
-                                          10,112 um2 by their LEF passes in signoff-10
+Macros and their area                     18 (12 + 6),            synth-8; ``macros``
+                                          10,112 um2 by their LEF passes in signoff-15
                                           sizes
-Replay read (RAM, bus select, wire to the +106.9 ps at SS,        views-7
+Replay read (RAM, bus select, wire to the +104.7 ps at SS,        views-12
 egress register), setup slack             estimate
-Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-10 and
-pins, limit 3%                            0.89% (VSS); every cell signoff-11
-                                          at most 1.96% (VDD) and
-                                          2.02% (VSS)
+Static IR drop at the 18 RAMs' supply     0.98% (VDD),            signoff-15
+pins, limit 3%                            1.00% (VSS); every cell
+                                          at most 1.76% (VDD) and
+                                          2.05% (VSS)
 Withdrawn shape in the netlist and GDS    none                    own check
                                                                   ``withdrawn`` on
-                                                                  final-9
-Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-10
+                                                                  final-13
+Forward latency, fabric to adapter        4 cycles, as the        bench in signoff-15
                                           interface specification
                                           gives it
 Replay latency, registered fault to first 3 cycles for one        bench in signoff-10
@@ -72,8 +71,9 @@ RAMs, from the views' report of the slow corner. It was +121.1 ps on the
 fourth pass and +31.8 ps on the fifth, where the read had also come to end
 in ``adp_tx`` when a second first beat goes straight from the bus
 (``doc/spec.rst``, "Six first beats on one egress"); the sixth pass's
-placement gives it +106.9 ps. Sign-off takes the IR drop at the power of
-the bench workload (216.6 mW in signoff-10), with ideal supplies on the
+placement gave it +106.9 ps and the eighth pass's routed layout +104.7
+ps. Sign-off takes the IR drop at the power of the bench workload (216.2
+mW in signoff-15), with ideal supplies on the
 block's M9 pins; the RAM grid's M5 straps across the pins, a one-row halo
 and four rows of cuts in the M5 to M8 stacks took the tracker RAM pins
 from 13.4% on the first pass (signoff-4) to under 1%. The

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The block has been laid out in seven passes, and an eighth is under way. Each record beside this
+The block has been laid out in eight passes. Each record beside this
 table covers the runs that decided something, failed ones included, in
 the order they were made:
 
@@ -34,7 +34,8 @@ Record                    What it holds
 ``seventh_pass.rst``      nine repairs at the ports after the sixth pass, their bench cases
                           and the seventh pass's layout of the repaired RTL
 ``eighth_pass.rst``       the order of first beats after a dropped F0 grant, the poison rate
-                          measured per burst, and the eighth pass's layout
+                          measured per burst, and the eighth pass's layout, SIGNOFF PASS
+                          in signoff-15
 ========================= ===================================================================
 
 Run table

@@ -252,3 +252,59 @@ database (eco_hold-4) swapped two capturing flops to RVT, which took hold
 from -2.9 to -4.0 ps, and kept them. It now undoes a round that lowers
 the worst hold slack. eco_hold-4, final-12 and views-11 came from that
 database and are superseded.
+
+With the rounds before the incremental global route, eco_route-15 chose
+the same eleven flops and took setup to +9.2 ps, and every signal net kept
+its wires. The hold ECO's own extraction then read setup +9.2 ps at SS and
+hold +5.7 ps at FF, over its 2 ps margin, and swapped nothing
+(eco_hold-5). Fill and GDS followed (final-13), and the views in three
+sessions of their own (views-12, 7.9 minutes).
+
+Own checks and sign-off (own-16, signoff-15)
+--------------------------------------------
+
+``make signoff`` at ``698453b`` built nothing more, ran the own checks,
+which all pass, and then the recorded sign-off run::
+
+    own-checks: pass withdrawn: check_withdrawn: pass build/lfu/final/6_final.gds: no fakeram_256x128
+    own-checks: pass vt_share: check_vt_share: pass build/lfu/final/6_final.odb: SLVT share 10.10% is within 35%
+    own-checks: pass outline: check_outline: pass starting utilization 56.98% against 56 +/- 1%, from build/lfu/pnr/floorplan.odb
+    own-checks: pass xcheck: sim_xcheck: pass
+    own-checks: pass scan: sim_scan: pass /work/main/build/lfu/final/6_final.v: 16 chains deliver, 20565 scan flops
+    own-checks: pass views: views_check: pass fast: every timed port meets its budget
+    ...
+    PASS  slack        36 of 36 items passed, 2917 s
+    PASS  clocks       16 of 16 items passed, 9242 s
+    PASS  power        4 of 4 items passed, 9428 s
+    PASS  ir           2 of 2 items passed, 10034 s
+    PASS  routing      6 of 6 items passed, 10502 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS lfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 3 h 0 min and peaked at 26.7 GB; the timing audits of the
+slow corner ran one at a time on one core, about an hour each, and set its
+length. Its figures, beside the seventh pass's run:
+
+============================ ==================== ====================
+Figure                       seventh pass         eighth pass
+                             (signoff-14)         (signoff-15)
+============================ ==================== ====================
+setup at SS                  +8.3 ps              +9.2 ps
+hold at FF, TT, SS           +3.2, +13.4, +23.4   +5.7, +12.2, +22.3 ps
+port registers' arrival      20.5 ps              21.2 ps (FF)
+cells after synthesis        141,133              141,483
+cell area                    21,327 um2           21,457 um2
+wire length                  1.520 m              1.556 m
+power at TT, bench workload  215.5 mW             216.2 mW
+static IR drop, VDD / VSS    1.95% / 2.03%        1.76% / 2.05%
+poison rate, slowest burst   0.667 (goals fails)  1 (goals passes)
+verdict                      SIGNOFF FAIL         SIGNOFF PASS
+============================ ==================== ====================
+
+The worst setup path now runs from the sequencer's ``carrier_q`` into
+module 4's ``select_q`` (views-12), no longer from an adapter credit
+register. On the ECO's extraction the worst hold endpoint at FF, with the
+same +5.7 ps, is a replay bank's ``read_pointer_q`` scan input. The function checks inside the run give
+the figures of fn-8: mutants 27 of 30 and 18 of 20, coverage 99.5% and
+99.2%, every bench goal met. ``.ci/run`` in a clean clone at ``698453b``
+passed 4 of 4 in 1448 s (ci-local-12), beside the run's timing audits.

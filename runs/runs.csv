@@ -159,3 +159,7 @@ views-11,2026-12-29,806b4f0,hand-off views (eighth pass) on final-12,,,,,,,,"wri
 eco_route-15,2026-12-29,806b4f0 with the setup rounds before the incremental global route and the wire check,ECO route (eighth pass),+9.2,,+5.7,,,,,"the same eleven flops to SLVT in eleven rounds as eco_route-14, setup -5.4 to +9.2 ps on the ECO's extraction; no cell added or resized, detailed router not run; every signal net with two or more connections has its wires; 13.3 min; record eighth_pass.rst"
 eco_hold-5,2026-12-29,806b4f0 as eco_route-15,hold ECO (eighth pass),+9.2,0,+5.7,,,,,"on its own extraction: setup +9.2 ps at SS, hold +5.7 ps at FF over the 2 ps margin, 0 flops swapped; 4.2 min"
 final-13,2026-12-29,806b4f0 as eco_route-15,fill and GDS (eighth pass),,,,,,,,"wire check passes; final database, DEF, netlist and GDS at 03:05"
+views-12,2026-12-29,698453b,hand-off views (eighth pass) on final-13,+9.2,0,,,,,,"three corners in sessions of their own, 7.9 min; slow session: setup +9.2 ps, fabric inputs hold -8.7 ps without input drivers (fab_in_data[552]), adapter inputs setup +37.3 ps; core_clk insertion 338.6 to 435.0 ps at 20552 register pins"
+own-16,2026-12-29,698453b,own checks in make signoff (eighth pass),,,,,,,,"all six pass on final-13 and views-12: withdrawn; vt_share SLVT 10.10%; outline 56.98%; xcheck; scan 16 chains 20565 flops (1284 to 1287, 11 inverting); views at every corner (worst fabric input setup +54.6 ps at SS, hold +23.7 ps on adp_rx_data[726] at FF); record eighth_pass.rst"
+ci-local-12,2026-12-29,698453b,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass in 1448 s (function 629 s beside flow 1254 s, early 190 s, floorplan 6 s), beside the timing audits of signoff-15"
+signoff-15,2026-12-29,698453b,"make signoff (own checks, then signoff run signoff/lfu.toml -j 12 --record) on final-13",+9.2,0,+5.7,,0,21457,141483,"SIGNOFF PASS: 28 pass; frozen antenna rebuilt levels faults record N/A; hold +5.7/+12.2/+22.3 ps at FF/TT/SS; port registers within 21.2 ps of their mean; 216.2 mW; IR 1.76% VDD 2.05% VSS; wire 1.556 m; goals 7 of 7 (poison rate 1); 3 h 0 min, peak 26.7 GB; record eighth_pass.rst"

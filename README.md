@@ -13,85 +13,74 @@ memories are 12 `fakeram_256x64` (replay banks) and 6 `fakeregfile_128x64`
 
 Placed design of the eighth pass (place-9), each cell coloured by the unit
 it serves and the RAMs outlined (`make picture`). The routed layout of the
-sixth pass is in `runs/layout_routed_sixth_pass.png` (final-9).
+eighth pass, which sign-off judged, is in `runs/layout_routed_eighth_pass.png`
+(final-13, `make final_picture`).
 
 ## Targets and results
 
 Main's RTL carries ten repairs made after the sixth pass was signed off:
 nine at the ports (`runs/seventh_pass.rst`) and the order of first beats
 whose F0 grant is dropped for want of a credit (`runs/eighth_pass.rst`).
-Function figures come from main's RTL and bench: fn-8, the function
-checks of sign-off at commit `84b5afe`. Layout figures are still those of
-the seventh pass, whose RTL lacks the last repair: its recorded sign-off
-run signoff-14 (`make signoff SIGNOFF_ARGS=--record` at `b6a3c65`) and
-its own checks (own-14). The eighth pass lays out main's RTL and has not
-been signed off. Runs are listed in `runs/runs.csv`. Figures through the
-SRAM macros rest on their typical-only views with a 10% derate and are
-estimates.
+The eighth pass lays out that RTL from synthesis inside the frozen
+outline. Its sign-off run signoff-15 (`make signoff` at `698453b`, on the
+final database of final-13) ends **SIGNOFF PASS**, with its own checks
+(own-16) all passing. Every figure below comes from that run unless the
+row names another. Runs are listed in `runs/runs.csv`; the sign-off run
+wrote `runs/signoff.csv`. Figures through the SRAM macros rest on their
+typical-only views with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | fn-8 |
-| Forward latency | at most 5 cycles | 4 | fn-8 |
-| Replay latency, one fault | at most 7 cycles | 3 | fn-8 |
-| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | fn-8 |
-| Credit stop, all six channels | one cycle | 1 | fn-8 |
-| Poisoned responses per faulted module | one per cycle in each burst (interface, "Orphans and poison") | 1 | fn-8 |
-| Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | signoff-14 (seventh pass) |
-| Size | about 50,000 cells, sign-off bar 150,000 | 141,133 cells after synthesis | signoff-14 (seventh pass) |
+| Throughput, each direction | at least 814 Gb/s | tx 814.3, rx 814.4 Gb/s | signoff-15 |
+| Forward latency | at most 5 cycles | 4 | signoff-15 |
+| Replay latency, one fault | at most 7 cycles | 3 | signoff-15 |
+| Replay latency, six replays onto one module | at most 7 cycles, under the credit condition of interface, "Replay" | 7 | signoff-15 |
+| Credit stop, all six channels | one cycle | 1 | signoff-15 |
+| Poisoned responses per faulted module | one per cycle in each burst (interface, "Orphans and poison") | 1 | signoff-15 |
+| Memories | 14 to 24 macros, no 256x128 | 18 (12 + 6), none withdrawn | signoff-15; own check `withdrawn`, own-16 |
+| Size | about 50,000 cells, sign-off bar 150,000 | 141,483 cells after synthesis (127,871 buffers and ties aside) | signoff-15 |
 | `TRACK_DEPTH` | 64 to 128 | 64 | `runs/trial_synthesis.rst` |
-| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | own check `outline`, own-14 |
-| Starting utilization | 56% | 56.93% | own check `outline`, own-14 |
-| SLVT share | at most 35% | 9.64% | own check `vt_share`, own-14 |
-| Setup at SS, 5% OCV | 0 ps | +8.3 ps | signoff-14 (seventh pass) |
-| Hold at FF, TT, SS | 0 ps | +3.2, +13.4, +23.4 ps | signoff-14 (seventh pass) |
-| Port registers' clock arrival | within 47.15 ps of the mean | 20.5 ps | signoff-14 (seventh pass) |
-| Scan | 16 chains | 16 chains, 20,565 flops, shift simulation passes | own check `scan`, own-14 |
-| Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | `scripts/sim_xcheck.sh` on `11a4404` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | fn-8 |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | fn-8 |
-| Power | measured | 215.5 mW | signoff-14 (seventh pass) |
-| Static IR drop | at most 3% a rail | 1.95% VDD, 2.03% VSS | signoff-14 (seventh pass) |
-| DRC, LVS, routing | clean | pass, 0 markers | signoff-14 (seventh pass) |
+| Outline, 2:1, frozen at RTL freeze | 53,983 um2 | 326.16 x 165.51 um | own check `outline`, own-16 |
+| Starting utilization | 56% | 56.98% | own check `outline`, own-16 |
+| SLVT share | at most 35% | 10.10% | own check `vt_share`, own-16 |
+| Setup at SS, 5% OCV | 0 ps | +9.2 ps | signoff-15 |
+| Hold at FF, TT, SS | 0 ps | +5.7, +12.2, +22.3 ps | signoff-15 |
+| Port registers' clock arrival | within 47.15 ps of the mean | 21.2 ps (FF), 20.1 ps (SS) | signoff-15 |
+| Scan | 16 chains | 16 chains, 20,565 flops, shift simulation passes | own check `scan`, own-16 |
+| Four-state check after reset | no unknown control output | passes, with a fault before and after the resets | own check `xcheck` (`scripts/sim_xcheck.sh`), own-16 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff-15 |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | signoff-15 |
+| Power | measured | 216.2 mW (TT, bench workload) | signoff-15 |
+| Static IR drop | at most 3% a rail | 1.76% VDD, 2.05% VSS | signoff-15 |
+| DRC, LVS, routing | clean | pass; the DRC deck ran on 113 of the die's 561 windows and does not judge 73,343 markers in 17 rules that stock blocks break too; the kit has no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices | signoff-15 |
 
 ## Status
 
-**Main's design is not signed off.** The layout signed off at `044ea7f`
-(rel-release-2, SIGNOFF PASS under the release bars) predates the ten
-repairs. The seventh pass laid out the nine port repairs, and its sign-off
-run signoff-14 passed 27 checks and failed `goals`: the model then joined
-a burst that ends before F3 of a later fault with that fault's orphans,
-and read the pause as 0.667 poisoned responses a cycle. The interface lets
-those orphans start a burst of their own, since they cannot be known
-before their F0, and the model now measures the rate over each burst so
-defined (bench-4: 1 in every run). The tenth repair, in the egress, came
-after the seventh pass, so its layout no longer matches main.
+**Main's design is signed off**: signoff-15, `make signoff` at `698453b`,
+ended SIGNOFF PASS (28 checks pass; frozen, antenna, rebuilt, levels,
+faults and record are not applicable), and the own checks of own-16 all
+pass. The run took 3 h 0 min and peaked at 26.7 GB. Earlier, the layout
+signed off at `044ea7f` (rel-release-2) predated the ten repairs, and the
+seventh pass's sign-off run signoff-14 failed `goals` on the poison rate
+figure, which the model now measures over each burst as the interface
+defines one (`runs/eighth_pass.rst`).
 
-The eighth pass lays out main's RTL from synthesis with the seventh
-pass's flow, inside the frozen outline (`runs/eighth_pass.rst`).
-Synthesis gives 141,501 cells (synth-8), the floorplan 56.98% starting
-utilization, placement -208.1 ps (place-9) with the egress's live grant
-on the worst paths, the clock tree -23.8 ps after its repair (cts-9) and
-the global route -1.5 ps (grt-13). The detailed route ends with no marker
-(route-10), and the ECO's swaps leave setup at -5.4 ps on six egress
-endpoints (eco-11). The resizer's repair stops on the routed database
-(RSZ-0074, eco_route-11), so the ECO route now sizes data cells and makes
-launching and capturing flops SLVT on the worst paths itself. Sizing alone
-reached -3.9 ps in three rounds (eco_route-12, stopped). With the flops,
-seven SLVT flops and three larger cells bring setup to +9.9 ps on the
-extraction before rerouting (eco_route-13). Its first run stopped in the
-detailed router with DRT-1231 on a net it did not touch, the second on
-another such net, and the third had not ended when these figures were
-written. The hold ECO, the views and
-sign-off follow. The
-worst paths cross between modules through the spare buses from each
-egress's adapter credit register, and a lasting fix would take that
-register off them in the RTL (`runs/eighth_pass.rst`).
-`doc/integration.rst` gives the seventh pass's
-clock insertion delays, views-check slacks (views-10) and scan chains
-(own-15), and still the sixth pass's block timing and IR drop;
-`doc/rebank_memo.rst` still gives the sixth pass's figures. Release 1.1
-was not tagged.
+The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
+(synth-8), 56.98% starting utilization, placement -208.1 ps (place-9), the
+clock tree -23.8 ps (cts-9), the global route -1.5 ps without overflow
+(grt-13), the detailed route with no marker (route-10), the ECO's Vt and
+clock skew swaps -5.4 ps (eco-11). The ECO route's setup step then made
+eleven launching and capturing flops SLVT, which keeps every wire, and
+took setup to +9.2 ps (eco_route-15); no cell was resized, so nothing was
+routed again. The hold ECO needed no swap (eco_hold-5). All ECO stages are
+part of the make flow, and no ECO script or metal patch of an earlier
+layout is left outside it.
+
+`doc/integration.rst` gives the eighth pass's clock insertion delays,
+views-check slacks and scan chains (views-12, own-16) and its block
+timing and IR drop (signoff-15); `doc/rebank_memo.rst` gives the eighth
+pass's memory figures. Release 1.1 was not tagged, and no release has been
+made of the signed-off design.
 
 Weaknesses that the runs show:
 
@@ -112,25 +101,30 @@ Weaknesses that the runs show:
   walk leaves one cycle late, which leaves one empty cycle in the burst
   (directed run, seen by a monitor in a trial outside the repository). The
   model does not count such late orphans, so the bench does not judge it.
-* Hold at FF closes by 3.2 ps in the seventh pass (signoff-14) and closed
-  by 1.9 ps in the sixth (rel-release-2), through the ECO's Vt swaps, and a
-  flat top can read hold inside a block a few ps worse. No flat-timing check of the
-  block stands in this repository yet.
-* The ECO route relies on rerunning after DRT-1231, a router fault on a net
-  that no change touched (eco_route-9 and eco_route-13 needed one rerun),
-  and a rerun repeats the setup step's rounds. Its setup step
-  times the cells it sizes on the old extraction, and sign-off's
-  extraction is the first to see their new wires.
+* Setup closes by 9.2 ps and hold at FF by 5.7 ps (signoff-15), through the
+  ECO's Vt and clock skew swaps and the ECO route's eleven SLVT flops, and a
+  flat top can read hold inside a block a few ps worse. No flat-timing
+  check of the block stands in this repository yet.
+* The DRT-1231 stops of eco_route-13 came from trial swaps inside the
+  incremental global route, which took the wires of the tried cells' nets;
+  the rounds now run before it, and routed stages stop on a net without
+  wires (`flow/pnr/wired.tcl`). The sixth pass's stop (eco_route-9) has not
+  been traced to this cause. Where cells are
+  resized, the rerouted nets can still meet DRT-1231, and the make rule
+  then reruns the stage with the swaps of its first run. Larger cells are
+  timed on the old extraction, and sign-off's is the first to see their
+  new wires; the eighth pass needed none.
 * The egress's live grant feeds the spare buses, so the adapter credit
   register of one module starts the worst paths into the others (eighth
-  pass: -208.1 ps at placement, -5.4 ps after the ECO's swaps).
+  pass: -208.1 ps at placement, -5.4 ps after the ECO's swaps, closed only
+  by SLVT flops in the ECO route).
 * The hand-off views' check reads outputs about 40 ps stricter than the
   block's constraints, and the ECO route keeps a 50 ps margin for it
   (views-8: worst fabric output +48.3 ps at SS).
 * Six replays onto one module meet 7 cycles only under the credit
   condition; the bench checks three cases that miss it against F0+8.
-* The block takes 1.95% and 2.03% of the 3% IR budget in the seventh pass
-  (signoff-14), more than the 1.5% that the plan gave it.
+* The block takes 1.76% and 2.05% of the 3% IR budget (signoff-15), more
+  than the 1.5% that the plan gave it.
 * `make release` starts its recorded run and the run under the release
   bars side by side, and this machine's memory does not hold both at this
   size (rel-record-3, rel-record-4).
