@@ -82,6 +82,7 @@ module lfu
   logic [5:0]  rearmed;
   logic [5:0]  orphan_mark;
   logic        orphan_live;
+  logic        orphan_all;
   logic        fault_event;
   logic [5:0]  rearm;
   // per channel, read by the sequencer (declared ahead of its ports)
@@ -112,6 +113,7 @@ module lfu
     .older               (older),
     .orphan_mark         (orphan_mark),
     .orphan_live         (orphan_live),
+    .orphan_all          (orphan_all),
     .fault_event         (fault_event)
   );
 
@@ -257,6 +259,7 @@ module lfu
       .fault_now           (any_fault),
       .orphan_mark         (orphan_mark[c]),
       .orphan_live         (orphan_live),
+      .orphan_all          (orphan_all),
       .response_valid      (response_valid[c]),
       .response_field      (response_field[14*c +: 14]),
       .response_match      (response_match[c]),
@@ -271,6 +274,7 @@ module lfu
 
   // spare buses
   logic [5:0]   allowed;
+  logic [5:0]   room;
   logic [383:0] bus_beat;
 
   lfu_spare_bus u_spare_bus (
@@ -284,6 +288,7 @@ module lfu
     .any_fault        (any_fault),
     .moving           (moving),
     .older            (older),
+    .room             (room),
     .go_bus           (go_bus),
     .go_channel       (go_channel),
     .bank_beat        (bank_beat),
@@ -323,6 +328,7 @@ module lfu
       .replaying       (replaying),
       .own_beat        (head_beat[128*m +: 128]),
       .bus_beat        (bus_beat),
+      .room            (room[m]),
       .go_valid        (go_valid[m]),
       .go_bus          (go_bus[m]),
       .go_channel      (go_channel[6*m +: 6]),

@@ -46,6 +46,7 @@ module lfu_egress
   input  logic [127:0] own_beat,
   input  logic [383:0] bus_beat,
 
+  output logic         room,
   output logic         go_valid,
   output logic         go_bus,
   output logic [5:0]   go_channel,
@@ -174,7 +175,6 @@ module lfu_egress
   logic refused;
   logic credit_room;
   logic window_room;
-  logic room;
   logic go_normal;
   logic go_first;
   logic grant_none;

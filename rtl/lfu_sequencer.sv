@@ -38,6 +38,7 @@ module lfu_sequencer
   output logic [35:0] older,
   output logic [5:0]  orphan_mark,
   output logic        orphan_live,
+  output logic        orphan_all,
   output logic        fault_event
 );
 
@@ -277,6 +278,7 @@ module lfu_sequencer
   assign rearmed = rearmed_q;
   assign orphan_mark = orphan_mark_q;
   assign orphan_live = all_down_q;
+  assign orphan_all = all_down_q || (any_fault && none_left);
   assign fault_event = fault_event_q;
 
 endmodule

@@ -30,6 +30,7 @@ module lfu_tracker
   input  logic         fault_now,
   input  logic         orphan_mark,
   input  logic         orphan_live,
+  input  logic         orphan_all,
 
   input  logic         response_valid,
   input  logic [13:0]  response_field,
@@ -389,10 +390,15 @@ module lfu_tracker
   logic [3*TRACK_DEPTH-1:0] lap_vector;
   logic [4*TRACK_DEPTH-1:0] generation_vector;
 
+  // The walk looks at what the marking of F1 will take already in F0. A
+  // departure reported in F0 is only in entry_departed from F1, and with no
+  // healthy module left the marking takes every sent entry, so both count
+  // here too.
   always_comb begin
     for (int i = 0; i < TRACK_DEPTH; i++) begin
       orphan_vector[i] = entry_state[i] == ORPHAN;
-      markable_vector[i] = (entry_state[i] == ACKNOWLEDGED) | ((entry_state[i] == SENT) & entry_departed[i]);
+      markable_vector[i] = (entry_state[i] == ACKNOWLEDGED)
+                         | ((entry_state[i] == SENT) & (entry_departed[i] | (depart_valid & depart_select[i]) | orphan_all));
       lap_vector[3*i +: 3] = entry_lap[i];
       generation_vector[4*i +: 4] = entry_generation[i];
     end
