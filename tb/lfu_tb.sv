@@ -347,6 +347,8 @@ module lfu_tb;
       poison_first_seen[c] = -1;
       fab_out_logging[c] = 0;
       fab_out_log[c].delete();
+      poison_logging[c] = 0;
+      poison_log[c].delete();
       credits_after_reset[c] = 0;
       rx_credits_after_reset[c] = 0;
       rx_credits_after_rearm[c] = 0;
@@ -684,9 +686,17 @@ module lfu_tb;
   bit fab_out_logging[CHANNELS];
   beat_t fab_out_log[QUEUE_SLOTS][$];
 
+  // Poisoned responses on fab_out by cycle, and the fewest fab_out credits
+  // held meanwhile, for the burst cases
+  bit poison_logging[CHANNELS];
+  longint poison_log[QUEUE_SLOTS][$];
+  int poison_log_credits[CHANNELS];
+
   function automatic void observe_fab_out();
     beat_t b;
     for (int c = 0; c < CHANNELS; c++) begin
+      if (poison_logging[c] && fab_out_held[c] < poison_log_credits[c])
+        poison_log_credits[c] = fab_out_held[c];
       if (poison_due[c] && !(fab_out_valid[c] && is_poison(fab_out_data[c*128 +: 128]))) begin
         poison_gaps[c]++;
         poison_gap_cycle[c] = cycle;
@@ -701,6 +711,8 @@ module lfu_tb;
         $display("%0d fab_out[%0d] %h", cycle, c, b);
       if (is_poison(b) && poison_first_seen[c] < 0)
         poison_first_seen[c] = cycle;
+      if (is_poison(b) && poison_logging[c])
+        poison_log[c].push_back(cycle);
       if (fab_out_held[c] == 0)
         fail($sformatf("fab_out[%0d]: beat sent without a fabric credit", c));
       else begin
@@ -5043,10 +5055,303 @@ module lfu_tb;
     cycles(50);
   endtask
 
+  // Logs the poisoned responses of channel 0 until count have left or limit cycles have passed
+  task automatic log_poison_burst(int count, int limit);
+    int waited;
+    waited = 0;
+    while (poison_log[0].size() < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    poison_logging[0] = 0;
+  endtask
+
+  // The first cycle without a poisoned response between the first and last logged on channel 0
+  function automatic longint poison_log_gap();
+    for (int i = 1; i < poison_log[0].size(); i++)
+      if (poison_log[0][i] != poison_log[0][i - 1] + 1)
+        return poison_log[0][i - 1] + 1;
+    return -1;
+  endfunction
+
+  // The burst from the first logged poisoned response of channel 0 must
+  // carry count of them in as many cycles. The orphans of the first fault
+  // must reach F3 of the later one at f0, or the rule does not apply.
+  function automatic void judge_poison_burst(string name, string what, longint f0, int orphans, int count);
+    longint first;
+    longint last;
+    longint gap;
+    first = poison_log[0].size() > 0 ? poison_log[0][0] : -1;
+    last = poison_log[0].size() > 0 ? poison_log[0][$] : -1;
+    gap = poison_log_gap();
+    $display("%s: %s, %0d poisoned responses in %s to %s, %0d fab_out credits held at least", name, what,
+             poison_log[0].size(), at_f0(int'(first - f0)), at_f0(int'(last - f0)), poison_log_credits[0]);
+    if (poison_log[0].size() < orphans || poison_log[0][orphans - 1] < f0 + 3 || poison_log_credits[0] < 1)
+      fail($sformatf("bench: %s, %s: the first burst must send up to F3 of the later fault with credits held", name, what));
+    else if (gap >= 0 || poison_log[0].size() != count)
+      fail($sformatf("%s, %s: no poisoned response on fab_out[0] in %s with an orphan left and a credit held, %0d of %0d poisoned responses in %s to %s",
+                     name, what, at_f0(int'((gap >= 0 ? gap : last + 1) - f0)), poison_log[0].size(), count,
+                     at_f0(int'(first - f0)), at_f0(int'(last - f0))));
+  endfunction
+
+  // Channel 0 has `orphans` requests acknowledged and unanswered when module
+  // 1 faults, and their poisoned responses leave from F8 of that fault.
+  // Module 2 faults `orphans` + 4 cycles later, so that the burst still sends
+  // up to F3 of the second fault, and one more request of channel 0 is on
+  // adp_tx[0] in F0+offset of the second fault. Having left its send queue
+  // before F0, it is an orphan of the second fault, and its poisoned
+  // response must follow the burst without a gap.
+  task automatic case_poison_burst_gap(int orphans, int offset, ref string answers);
+    longint f0;
+    int waited;
+    string what;
+    quiet_traffic();
+    for (int c = 0; c < CHANNELS; c++)
+      drain_channel(c);
+    remote_hold[0] = 1;
+    send_requests(0, orphans);
+    wait_acknowledged(0);
+    cycles(20);
+    if (fab_out_held[0] != 31 || fab_outstanding[0] != orphans)
+      fail($sformatf("bench: channel 0 holds %0d fab_out credits and %0d requests before the faults, expected 31 and %0d",
+                     fab_out_held[0], fab_outstanding[0], orphans));
+
+    // The request enters four cycles before it is due on adp_tx, and the
+    // drop of a link shows as F0 two cycles after it is asked for
+    poison_log[0].delete();
+    poison_log_credits[0] = fab_out_held[0];
+    poison_logging[0] = 1;
+    ack_hold[1] = 1;
+    ack_hold[2] = 1;
+    cycles(8);
+    link_drop_request = 6'b000010;
+    for (int i = 1; i <= orphans + 4; i++) begin
+      cycles(1);
+      if (i == orphans + 1 + offset) begin
+        fab_req_pct = 100;
+        fab_requests_left[0] = 1;
+        fab_beats_left[0] = 1;
+        fab_send_pct[0] = 100;
+      end
+      if (i == orphans + 4)
+        link_drop_request = 6'b000100;
+    end
+    cycles(4);
+    fab_send_pct[0] = 0;
+    fab_req_pct = 0;
+    fab_requests_left[0] = -1;
+    fab_beats_left[0] = -1;
+    f0 = model.fault_f0[2];
+    if (model.fault_f0[1] != f0 - orphans - 4)
+      fail($sformatf("bench: F0 of module 1 at %s of module 2, expected F0-%0d", at_f0(int'(model.fault_f0[1] - f0)),
+                     orphans + 4));
+    if (tx_last_cycle[0] != f0 + offset || tx_last_beat[0][95:94] != KIND_REQUEST)
+      fail($sformatf("bench: last beat on adp_tx[0] at %s, of kind %0d, expected a request at %s",
+                     at_f0(int'(tx_last_cycle[0] - f0)), tx_last_beat[0][95:94], at_f0(offset)));
+
+    log_poison_burst(orphans + 1, 80);
+    what = $sformatf("%0d orphans, the request on adp_tx at %s of the second fault", orphans, at_f0(offset));
+    judge_poison_burst("poison burst gap", what, f0, orphans, orphans + 1);
+    answers = {answers, poison_log[0].size() == 0 ? " none"
+                        : $sformatf(" %0d:%0d", poison_log[0][0] - f0, poison_log[0][$] - f0)};
+
+    // The held responses are stale now
+    remote_hold[0] = 0;
+    foreach (remote_responses[0][i])
+      remote_responses[0][i].due = cycle;
+    waited = 0;
+    while (fab_outstanding[0] != 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    if (fab_outstanding[0] != 0)
+      fail($sformatf("poison burst gap: channel 0 has %0d requests unanswered", fab_outstanding[0]));
+    cycles(100);
+    rearm(model.faulted_mask());
+    cycles(50);
+  endtask
+
+  // As above, but modules 1 to 5 fault first, and module 0, the last
+  // healthy module, `orphans` + 4 cycles later. Module 0 has spent its
+  // adapter credits, so queued requests of channel 0 wait in its send queue
+  // at both faults. They stay sent at the first and become orphans at the
+  // last, as its only new ones, and must follow the burst without a gap.
+  task automatic case_last_fault_burst(int orphans, int queued, ref string answers);
+    longint f0;
+    longint sent_before;
+    int waited;
+    string what;
+    quiet_traffic();
+    for (int c = 0; c < CHANNELS; c++)
+      drain_channel(c);
+    remote_hold[0] = 1;
+    send_requests(0, orphans);
+    wait_acknowledged(0);
+
+    // Module 0 spends its adapter credits, then the queued requests wait
+    tx_credit_budget[0] = 0;
+    send_filler(0, int'(model.credit_count(0)));
+    waited = 0;
+    while (model.tx_next[0] != model.tx_taken[0] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    send_requests_queued(queued);
+    cycles(20);
+    sent_before = model.tx_next[0];
+    if (model.tx_taken[0] - sent_before != queued || fab_out_held[0] != 31 || fab_outstanding[0] != orphans + queued)
+      fail($sformatf("bench: channel 0 has %0d beats waiting, %0d fab_out credits and %0d requests before the faults, expected %0d, 31 and %0d",
+                     model.tx_taken[0] - sent_before, fab_out_held[0], fab_outstanding[0], queued, orphans + queued));
+
+    poison_log[0].delete();
+    poison_log_credits[0] = fab_out_held[0];
+    poison_logging[0] = 1;
+    for (int m = 0; m < CHANNELS; m++)
+      ack_hold[m] = 1;
+    cycles(8);
+    link_drop_request = 6'b111110;
+    cycles(orphans + 4);
+    link_drop_request = 6'b000001;
+    cycles(2);
+    f0 = model.fault_f0[0];
+    if (model.fault_f0[1] != f0 - orphans - 4 || !model.no_healthy)
+      fail($sformatf("bench: F0 of modules 1 to 5 at %s of module 0, expected F0-%0d, with no healthy module left after it",
+                     at_f0(int'(model.fault_f0[1] - f0)), orphans + 4));
+    if (model.tx_next[0] != sent_before)
+      fail($sformatf("bench: %0d queued beats of channel 0 left before the last fault", model.tx_next[0] - sent_before));
+
+    log_poison_burst(orphans + queued, 80);
+    what = $sformatf("%0d orphans of the first fault and %0d requests queued at the last", orphans, queued);
+    judge_poison_burst("last fault in a burst", what, f0, orphans, orphans + queued);
+    answers = {answers, poison_log[0].size() == 0 ? " none"
+                        : $sformatf(" %0d:%0d", poison_log[0][0] - f0, poison_log[0][$] - f0)};
+    cycles(20);
+    if (fab_outstanding[0] != 0)
+      fail($sformatf("last fault in a burst: channel 0 has %0d requests unanswered", fab_outstanding[0]));
+    traffic_defaults();
+  endtask
+
+  // Channel 0 takes count requests and nothing else
+  task automatic send_requests_queued(int count);
+    fab_req_pct = 100;
+    fab_requests_left[0] = count;
+    fab_beats_left[0] = count;
+    fab_send_pct[0] = 100;
+    while (fab_beats_left[0] != 0)
+      cycles(1);
+    fab_send_pct[0] = 0;
+    fab_req_pct = 0;
+    fab_requests_left[0] = -1;
+    fab_beats_left[0] = -1;
+  endtask
+
+  // Every channel sends at full rate. Module 3 faults, so channel 3 runs on
+  // module 0 over spare bus 1 beside channel 0. Module 4's adapter then
+  // stops its adp_tx credits, and once module 4 has spent them modules 1
+  // and 2 fault together: channel 1 moves to module 0 and channel 2 to
+  // module 4, where its first replayed beat waits for a credit until
+  // F0+`credit_at`. Spare bus 1 is channel 3's as well, so the waiting first
+  // beat must not hold it. On module 0 neither channel 1 nor channel 3 may
+  // be passed over for more than 16 beats of other channels, and channel
+  // 2's first beat must still leave as soon as the credit allows.
+  task automatic case_spare_bus_credit_wait(int credit_at, ref string answers);
+    longint f0;
+    longint sent;
+    longint credit;
+    longint first_beat;
+    int origin;
+    int run[CHANNELS];
+    int worst[CHANNELS];
+    longint worst_end[CHANNELS];
+    int beats[CHANNELS];
+    int waited;
+    string figures;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_send_pct[c] = 100;
+      rs_fill_pct[c] = 100;
+      run[c] = 0;
+      worst[c] = 0;
+      worst_end[c] = -1;
+      beats[c] = 0;
+    end
+    ack_delay_min = 2;
+    ack_delay_max = 8;
+    cycles(100);
+    fault(6'b001000);
+    cycles(200);
+    if (model.carrier[3] != 0)
+      fail($sformatf("bench: channel 3 on module %0d after module 3's fault, expected 0", model.carrier[3]));
+
+    // Module 4 spends the adapter credits it holds on channel 4
+    tx_credit_budget[4] = 0;
+    waited = 0;
+    while (model.credit_count(4) != 0 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(40);
+
+    fault(6'b000110);
+    f0 = model.fault_f0[1];
+    if (model.carrier[1] != 0 || model.carrier[2] != 4 || model.replay_f0[2] != f0 || model.credit_count(4) != 0)
+      fail($sformatf("bench: channels 1 and 2 on modules %0d and %0d, expected 0 and 4 with channel 2's replay waiting on module 4 without adapter credit",
+                     model.carrier[1], model.carrier[2]));
+
+    // Module 0 is followed beat by beat, and a channel counts as passed over
+    // only while the model has its next beat ready, as in its own check.
+    sent = model.beats_sent[0];
+    credit = -1;
+    while (model.now < f0 + credit_at + 40) begin
+      if (model.now + 1 == f0 + credit_at)
+        tx_credit_budget[4] = -1;
+      cycles(1);
+      if (credit < 0 && tx_credit_cycle[4] >= f0)
+        credit = tx_credit_cycle[4];
+      if (model.beats_sent[0] == sent)
+        continue;
+      sent = model.beats_sent[0];
+      origin = tx_last_beat[0][127:125];
+      beats[origin]++;
+      for (int c = 1; c <= 3; c += 2)
+        if (c == origin || !model.beat_ready(c))
+          run[c] = 0;
+        else begin
+          run[c]++;
+          if (run[c] > worst[c]) begin
+            worst[c] = run[c];
+            worst_end[c] = model.now;
+          end
+        end
+    end
+    first_beat = model.replay_first_beat[2] >= f0 ? model.replay_first_beat[2] : -1;
+    figures = "";
+    for (int c = 0; c < CHANNELS; c++)
+      figures = {figures, $sformatf(" %0d:%0d", c, beats[c])};
+    $display("spare bus credit wait: module 4's credit at %s, channel 2's first beat at %s, passed over on module 0 at most %0d (channel 1) and %0d (channel 3) beats, module 0's beats by channel%s",
+             at_f0(int'(credit - f0)), first_beat < 0 ? "none" : at_f0(int'(first_beat - f0)), worst[1], worst[3], figures);
+    answers = {answers, $sformatf(" %0d:%0d:%0d", worst[1], worst[3], first_beat < 0 ? -1 : first_beat - credit)};
+    if (credit != f0 + credit_at || !model.credit_held_since(0, f0))
+      fail($sformatf("bench: module 4's first adapter credit after the faults at %s, expected %s, with module 0 never short of credit",
+                     at_f0(int'(credit - f0)), at_f0(credit_at)));
+    if (worst[1] > 16 || worst[3] > 16)
+      fail($sformatf("spare bus credit wait: on module 0 channel 1 passed over for %0d beats of other channels up to %s and channel 3 for %0d up to %s, over 16, with channel 2's first beat waiting on module 4 until its credit at %s",
+                     worst[1], at_f0(int'(worst_end[1] - f0)), worst[3], at_f0(int'(worst_end[3] - f0)), at_f0(credit_at)));
+
+    // A credit valid on the port in cycle t is counted in t+1, when the first
+    // beat can be granted, so the beat is on adp_tx in t+4 at the earliest
+    if (first_beat < 0 || first_beat > credit + 4)
+      fail($sformatf("spare bus credit wait: channel 2's first replayed beat on module 4 at %s, over 4 cycles after module 4's adapter credit at %s",
+                     first_beat < 0 ? "none" : at_f0(int'(first_beat - f0)), at_f0(int'(credit - f0))));
+    tx_credit_budget[4] = -1;
+    rearm(model.faulted_mask());
+    cycles(200);
+  endtask
+
   task automatic port_transmit_cases();
     string answers;
     int credit_early[5] = '{1, 1, 1, 0, 2};
     int credit_late[5] = '{-2, 2, 3, 3, 3};
+    int credit_wait[2] = '{40, 76};
     traffic_defaults();
     model.fab_out_credit_full = 0;
     restart_unit(5);
@@ -5090,6 +5395,33 @@ module lfu_tb;
     $display("burst after a credit gap: first and last poisoned response (F0+N:M) with the second fault 4, 6 and 8 cycles after the first:%s", answers);
     restart_unit(5);
     case_last_fault_queued();
+
+    answers = "";
+    for (int offset = -1; offset <= 1; offset++) begin
+      restart_unit(5);
+      case_poison_burst_gap(4, offset, answers);
+      traffic_defaults();
+    end
+    restart_unit(5);
+    case_poison_burst_gap(6, 1, answers);
+    traffic_defaults();
+    $display("poison burst gap: first and last poisoned response (F0+N:M of the second fault), request on adp_tx at F0-1, F0 and F0+1 after 4 orphans, and at F0+1 after 6:%s",
+             answers);
+    answers = "";
+    for (int queued = 1; queued <= 2; queued++) begin
+      restart_unit(5);
+      case_last_fault_burst(4, queued, answers);
+    end
+    $display("last fault in a burst: first and last poisoned response (F0+N:M of the last fault) with 1 and 2 requests queued:%s",
+             answers);
+    answers = "";
+    foreach (credit_wait[i]) begin
+      restart_unit(5);
+      case_spare_bus_credit_wait(credit_wait[i], answers);
+      traffic_defaults();
+    end
+    $display("spare bus credit wait: channels 1 and 3 passed over at most, and cycles from module 4's credit to channel 2's first beat (N:M:D), credit at F0+40 and F0+76:%s",
+             answers);
     restart_unit(5);
     cycles(300);
     quiesce(4000);
