@@ -142,7 +142,11 @@ moves. A target that still has an older first beat ready grants that one
 instead. Every other first beat is granted from F1, when
 the carrier table has moved, and leaves from F4. An egress serves first
 beats ahead of all other beats, oldest F0 first and then by channel, and a
-spare bus that two modules want for first beats goes to the older one.
+spare bus that two modules want for first beats goes to the older one. A
+first beat claims its bus ahead of its partner only while its carrier holds
+an adapter credit and window room. A beat that waits for a credit would
+otherwise keep its partner off the bus for as long, and through the turn
+of the partner's carrier hold back that carrier's other channels as well.
 Between first beats of the same F0 the bus alternates as for any other
 beats: in the first cycle after core reset buses 0 and 2 favour the even
 channel of their pair and bus 1 the odd one, and each bus changes sides
@@ -362,7 +366,12 @@ therefore keeps its first poisoned beat in the beat register until F7,
 and the picks of F5 and F6 close every hole behind it. With a credit held
 the first poisoned response leaves in F8, well inside F0+24, and the burst
 has no gap. A fault during a running burst adds no wait where the burst
-still sends up to F3 of the fault (interface, "Orphans and poison").
+still sends up to F3 of the fault (interface, "Orphans and poison"). For
+that the walk looks in F0 and F1 at every entry that the marking of F1
+will take, although the entries become orphans only in F2: acknowledged
+entries, sent entries with their departed flag set or with a departure
+report in F0 (the request left the send queue in F0-1), and with no healthy
+module left every sent entry.
 Received traffic waits some six cycles longer per fault than before, which
 the interface states.
 
