@@ -163,3 +163,7 @@ views-12,2026-12-29,698453b,hand-off views (eighth pass) on final-13,+9.2,0,,,,,
 own-16,2026-12-29,698453b,own checks in make signoff (eighth pass),,,,,,,,"all six pass on final-13 and views-12: withdrawn; vt_share SLVT 10.10%; outline 56.98%; xcheck; scan 16 chains 20565 flops (1284 to 1287, 11 inverting); views at every corner (worst fabric input setup +54.6 ps at SS, hold +23.7 ps on adp_rx_data[726] at FF); record eighth_pass.rst"
 ci-local-12,2026-12-29,698453b,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass in 1448 s (function 629 s beside flow 1254 s, early 190 s, floorplan 6 s), beside the timing audits of signoff-15"
 signoff-15,2026-12-29,698453b,"make signoff (own checks, then signoff run signoff/lfu.toml -j 12 --record) on final-13",+9.2,0,+5.7,,0,21457,141483,"SIGNOFF PASS: 28 pass; frozen antenna rebuilt levels faults record N/A; hold +5.7/+12.2/+22.3 ps at FF/TT/SS; port registers within 21.2 ps of their mean; 216.2 mW; IR 1.76% VDD 2.05% VSS; wire 1.556 m; goals 7 of 7 (poison rate 1); 3 h 0 min, peak 26.7 GB; record eighth_pass.rst"
+bench-old-4,2026-12-29,bc69146 with rtl/ of 8fafd19,"the same checks (signoff run --only design,bench -j 2) on the RTL of 8fafd19",,,,,,,,"bench FAILS 15 of 16, directed only, 11 errors: poison burst gap (request on adp_tx in F0+1, four and six orphans) and last fault in a burst (one and two requests queued) with fab_out[0] empty in F4, spare bus credit wait with channels 1 and 3 passed over for 37 and 44 beats (credit at F0+40) and 74 and 81 (F0+76); every other run passes; record ninth_pass.rst"
+fn-9,2026-12-29,bc69146,"function checks (signoff run --only design,bench,coverage,mutants -j 3) in a clean clone with the three new port cases",,,,,,,,"all four pass: bench 16 of 16 (directed about 88000 core cycles, 0 errors); lines 99.47% branches 99.16%; mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); rtl_simulation_s 42.6 beside synthesis and placement; figures tx 814.3 rx 814.4 forward 4 replay 3 (max 7) six-replay 7 credit stop 1 poison rate 1; record ninth_pass.rst"
+synth-9,2026-12-29,468b963,synthesis (ninth pass),+39.0,0,-15.7,,,18097,142443,"128632 logic cells (+761 on the eighth pass); SLVT 15.4% before layout; worst path into the receive queues' faulted_holds; record ninth_pass.rst"
+place-10,2026-12-29,468b963,detailed placement (ninth pass),-135.2,-49.90,,,,20832,154884,"global placement -126.3 ps; utilization 59.6%; 400 worst endpoints: 267 adp_tx_data and 66 stage_beat_q from an egress's credit_in_q through the spare buses, 37 in the poison walk's floor from any_fault, 4 tracker entry_state from all_down behind a NAND2x1 (189 ps); record ninth_pass.rst"

@@ -1,0 +1,55 @@
+Poison walk, spare bus hold and the ninth pass
+=============================================
+
+The eighth pass was signed off (signoff-15). Two more defects were then
+found at the ports, both with a fault during traffic. The RTL was repaired
+in ``468b963``, the directed run gained a case for each, and the design
+goes through layout again from synthesis, inside the frozen outline and
+with the eighth pass's flow unchanged.
+
+Repairs
+-------
+
+A later fault's orphans must follow a running poison burst without a gap
+where the burst still sends up to F3 of that fault (interface, "Orphans
+and poison"). The walk therefore takes, in F0 and F1, the entries that the
+marking of F1 will take. Those were read as acknowledged entries and sent
+entries with their departed flag set. The flag follows the departure
+report, which the bank registers from the queue take, so a request that
+left its send queue in F0-1 is in the flag only from F1. When the walk had
+picked every older orphan, it made no pick in F0, and the empty slot
+reached ``fab_out`` in F4. The same happened at the last fault, which
+marks every sent entry, when the only new orphans were still waiting in a
+send queue. The tracker now also counts, as markable, a sent entry whose
+departure report is valid in the cycle, and every sent entry when the
+sequencer reports the loss of the last healthy module (``orphan_all``, in
+F0 and from then on).
+
+A first beat that waits for an adapter credit kept its spare bus from its
+partner on another module, since the bus preferred any held first beat.
+The partner's carrier then left its turn pointer on the blocked channel,
+and the lowest ready channel took every cycle, so a third channel there
+starved as well. The spare bus now prefers a first beat only while its
+carrier's egress has room for a grant, which is an adapter credit and
+window room (``room``, the term that the egress itself grants on). The
+turn pointer needs no change, since a channel that it waits on is now
+refused the bus only in the other half of the alternation or while a
+first beat that can leave goes ahead. A first beat still leaves four
+cycles after its credit reaches the port, as before, and the first-beat
+order, the replay bound and the six-replay cases are unchanged (fn-9).
+
+Bench
+-----
+
+The directed run holds three new port cases (``tb/README.rst``): poison
+burst gap, last fault in a burst and spare bus credit wait. On the RTL of
+``8fafd19`` each of them fails, and every other run passes (bench-old-4)::
+
+    ERROR cycle 82167: poison burst gap, 4 orphans, the request on adp_tx at F0+1 of the second fault: no poisoned response on fab_out[0] in F0+4 with an orphan left and a credit held, 5 of 5 poisoned responses in F0+0 to F0+5
+    ERROR cycle 83451: last fault in a burst, 4 orphans of the first fault and 1 requests queued at the last: no poisoned response on fab_out[0] in F0+4 with an orphan left and a credit held, 5 of 5 poisoned responses in F0+0 to F0+6
+    ERROR cycle 85242: spare bus credit wait: on module 0 channel 1 passed over for 74 beats of other channels up to F0+86 and channel 3 for 81 up to F0+82, over 16, with channel 2's first beat waiting on module 4 until its credit at F0+76
+    run directed: 11 errors
+
+On the repaired RTL all sixteen bench items pass, the new cases with
+no empty cycle in either burst and channels 1 and 3 passed over for at
+most five beats (fn-9).
