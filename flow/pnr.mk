@@ -37,7 +37,7 @@ export PNR_POWER_LAYERS = M8 M9
 # took 3 minutes, and the placed design ended 390 ps worse (175,000 cells).
 export PNR_GLOBAL_PLACEMENT ?= -timing_driven -routability_driven
 export PNR_PLACE_DENSITY = 0.60
-export PNR_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+export PNR_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* NAND2xp33_ASAP7* NAND2xp67_ASAP7* NAND3xp33_ASAP7* NAND4xp25_ASAP7* NAND4xp75_ASAP7* NAND5xp2_ASAP7* NOR2xp33_ASAP7* NOR2xp67_ASAP7* NOR3xp33_ASAP7* NOR4xp25_ASAP7* NOR4xp75_ASAP7* NOR5xp2_ASAP7* O*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 export PNR_SCAN_CHAINS = 16
 
 # repair limits, in percent and um
