@@ -1,5 +1,5 @@
 Poison walk, spare bus hold and the ninth pass
-=============================================
+==============================================
 
 The eighth pass was signed off (signoff-15). Two more defects were then
 found at the ports, both with a fault during traffic. The RTL was repaired
@@ -53,3 +53,53 @@ burst gap, last fault in a burst and spare bus credit wait. On the RTL of
 On the repaired RTL all sixteen bench items pass, the new cases with
 no empty cycle in either burst and channels 1 and 3 passed over for at
 most five beats (fn-9).
+
+First layout and the starting utilization
+-----------------------------------------
+
+The repaired RTL was first laid out with the eighth pass's flow unchanged.
+Synthesis gave 761 more logic cells and 181 um2 more cell area than the
+eighth pass (synth-9), most of them the markable term of the 384 tracker
+entries. Timing was no worse than the eighth pass's at any stage:
+
+=========================== =================== ===================
+Figure                      eighth pass         ninth pass, first
+=========================== =================== ===================
+synthesis                   +50.0 ps            +39.0 ps (synth-9)
+detailed placement          -208.1 ps           -135.2 ps (place-10)
+placement TNS               -112.47 ns          -49.90 ns
+clock tree repair           -23.8 / +9.6 ps     -1.2 / +9.2 ps (cts-10)
+global route repair         -1.5 / +5.2 ps      +3.5 / +3.5 ps (grt-14)
+global route overflow       0                   0
+=========================== =================== ===================
+
+At placement the egress's T4 and T3 registers still lead (267 and 66 of
+the 400 worst endpoints), on the same paths from an adapter credit
+register through the spare buses. The new ``room`` term puts module 1's
+``select_q`` first after the clock tree's repair, and the global route's
+repairs close it.
+
+The local CI run at that commit (ci-local-13) then failed its floorplan
+target, since the extra area had taken the starting utilization from
+56.98% to 57.33%, outside the window of 56% plus or minus one point::
+
+    FAIL: utilization at the floorplan 57.33% against 56 +/- 1%
+
+Any repair of this size would leave the window, because the eighth pass
+stood 0.02 point inside it. The layout run was stopped after the global
+route, and the cells were made smaller as in the sixth pass, by freeing
+one more of the platform's xp cells whose pins each have an M1 column of
+their own:
+
+========= ============================== ========== =========== ======== =========
+Run       Cells freed                    Cell area  Floorplan   Cells    Synthesis
+========= ============================== ========== =========== ======== =========
+synth-9   none                           18,097 um2 57.33%      142,443  +39.0 ps
+util-3    ``NAND2xp5``, ``NOR2xp33``     17,222 um2 about 55.6% 150,604  +34.4 ps
+util-4    ``NOR2xp33``                   17,545 um2 about 56.3% 147,801  +18.8 ps
+util-5    ``NAND2xp5``                   17,514 um2 56.21%      145,506  +37.9 ps
+========= ============================== ========== =========== ======== =========
+
+util-3 goes over the sign-off bar of 150,000 cells, and util-4 costs more
+cells and slack for less area. util-5 became the ninth pass's netlist
+(synth-10, ``cf1488a``), and the layout flow frees the same cell.

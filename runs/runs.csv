@@ -167,3 +167,10 @@ bench-old-4,2026-12-29,bc69146 with rtl/ of 8fafd19,"the same checks (signoff ru
 fn-9,2026-12-29,bc69146,"function checks (signoff run --only design,bench,coverage,mutants -j 3) in a clean clone with the three new port cases",,,,,,,,"all four pass: bench 16 of 16 (directed about 88000 core cycles, 0 errors); lines 99.47% branches 99.16%; mutants 27 of 30 and 18 of 20 (survivors 17 19 26 96 109); rtl_simulation_s 42.6 beside synthesis and placement; figures tx 814.3 rx 814.4 forward 4 replay 3 (max 7) six-replay 7 credit stop 1 poison rate 1; record ninth_pass.rst"
 synth-9,2026-12-29,468b963,synthesis (ninth pass),+39.0,0,-15.7,,,18097,142443,"128632 logic cells (+761 on the eighth pass); SLVT 15.4% before layout; worst path into the receive queues' faulted_holds; record ninth_pass.rst"
 place-10,2026-12-29,468b963,detailed placement (ninth pass),-135.2,-49.90,,,,20832,154884,"global placement -126.3 ps; utilization 59.6%; 400 worst endpoints: 267 adp_tx_data and 66 stage_beat_q from an egress's credit_in_q through the spare buses, 37 in the poison walk's floor from any_fault, 4 tracker entry_state from all_down behind a NAND2x1 (189 ps); record ninth_pass.rst"
+cts-10,2026-12-29,468b963,clock tree with repair (ninth pass; starting utilization 57.33%),-1.2,-0.004,+9.2,,,,159406,"26.4 min; tree -196.9 ps before repair; worst endpoints module 1's select_q and bypass_select_q through the spare buses; record ninth_pass.rst"
+grt-14,2026-12-29,468b963,global route with repairs (ninth pass; starting utilization 57.33%),+3.5,0,+3.5,0,,,,"first route 20.5 min without overflow; electrical repair -29.1 ps; setup repair -1.4 ps on the capacitance x1.085; run stopped after the stage, since the starting utilization lay outside the window (ci-local-13); record ninth_pass.rst"
+ci-local-13,2026-12-29,b37efb4,.ci/run in a clean clone with an empty HOME,,,,,,,,"3 of 4: function 710 s, flow 1161 s, early 209 s pass; floorplan FAILS: utilization at the floorplan 57.33% against 56 +/- 1%; record ninth_pass.rst"
+util-3,2026-12-29,b37efb4 with NAND2xp5 and NOR2xp33 freed,synthesis trial,+34.4,,-14.1,,,17222,150604,"cell area -875 um2 against synth-9 but 150604 cells, over the bar of 150000 (138112 logic cells); not carried on; record ninth_pass.rst"
+util-4,2026-12-29,b37efb4 with NOR2xp33 freed,synthesis trial,+18.8,,-11.3,,,17545,147801,"cell area -552 um2 against synth-9 for 5358 more cells; not carried on; record ninth_pass.rst"
+util-5,2026-12-29,b37efb4 with NAND2xp5 freed,synthesis trial,+37.9,,-15.8,,,17514,145506,"cell area -583 um2 against synth-9 for 3063 more cells (132627 logic); taken as synth-10 (cf1488a); record ninth_pass.rst"
+synth-10,2026-12-29,cf1488a,synthesis (ninth pass),+37.9,0,-15.8,,,17514,145506,"the netlist of util-5; floorplan 56.21% starting utilization (29157 um2 of 51877); record ninth_pass.rst"
