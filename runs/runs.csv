@@ -174,3 +174,4 @@ util-3,2026-12-29,b37efb4 with NAND2xp5 and NOR2xp33 freed,synthesis trial,+34.4
 util-4,2026-12-29,b37efb4 with NOR2xp33 freed,synthesis trial,+18.8,,-11.3,,,17545,147801,"cell area -552 um2 against synth-9 for 5358 more cells; not carried on; record ninth_pass.rst"
 util-5,2026-12-29,b37efb4 with NAND2xp5 freed,synthesis trial,+37.9,,-15.8,,,17514,145506,"cell area -583 um2 against synth-9 for 3063 more cells (132627 logic); taken as synth-10 (cf1488a); record ninth_pass.rst"
 synth-10,2026-12-29,cf1488a,synthesis (ninth pass),+37.9,0,-15.8,,,17514,145506,"the netlist of util-5; floorplan 56.21% starting utilization (29157 um2 of 51877); record ninth_pass.rst"
+ci-local-14,2026-12-29,cf1488a,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass in 1540 s at nice 19 beside the ninth pass's placement (function 767 s, flow 1318 s, early 212 s, floorplan 8 s); utilization at the floorplan 56.2%"
