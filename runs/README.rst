@@ -1,9 +1,9 @@
 Runs
 ====
 
-The block has been laid out in eight passes. Each record beside this
-table covers the runs that decided something, failed ones included, in
-the order they were made:
+The block has been laid out in nine passes, the ninth not yet through
+the detailed route. Each record beside this table covers the runs that
+decided something, failed ones included, in the order they were made:
 
 ========================= ===================================================================
 Record                    What it holds
@@ -36,6 +36,9 @@ Record                    What it holds
 ``eighth_pass.rst``       the order of first beats after a dropped F0 grant, the poison rate
                           measured per burst, and the eighth pass's layout, SIGNOFF PASS
                           in signoff-15
+``ninth_pass.rst``        the poison walk's early candidates and the spare bus held for a
+                          first beat without credit, their bench cases, the starting
+                          utilization and the ninth pass's two layouts up to the global route
 ========================= ===================================================================
 
 Run table

@@ -103,3 +103,41 @@ util-5    ``NAND2xp5``                   17,514 um2 56.21%      145,506  +37.9 p
 util-3 goes over the sign-off bar of 150,000 cells, and util-4 costs more
 cells and slack for less area. util-5 became the ninth pass's netlist
 (synth-10, ``cf1488a``), and the layout flow frees the same cell.
+
+Second layout (synth-10 on)
+---------------------------
+
+The second layout starts from synth-10 with the flow otherwise unchanged.
+CI at that commit passes all four targets, the floorplan at 56.2%
+(ci-local-14). Placement reads far worse than the first layout's, on
+other paths:
+
+=========================== =================== ===================
+Figure                      first (synth-9)     second (synth-10)
+=========================== =================== ===================
+starting utilization        57.33%              56.21%
+global placement            -126.3 ps           -613.8 ps
+detailed placement          -135.2 ps           -440.0 ps (place-11)
+placement TNS               -49.90 ns           -256.02 ns
+clock tree before repair    -196.9 ps           -501.4 ps
+clock tree repair           -1.2 / +9.2 ps      -137.2 / +9.9 ps (cts-11)
+clock tree repair TNS       -0.004 ns           -15.22 ns
+=========================== =================== ===================
+
+Of the 1,000 worst endpoints at placement, 565 are tracker entries
+(``entry_slot``, ``entry_lap``, ``entry_state``) behind the allocation
+logic, which starts at ``lap_live`` and crosses four wire buffers, and 80
+are receive queues' ``crc_state``. The worst path runs from
+``adp_rx_data[766]`` through a BUFx16f that drives 24 loads into queue 5's
+CRC::
+
+    Startpoint: adp_rx_data[766] (input port clocked by core_clk)
+    Endpoint: u_rx_path.g_queue[5].u_queue.crc_state[0][6]$_SDFFCE_PN1P_
+    -440.0   slack (VIOLATED)
+
+After the clock tree's repair 695 endpoints stay under 0, led by queue 5's
+``crc_state``. The placement pictures of the two layouts show the same
+arrangement of units, and the cause of the difference has not been
+found. The 26,391 ``NAND2xp5`` cells are the main change to the netlist,
+but none of them stands out on the worst paths. The run was stopped after
+the global route (grt-15), since a detailed route needs timing near 0.

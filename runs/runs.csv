@@ -175,3 +175,5 @@ util-4,2026-12-29,b37efb4 with NOR2xp33 freed,synthesis trial,+18.8,,-11.3,,,175
 util-5,2026-12-29,b37efb4 with NAND2xp5 freed,synthesis trial,+37.9,,-15.8,,,17514,145506,"cell area -583 um2 against synth-9 for 3063 more cells (132627 logic); taken as synth-10 (cf1488a); record ninth_pass.rst"
 synth-10,2026-12-29,cf1488a,synthesis (ninth pass),+37.9,0,-15.8,,,17514,145506,"the netlist of util-5; floorplan 56.21% starting utilization (29157 um2 of 51877); record ninth_pass.rst"
 ci-local-14,2026-12-29,cf1488a,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass in 1540 s at nice 19 beside the ninth pass's placement (function 767 s, flow 1318 s, early 212 s, floorplan 8 s); utilization at the floorplan 56.2%"
+place-11,2026-12-29,cf1488a,detailed placement (ninth pass),-440.0,-256.02,,,,20367,158924,"floorplan 56.21%; global placement -613.8 ps; utilization 58.8%; 1000 worst endpoints: 565 tracker entry_slot entry_lap entry_state behind the allocation logic from lap_live, 85 adp_tx_data, 80 crc_state; worst adp_rx_data[766] into queue 5's crc_state; record ninth_pass.rst"
+cts-11,2026-12-29,cf1488a,clock tree with repair (ninth pass),-137.2,-15.22,+9.9,,,,163882,"29.5 min; tree -501.4 ps before repair; 695 endpoints under 0 after the setup repair, led by queue 5's crc_state; record ninth_pass.rst"

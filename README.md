@@ -18,15 +18,22 @@ eighth pass, which sign-off judged, is in `runs/layout_routed_eighth_pass.png`
 
 ## Targets and results
 
-Main's RTL carries ten repairs made after the sixth pass was signed off:
-nine at the ports (`runs/seventh_pass.rst`) and the order of first beats
-whose F0 grant is dropped for want of a credit (`runs/eighth_pass.rst`).
-The eighth pass lays out that RTL from synthesis inside the frozen
-outline. Its sign-off run signoff-15 (`make signoff` at `698453b`, on the
-final database of final-13) ends **SIGNOFF PASS**, with its own checks
-(own-16) all passing. Every figure below comes from that run unless the
-row names another. Runs are listed in `runs/runs.csv`; the sign-off run
-wrote `runs/signoff.csv`. Figures through the SRAM macros rest on their
+Main is not signed off. Its RTL carries two repairs made after the eighth
+pass was signed off (`runs/ninth_pass.rst`): the poison walk now sees in
+F0 and F1 every entry that the marking of F1 takes, so a later fault's
+orphans follow a running burst without a gap, and a first beat that waits
+for an adapter credit no longer holds its spare bus against its partner.
+The ninth pass lays out that RTL from synthesis inside the frozen outline,
+with `NAND2xp5` freed to keep the starting utilization inside its window.
+Its layout has not reached sign-off yet; the stages reached are under
+Status.
+
+The table gives the last signed-off design, the eighth pass: RTL of
+`698453b`, which lacks the two repairs, laid out as final-13 and judged by
+signoff-15 (`make signoff` at `698453b`, **SIGNOFF PASS**, own checks
+own-16 all passing). Every figure comes from that run unless the row names
+another. Runs are listed in `runs/runs.csv`; the sign-off run wrote
+`runs/signoff.csv`. Figures through the SRAM macros rest on their
 typical-only views with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -54,16 +61,41 @@ typical-only views with a 10% derate and are estimates.
 | Static IR drop | at most 3% a rail | 1.76% VDD, 2.05% VSS | signoff-15 |
 | DRC, LVS, routing | clean | pass; the DRC deck ran on 113 of the die's 561 windows and does not judge 73,343 markers in 17 rules that stock blocks break too; the kit has no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices | signoff-15 |
 
+Main's RTL and the ninth pass so far, from the runs named:
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Bench goals (throughput, latencies, credit stop, poison rate) | as above | the same figures as signoff-15, 16 of 16 bench items | fn-9 at `bc69146` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 17 19 26 96 109) | fn-9 |
+| Coverage | 90% of lines and branches | 99.47%, 99.16% | fn-9 |
+| Size | about 50,000 cells, sign-off bar 150,000 | 145,506 cells after synthesis | synth-10 at `cf1488a` |
+| Starting utilization | 56% | 56.21% | synth-10's floorplan; CI floorplan target, ci-local-14 |
+
 ## Status
 
-**Main's design is signed off**: signoff-15, `make signoff` at `698453b`,
-ended SIGNOFF PASS (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record are not applicable), and the own checks of own-16 all
-pass. The run took 3 h 0 min and peaked at 26.7 GB. Earlier, the layout
-signed off at `044ea7f` (rel-release-2) predated the ten repairs, and the
-seventh pass's sign-off run signoff-14 failed `goals` on the poison rate
-figure, which the model now measures over each burst as the interface
-defines one (`runs/eighth_pass.rst`).
+**Main is not signed off.** The last design signed off is the eighth
+pass: signoff-15, `make signoff` at `698453b`, ended SIGNOFF PASS (28
+checks pass; frozen, antenna, rebuilt, levels, faults and record are not
+applicable), and the own checks of own-16 all pass. Its RTL lacks the two
+repairs of the ninth pass. The run took 3 h 0 min and peaked at 26.7 GB.
+
+The ninth pass (`runs/ninth_pass.rst`, figures from `cf1488a` and the
+runs named):
+
+* The three new port cases fail on the RTL of `8fafd19` (bench-old-4) and
+  pass on main's RTL, where all function checks pass (fn-9).
+* The first layout of main's RTL kept the eighth pass's flow. It closed
+  the clock tree at -1.2 ps (cts-10) and the global route at +3.5 ps
+  setup and hold without overflow (grt-14), but its starting utilization
+  was 57.33%, outside the window of 55 to 57% (ci-local-13).
+* Freeing `NAND2xp5` brings the starting utilization to 56.21% for
+  145,506 cells (synth-10), and CI passes (ci-local-14). The second
+  layout, on that netlist, placed at -440.0 ps (place-11) and left
+  -137.2 ps after the clock tree's repair (cts-11), on the tracker's
+  allocation logic and the receive queues' CRC. Its cause is not found,
+  and it was stopped before the detailed route.
+* No layout of main's RTL has been routed in detail, and sign-off has not
+  run on it.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
 (synth-8), 56.98% starting utilization, placement -208.1 ps (place-9), the
@@ -101,6 +133,13 @@ Weaknesses that the runs show:
   walk leaves one cycle late, which leaves one empty cycle in the burst
   (directed run, seen by a monitor in a trial outside the repository). The
   model does not count such late orphans, so the bench does not judge it.
+* Main's RTL has no layout that meets timing inside the utilization
+  window. The netlist with `NAND2xp5` (synth-10) places 300 ps worse than
+  the one without it (place-11 against place-10), for a reason not yet
+  found.
+* In spare bus credit wait the bench judges the pass-over limit and the
+  first beat's delay, not whether channel 3 has spare bus 1 in every
+  cycle that channel 2's first beat cannot use (`tb/README.rst`).
 * Setup closes by 9.2 ps and hold at FF by 5.7 ps (signoff-15), through the
   ECO's Vt and clock skew swaps and the ECO route's eleven SLVT flops, and a
   flat top can read hold inside a block a few ps worse. No flat-timing
