@@ -122,6 +122,9 @@ placement TNS               -49.90 ns           -256.02 ns
 clock tree before repair    -196.9 ps           -501.4 ps
 clock tree repair           -1.2 / +9.2 ps      -137.2 / +9.9 ps (cts-11)
 clock tree repair TNS       -0.004 ns           -15.22 ns
+global route repair         +3.5 / +3.5 ps      -59.0 / +3.6 ps (grt-15)
+global route TNS            0                   -2.28 ns
+global route overflow       0                   0
 =========================== =================== ===================
 
 Of the 1,000 worst endpoints at placement, 565 are tracker entries
@@ -139,5 +142,6 @@ After the clock tree's repair 695 endpoints stay under 0, led by queue 5's
 ``crc_state``. The placement pictures of the two layouts show the same
 arrangement of units, and the cause of the difference has not been
 found. The 26,391 ``NAND2xp5`` cells are the main change to the netlist,
-but none of them stands out on the worst paths. The run was stopped after
-the global route (grt-15), since a detailed route needs timing near 0.
+but none of them stands out on the worst paths. The global route's
+repairs left -59.0 ps (grt-15), more than the ECO's swaps have covered in
+any pass, so the run was stopped before the detailed route.

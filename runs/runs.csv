@@ -177,3 +177,4 @@ synth-10,2026-12-29,cf1488a,synthesis (ninth pass),+37.9,0,-15.8,,,17514,145506,
 ci-local-14,2026-12-29,cf1488a,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass in 1540 s at nice 19 beside the ninth pass's placement (function 767 s, flow 1318 s, early 212 s, floorplan 8 s); utilization at the floorplan 56.2%"
 place-11,2026-12-29,cf1488a,detailed placement (ninth pass),-440.0,-256.02,,,,20367,158924,"floorplan 56.21%; global placement -613.8 ps; utilization 58.8%; 1000 worst endpoints: 565 tracker entry_slot entry_lap entry_state behind the allocation logic from lap_live, 85 adp_tx_data, 80 crc_state; worst adp_rx_data[766] into queue 5's crc_state; record ninth_pass.rst"
 cts-11,2026-12-29,cf1488a,clock tree with repair (ninth pass),-137.2,-15.22,+9.9,,,,163882,"29.5 min; tree -501.4 ps before repair; 695 endpoints under 0 after the setup repair, led by queue 5's crc_state; record ninth_pass.rst"
+grt-15,2026-12-29,cf1488a,global route with repairs (ninth pass),-59.0,-2.28,+3.6,0,,,,"first route 19.9 min without overflow; electrical repair -62.6 ps; setup repair -70.3 ps on the capacitance x1.085, then -59.0 ps after the hold repair's own pass; no pin over a limit; run stopped before the detailed route; record ninth_pass.rst"

@@ -92,8 +92,9 @@ runs named):
   145,506 cells (synth-10), and CI passes (ci-local-14). The second
   layout, on that netlist, placed at -440.0 ps (place-11) and left
   -137.2 ps after the clock tree's repair (cts-11), on the tracker's
-  allocation logic and the receive queues' CRC. Its cause is not found,
-  and it was stopped before the detailed route.
+  allocation logic and the receive queues' CRC, and -59.0 ps after the
+  global route's repairs without overflow (grt-15). Its cause is not
+  found, and the run was stopped before the detailed route.
 * No layout of main's RTL has been routed in detail, and sign-off has not
   run on it.
 
