@@ -145,3 +145,28 @@ found. The 26,391 ``NAND2xp5`` cells are the main change to the netlist,
 but none of them stands out on the worst paths. The global route's
 repairs left -59.0 ps (grt-15), more than the ECO's swaps have covered in
 any pass, so the run was stopped before the detailed route.
+
+Third layout (NOR2xp33)
+-----------------------
+
+To tell a cost of ``NAND2xp5`` from the chance of a new placement, the
+netlist of util-4, with ``NOR2xp33`` freed in its place, was placed with
+the same flow beside the second layout (place-12):
+
+=========================== =========== =========== ===========
+Figure                      synth-9     synth-10    util-4
+=========================== =========== =========== ===========
+cells freed                 none        NAND2xp5    NOR2xp33
+starting utilization        57.33%      56.21%      56.26%
+cells after synthesis       142,443     145,506     147,801
+synthesis                   +39.0 ps    +37.9 ps    +18.8 ps
+global placement            -126.3 ps   -613.8 ps   -97.2 ps
+detailed placement          -135.2 ps   -440.0 ps   -108.6 ps
+placement TNS               -49.90 ns   -256.02 ns  -27.78 ns
+=========================== =========== =========== ===========
+
+The worst endpoints of place-12 are the egress's T4 and T3 registers and
+the receive queues, as in the earlier passes, and the tracker's
+allocation logic no longer stands out (20 of the 1,000 worst). The flow
+now frees ``NOR2xp33`` instead (``4ce64a5``, synth-11 is the netlist of
+util-4), and the third layout goes on from this placement.

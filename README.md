@@ -24,7 +24,7 @@ F0 and F1 every entry that the marking of F1 takes, so a later fault's
 orphans follow a running burst without a gap, and a first beat that waits
 for an adapter credit no longer holds its spare bus against its partner.
 The ninth pass lays out that RTL from synthesis inside the frozen outline,
-with `NAND2xp5` freed to keep the starting utilization inside its window.
+with `NOR2xp33` freed to keep the starting utilization inside its window.
 Its layout has not reached sign-off yet; the stages reached are under
 Status.
 
@@ -68,8 +68,8 @@ Main's RTL and the ninth pass so far, from the runs named:
 | Bench goals (throughput, latencies, credit stop, poison rate) | as above | the same figures as signoff-15, 16 of 16 bench items | fn-9 at `bc69146` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 17 19 26 96 109) | fn-9 |
 | Coverage | 90% of lines and branches | 99.47%, 99.16% | fn-9 |
-| Size | about 50,000 cells, sign-off bar 150,000 | 145,506 cells after synthesis | synth-10 at `cf1488a` |
-| Starting utilization | 56% | 56.21% | synth-10's floorplan; CI floorplan target, ci-local-14 |
+| Size | about 50,000 cells, sign-off bar 150,000 | 147,801 cells after synthesis | synth-11 at `4ce64a5` |
+| Starting utilization | 56% | 56.26% | synth-11's floorplan |
 
 ## Status
 
@@ -79,8 +79,7 @@ checks pass; frozen, antenna, rebuilt, levels, faults and record are not
 applicable), and the own checks of own-16 all pass. Its RTL lacks the two
 repairs of the ninth pass. The run took 3 h 0 min and peaked at 26.7 GB.
 
-The ninth pass (`runs/ninth_pass.rst`, figures from `cf1488a` and the
-runs named):
+The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
 
 * The three new port cases fail on the RTL of `8fafd19` (bench-old-4) and
   pass on main's RTL, where all function checks pass (fn-9).
@@ -91,10 +90,12 @@ runs named):
 * Freeing `NAND2xp5` brings the starting utilization to 56.21% for
   145,506 cells (synth-10), and CI passes (ci-local-14). The second
   layout, on that netlist, placed at -440.0 ps (place-11) and left
-  -137.2 ps after the clock tree's repair (cts-11), on the tracker's
-  allocation logic and the receive queues' CRC, and -59.0 ps after the
-  global route's repairs without overflow (grt-15). Its cause is not
+  -59.0 ps after the global route's repairs (grt-15). Its cause is not
   found, and the run was stopped before the detailed route.
+* With `NOR2xp33` freed instead (synth-11, `4ce64a5`), the starting
+  utilization is 56.26% for 147,801 cells, and placement reads -108.6 ps
+  (place-12), better than either earlier layout. The third layout goes on
+  from there.
 * No layout of main's RTL has been routed in detail, and sign-off has not
   run on it.
 
@@ -134,9 +135,9 @@ Weaknesses that the runs show:
   walk leaves one cycle late, which leaves one empty cycle in the burst
   (directed run, seen by a monitor in a trial outside the repository). The
   model does not count such late orphans, so the bench does not judge it.
-* Main's RTL has no layout that meets timing inside the utilization
-  window. The netlist with `NAND2xp5` (synth-10) places 300 ps worse than
-  the one without it (place-11 against place-10), for a reason not yet
+* Main's RTL has not yet been routed inside the utilization window. The
+  netlist with `NAND2xp5` (synth-10) placed 300 ps worse than the ones
+  without it (place-11 against place-10 and place-12), for a reason not
   found.
 * In spare bus credit wait the bench judges the pass-over limit and the
   first beat's delay, not whether channel 3 has spare bus 1 in every
