@@ -180,3 +180,5 @@ cts-11,2026-12-29,cf1488a,clock tree with repair (ninth pass),-137.2,-15.22,+9.9
 grt-15,2026-12-29,cf1488a,global route with repairs (ninth pass),-59.0,-2.28,+3.6,0,,,,"first route 19.9 min without overflow; electrical repair -62.6 ps; setup repair -70.3 ps on the capacitance x1.085, then -59.0 ps after the hold repair's own pass; no pin over a limit; run stopped before the detailed route; record ninth_pass.rst"
 place-12,2026-12-29,b37efb4 with NOR2xp33 freed (the netlist of util-4; flow as in 4ce64a5),detailed placement (ninth pass),-108.6,-27.78,,,,20298,160730,"floorplan 56.26%; global placement -97.2 ps; utilization 58.6%; 29444 NOR2xp33; 1000 worst endpoints: 432 adp_tx_data, 175 stage_beat_q, 231 receive queues' slot_beat, 82 crc_state, 20 tracker entry_state; worst adp_rx_valid[2] into queue 2's faulted_holds; carried on as the ninth pass's third layout; record ninth_pass.rst"
 synth-11,2026-12-29,4ce64a5,synthesis (ninth pass),+18.8,0,-11.3,,,17545,147801,"the netlist of util-4 (134644 logic cells); floorplan 56.26% starting utilization (29189 um2 of 51877); placed as place-12; record ninth_pass.rst"
+ci-local-15,2026-12-29,4212928,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass (function 549 s, flow 903 s, early 186 s, floorplan 8 s with 17 passed)"
+cts-12,2026-12-29,4ce64a5,clock tree with repair (ninth pass; third layout),-2.2,-0.006,+9.0,,,,165547,"16.8 min; record ninth_pass.rst"
