@@ -170,3 +170,35 @@ the receive queues, as in the earlier passes, and the tracker's
 allocation logic no longer stands out (20 of the 1,000 worst). The flow
 now frees ``NOR2xp33`` instead (``4ce64a5``, synth-11 is the netlist of
 util-4), and the third layout goes on from this placement.
+
+Third layout: the route
+-----------------------
+
+The build folder of place-12 and cts-12 did not survive, so the third
+layout was rebuilt by ``make views`` from ``c4004ac`` on a new machine
+with an empty build folder. Synthesis, placement and the clock tree gave
+the same figures again (synth-12, place-13, cts-13): 147,801 cells,
+-108.6 ps at placement and -2.2 ps setup, +9.0 ps hold after the clock
+tree's repair.
+
+The global route (grt-16) ran without overflow, and its repairs, in
+sessions of their own, closed timing on the global route's parasitics::
+
+    global route           setup WNS   -80.2 TNS   -10715.5 (slow)   hold WNS    -5.0 TNS     -15.8 (fast)
+    design repair          setup WNS   -79.9 TNS    -9268.4 (slow)   hold WNS    -5.0 TNS     -17.7 (fast)
+    routed capacitance     setup WNS  -106.2 TNS   -34189.2 (slow)   hold WNS    -4.0 TNS     -14.1 (fast)
+    setup repair           setup WNS    -2.5 TNS      -10.3 (slow)   hold WNS    -4.0 TNS     -14.1 (fast)
+    setup repair           setup WNS     5.5 TNS        0.0 (slow)   hold WNS    -5.0 TNS     -17.7 (fast)
+    global route repair    setup WNS     5.5 TNS        0.0 (slow)   hold WNS     1.8 TNS       0.0 (fast)
+    global route repair    slew 0, capacitance 0, fanout 0 pins over a limit
+
+The jump from -2.2 ps after the clock tree to -80.2 ps on the first
+global route comes from one path. On grt_design.odb the worst endpoint
+is module 3's ``bypass_select_q[2]``, from the sequencer's
+``healthy_after[3]`` through thirteen levels, one of which is an
+``XNOR2xp5`` driving 7.2 fF at a 228 ps slew (133 ps); the next endpoint
+reads -50.9 ps, and after it the receive queue 5's ``slot_beat`` and
+``crc_state`` from ``adp_rx_valid[5]`` sit near -35 ps. The setup repair
+resized these (26 minutes on the capacitance x1.085), and the stage ended
+at +5.5 ps setup and +1.8 ps hold with no overflow, as near closure as
+the eighth pass's grt-13 (-1.5 ps). The detailed route followed.

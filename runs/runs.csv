@@ -182,3 +182,7 @@ place-12,2026-12-29,b37efb4 with NOR2xp33 freed (the netlist of util-4; flow as 
 synth-11,2026-12-29,4ce64a5,synthesis (ninth pass),+18.8,0,-11.3,,,17545,147801,"the netlist of util-4 (134644 logic cells); floorplan 56.26% starting utilization (29189 um2 of 51877); placed as place-12; record ninth_pass.rst"
 ci-local-15,2026-12-29,4212928,.ci/run in a clean clone with an empty HOME,,,,,,,,"4 of 4 pass (function 549 s, flow 903 s, early 186 s, floorplan 8 s with 17 passed)"
 cts-12,2026-12-29,4ce64a5,clock tree with repair (ninth pass; third layout),-2.2,-0.006,+9.0,,,,165547,"16.8 min; record ninth_pass.rst"
+synth-12,2026-12-30,c4004ac,synthesis (ninth pass; third layout on a new machine),+18.8,0,-11.3,,,17545,147801,"the same netlist figures as synth-11 (134644 logic cells; LVT 16.1% RVT 67.3% SLVT 16.6%); 17 min; record ninth_pass.rst"
+place-13,2026-12-30,c4004ac,detailed placement (ninth pass; third layout),-108.6,-27.78,,,,20298,160730,"the same figures as place-12: global placement -97.2 ps, utilization 58.6%; record ninth_pass.rst"
+cts-13,2026-12-30,c4004ac,clock tree with repair (ninth pass; third layout),-2.2,-0.006,+9.0,,,,165547,"the same figures as cts-12; tree -168.7 ps before repair; 35.2 min; record ninth_pass.rst"
+grt-16,2026-12-30,c4004ac,global route with repairs (ninth pass; third layout),+5.5,0,+1.8,0,,,,"first route 31.9 min without overflow, -80.2 ps (module 3's bypass_select_q through an XNOR2xp5 at 228 ps slew); electrical repair -79.9 ps; setup repair -106.2 to -2.5 ps on the capacitance x1.085 (26.0 min), +5.5 ps on the platform's; hold repair -5.0 to +1.8 ps (7.8 min); no pin over a limit; detailed route started; record ninth_pass.rst"

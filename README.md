@@ -94,10 +94,13 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
   found, and the run was stopped before the detailed route.
 * With `NOR2xp33` freed instead (synth-11, `4ce64a5`), the starting
   utilization is 56.26% for 147,801 cells, and placement reads -108.6 ps
-  (place-12), better than either earlier layout. The third layout goes on
-  from there.
-* No layout of main's RTL has been routed in detail, and sign-off has not
-  run on it.
+  (place-12), better than either earlier layout.
+* The third layout, rebuilt from `c4004ac` on an empty build folder, gives
+  the same figures through the clock tree (synth-12, place-13, cts-13:
+  -2.2 ps setup, +9.0 ps hold), and its global route ends at +5.5 ps setup
+  and +1.8 ps hold without overflow (grt-16).
+* No layout of main's RTL has been routed in detail yet, and sign-off has
+  not run on it.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
 (synth-8), 56.98% starting utilization, placement -208.1 ps (place-9), the
