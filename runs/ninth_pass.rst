@@ -202,3 +202,22 @@ reads -50.9 ps, and after it the receive queue 5's ``slot_beat`` and
 resized these (26 minutes on the capacitance x1.085), and the stage ended
 at +5.5 ps setup and +1.8 ps hold with no overflow, as near closure as
 the eighth pass's grt-13 (-1.5 ps). The detailed route followed.
+
+The detailed route (route-11, 12 threads, started at 22:42) converged
+far more slowly than the eighth pass's route-10, which went from 66,904
+markers to none in 109.3 minutes. Its passes, from the router's log::
+
+    pass   markers   elapsed
+    0       64,365   61.6 min
+    1       11,259   49.9 min
+    2       10,481   46.7 min
+
+After pass 2 the markers lie mostly on M2 and M3 (3,042 end-of-line
+keep-outs on M2, 1,637 metal spacings and 1,224 shorts on M3), and 164
+M1 spacings stay from pass to pass. M1 carries no routed wire, so these
+sit at cell pins. The netlist's main change against the eighth pass is
+29,444 ``NOR2xp33`` cells, and the pin access of that cell in a
+placement at 58.6% is the first suspect; it has not been tested. The run
+was in pass 3 when this record was written and did not finish in the
+session, so the ECO stages, fill, views and sign-off have not run on the
+third layout.
