@@ -217,7 +217,11 @@ keep-outs on M2, 1,637 metal spacings and 1,224 shorts on M3), and 164
 M1 spacings stay from pass to pass. M1 carries no routed wire, so these
 sit at cell pins. The netlist's main change against the eighth pass is
 29,444 ``NOR2xp33`` cells, and the pin access of that cell in a
-placement at 58.6% is the first suspect; it has not been tested. The run
+placement at 58.6% is the first suspect; it has not been tested. In the
+kit's LEF the cell is four tracks wide (0.216 um), with input ``A`` on
+its left column (x 0.018 to 0.036 um) and output ``Y`` on its right
+(0.180 to 0.198 um), so two such cells side by side put pins of
+different nets two tracks apart. The run
 was in pass 3 when this record was written and did not finish in the
 session, so the ECO stages, fill, views and sign-off have not run on the
 third layout.
