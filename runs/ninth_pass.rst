@@ -221,7 +221,8 @@ placement at 58.6% is the first suspect; it has not been tested. In the
 kit's LEF the cell is four tracks wide (0.216 um), with input ``A`` on
 its left column (x 0.018 to 0.036 um) and output ``Y`` on its right
 (0.180 to 0.198 um), so two such cells side by side put pins of
-different nets two tracks apart. The run
+different nets on neighbouring columns, 0.054 um apart centre to
+centre. The run
 was in pass 3 when this record was written and did not finish in the
 session, so the ECO stages, fill, views and sign-off have not run on the
 third layout.
