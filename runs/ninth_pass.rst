@@ -203,26 +203,31 @@ resized these (26 minutes on the capacitance x1.085), and the stage ended
 at +5.5 ps setup and +1.8 ps hold with no overflow, as near closure as
 the eighth pass's grt-13 (-1.5 ps). The detailed route followed.
 
-The detailed route (route-11, 12 threads, started at 22:42) converged
-far more slowly than the eighth pass's route-10, which went from 66,904
-markers to none in 109.3 minutes. Its passes, from the router's log::
+The detailed route (route-11, 12 threads, started at 22:42) ended with
+no marker and no antenna violation, but took 205.2 minutes against
+109.3 for the eighth pass's route-10 (66,904 markers to none). Its passes,
+from the router's log::
 
     pass   markers   elapsed
     0       64,365   61.6 min
     1       11,259   49.9 min
     2       10,481   46.7 min
+    3          246   20.3 min
+    4           12    3.8 min
+    5            7    0.6 min
+    6            6    0.6 min
+    7            6    0.4 min
+    8            0    7.2 min
 
-After pass 2 the markers lie mostly on M2 and M3 (3,042 end-of-line
+After pass 2 the markers lay mostly on M2 and M3 (3,042 end-of-line
 keep-outs on M2, 1,637 metal spacings and 1,224 shorts on M3), and 164
-M1 spacings stay from pass to pass. M1 carries no routed wire, so these
-sit at cell pins. The netlist's main change against the eighth pass is
-29,444 ``NOR2xp33`` cells, and the pin access of that cell in a
-placement at 58.6% is the first suspect; it has not been tested. In the
-kit's LEF the cell is four tracks wide (0.216 um), with input ``A`` on
-its left column (x 0.018 to 0.036 um) and output ``Y`` on its right
-(0.180 to 0.198 um), so two such cells side by side put pins of
-different nets on neighbouring columns, 0.054 um apart centre to
-centre. The run
-was in pass 3 when this record was written and did not finish in the
-session, so the ECO stages, fill, views and sign-off have not run on the
-third layout.
+M1 spacings stayed from pass to pass. M1 carries no routed wire, so
+these sat at cell pins. The netlist's main change against the eighth pass
+is 29,444 ``NOR2xp33`` cells, and the pin access of that cell in a
+placement at 58.6% is the first suspect for the slow passes; it has not
+been tested. In the kit's LEF the cell is four tracks wide (0.216 um),
+with input ``A`` on its left column (x 0.018 to 0.036 um) and output
+``Y`` on its right (0.180 to 0.198 um), so two such cells side by side
+put pins of different nets on neighbouring columns, 0.054 um apart
+centre to centre. The ECO stages followed the route; they, fill, views
+and sign-off did not finish in the session.

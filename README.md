@@ -99,13 +99,13 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
   the same figures through the clock tree (synth-12, place-13, cts-13:
   -2.2 ps setup, +9.0 ps hold), and its global route ends at +5.5 ps setup
   and +1.8 ps hold without overflow (grt-16).
-* Its detailed route (route-11) converged far more slowly than the eighth
-  pass's: 64,365, 11,259 and 10,481 markers after its first three passes
-  (158 minutes), against none after 109 minutes for route-10. The markers
-  sit on M2 and M3 and at cell pins on M1; the pin access of the 29,444
-  `NOR2xp33` cells is suspected and not tested. The run did not finish.
-* No layout of main's RTL has been routed in detail, and sign-off has not
-  run on it.
+* Its detailed route (route-11) ends with no marker and no antenna
+  violation, but took 205 minutes against 109 for the eighth pass's
+  route-10: its first three passes left 64,365, 11,259 and 10,481
+  markers, on M2 and M3 and at cell pins on M1. The pin access of the
+  29,444 `NOR2xp33` cells is suspected and not tested.
+* The ECO stages, fill, views and sign-off have not run on the third
+  layout, so main is not signed off.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
 (synth-8), 56.98% starting utilization, placement -208.1 ps (place-9), the
@@ -143,9 +143,8 @@ Weaknesses that the runs show:
   walk leaves one cycle late, which leaves one empty cycle in the burst
   (directed run, seen by a monitor in a trial outside the repository). The
   model does not count such late orphans, so the bench does not judge it.
-* Main's RTL has not yet been routed in detail inside the utilization
-  window, and the third layout's detailed route converges slowly
-  (route-11). The
+* The third layout's detailed route needs about twice the eighth pass's
+  time (route-11). The
   netlist with `NAND2xp5` (synth-10) placed 300 ps worse than the ones
   without it (place-11 against place-10 and place-12), for a reason not
   found.
