@@ -229,5 +229,17 @@ been tested. In the kit's LEF the cell is four tracks wide (0.216 um),
 with input ``A`` on its left column (x 0.018 to 0.036 um) and output
 ``Y`` on its right (0.180 to 0.198 um), so two such cells side by side
 put pins of different nets on neighbouring columns, 0.054 um apart
-centre to centre. The ECO stages followed the route; they, fill, views
-and sign-off did not finish in the session.
+centre to centre.
+
+The ECO on the routed database (eco-12) read -47.0 ps setup and +0.4 ps
+hold on its own extraction, and its Vt swaps took them to +10.5 ps and
++4.7 ps (1,844 cells toward SLVT, 187 toward RVT, no clock buffer swapped
+for skew; port registers within 21.6 ps of their mean arrival)::
+
+    routed                 setup WNS   -47.0 TNS    -2697.8 (slow)   hold WNS     0.4 TNS       0.0 (fast)
+    setup round 3          setup WNS    10.5 TNS        0.0 (slow)   hold WNS     0.4 TNS       0.0 (fast)
+    hold round 3           setup WNS    10.5 TNS        0.0 (slow)   hold WNS     4.7 TNS       0.0 (fast)
+
+The ECO route (eco_route-16) found no pin over a limit, no output short
+of the views' budget and no setup miss (+10.5 ps setup, +3.5 ps hold),
+and left the database unchanged.

@@ -104,8 +104,11 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
   route-10: its first three passes left 64,365, 11,259 and 10,481
   markers, on M2 and M3 and at cell pins on M1. The pin access of the
   29,444 `NOR2xp33` cells is suspected and not tested.
-* The ECO stages, fill, views and sign-off have not run on the third
-  layout, so main is not signed off.
+* The ECO's Vt swaps take the routed -47.0 ps setup to +10.5 ps, with
+  hold at +4.7 ps (eco-12), and the ECO route leaves the database
+  unchanged (eco_route-16: +10.5 ps setup, +3.5 ps hold, no pin over a
+  limit).
+* Sign-off has not run on the third layout, so main is not signed off.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
 (synth-8), 56.98% starting utilization, placement -208.1 ps (place-9), the
