@@ -243,3 +243,5 @@ for skew; port registers within 21.6 ps of their mean arrival)::
 The ECO route (eco_route-16) found no pin over a limit, no output short
 of the views' budget and no setup miss (+10.5 ps setup, +3.5 ps hold),
 and left the database unchanged.
+The hold ECO's own extraction then read +10.5 ps setup at SS and +4.7 ps
+hold at FF, over its 2 ps margin, and swapped nothing (eco_hold-6).

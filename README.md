@@ -107,7 +107,7 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
 * The ECO's Vt swaps take the routed -47.0 ps setup to +10.5 ps, with
   hold at +4.7 ps (eco-12), and the ECO route leaves the database
   unchanged (eco_route-16: +10.5 ps setup, +3.5 ps hold, no pin over a
-  limit).
+  limit). The hold ECO swaps nothing (eco_hold-6).
 * Sign-off has not run on the third layout, so main is not signed off.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
