@@ -245,3 +245,21 @@ of the views' budget and no setup miss (+10.5 ps setup, +3.5 ps hold),
 and left the database unchanged.
 The hold ECO's own extraction then read +10.5 ps setup at SS and +4.7 ps
 hold at FF, over its 2 ps margin, and swapped nothing (eco_hold-6).
+
+Fill and GDS followed (final-14; the wire check passes), then the
+hand-off views (views-13). The own checks on them all pass (own-17)::
+
+    own-checks: pass withdrawn: check_withdrawn: pass build/lfu/final/6_final.gds: no fakeram_256x128
+    own-checks: pass vt_share: check_vt_share: pass build/lfu/final/6_final.odb: SLVT share 12.39% is within 35%
+    own-checks: pass outline: check_outline: pass starting utilization 56.26% against 56 +/- 1%, from build/lfu/pnr/floorplan.odb
+    own-checks: pass xcheck: sim_xcheck: pass
+    own-checks: pass scan: sim_scan: pass /work/main/build/lfu/final/6_final.v: 16 chains deliver, 20565 scan flops
+    views_check: pass slow: every timed port meets its budget
+    views_check: pass typical: every timed port meets its budget
+    views_check: pass fast: every timed port meets its budget
+
+The first five ran as ``make own-checks`` with those five named, beside
+the views, and the sixth as ``make views-check`` once the views were
+written. The sign-off run (``make signoff``, about 3 hours) did not
+start in the session, so the third layout is not signed off.
+

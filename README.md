@@ -108,6 +108,9 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
   hold at +4.7 ps (eco-12), and the ECO route leaves the database
   unchanged (eco_route-16: +10.5 ps setup, +3.5 ps hold, no pin over a
   limit). The hold ECO swaps nothing (eco_hold-6).
+* Fill, GDS and the hand-off views are written (final-14, views-13), and
+  the own checks all pass on them (own-17): SLVT share 12.39%, starting
+  utilization 56.26%, 16 scan chains, views at every corner.
 * Sign-off has not run on the third layout, so main is not signed off.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
