@@ -110,7 +110,9 @@ The ninth pass (`runs/ninth_pass.rst`, figures from the runs named):
   limit). The hold ECO swaps nothing (eco_hold-6).
 * Fill, GDS and the hand-off views are written (final-14, views-13), and
   the own checks all pass on them (own-17): SLVT share 12.39%, starting
-  utilization 56.26%, 16 scan chains, views at every corner.
+  utilization 56.26%, 16 scan chains, views at every corner. Its routed
+  layout is `runs/layout_routed_ninth_pass.png` (final-14,
+  `make final_picture`).
 * Sign-off has not run on the third layout, so main is not signed off.
 
 The eighth pass (`runs/eighth_pass.rst`): synthesis 141,501 cells
