@@ -69,7 +69,11 @@ Main's RTL and the ninth pass so far, from the runs named:
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 17 19 26 96 109) | fn-9 |
 | Coverage | 90% of lines and branches | 99.47%, 99.16% | fn-9 |
 | Size | about 50,000 cells, sign-off bar 150,000 | 147,801 cells after synthesis | synth-11 at `4ce64a5` |
-| Starting utilization | 56% | 56.26% | synth-11's floorplan |
+| Starting utilization | 56% | 56.26% | own check `outline`, own-17 |
+| SLVT share | at most 35% | 12.39% | own check `vt_share`, own-17 |
+| Setup at SS, hold at FF (the flow's own extraction, not sign-off's) | 0 ps | +10.5 ps, +4.7 ps | eco_hold-6 |
+| Scan | 16 chains | 16 chains, 20,565 flops, shift simulation passes | own check `scan`, own-17 |
+| DRC markers of the detailed router | none | 0, and 0 antenna violations | route-11 |
 
 ## Status
 
